@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and again later on the plan alone. Each row is a failing case that they showed,
+with the fix that the plan now carries and the test or run that covers it. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset synchronizer on the burst-only SCK loses the first two bits of the first
+       frame, and a write still in the shifter is lost when the host raises ``spi_cs_n``
+       right after its last bit.
+     - serious
+     - The SPI domain is reset by ``rst_n`` low or ``spi_cs_n`` high and released by the
+       falling edge of ``spi_cs_n``. Address and data go to holding registers that
+       ``spi_cs_n`` does not clear.
+     - ``+test=spi_edge``
+   * - R2
+     - Soft resets clear the sample flag or the crossing's synchronizer, so the core takes
+       a stale word or loses the next one.
+     - serious
+     - Flag, held word, synchronizer and previous-flag registers are reset by ``rst_n``
+       only.
+     - ``+test=resets``
+   * - R3
+     - Entering BIST mid-schedule accesses a macro in the cycle before or after
+       ``A_BIST_EN`` changes, which the datasheet forbids.
+     - serious
+     - ``mbist`` idles every user, keeps every enable low for one cycle on each side of a
+       registered ``A_BIST_EN``.
+     - Assertion in every macro wrapper in every run; ``+test=bist`` enters in mid-traffic
+   * - R4
+     - With four result registers a lane overwrites segment 0 before the detector has read
+       it (no slack at 8 lanes, four values lost per sample at 9).
+     - serious
+     - Eight result registers per lane, each held for a whole sample period.
+     - ``+test=rx_frame`` and ``+test=blanking`` against the model; synthesis and bench at
+       9 lanes
+   * - R5
+     - A 2,100 um die leaves a 1,460 um opening inside the pad ring for a 1,550 um core.
+     - serious
+     - Die size derived from the cell area with the ring's 320 um depth.
+     - Floorplan check in CI
+   * - R6
+     - A 200 um lane channel is overfilled by two lanes' logic.
+     - serious
+     - Channel height sized from synthesis for about 60% local density; gaps between
+       pairs blocked.
+     - Floorplan check in CI; global-route overflow in the runs table
+   * - R7
+     - Rotated east macros put their Metal4 supply stripes parallel to the Metal5 straps.
+     - minor
+     - Mask, preamble and combiner macros placed R0 or MX only.
+     - Floorplan check in CI; sign-off macros and grid checks
+   * - R8
+     - The gain register returns to its reset value on an ADC reset, and a per-bit
+       synchronizer shows torn gain values.
+     - minor
+     - The gain lives in ``regs`` and goes over as one word by a request and acknowledge
+       handshake whose registers only ``rst_n`` resets.
+     - ``+test=gain``
+   * - R9
+     - The first 256 samples after reset read unwritten sample slots, which are unknown in
+       four-state simulation.
+     - minor
+     - Receive enable, reset to 0, and zeroing of the sample words before the first pass.
+     - Four-state simulation (``make xcheck``)
+   * - R10
+     - Energies overflow 32-bit macro words.
+     - minor
+     - Programmable right shifts with saturation before every 32-bit write and for the
+       soft value.
+     - ``+test=virus`` and ``+test=rx_frame`` against the model
+   * - R11
+     - A throughput bar of 96 cycles uses up the margin for the ADC clock's tolerance.
+     - minor
+     - Every stage busy for at most 80 cycles per sample.
+     - FIGURE ``sample_cycles`` in ``+test=virus`` against its goal
+   * - R12
+     - Judged per rail, a clock buffer can see 24 mV across it at 1.25 times the power.
+     - minor
+     - VDD drop plus VSS rise at each clock buffer, at most 14.4 mV at the virus's power.
+     - Clock-buffer IR script in ``make signoff``
+   * - S1
+     - Scan capture is not timed in any mode, so hold between the merged domains is never
+       checked.
+     - serious
+     - To be settled: a capture analysis with every register on the 25 MHz clk.
+     - Open
+   * - S2
+     - Preamble sums are never aged or cleared, so an old packet's peak wins.
+     - serious
+     - Each update ages the old value by ``PRE_AGE``, and old is taken as zero for the
+       first chirp length after every start of the search.
+     - ``+test=preamble_age``
+   * - S3
+     - Two gain toggles within one ADC period cancel, and an ADC reset clears the
+       handshake.
+     - serious
+     - Request and acknowledge registers reset by ``rst_n`` only, with a pending bit.
+     - ``+test=gain``
+   * - S4
+     - ``spi_miso`` drives the shared SPI line while the chip is not selected.
+     - serious
+     - Three-state output pad, enabled only while ``spi_cs_n`` is low.
+     - ``+test=spi_edge``
+   * - S5
+     - An ADC soft reset clears the held word while the flag still announces it.
+     - serious
+     - Held word reset by ``rst_n`` only; the soft reset reaches the ADC domain through a
+       synchronizer and only stops captures.
+     - ``+test=resets``

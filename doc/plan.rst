@@ -1,0 +1,221 @@
+PLC receiver plan
+=================
+
+The chip is the receive half of a narrowband chirp-spread power-line modem. An off-chip
+12-bit ADC delivers 1.2 MS/s on its own data clock. The chip crosses each sample into the
+115.2 MHz core, removes DC, blanks impulse noise, correlates the last L = 256 samples
+against an up-chirp and a down-chirp, and turns the result into masked subband energies.
+From those it finds the preamble timing, waits for the sync down-chirps and combines the
+repeated data chirps into 8-bit soft values that the host reads over SPI. The chip is
+built flat in IHP SG13G2 with a 50-pad 3.3 V ring. The receiver interface specification
+gives everything that is seen at the pins and registers. This plan gives the structure
+behind it and derives its sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work per sample
+   * - ``adc_if``
+     - adc_clk
+     - Holds the ADC word, toggles a sample flag, drives ``afe_gain``
+   * - ``fe_cdc``
+     - clk
+     - Synchronizes the flag, takes the held word, counts lost samples
+   * - ``fe_dc``
+     - clk
+     - First-order DC tracker
+   * - ``fe_blank``
+     - clk
+     - Envelope, threshold, blanking and hold-off
+   * - ``corr_seq``
+     - clk
+     - One macro schedule for all lanes, host slots, zeroing after enable
+   * - ``corr_lane`` x 8
+     - clk
+     - 32 taps of both chirps against its 32-sample slice, four MACs, eight result registers
+   * - ``det_energy``
+     - clk
+     - Segment energies, subband mask, up and down sums
+   * - ``det_sync``
+     - clk
+     - Preamble energy per timing offset, search, lock and sync
+   * - ``comb``
+     - clk
+     - Combining of repeated data chirps, soft-value queue
+   * - ``spi_target``
+     - spi_sck
+     - SPI shift registers, address and data holding registers
+   * - ``spi_bridge``, ``regs``
+     - clk
+     - Address decode, registers, macro access for the host
+   * - ``mbist``
+     - clk
+     - March C- on all 11 macros through their BIST ports
+
+Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x32``, ``sram_512x32``) that
+ties ``A_DLY`` high, clocks the BIST port from the functional clock and compares BIST
+read data. Clock muxes, clock gates, synchronizers, reset synchronizers and pads are
+wrappers too, so that the layout and constraints find them by name.
+
+Pipeline and throughput
+-----------------------
+
+A sample arrives every 96 core cycles (115.2 MHz / 1.2 MHz). A pass of the pipeline is
+started by the arrival itself, not by a free-running counter, because the ADC clock is
+asynchronous and only nominally 96 core cycles long. Each stage may be busy for at most
+80 cycles of one sample, which leaves 16 cycles for the ADC clock's tolerance and for the
+two-stage synchronizer and edge detection of the crossing.
+
+The lane pass is the longest stage. It makes 66 macro accesses: one read of the oldest
+sample slot, one write of the incoming sample, and a tap read and a sample read for each
+of the 32 tap indices. With the macro's one-cycle read and a register on its output,
+the pass occupies the macro for 66 cycles and finishes its last accumulate a few cycles
+later. The remaining cycles of the sample period are the host slot. The detector reads the
+eight result registers of every lane, one value per cycle, which is 64 reads per sample.
+It starts when segment 0 closes, so its busy time overlaps the pass. Each result register
+holds its value until the same segment closes in the next pass, which gives the detector a
+whole sample period for each segment. At 9 lanes it reads 72 values in that time.
+
+The figure ``sample_cycles`` of the power-virus run is the longest busy time that the
+chip's own ``SAMPLE_CYCLES`` register saw, and ``lost_samples`` is its ``LOST`` register.
+
+Word widths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Reason
+   * - Product
+     - 18 bits signed
+     - 6-bit tap times 12-bit sample, at most 2^16 in magnitude
+   * - Segment sum
+     - 22 bits signed
+     - 16 products, at most 2^20 in magnitude
+   * - Segment energy
+     - 42 bits unsigned
+     - I^2 + Q^2, at most 2^41
+   * - Chirp energy
+     - 46 bits unsigned
+     - 2 x NUM_LANES segments, at most 18 x 2^41
+   * - Macro words
+     - 32 bits
+     - Energies after ``ENERGY_SHIFT`` with saturation
+   * - Soft value
+     - 8 bits signed
+     - Combiner sum after ``SOFT_SHIFT`` with saturation
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Accesses per sample
+   * - Lane l
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Taps 0 to 31, sample window 32 to 63
+     - 66
+   * - Mask
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Subband mask per node
+     - 1
+   * - Preamble
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Aged energy per timing offset
+     - 2
+   * - Combiner
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Soft metric per symbol
+     - 2 per data chirp
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Period
+     - Domain
+   * - clk
+     - ``clk``
+     - 8.68 ns (func, bist), 40 ns (shift)
+     - Everything but the two below
+   * - adc_clk
+     - ``adc_clk``
+     - 833.3 ns, asynchronous
+     - ``adc_if``
+   * - spi_sck
+     - ``spi_sck``
+     - 50 ns, asynchronous, bursts only
+     - ``spi_target``
+
+In test mode two clock muxes put the adc_clk and spi_sck domains on clk, and the reset
+synchronizers are bypassed, so that every register shifts and captures on clk under the
+control of ``rst_n``. The crossings between the three clocks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - adc_clk
+     - clk
+     - Sample flag, held word
+     - Two-stage synchronizer on the toggle flag; the word is held for a whole ADC period
+   * - clk
+     - adc_clk
+     - Gain request, gain word, ADC soft reset request
+     - Toggle request through a synchronizer, word held until the acknowledge
+   * - adc_clk
+     - clk
+     - Gain acknowledge
+     - Two-stage synchronizer on the toggle
+   * - spi_sck
+     - clk
+     - Request toggle, address and write data
+     - Two-stage synchronizer; holding registers stable until the acknowledge
+   * - clk
+     - spi_sck
+     - Read data
+     - Held in the clk domain from the acknowledge until the next request; taken at the
+       fixed SCK edge 32, at least 100 ns after it is written
+
+The SPI read path has a fixed budget of 16 dummy cycles (800 ns) from the address edge to
+the edge that takes the data. The request needs at most three clk cycles to cross, and
+waits at most one lane pass (about 70 cycles) for the host slot, then takes two cycles
+for the read. That is about 75 cycles, or 650 ns, which leaves 150 ns.
+
+``rst_n`` asserts asynchronously everywhere and is released through ``rst_sync`` in the
+clk and adc_clk domains. The SPI domain has no reset synchronizer, because SCK runs only
+during frames. Its registers are held in reset while ``rst_n`` is low or ``spi_cs_n`` is
+high and are released by the falling edge of ``spi_cs_n``, at least 25 ns before the
+first rising SCK edge.
+
+Power grid and IR budget
+------------------------
+
+The limit is 2% (24 mV) of static drop on each rail at 1.25 times the power-virus power.
+Drop is linear in current, so the limit at the virus's own power is 2 / 1.25 = 1.6%
+(19.2 mV), which is the sign-off limit ``ir_drop_pct``. A clock buffer's delay follows the
+voltage across it, so its limit is the VDD drop plus the VSS rise at its pins: 1.5% of
+1.2 V at 1.25 times the power is 18 mV, or 14.4 mV at the virus's own power.
+
+Only Metal5 and the top metals cross the macros, so the lane channels get their supply
+from Metal5 straps that run over the macros to the TopMetal1 straps above. The west edge
+has no core supply pad and the keep-out takes grid from the north-east corner, so both are
+fed from the straps of the other three edges.

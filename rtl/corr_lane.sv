@@ -1,0 +1,228 @@
+// Correlator lane
+
+module corr_lane (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pipe_clear,
+
+  // macro command from the sequencer
+  input  logic men,
+  input  logic wen,
+  input  logic ren,
+  input  logic [5:0] addr,
+  input  logic wr_sample,
+  input  logic [31:0] wdata,
+  input  logic host_rd,
+
+  // datapath steps from the sequencer
+  input  logic load_oldest,
+  input  logic load_tap,
+  input  logic load_sample,
+  input  logic mul_en,
+  input  logic mac_en,
+  input  logic mac_first,
+  input  logic close_en,
+  input  logic close_seg,
+
+  // sample chain
+  input  logic [12:0] chain_in,
+  output logic [12:0] chain_out,
+
+  // host read data, zero unless this lane served a read
+  output logic [31:0] rdata,
+
+  // result bus to the detector
+  input  logic [2:0] result_sel,
+  output logic [21:0] result,
+
+  // macro BIST port
+  input  logic bist_en,
+  input  logic bist_men,
+  input  logic bist_wen,
+  input  logic bist_ren,
+  input  logic [5:0] bist_addr,
+  input  logic bist_data,
+  input  logic bist_check,
+  input  logic bist_expect,
+  output logic bist_error
+);
+
+  // register the macro command next to the macro
+  logic men_q;
+  logic wen_q;
+  logic ren_q;
+  logic [5:0] addr_q;
+  logic [31:0] din_q;
+  logic wr_sample_q;
+  // The upper half of the word is used by the BIST only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] mem_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] mem_din;
+  logic [63:0] mem_bm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+      addr_q <= '0;
+      din_q <= '0;
+      wr_sample_q <= 1'b0;
+    end else begin
+      men_q <= men;
+      wen_q <= wen;
+      ren_q <= ren;
+      addr_q <= addr;
+      din_q <= wr_sample ? {19'd0, chain_in} : wdata;
+      wr_sample_q <= wr_sample;
+    end
+  end
+
+  // Sample writes touch only the sample and flag bits, host writes bits 31:0.
+  assign mem_din = {32'd0, din_q};
+  assign mem_bm = {32'd0, {19{~wr_sample_q}}, 13'h1FFF};
+
+  sram_64x64 u_sram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .men         (men_q),
+    .wen         (wen_q),
+    .ren         (ren_q),
+    .addr        (addr_q),
+    .din         (mem_din),
+    .bm          (mem_bm),
+    .dout        (mem_dout),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_error  (bist_error)
+  );
+
+  // capture host read data two cycles after the command
+  logic host_rd_q;
+  logic host_rd_qq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rd_q <= 1'b0;
+      host_rd_qq <= 1'b0;
+      rdata <= '0;
+    end else begin
+      host_rd_q <= men & host_rd;
+      host_rd_qq <= host_rd_q;
+      rdata <= host_rd_qq ? mem_dout[31:0] : 32'd0;
+    end
+  end
+
+  // register taps, sample and the oldest sample off the macro
+  logic signed [5:0] tap_up_i;
+  logic signed [5:0] tap_up_q;
+  logic signed [5:0] tap_down_i;
+  logic signed [5:0] tap_down_q;
+  logic signed [11:0] sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out <= '0;
+      tap_up_i <= '0;
+      tap_up_q <= '0;
+      tap_down_i <= '0;
+      tap_down_q <= '0;
+      sample <= '0;
+    end else if (pipe_clear) begin
+      chain_out <= '0;
+      tap_up_i <= '0;
+      tap_up_q <= '0;
+      tap_down_i <= '0;
+      tap_down_q <= '0;
+      sample <= '0;
+    end else begin
+      if (load_oldest) begin
+        chain_out <= mem_dout[12:0];
+      end
+      if (load_tap) begin
+        tap_up_i <= mem_dout[5:0];
+        tap_up_q <= mem_dout[13:8];
+        tap_down_i <= mem_dout[21:16];
+        tap_down_q <= mem_dout[29:24];
+      end
+      if (load_sample) begin
+        sample <= mem_dout[11:0];
+      end
+    end
+  end
+
+  // multiply into 18-bit products
+  logic signed [17:0] product [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        product[i] <= '0;
+      end
+    end else if (pipe_clear) begin
+      for (int i = 0; i < 4; i++) begin
+        product[i] <= '0;
+      end
+    end else if (mul_en) begin
+      product[0] <= tap_up_i * sample;
+      product[1] <= tap_up_q * sample;
+      product[2] <= tap_down_i * sample;
+      product[3] <= tap_down_q * sample;
+    end
+  end
+
+  // accumulate 16 products of a segment
+  logic signed [21:0] acc [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        acc[i] <= '0;
+      end
+    end else if (pipe_clear) begin
+      for (int i = 0; i < 4; i++) begin
+        acc[i] <= '0;
+      end
+    end else if (mac_en) begin
+      for (int i = 0; i < 4; i++) begin
+        acc[i] <= (mac_first ? 22'sd0 : acc[i]) + 22'(product[i]);
+      end
+    end
+  end
+
+  // hold each segment until it closes again in the next pass
+  logic signed [21:0] segment [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        segment[i] <= '0;
+      end
+    end else if (pipe_clear) begin
+      for (int i = 0; i < 8; i++) begin
+        segment[i] <= '0;
+      end
+    end else if (close_en) begin
+      for (int i = 0; i < 4; i++) begin
+        segment[{close_seg, 2'(i)}] <= acc[i];
+      end
+    end
+  end
+
+  // drive one result per cycle to the detector
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= segment[result_sel];
+    end
+  end
+
+endmodule

@@ -38,7 +38,6 @@ package plcrx_pkg;
   localparam logic [7:0] IRQ_EN_MASK = 8'b0011_1101;
 
   // address map regions, address bits 14:12
-  localparam logic [2:0] REGION_REGS = 3'd0;
   localparam logic [2:0] REGION_LANE = 3'd1;
   localparam logic [2:0] REGION_MASK = 3'd2;
   localparam logic [2:0] REGION_PREAMBLE = 3'd3;

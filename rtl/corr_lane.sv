@@ -120,6 +120,38 @@ module corr_lane (
     end
   end
 
+  // register the datapath steps next to the MACs
+  logic load_oldest_q;
+  logic load_tap_q;
+  logic load_sample_q;
+  logic mul_en_q;
+  logic mac_en_q;
+  logic mac_first_q;
+  logic close_en_q;
+  logic close_seg_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_oldest_q <= 1'b0;
+      load_tap_q <= 1'b0;
+      load_sample_q <= 1'b0;
+      mul_en_q <= 1'b0;
+      mac_en_q <= 1'b0;
+      mac_first_q <= 1'b0;
+      close_en_q <= 1'b0;
+      close_seg_q <= 1'b0;
+    end else begin
+      load_oldest_q <= load_oldest;
+      load_tap_q <= load_tap;
+      load_sample_q <= load_sample;
+      mul_en_q <= mul_en;
+      mac_en_q <= mac_en;
+      mac_first_q <= mac_first;
+      close_en_q <= close_en;
+      close_seg_q <= close_seg;
+    end
+  end
+
   // register taps, sample and the oldest sample off the macro
   logic signed [5:0] tap_up_i;
   logic signed [5:0] tap_up_q;
@@ -143,16 +175,16 @@ module corr_lane (
       tap_down_q <= '0;
       sample <= '0;
     end else begin
-      if (load_oldest) begin
+      if (load_oldest_q) begin
         chain_out <= mem_dout[12:0];
       end
-      if (load_tap) begin
+      if (load_tap_q) begin
         tap_up_i <= mem_dout[5:0];
         tap_up_q <= mem_dout[13:8];
         tap_down_i <= mem_dout[21:16];
         tap_down_q <= mem_dout[29:24];
       end
-      if (load_sample) begin
+      if (load_sample_q) begin
         sample <= mem_dout[11:0];
       end
     end
@@ -170,7 +202,7 @@ module corr_lane (
       for (int i = 0; i < 4; i++) begin
         product[i] <= '0;
       end
-    end else if (mul_en) begin
+    end else if (mul_en_q) begin
       product[0] <= tap_up_i * sample;
       product[1] <= tap_up_q * sample;
       product[2] <= tap_down_i * sample;
@@ -190,9 +222,9 @@ module corr_lane (
       for (int i = 0; i < 4; i++) begin
         acc[i] <= '0;
       end
-    end else if (mac_en) begin
+    end else if (mac_en_q) begin
       for (int i = 0; i < 4; i++) begin
-        acc[i] <= (mac_first ? 22'sd0 : acc[i]) + 22'(product[i]);
+        acc[i] <= (mac_first_q ? 22'sd0 : acc[i]) + 22'(product[i]);
       end
     end
   end
@@ -209,9 +241,9 @@ module corr_lane (
       for (int i = 0; i < 8; i++) begin
         segment[i] <= '0;
       end
-    end else if (close_en) begin
+    end else if (close_en_q) begin
       for (int i = 0; i < 4; i++) begin
-        segment[{close_seg, 2'(i)}] <= acc[i];
+        segment[{close_seg_q, 2'(i)}] <= acc[i];
       end
     end
   end

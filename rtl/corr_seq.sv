@@ -267,7 +267,9 @@ module corr_seq #(
     end
   end
 
-  // decode the pass step into the datapath steps
+  // Decode the datapath steps one step early, because the lanes register
+  // them once more next to the MACs.
+  logic [6:0] dp_step;
   logic in_first;
   logic in_second;
   logic load_oldest_next;
@@ -279,16 +281,17 @@ module corr_seq #(
   logic close_next;
   logic close_seg_next;
 
-  assign in_first = pass_active & (step >= 7'd3) & (step <= 7'd36);
-  assign in_second = pass_active & (step >= 7'd36) & (step <= 7'd69);
-  assign load_oldest_next = pass_active & (step == 7'd2);
-  assign load_tap_next = (in_first & step[0] & (step <= 7'd33)) | (in_second & ~step[0] & (step <= 7'd66));
-  assign load_sample_next = (in_first & ~step[0] & (step >= 7'd4) & (step <= 7'd34)) | (in_second & step[0] & (step >= 7'd37) & (step <= 7'd67));
-  assign mul_next = (in_first & step[0] & (step >= 7'd5) & (step <= 7'd35)) | (in_second & ~step[0] & (step >= 7'd38) & (step <= 7'd68));
-  assign mac_next = (in_first & ~step[0] & (step >= 7'd6)) | (in_second & step[0] & (step >= 7'd39));
-  assign mac_first_next = pass_active & ((step == 7'd6) | (step == 7'd39));
-  assign close_next = pass_active & ((step == 7'd37) | (step == 7'd70));
-  assign close_seg_next = step == 7'd37;
+  assign dp_step = step + 7'd1;
+  assign in_first = pass_active & (dp_step >= 7'd3) & (dp_step <= 7'd36);
+  assign in_second = pass_active & (dp_step >= 7'd36) & (dp_step <= 7'd69);
+  assign load_oldest_next = pass_active & (dp_step == 7'd2);
+  assign load_tap_next = (in_first & dp_step[0] & (dp_step <= 7'd33)) | (in_second & ~dp_step[0] & (dp_step <= 7'd66));
+  assign load_sample_next = (in_first & ~dp_step[0] & (dp_step >= 7'd4) & (dp_step <= 7'd34)) | (in_second & dp_step[0] & (dp_step >= 7'd37) & (dp_step <= 7'd67));
+  assign mul_next = (in_first & dp_step[0] & (dp_step >= 7'd5) & (dp_step <= 7'd35)) | (in_second & ~dp_step[0] & (dp_step >= 7'd38) & (dp_step <= 7'd68));
+  assign mac_next = (in_first & ~dp_step[0] & (dp_step >= 7'd6)) | (in_second & dp_step[0] & (dp_step >= 7'd39));
+  assign mac_first_next = pass_active & ((dp_step == 7'd6) | (dp_step == 7'd39));
+  assign close_next = pass_active & ((dp_step == 7'd37) | (dp_step == 7'd70));
+  assign close_seg_next = dp_step == 7'd37;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

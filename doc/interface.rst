@@ -3,8 +3,8 @@ PLC receiver interface
 
 The receiver takes 12-bit samples from an off-chip ADC at 1.2 MS/s, correlates them
 against an up-chirp and a down-chirp of 32 x NUM_LANES taps, finds the preamble timing
-and returns one 8-bit soft value per data symbol over SPI. NUM_LANES is 8, so a chirp is
-L = 256 samples long and the band has 2 x NUM_LANES = 16 subbands. This page gives
+and returns one 8-bit soft value per data symbol over SPI. NUM_LANES is 6, so a chirp is
+L = 192 samples long and the band has 2 x NUM_LANES = 12 subbands. This page gives
 everything that you can see at the pins and through the registers. The plan gives the
 structure behind it.
 
@@ -288,7 +288,7 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0x504C0801
+     - 0x504C0601
      - 31:16 0x504C, 15:8 NUM_LANES, 7:0 revision 1
    * - 0x01
      - ``CTRL``
@@ -366,7 +366,7 @@ Registers
      - ``BIST``
      - R
      - 0
-     - 10:0 fail per macro, 16 ``DONE``, 17 ``FAIL``, 18 ``RUNNING``
+     - 8:0 fail per macro, 16 ``DONE``, 17 ``FAIL``, 18 ``RUNNING``
    * - 0x10
      - ``PEAK``
      - R
@@ -554,7 +554,7 @@ BIST
 Raising ``bist_en`` (with ``test_mode`` = 0) starts the memory BIST. The controller stops
 the receiver and the host's macro accesses, waits one cycle with every macro disabled,
 raises the macros' BIST enable, waits one more cycle and then runs a March C- test on
-all macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
+all nine macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set meanwhile. When the
 largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the fail bits. In bist
 mode ``sts_irq`` shows ``DONE`` and ``sts_lock`` shows ``FAIL``. The run takes about 5,200

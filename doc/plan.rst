@@ -3,7 +3,7 @@ PLC receiver plan
 
 The chip is the receive half of a narrowband chirp-spread power-line modem. An off-chip
 12-bit ADC delivers 1.2 MS/s on its own data clock. The chip crosses each sample into the
-115.2 MHz core, removes DC, blanks impulse noise, correlates the last L = 256 samples
+115.2 MHz core, removes DC, blanks impulse noise, correlates the last L = 192 samples
 against an up-chirp and a down-chirp, and turns the result into masked subband energies.
 From those it finds the preamble timing, waits for the sync down-chirps and combines the
 repeated data chirps into 8-bit soft values that the host reads over SPI. The chip is
@@ -35,7 +35,7 @@ Units
    * - ``corr_seq``
      - clk
      - One macro schedule for all lanes, host slots, zeroing after enable
-   * - ``corr_lane`` x 8
+   * - ``corr_lane`` x 6
      - clk
      - 32 taps of both chirps against its 32-sample slice, four MACs, eight result registers
    * - ``det_energy``
@@ -55,7 +55,7 @@ Units
      - Address decode, registers, macro access for the host
    * - ``mbist``
      - clk
-     - March C- on all 11 macros through their BIST ports
+     - March C- on all nine macros through their BIST ports
 
 Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x32``, ``sram_512x32``) that
 ties ``A_DLY`` high, clocks the BIST port from the functional clock and compares BIST
@@ -76,13 +76,49 @@ sample slot, one write of the incoming sample, and a tap read and a sample read 
 of the 32 tap indices. With the macro's one-cycle read and a register on its output,
 the pass occupies the macro for 66 cycles and finishes its last accumulate a few cycles
 later. The remaining cycles of the sample period are the host slot. The detector reads the
-eight result registers of every lane, one value per cycle, which is 64 reads per sample.
+eight result registers of every lane, one value per cycle, which is 48 reads per sample.
 It starts when segment 0 closes, so its busy time overlaps the pass. Each result register
 holds its value until the same segment closes in the next pass, which gives the detector a
 whole sample period for each segment. At 9 lanes it reads 72 values in that time.
 
 The figure ``sample_cycles`` of the power-virus run is the longest busy time that the
 chip's own ``SAMPLE_CYCLES`` register saw, and ``lost_samples`` is its ``LOST`` register.
+
+Sizing
+------
+
+The lane count NUM_LANES is the one sizing parameter, 6 to 9. It sets the chirp length
+(32 x NUM_LANES taps), the subband count (2 x NUM_LANES) and the macro count
+(NUM_LANES + 3). The chip was planned at about 31,000 standard cells with 8 lanes. The
+first synthesis of the whole chip, at the slow corner with the clock at 8.68 ns, gave
+these counts (pads and macros included, 50 and NUM_LANES + 3 of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_LANES
+     - Cells
+     - Registers
+   * - 6
+     - 33,302
+     - 5,047
+   * - 7
+     - 36,412
+     - 5,509
+   * - 8
+     - 39,379
+     - 5,926
+   * - 9
+     - 42,834
+     - 6,436
+
+A lane is about 3,200 cells (492 registers, four MACs, eight result registers and the
+result multiplexer), and the rest of the chip about 14,000: detector 3,200, combiner
+2,800, preamble search 2,200, sequencer 700, and the front end, host interface, registers
+and BIST. Six lanes come nearest the planned size, so NUM_LANES is 6. The chirp is then
+192 samples, the band has 12 subbands and the chip has nine macros. Nothing was added or
+removed to reach the size. The design works unchanged at 9 lanes, where the detector
+needs 72 reads per sample period and is busy for 76 cycles.
 
 Word widths
 -----------

@@ -1,7 +1,7 @@
 // Lane sequencer
 
 module corr_seq #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,7 +1,7 @@
 // Receiver chip with its pad ring
 
 module plcrx_chip #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  wire adc_clk,
   input  wire [11:0] adc_data,

@@ -3,7 +3,7 @@
 module spi_bridge
   import plcrx_pkg::*;
 #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

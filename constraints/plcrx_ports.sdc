@@ -62,7 +62,12 @@ if {$plcrx_mode eq "shift"} {
 # a bound of one functional core period and no hold check.
 set async_bound 8.68
 set_max_delay -from [get_ports {rst_n zc_in bist_en}] $async_bound
-set_false_path -hold -from [get_ports {rst_n zc_in bist_en}]
+set_false_path -hold -from [get_ports rst_n]
+
+# zc_in and bist_en also get a zero input delay against clk. The timer counts a register input
+# as constrained only with a clocked arrival, and the bound above still replaces the setup
+# check at their synchronizers. Their hold check stays, and needs no more than the pad's delay.
+set_input_delay {*}$core_clock 0.0 [get_ports {zc_in bist_en}]
 
 # rst_n and spi_cs_n switch the MISO pad's enable with no clock between. The host takes MISO
 # only from edge 33, and the next target drives the line one SCK period after spi_cs_n rises,

@@ -2,7 +2,7 @@ include = "signoff/plcrx.limits.toml"
 design = "design.json"
 
 [vars]
-flow = "build/flow/results/ihp-sg13g2/plcrx/base"
+flow = "build/flow/orfs/results/ihp-sg13g2/plcrx/base"
 
 [files]
 synth = "build/flow/synth/synth.v"
@@ -80,6 +80,15 @@ output_pct = [0.0, 25.0]
 [[timing.port]]
 name = "sts_*"
 output_pct = [0.0, 25.0]
+
+# Asynchronous inputs of clk: a zero input delay beside their bound
+[[timing.port]]
+name = "zc_in"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "bist_en"
+input_ns = [0.0, 0.0]
 
 # In shift mode the ADC and SPI pins are timed against clk, as every register is then on it
 [[timing.port]]

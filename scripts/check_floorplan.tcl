@@ -1,0 +1,511 @@
+# Floorplan and scan check
+
+# Targets of the floorplan
+set target_utilization 53.0
+set utilization_tolerance 2.0
+set keepout_um 250.0
+set scan_chains 2
+set top_signal_layer Metal5
+set lane_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set east_macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
+# Core supply pads on each edge: {VDD VSS IOVDD IOVSS}
+set supply_pads {
+  west  {0 0 1 1}
+  north {2 2 0 0}
+  east  {2 2 1 1}
+  south {2 2 0 0}
+}
+set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set pad_total 50
+
+set failures 0
+proc pass {message} {
+  puts "  pass  $message"
+}
+proc fail {message} {
+  puts "  FAIL  $message"
+  incr ::failures
+}
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+proc plain {name} {
+  string map {\\ ""} $name
+}
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Read the flow's settings
+proc flow_settings {path} {
+  set settings [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $file
+  return $settings
+}
+
+# Read the pins' edges from the specification's pin table
+proc spec_edges {path} {
+  set edges [dict create]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set at [lsearch -regexp $lines {^\s+\* - Pin\s*$}]
+  if {$at < 0} {
+    error "$path has no pin table"
+  }
+  set row {Pin}
+  foreach line [lrange $lines [expr {$at + 1}] end] {
+    if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+      if {[llength $row] >= 3} {
+        dict set edges [lindex $row 0] [lindex $row 2]
+      }
+      set row [list [string trim $cell]]
+    } elseif {[regexp {^\s+- (.*)$} $line -> cell]} {
+      lappend row [string trim $cell]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s} $line]} {
+      break
+    }
+  }
+  if {[llength $row] >= 3} {
+    dict set edges [lindex $row 0] [lindex $row 2]
+  }
+  dict unset edges Pin
+  set bits [dict create]
+  dict for {pin edge} $edges {
+    set pin [string map {` ""} $pin]
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pin -> base high low]} {
+      for {set i $low} {$i <= $high} {incr i} {
+        dict set bits "$base\[$i\]" $edge
+      }
+    } elseif {[regexp {^\w+$} $pin]} {
+      dict set bits $pin $edge
+    } else {
+      error "cannot read pin $pin in $path"
+    }
+  }
+  if {[dict size $bits] == 0} {
+    error "$path lists no pins"
+  }
+  return $bits
+}
+
+# Return the edge of the die nearest to a box
+proc nearest_edge {box die} {
+  set gaps [list \
+    west [expr {[$box xMin] - [$die xMin]}] \
+    east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] \
+    north [expr {[$die yMax] - [$box yMax]}]]
+  set best ""
+  foreach {edge gap} $gaps {
+    if {$best eq "" || $gap < $least} {
+      set best $edge
+      set least $gap
+    }
+  }
+  return $best
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# Follow a scan path from a net through buffers to its next scan element
+proc scan_next {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[string match sg13g2_IOPad*Out* $master] && $pin eq "c2p" && [pad_port $inst] in $::scan_outputs} {
+        lappend found [list pad $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return the port on a pad's outside pin
+proc pad_port {pad} {
+  set iterm [$pad findITerm pad]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach bterm [[$iterm getNet] getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach pin {Q p2c} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc port_pad {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+if {[catch {
+  set def_file [need DEF_FILE]
+  set spec_file [need SPEC_FILE]
+  set flow_config [need FLOW_CONFIG]
+  set growth [expr {[info exists ::env(CELL_GROWTH)] && $::env(CELL_GROWTH) ne "" ? double($::env(CELL_GROWTH)) : 1.0}]
+
+  # Read the layout
+  puts "Reading [llength [need LEF_FILES]] LEF files and $def_file"
+  foreach lef [need LEF_FILES] {
+    read_lef $lef
+  }
+  read_def $def_file
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  puts [format "Die %.1f x %.1f um, core %.1f x %.1f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
+  # Check the flow's settings
+  puts "Flow settings in $flow_config"
+  set settings [flow_settings $flow_config]
+  foreach {name wanted} [list CORE_UTILIZATION_TARGET [expr {int($target_utilization)}] KEEPOUT_UM [expr {int($keepout_um)}] \
+                           SCAN_CHAINS $scan_chains MAX_ROUTING_LAYER $top_signal_layer] {
+    if {![dict exists $settings $name]} {
+      fail "$name is not set"
+    } elseif {[dict get $settings $name] ne $wanted} {
+      fail "$name is [dict get $settings $name], not $wanted"
+    } else {
+      pass "$name = $wanted"
+    }
+  }
+
+  # Check that the die is square
+  puts "Die"
+  if {[$die dx] == [$die dy]} {
+    pass "square"
+  } else {
+    fail [format "not square: %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+  }
+
+  # Sum the cell and macro areas
+  puts "Utilization"
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP" \
+                && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * ($cells * $growth + $macros) / $core_area}]
+  set message [format "%.1f%% (cells %.0f um2 x %.2f, macros %.0f um2, core %.0f um2), target %.0f%% +/- %.0f" \
+                 $utilization $cells $growth $macros $core_area $target_utilization $utilization_tolerance]
+  if {abs($utilization - $target_utilization) <= $utilization_tolerance} {
+    pass $message
+  } else {
+    fail $message
+  }
+
+  # Check the keep-out at the north-east core corner
+  puts "Keep-out"
+  set size [$block micronsToDbu $keepout_um]
+  set x1 [$core xMax]
+  set y1 [$core yMax]
+  set x0 [expr {$x1 - $size}]
+  set y0 [expr {$y1 - $size}]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
+      lappend inside [plain [$inst getName]]
+    }
+  }
+  if {[llength $inside]} {
+    fail "[llength $inside] instances lie in the keep-out, such as [lrange $inside 0 2]"
+  } else {
+    pass "no instance"
+  }
+  set wired {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+          lappend wired [plain [$net getName]]
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[overlaps $shape $x0 $y0 $x1 $y1]} {
+          lappend wired [plain [$net getName]]
+          break
+        }
+      }
+    }
+  }
+  set wired [lsort -unique $wired]
+  if {[llength $wired]} {
+    fail "[llength $wired] nets are wired in the keep-out, such as [lrange $wired 0 2]"
+  } else {
+    pass "no wire"
+  }
+
+  # Check each pad's edge against the pin table and the supply plan
+  puts "Pads"
+  set wanted [spec_edges $spec_file]
+  set misplaced {}
+  dict for {port edge} $wanted {
+    set pad [port_pad $block $port]
+    if {$pad eq "NULL"} {
+      lappend misplaced "$port has no pad"
+    } elseif {[set side [nearest_edge [$pad getBBox] $die]] ne $edge} {
+      lappend misplaced "$port is on the $side edge, not the $edge"
+    }
+  }
+  if {[llength $misplaced]} {
+    fail "[llength $misplaced] of [dict size $wanted] signal pads: [join [lrange $misplaced 0 3] {; }]"
+  } else {
+    pass "[dict size $wanted] signal pads on their edges"
+  }
+  set counted [dict create]
+  set pads 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    incr pads
+    if {$master in $supply_masters} {
+      dict incr counted "[nearest_edge [$inst getBBox] $die] $master"
+    }
+  }
+  dict for {edge counts} $supply_pads {
+    foreach master $supply_masters count $counts {
+      set found [expr {[dict exists $counted "$edge $master"] ? [dict get $counted "$edge $master"] : 0}]
+      if {$found != $count} {
+        fail "$found $master on the $edge edge, not $count"
+      }
+    }
+  }
+  pass "supply pads counted on every edge"
+  if {$pads == $pad_total} {
+    pass "$pads pads"
+  } else {
+    fail "$pads pads, not $pad_total"
+  }
+
+  # Check macro orientations
+  puts "Macros"
+  set lanes {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set orient [$inst getOrient]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$orient ni {R0 MX}} {
+      fail "[plain [$inst getName]] is placed $orient, not R0 or MX"
+    }
+    if {$master eq $lane_macro} {
+      lappend lanes [list [[$inst getBBox] yMin] $inst]
+    } elseif {$master ni $east_macros} {
+      fail "[plain [$inst getName]] is an unexpected macro $master"
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set pairs 0
+  for {set i 0} {$i + 1 < [llength $lanes]} {incr i 2} {
+    set lower [lindex $lanes $i 1]
+    set upper [lindex $lanes [expr {$i + 1}] 1]
+    set names "[plain [$lower getName]] and [plain [$upper getName]]"
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+      fail "$names are [$lower getOrient] and [$upper getOrient], not MX below R0"
+    } elseif {[[$upper getBBox] yMin] <= [[$lower getBBox] yMax]} {
+      fail "$names leave no channel between them"
+    } else {
+      incr pairs
+    }
+  }
+  pass "[llength $lanes] lane macros, $pairs facing pairs checked"
+
+  # Trace the scan chains from scan_in to scan_out
+  puts "Scan chains"
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set ::scan_outputs {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend ::scan_outputs "scan_out\[$chain\]"
+  }
+  set lengths {}
+  set stitched 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pad [port_pad $block "scan_in\[$chain\]"]
+    if {$pad eq "NULL" || [output_net $pad] eq "NULL" || ![llength [scan_next [output_net $pad]]]} {
+      lappend lengths 0
+      continue
+    }
+    incr stitched
+    set net [output_net $pad]
+    set flops 0
+    set latches 0
+    set last ""
+    set end ""
+    set visited [dict create]
+    while {1} {
+      set next [scan_next $net]
+      if {[llength $next] != 1} {
+        fail "chain $chain branches or stops after [expr {$last eq {} ? {its input} : [plain [$last getName]]}] ([llength $next] next elements)"
+        break
+      }
+      lassign [lindex $next 0] kind inst
+      if {[dict exists $visited [$inst getName]]} {
+        fail "chain $chain loops at [plain [$inst getName]]"
+        break
+      }
+      dict set visited [$inst getName] 1
+      if {$kind eq "pad"} {
+        set end $inst
+        break
+      }
+      if {$kind eq "flop"} {
+        incr flops
+        set last $inst
+      } else {
+        incr latches
+      }
+      set net [output_net $inst]
+      if {$net eq "NULL"} {
+        fail "chain $chain stops at [plain [$inst getName]], whose output is open"
+        break
+      }
+    }
+    lappend lengths $flops
+    if {$end ne ""} {
+      set expected [port_pad $block "scan_out\[$chain\]"]
+      if {$end ne $expected} {
+        fail "chain $chain ends at pad [plain [$end getName]], not at scan_out\[$chain\]"
+      } elseif {$last ne "" && [string match *stage1* [plain [$last getName]]]} {
+        fail "chain $chain ends on a synchronizer's first stage, [plain [$last getName]]"
+      } else {
+        pass "chain $chain: $flops flops, $latches lockup latches"
+      }
+    }
+  }
+  if {$stitched == 0} {
+    puts "  note  the scan chains are not stitched yet, so they are not judged"
+  } else {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest <= 1} {
+      pass "chains balanced within one flop ([join $lengths {, }])"
+    } else {
+      fail "chains unbalanced: [join $lengths {, }] flops"
+    }
+    set total [tcl::mathop::+ {*}$lengths]
+    if {$total == $scan_flops} {
+      pass "all $scan_flops scan flops on a chain"
+    } else {
+      fail "$total of $scan_flops scan flops on the chains"
+    }
+  }
+
+  # Check the layers of the signal wiring
+  puts "Routing layers"
+  set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+  set wired 0
+  set above {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr wired
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend above [plain [$net getName]]
+        break
+      }
+    }
+  }
+  if {$wired == 0} {
+    puts "  note  no signal net is routed yet"
+  } elseif {[llength $above]} {
+    fail "[llength $above] signal nets are wired above $top_signal_layer, such as [lrange $above 0 2]"
+  } else {
+    pass "$wired routed signal nets stay on $top_signal_layer and below"
+  }
+} message]} {
+  puts "ERROR: $message"
+  exit 2
+}
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: passed"
+exit 0

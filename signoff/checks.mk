@@ -1,0 +1,135 @@
+# Own sign-off checks and the CI steps
+
+CHECKS_DIR = build/sdc
+CI_DIR = build/ci
+CHECKS_FAIL_DIR = $(CHECKS_DIR)/cases
+SIGNOFF_CONFIG = signoff/plcrx.toml
+SIGNOFF_OUT ?= build/signoff/plcrx
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LAYOUT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
+  $(KIT_LEF)/bondpad_70x70.lef $(foreach m,$(SRAM_MACROS),$(SRAM_LEF)/$(m).lef)
+CELL_GROWTH_SETTING = $(shell sed -n 's/^export CELL_GROWTH *= *//p' flow/config.mk)
+OPENROAD_CHECK = openroad -no_init -no_splash -exit
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Run a check that must fail, and show that it failed with the expected message
+define expect_failure
+	@mkdir -p $(CHECKS_FAIL_DIR)
+	@$(CHECK_MAKE) $(1) > $(CHECKS_FAIL_DIR)/$(2).log 2>&1; status=$$?; \
+	grep -v '^\[' $(CHECKS_FAIL_DIR)/$(2).log | tail -8; \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECKS_FAIL_DIR)/$(2).log; then echo "$(2): failed as it must"; \
+	else echo "$(2): the check did not fail with '$(3)'"; exit 1; fi
+endef
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+PLACED_STAGE ?= 3_3_place_gp
+PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
+FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+
+.PHONY: check-floorplan check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+
+# Placed layout as DEF, for the checks that read it
+$(PLACED_DEF): $(STAMPS)/gp.done
+	mkdir -p $(CHECKS_DIR)
+	ODB_FILE=$(abspath $(RESULTS)/$(PLACED_STAGE).odb) DEF_FILE=$(abspath $@) \
+	  $(call run_layout_script,flow/write_def.tcl,$(PLACED_STAGE)_def)
+
+# Floorplan and scan targets on the placed layout, or on any DEF given as FLOORPLAN_DEF
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_GROWTH ?= $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),$(CELL_GROWTH_SETTING),1.0)
+check-floorplan: $(FLOORPLAN_DEF)
+	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG=flow/config.mk \
+	  CELL_GROWTH=$(FLOORPLAN_GROWTH) LEF_FILES="$(LAYOUT_LEFS)" \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a placed layout with a rotated east macro
+check-floorplan-case: $(PLACED_DEF)
+	mkdir -p $(CHECKS_FAIL_DIR)
+	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) > $(CHECKS_FAIL_DIR)/rotated_macro.def
+	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/rotated_macro.def \
+	  FLOORPLAN_GROWTH=$(CELL_GROWTH_SETTING),floorplan_rotated_macro,is placed R90)
+
+# TopMetal2 spacing of wide lines on the GDS
+TM2_GDS ?= $(FINAL_GDS)
+check-tm2:
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TM2_GDS)
+
+check-tm2-case:
+	$(call expect_failure,check-tm2 TM2_GDS=tests/cases/tm2_close_straps.cif,tm2_close_straps,places under 5 um)
+
+# Supply drop at the clock buffers, from the sign-off run's node voltages
+CLOCK_IR_DIR ?= $(SIGNOFF_OUT)
+check-clock-ir:
+	python3 scripts/check_clock_ir.py $(CLOCK_IR_DIR)/layout/final.def $(CLOCK_IR_DIR)/ir
+
+check-clock-ir-case:
+	$(call expect_failure,check-clock-ir CLOCK_IR_DIR=tests/cases/clock_ir_hot_buffer,clock_ir_hot_buffer,tree cells over 14.4 mV)
+
+# Clock slew at every pin of the tree, and skew and insertion delay, at each mode and corner
+CLOCK_MODES = func shift bist
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+define each_mode_and_corner
+	rm -f $(2)
+	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(LAYOUT_LEFS)" \
+	    EXTRA_SDC=$(EXTRA_SDC) REPORT=$(2) $(OPENROAD_CHECK) $(1) > $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log | tail -12; \
+	  test $$status -eq 0 || failed=1; \
+	done; done; test $$failed -eq 0
+endef
+
+check-clock-slew:
+	mkdir -p $(CHECKS_DIR)
+	$(call each_mode_and_corner,scripts/check_clock_slew.tcl,$(CHECKS_DIR)/clock_slew.txt)
+
+# The slew check must fail under a clock path limit that no tree meets
+check-clock-slew-case:
+	$(call expect_failure,check-clock-slew EXTRA_SDC=tests/cases/clock_slew_limit.sdc CLOCK_MODES=func \
+	  CLOCK_CORNERS=typ_1p20V_25C,clock_slew_limit,limit 0.010 ns)
+
+check-clock-report:
+	mkdir -p $(CHECKS_DIR)
+	$(call each_mode_and_corner,scripts/report_clocks.tcl,$(CHECKS_DIR)/clock_report.txt)
+
+# The report must fail on a layout without parasitics
+check-clock-report-case:
+	mkdir -p $(CHECKS_FAIL_DIR)/no_parasitics
+	$(call expect_failure,check-clock-report CLOCK_SPEF_DIR=$(CHECKS_FAIL_DIR)/no_parasitics \
+	  CLOCK_MODES=func CLOCK_CORNERS=typ_1p20V_25C,clock_report_no_parasitics,typ_1p20V_25C.spef is missing)
+
+# Every own check on the final layout, after a whole sign-off run
+own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report
+
+checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case
+
+# CI: bench, flow through global placement, equivalence, early sign-off, floorplan
+CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(CHECK_MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
+
+ci-gp: $(STAMPS)/gp.done
+
+ci-equiv:
+	$(CHECK_MAKE) equiv
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+ci-floorplan: check-floorplan check-floorplan-case

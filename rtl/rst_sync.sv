@@ -18,6 +18,13 @@ module rst_sync (
   );
 
   // Bypass the synchronizer in test mode so that rst_n alone controls every register.
-  assign rst_out_n = test_mode ? rst_n : released;
+  // The mux is a kit cell so that synthesis keeps one select and rst_n stays off the
+  // reset tree in functional mode.
+  sg13g2_mux2_2 u_mux (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -19,6 +19,7 @@ module spi_target (
 );
 
   logic        frame_rst_n;
+  logic        frame_select_n;
   logic [6:0]  edge_count;
   logic [30:0] shift_in;
   logic        frame_write;
@@ -27,7 +28,15 @@ module spi_target (
 
   // The domain is held in reset between frames and released by the falling edge of
   // spi_cs_n, because SCK runs only during frames and could not release a synchronizer.
-  assign frame_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
+  assign frame_select_n = rst_n && !spi_cs_n;
+
+  // Keep the test bypass a kit mux so that synthesis does not fold it into the gate.
+  sg13g2_mux2_2 u_reset_mux (
+    .A0 (frame_select_n),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (frame_rst_n)
+  );
 
   assign spi_miso_enable = rst_n && !spi_cs_n;
   assign spi_miso = shift_out[31];

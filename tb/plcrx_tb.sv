@@ -1,0 +1,1494 @@
+// Receiver chip testbench
+
+`timescale 1ns / 1ps
+
+module plcrx_tb;
+
+  import plcrx_model_pkg::*;
+
+  localparam real PI = 3.14159265358979;
+  localparam real SCK_HALF = 25.0;
+  localparam real ADC_PERIOD = 833.3;
+
+  // Chip pins
+  logic clk = 0;
+  logic rst_n = 0;
+  logic adc_clk = 0;
+  logic [11:0] adc_data = 0;
+  wire [3:0] afe_gain;
+  wire afe_en;
+  logic zc_in = 0;
+  logic spi_sck = 0;
+  logic spi_cs_n = 1;
+  logic spi_mosi = 0;
+  wire spi_miso;
+  wire sts_irq;
+  wire sts_lock;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic bist_en = 0;
+  logic [1:0] scan_in = 0;
+  wire [1:0] scan_out;
+
+  // Pull spi_miso weakly, so a released pin reads the pull value
+  logic miso_pull = 0;
+  assign (weak0, weak1) spi_miso = miso_pull;
+
+  plcrx_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .adc_clk(adc_clk),
+    .adc_data(adc_data),
+    .afe_gain(afe_gain),
+    .afe_en(afe_en),
+    .zc_in(zc_in),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .sts_irq(sts_irq),
+    .sts_lock(sts_lock),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bist_en(bist_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "rx_frame";
+  real period_ns = 8.68;
+  int errors = 0;
+  int checks = 0;
+  bit reset_done = 0;
+  plcrx_model model;
+
+  // Error reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ADC clock schedule, one entry per rising edge
+  real adc_period = ADC_PERIOD;
+  real adc_jitter = 0.0;
+  real adc_times[$];
+  int unsigned adc_random = 1;
+  int adc_edges = 0;
+  int adc_values[int];
+  int sample_plan[$];
+  int idle_mode = 0;
+  int noise_amplitude = 60;
+  int dc_level = 120;
+  bit adc_running = 1;
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state = state * 1664525 + 1013904223;
+    return state;
+  endfunction
+
+  function automatic real edge_time(int index);
+    while (adc_times.size() <= index) begin
+      real step = adc_period;
+      if (adc_jitter > 0.0) step += adc_jitter * (real'(next_random(adc_random) % 2001) / 1000.0 - 1.0);
+      adc_times.push_back(adc_times[adc_times.size() - 1] + step);
+    end
+    return adc_times[index];
+  endfunction
+
+  // Change the period from the edge after the next one on
+  function automatic void set_adc_period(real period, real jitter);
+    while (adc_times.size() > adc_edges + 1) void'(adc_times.pop_back());
+    adc_period = period;
+    adc_jitter = jitter;
+  endfunction
+
+  function automatic int clip12(real value);
+    int rounded = $rtoi($floor(value + 0.5));
+    if (rounded > 2047) return 2047;
+    if (rounded < -2048) return -2048;
+    return rounded;
+  endfunction
+
+  function automatic int noise();
+    if (noise_amplitude == 0) return 0;
+    return int'($urandom_range(2 * noise_amplitude, 0)) - noise_amplitude;
+  endfunction
+
+  function automatic int idle_sample();
+    case (idle_mode)
+      1: return int'($urandom_range(4095, 0)) - 2048;
+      2: return (int'($urandom_range(1, 0)) != 0) ? 2047 : -2048;
+      default: return clip12(real'(dc_level + noise()));
+    endcase
+  endfunction
+
+  // Accepted samples go to the model as they arrive
+  int accept_from = -1;
+  int accept_to = -1;
+  bit zc_pending = 0;
+  bit trace = 0;
+  bit model_locked[$];
+  int lock_pin_rises = 0;
+  bit lock_monitor = 0;
+  event adc_rise;
+
+  initial begin
+    adc_random = 32'h1234_5678 ^ test_name.len();
+    adc_times.push_back(400.0);
+    forever begin
+      real rise;
+      real next_rise;
+      int value;
+      rise = edge_time(adc_edges);
+      #(rise - $realtime);
+      adc_clk = 1;
+      value = $signed(adc_data);
+      adc_values[adc_edges] = value;
+      if (lock_monitor) check_lock_pin();
+      if (accept_from >= 0 && adc_edges >= accept_from && (accept_to < 0 || adc_edges <= accept_to)) begin
+        model.pass(value, zc_pending);
+        zc_pending = 0;
+        if (trace) $display("pass %0d o %0d sample %0d U %0d D %0d P %0d state %0d blank %0d/%0d at %0.1f", model.pass_count - 1,
+                            (model.pass_count - 1) % model.chirp_len, value, model.last_up, model.last_down,
+                            model.preamble[(model.pass_count - 1) % model.chirp_len], model.state, model.last_blank, model.blank_en, $realtime);
+        model_locked.push_back(model.state != SEARCH);
+      end
+      -> adc_rise;
+      adc_edges++;
+      next_rise = edge_time(adc_edges);
+      #((next_rise - rise) / 2.0);
+      adc_clk = 0;
+      value = (sample_plan.size() > 0) ? sample_plan.pop_front() : idle_sample();
+      adc_data = 12'(value);
+    end
+  end
+
+  // sts_lock against the model, with a few passes of latency
+  function automatic void check_lock_pin();
+    int size = model_locked.size();
+    if (size < 5) return;
+    if (model_locked[size - 1] == model_locked[size - 2] && model_locked[size - 2] == model_locked[size - 3] &&
+        model_locked[size - 3] == model_locked[size - 4]) begin
+      checks++;
+      if (sts_lock !== model_locked[size - 1])
+        fail($sformatf("sts_lock %b while the model has been %s for 4 passes (pass %0d)", sts_lock,
+                       model_locked[size - 1] ? "locked" : "searching", model.pass_count));
+    end
+  endfunction
+
+  always @(posedge sts_lock) if (reset_done && !bist_en) lock_pin_rises++;
+
+  always @(sts_lock) if (trace) $display("sts_lock %b at pass %0d", sts_lock, model.pass_count);
+
+  // Released spi_miso reads the pull in both directions
+  task automatic check_miso_released(string where);
+    bit saved = miso_pull;
+    miso_pull = 0;
+    #0.5;
+    checks++;
+    if (spi_miso !== 1'b0) fail($sformatf("spi_miso driven (%b) %s, pull low", spi_miso, where));
+    miso_pull = 1;
+    #0.5;
+    if (spi_miso !== 1'b1) fail($sformatf("spi_miso driven (%b) %s, pull high", spi_miso, where));
+    miso_pull = saved;
+  endtask
+
+  // Watch spi_miso between frames
+  initial begin
+    forever begin
+      #997;
+      if (reset_done && spi_cs_n) begin
+        miso_pull = ~miso_pull;
+        #0.5;
+        if (spi_cs_n && spi_miso !== miso_pull) fail($sformatf("spi_miso %b with spi_cs_n high", spi_miso));
+      end
+    end
+  end
+
+  // SPI host, mode 0 at 20 MHz
+  bit spi_busy = 0;
+  real release_after = 30.0;
+
+  // Host frames go through a queue to one process. The helpers are class methods, so each exists once
+  typedef struct {
+    bit write;
+    int address;
+    bit [31:0] data;
+    int edges;
+  } spi_request_t;
+
+  spi_request_t spi_requests[$];
+  bit [31:0] spi_results[int];
+  int spi_completed = 0;
+
+  class host;
+    static int issued = 0;
+
+    static task frame(input bit write, input int address, input bit [31:0] data, output bit [31:0] read_data,
+                      input int edges = 0);
+      spi_request_t request;
+      int ticket;
+      ticket = issued;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      request.edges = (edges != 0) ? edges : (write ? 48 : 64);
+      issued++;
+      spi_requests.push_back(request);
+      wait (spi_completed > ticket);
+      read_data = spi_results[ticket];
+      spi_results.delete(ticket);
+    endtask
+
+    static task write(int address, bit [31:0] data);
+      bit [31:0] unused;
+      frame(1, address, data, unused);
+      if (address < 'h20) model.set_register(address, data);
+    endtask
+
+    static task read(int address, output bit [31:0] data);
+      frame(0, address, 0, data);
+    endtask
+
+    static function void check(string what, longint actual, longint expected);
+      checks++;
+      if (actual != expected) fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, actual, expected));
+    endfunction
+
+    static task expect_word(int address, bit [31:0] expected, string what, bit [31:0] mask = 32'hFFFF_FFFF);
+      bit [31:0] data;
+      read(address, data);
+      check($sformatf("%s (0x%04h)", what, address), data & mask, expected & mask);
+    endtask
+
+    // Rising edge 48 of a write at a set time after an ADC edge
+    static task write_at(int address, bit [31:0] data, int edge_index, real offset);
+      real start;
+      while (spi_busy || spi_requests.size() > 0) #10;
+      start = edge_time(edge_index) + offset - (30.0 + 47.0 * 50.0 + SCK_HALF);
+      if (start < $realtime) fail($sformatf("timed write to 0x%0h is late by %0.1f ns (edge %0d, now at edge %0d)", address, $realtime - start, edge_index, adc_edges));
+      else #(start - $realtime);
+      if (trace) $display("timed write 0x%0h starts at %0.1f for edge %0d at %0.1f", address, $realtime, edge_index,
+                          edge_time(edge_index));
+      write(address, data);
+      if (trace) $display("timed write 0x%0h done at %0.1f", address, $realtime);
+    endtask
+
+    static task read_slots(int lane, output bit [31:0] slots[32]);
+      for (int i = 0; i < 32; i++) read(LANE_BASE + 64 * lane + 32 + i, slots[i]);
+    endtask
+  endclass
+
+  initial begin
+    forever begin
+      spi_request_t request;
+      bit [63:0] frame_bits;
+      bit [31:0] read_data;
+      wait (spi_requests.size() > 0);
+      request = spi_requests.pop_front();
+      frame_bits = {request.write, 15'(request.address), request.write ? request.data : 32'h0, 16'h0};
+      spi_busy = 1;
+      read_data = 0;
+      spi_cs_n = 0;
+      #30;
+      for (int edge_number = 1; edge_number <= request.edges; edge_number++) begin
+        spi_mosi = (edge_number <= 64) ? frame_bits[64 - edge_number] : 1'b0;
+        #24;
+        if (!request.write && edge_number >= 33 && edge_number <= 64) read_data = {read_data[30:0], spi_miso === 1'b1};
+        if (!request.write && edge_number <= 32 && reset_done && rst_n && spi_miso !== 1'b0)
+          fail($sformatf("spi_miso %b before the data phase, edge %0d, address 0x%0h", spi_miso, edge_number,
+                         request.address));
+        #1;
+        spi_sck = 1;
+        if (edge_number == request.edges && release_after < SCK_HALF) begin
+          #(release_after);
+          spi_cs_n = 1;
+          #(SCK_HALF - release_after);
+          spi_sck = 0;
+        end else begin
+          #(SCK_HALF);
+          spi_sck = 0;
+        end
+      end
+      if (!spi_cs_n) begin
+        #(release_after - SCK_HALF);
+        spi_cs_n = 1;
+      end
+      spi_mosi = 0;
+      #1;
+      if (rst_n) check_miso_released($sformatf("1 ns after the frame to 0x%0h ended", request.address));
+      #49;
+      spi_results[spi_completed] = read_data;
+      spi_completed++;
+      spi_busy = 0;
+    end
+  end
+
+  // First ADC edge that a timed write can still reach
+  function automatic int write_edge();
+    int index = adc_edges;
+    while (edge_time(index) + 60.0 - (30.0 + 47.0 * 50.0 + SCK_HALF) < $realtime + 100.0) index++;
+    return index;
+  endfunction
+
+  // Enable or stop reception at a known sample
+  task automatic rx_enable_at(int edge_index, bit [31:0] ctrl);
+    accept_from = edge_index + 1;
+    accept_to = -1;
+    model.clear();
+    model_locked.delete();
+    host::write_at(REG_CTRL, ctrl, edge_index, 60.0);
+  endtask
+
+  task automatic rx_disable_at(int edge_index, bit [31:0] ctrl);
+    accept_to = edge_index;
+    host::write_at(REG_CTRL, ctrl, edge_index, 60.0);
+  endtask
+
+  task automatic wait_edge(int edge_index);
+    while (adc_edges <= edge_index) @(adc_rise);
+  endtask
+
+  // Chip reset, host waits one SCK period after it
+  task automatic chip_reset(real length);
+    rst_n = 0;
+    #(length);
+    rst_n = 1;
+    #55;
+  endtask
+
+  task automatic check_reset_outputs(string where);
+    checks++;
+    if (sts_irq !== 1'b0) fail($sformatf("sts_irq %b %s", sts_irq, where));
+    if (sts_lock !== 1'b0) fail($sformatf("sts_lock %b %s", sts_lock, where));
+    if (afe_en !== 1'b0) fail($sformatf("afe_en %b %s", afe_en, where));
+    if (afe_gain !== 4'd0) fail($sformatf("afe_gain %b %s", afe_gain, where));
+    if (scan_out !== 2'b00) fail($sformatf("scan_out %b %s", scan_out, where));
+  endtask
+
+  // Chirp taps and samples
+  real f_low = 0.05;
+  real f_high = 0.22;
+
+  function automatic real chirp_phase(bit down, int t);
+    real start = down ? f_high : f_low;
+    real slope = (down ? (f_low - f_high) : (f_high - f_low)) / real'(model.chirp_len);
+    return 2.0 * PI * (start * t + 0.5 * slope * t * t);
+  endfunction
+
+  function automatic int round_real(real value);
+    return $rtoi($floor(value + 0.5));
+  endfunction
+
+  function automatic bit [31:0] chirp_tap_word(int k, bit [7:0] spare);
+    int t = model.chirp_len - 1 - k;
+    int up_i = round_real(31.0 * $cos(chirp_phase(0, t)));
+    int up_q = round_real(31.0 * $sin(chirp_phase(0, t)));
+    int down_i = round_real(31.0 * $cos(chirp_phase(1, t)));
+    int down_q = round_real(31.0 * $sin(chirp_phase(1, t)));
+    return {spare[7:6], 6'(down_q), spare[5:4], 6'(down_i), spare[3:2], 6'(up_q), spare[1:0], 6'(up_i)};
+  endfunction
+
+  // Alternate the extreme tap values word by word for the most toggling
+  function automatic bit [31:0] toggle_tap_word(int k);
+    bit [15:0] up = (k % 2 == 0) ? 16'hE0E0 : 16'h1F1F;
+    bit [15:0] down = (k % 4 < 2) ? 16'h1FE0 : 16'hE01F;
+    return {down, up};
+  endfunction
+
+  task automatic load_taps(int kind);
+    for (int lane = 0; lane < model.num_lanes; lane++) begin
+      for (int word = 0; word < 32; word++) begin
+        int k = 32 * lane + word;
+        bit [31:0] value = (kind == 0) ? chirp_tap_word(k, 8'(k * 37)) : toggle_tap_word(k);
+        host::write(LANE_BASE + 64 * lane + word, value);
+        model.set_lane_word(lane, word, value);
+      end
+    end
+  endtask
+
+  task automatic load_mask(int node, bit [31:0] value);
+    host::write(MASK_BASE + node, value);
+    model.mask_words[node] = value;
+  endtask
+
+  function automatic void add_chirp(bit down, real amplitude, real theta);
+    for (int t = 0; t < model.chirp_len; t++)
+      sample_plan.push_back(clip12(dc_level + amplitude * $cos(chirp_phase(down, t) + theta) + noise()));
+  endfunction
+
+  function automatic void add_noise(int count);
+    for (int i = 0; i < count; i++) sample_plan.push_back(clip12(real'(dc_level + noise())));
+  endfunction
+
+  // Frame builder: preamble, sync and data chirps
+  int frame_bits[$];
+
+  function automatic void add_frame(int preamble, int sync_chirps, int symbols, int repeats, real amplitude);
+    frame_bits.delete();
+    for (int s = 0; s < symbols; s++) frame_bits.push_back($urandom_range(1, 0));
+    for (int i = 0; i < preamble; i++) add_chirp(0, amplitude, 0.3 * i);
+    for (int i = 0; i < sync_chirps; i++) add_chirp(1, amplitude, 0.7 + 0.2 * i);
+    for (int r = 0; r < repeats; r++)
+      for (int s = 0; s < symbols; s++) add_chirp(frame_bits[s] == 0, amplitude, 1.1 * s + 0.4 * r);
+  endfunction
+
+  // Wait until the planned samples have all been sent
+  task automatic wait_plan_sent();
+    while (sample_plan.size() > 0) @(adc_rise);
+  endtask
+
+  // Lane sample slots against the model window, at any rotation
+  function automatic bit slots_match(bit [31:0] slots[32], plcrx_model reference, int lane);
+    for (int rotation = 0; rotation < 32; rotation++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        bit same = 1;
+        for (int j = 0; j < 32 && same; j++) begin
+          int slot = direction ? (rotation - j + 32) % 32 : (rotation + j) % 32;
+          if (slots[slot][12:0] != reference.window_word(32 * lane + j)[12:0]) same = 0;
+        end
+        if (same) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Front end replay of one candidate sample sequence
+  function automatic plcrx_model replay(int first, int last, int gap_start, int gap_length);
+    plcrx_model reference = new();
+    reference.frontend_only = 1;
+    reference.set_register(REG_CTRL, {30'd0, model.blank_en, 1'b1});
+    reference.dc_shift = model.dc_shift;
+    reference.factor = model.factor;
+    reference.env_shift = model.env_shift;
+    reference.holdoff = model.holdoff;
+    reference.floor_level = model.floor_level;
+    for (int i = first; i <= last; i++)
+      if (i < gap_start || i >= gap_start + gap_length) reference.pass(adc_values[i]);
+    return reference;
+  endfunction
+
+  // Test selection and top-level sequence
+  real watchdog_us = 4000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    model = new();
+    case (test_name)
+      "virus": watchdog_us = 5000.0;
+      "resets": watchdog_us = 9000.0;
+      default: watchdog_us = 8000.0;
+    endcase
+    #(watchdog_us * 1000.0);
+    $display("ERROR %0.1f ns: watchdog after %0.0f us", $realtime, watchdog_us);
+    errors++;
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  // Print STATUS changes while tracing
+  initial begin
+    bit [31:0] status;
+    bit [31:0] last_status;
+    #1;
+    if ($test$plusargs("trace_status")) begin
+      last_status = 32'hFFFF_FFFF;
+      forever begin
+        wait (reset_done);
+        #2000;
+        if (!spi_busy && spi_requests.size() == 0 && accept_from >= 0 && accept_to < 0) begin
+          host::read(REG_STATUS, status);
+          if (status != last_status) $display("STATUS 0x%08h at pass %0d, model 0x%08h", status, model.pass_count,
+                                              model.status());
+          last_status = status;
+        end
+      end
+    end
+  end
+
+  initial begin
+    $display("Run %s, core clock %0.3f ns", test_name, period_ns);
+    #1;
+    case (test_name)
+      "rx_frame": test_rx_frame(0);
+      "full_scale": test_rx_frame(1);
+      "blanking": test_blanking();
+      "access": test_access();
+      "resets": test_resets();
+      "spi_edge": test_spi_edge();
+      "gain": test_gain();
+      "crossing": test_crossing();
+      "preamble_age": test_preamble_age();
+      "bist": test_bist();
+      "virus": test_virus();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("Run %s: %0d checks, %0d errors", test_name, checks, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  // Reset from power-up and check the outputs
+  task automatic power_up();
+    rst_n = 0;
+    #150;
+    check_reset_outputs("in reset");
+    check_miso_released("in reset");
+    rst_n = 1;
+    #55;
+    reset_done = 1;
+    check_reset_outputs("after reset");
+    read_lanes();
+  endtask
+
+  function automatic bit [31:0] id_value();
+    return {16'h504C, 8'(model.num_lanes), 8'h01};
+  endfunction
+
+  // Lane count from ID
+  task automatic read_lanes();
+    bit [31:0] id;
+    host::read(REG_ID, id);
+    checks++;
+    if (id[31:16] != 16'h504C || id[7:0] != 8'h01 || id[15:8] < 6 || id[15:8] > 9) fail($sformatf("ID 0x%08h", id));
+    else model.set_lanes(id[15:8]);
+  endtask
+
+  // Register words from their fields
+  function automatic bit [31:0] frame_word(int pre_min, int sync_chirps, int symbols, int repeats, int blank_weight);
+    return {5'd0, 3'(blank_weight), 4'(repeats), 3'd0, 9'(symbols - 1), 4'(sync_chirps), 4'(pre_min)};
+  endfunction
+
+  function automatic bit [31:0] scale_word(int energy_shift, int soft_shift, int pre_age);
+    return {12'd0, 4'(pre_age), 3'd0, 5'(soft_shift), 2'd0, 6'(energy_shift)};
+  endfunction
+
+  function automatic bit [31:0] blank_word(int factor, int env_shift, int holdoff, int floor_level);
+    return {4'd0, 12'(floor_level), 8'(holdoff), 4'(env_shift), 4'(factor)};
+  endfunction
+
+  // Registers as a receive run sets them
+  task automatic configure_receiver(bit [31:0] frame, bit [31:0] scale, bit [31:0] lock_threshold, bit [31:0] blank);
+    host::write(REG_DC, 32'd5);
+    host::write(REG_BLANK, blank);
+    host::write(REG_NODE, 32'd77);
+    host::write(REG_SCALE, scale);
+    host::write(REG_FRAME, frame);
+    host::write(REG_LOCK_TH, lock_threshold);
+  endtask
+
+  // Results of a finished reception against the model
+  task automatic check_reception(string what, int preamble_words[$]);
+    bit [31:0] data;
+    int expected_count = model.queue.size();
+
+    // Compare status, peak and zero-cross registers. LOCKED and SYNCED with RX_EN clear are not specified
+    host::expect_word(REG_STATUS, model.status(), {what, " STATUS"}, 32'h0000_1F1C);
+    host::expect_word(REG_PEAK, model.peak(), {what, " PEAK"});
+    host::expect_word(REG_ZC, model.zc, {what, " ZC"});
+    host::expect_word(REG_ZC_COUNT, model.zc_count, {what, " ZC_COUNT"});
+    if (!model.status()[0] || !irq_enable[0]) begin
+      checks++;
+      if (sts_irq !== |(model.status() & model_irq_enable()))
+        fail($sformatf("%s sts_irq %b, STATUS 0x%0h, IRQ_EN 0x%0h", what, sts_irq, model.status(), model_irq_enable()));
+    end
+
+    // Pop every soft value
+    for (int i = 0; i < expected_count + 1; i++) begin
+      bit [31:0] expected = model.pop_soft();
+      host::read(REG_SOFT, data);
+      host::check($sformatf("%s SOFT read %0d", what, i), data, expected);
+    end
+    host::expect_word(REG_STATUS, model.status(), {what, " STATUS after the reads"}, 32'h0000_1F1C);
+
+    // Compare the combiner and preamble words
+    for (int s = 0; s < COMBINER_WORDS; s++)
+      if (model.combiner_written[s] && (s < 20 || s % 64 == 0))
+        host::expect_word(COMBINER_BASE + s, model.combiner_word(s), $sformatf("%s combiner word %0d", what, s));
+    foreach (preamble_words[i])
+      host::expect_word(PREAMBLE_BASE + preamble_words[i], model.preamble_word(preamble_words[i]),
+                  $sformatf("%s preamble word %0d", what, preamble_words[i]));
+  endtask
+
+  bit [31:0] irq_enable = 0;
+  function automatic bit [31:0] model_irq_enable();
+    return irq_enable;
+  endfunction
+
+  // STATUS while passes run, read away from any pass that can change it
+  task automatic check_status_live(string what);
+    bit [31:0] status;
+    bit [31:0] expected;
+    int offset;
+    forever begin
+      offset = model.pass_count % model.chirp_len;
+      if ((model.state == SEARCH || (offset + model.chirp_len - model.lock_offset) % model.chirp_len > 4) &&
+          (offset + model.chirp_len - model.lock_offset) % model.chirp_len < model.chirp_len - 4 &&
+          offset > 3 && offset < model.chirp_len - 6 && !model.search_restart)
+        break;
+      @(adc_rise);
+    end
+    host::read(REG_STATUS, status);
+    expected = model.status();
+    host::check({what, " STATUS while receiving"}, status & 32'h0000_1F1F, expected & 32'h0000_1F1F);
+    checks++;
+    if (sts_lock !== expected[0]) fail($sformatf("%s sts_lock %b while receiving", what, sts_lock));
+  endtask
+
+  // Lane 0 and last lane slots against the model window
+  task automatic check_window(string what, int lanes[$]);
+    bit [31:0] slots[32];
+    foreach (lanes[i]) begin
+      host::read_slots(lanes[i], slots);
+      checks++;
+      if (!slots_match(slots, model, lanes[i])) begin
+        fail($sformatf("%s: lane %0d sample slots differ from the model window", what, lanes[i]));
+        for (int j = 0; j < 4; j++)
+          $display("  slot %0d 0x%04h, window k=%0d 0x%04h", j, slots[j], 32 * lanes[i] + j,
+                   model.window_word(32 * lanes[i] + j));
+      end
+    end
+  endtask
+
+  // Normal reception
+  task automatic test_rx_frame(bit full_scale);
+    bit [31:0] data;
+    int start_edge;
+    int stop_edge;
+    int preamble_words[$] = '{0, 1, 100, 200, 254, 255};
+    real amplitude = full_scale ? 1950.0 : 500.0;
+
+    power_up();
+    load_taps(0);
+    load_mask(77, full_scale ? 32'hFFFF_FFFF : 32'hFFFF_7FDF);
+    if (full_scale) configure_receiver(frame_word(2, 1, 4, 1, 2), scale_word(8, 18, 2), 32'h0100_0000, 32'h0064_0A48);
+    else configure_receiver(frame_word(2, 2, 5, 2, 2), scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
+    irq_enable = 32'h0D;
+    host::write(REG_IRQ_EN, irq_enable);
+    host::expect_word(REG_FRAME, model.pre_min | (model.sync_chirps << 4) | ((model.symbols - 1) << 8) |
+                (model.repeats << 20) | (model.blank_weight << 24), "FRAME");
+
+    // Enable at a known sample and send one frame
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h5);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(37);
+    add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, amplitude);
+    add_noise(300);
+    lock_monitor = 1;
+
+    // Zero-cross edge half way between two samples
+    wait_edge(start_edge + 150);
+    #400 zc_in = 1;
+    zc_pending = 1;
+    #2000 zc_in = 0;
+    $display("Sending %0d samples from edge %0d", sample_plan.size(), adc_edges);
+    wait_plan_sent();
+    lock_monitor = 0;
+
+    $display("Model: locks at passes %p, sync %p, ends %p, %0d soft values, PEAK 0x%08h",
+             model.lock_passes, model.sync_passes, model.end_passes, model.pushed.size(), model.peak());
+    checks++;
+    if (model.end_passes.size() != 1) fail("the model did not receive the frame; the stimulus is wrong");
+    checks++;
+    if (lock_pin_rises != model.lock_passes.size())
+      fail($sformatf("sts_lock rose %0d times, the model locked %0d times", lock_pin_rises, model.lock_passes.size()));
+
+    // Freeze the preamble words and compare
+    check_status_live("frame");
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h4);
+    wait_edge(stop_edge + 2);
+    check_reception(full_scale ? "full scale" : "frame", preamble_words);
+    check_window("window after the frame", '{0, model.num_lanes - 1});
+    checks++;
+    if (afe_en !== 1'b1) fail("afe_en low with CTRL.AFE_EN set");
+    host::expect_word(REG_LOST, 0, "LOST");
+    host::read(REG_SAMPLE_CYCLES, data);
+    checks++;
+    if (data[7:0] < 66 || data[7:0] > 80 || data[31:8] != 0) fail($sformatf("SAMPLE_CYCLES 0x%0h", data));
+    host::write(REG_STATUS, 32'h0000_0004);
+    model.pkt_done = 0;
+    host::expect_word(REG_STATUS, model.status(), "STATUS after clearing PKT_DONE", 32'h0000_1F1F);
+    checks++;
+    if (sts_irq !== 1'b0) fail("sts_irq still high with every enabled condition clear");
+  endtask
+
+  // Impulse blanking and blank weighting
+  task automatic test_blanking();
+    int start_edge;
+    int stop_edge;
+    int preamble_words[$] = '{3, 128, 255};
+    int base;
+
+    power_up();
+    load_taps(0);
+    load_mask(77, 32'hFFFF_FFFF);
+    configure_receiver(frame_word(1, 1, 4, 2, 3), scale_word(16, 20, 2), 32'h0004_0000, blank_word(6, 3, 6, 900));
+    irq_enable = 32'h04;
+    host::write(REG_IRQ_EN, irq_enable);
+
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h3);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(21);
+    add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, 700.0);
+    add_noise(280);
+
+    // Impulses in the preamble, in some data chirps and near the end
+    base = 21 + model.chirp_len / 2;
+    sample_plan[base] = 2000;
+    sample_plan[base + 1] = -1900;
+    base = 21 + (model.pre_min + 1 + model.sync_chirps) * model.chirp_len + 40;
+    sample_plan[base] = -2048;
+    sample_plan[base + 3 * model.chirp_len + 90] = 2047;
+    sample_plan[sample_plan.size() - 12] = 1800;
+    sample_plan[sample_plan.size() - 30] = -1700;
+    lock_monitor = 1;
+    wait_plan_sent();
+    lock_monitor = 0;
+    $display("Model: locks at %p, sync %p, ends %p, soft %0d", model.lock_passes, model.sync_passes, model.end_passes,
+             model.pushed.size());
+    checks++;
+    if (model.end_passes.size() != 1) fail("the model did not receive the frame; the stimulus is wrong");
+
+    check_status_live("blanking");
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h2);
+    wait_edge(stop_edge + 2);
+    check_reception("blanking", preamble_words);
+    check_window("window with impulses", '{0, 1});
+  endtask
+
+  // Every register and a few words of every macro
+  task automatic test_access();
+    bit [31:0] data;
+    int words[$];
+    int unmapped[$] = '{'h0013, 'h001F, 'h0FFF, 'h1FFF, 'h2100, 'h2FFF, 'h3200, 'h3FFF, 'h4200, 'h5000, 'h7FFF};
+    bit [31:0] masks[19] = '{32'h0, 32'h7, 32'h0, 32'hF, 32'hF, 32'h0FFF_FFFF, 32'hFF, 32'h000F_1F3F, 32'h07F1_FFFF,
+                             32'hFFFF_FFFF, 32'h0, 32'h3D, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    bit [31:0] resets[19] = '{id_value(), 0, 0, 0, 6, 32'h0064_0A48, 0, 32'h0003_0A10, 32'h0020_0714, 32'hFFFF_FFFF,
+                              0, 0, 0, 0, 0, 0, 0, 0, 0};
+
+    power_up();
+    unmapped.push_back(LANE_BASE + 64 * model.num_lanes);
+    unmapped.push_back(LANE_BASE + 64 * model.num_lanes + 63);
+    resets[REG_ID] = id_value();
+
+    // Check reset values
+    for (int address = 0; address < 19; address++) host::expect_word(address, resets[address], "reset value");
+
+    // Write ones, zeros and a pattern to every register
+    for (int address = 0; address < 19; address++) begin
+      if (address == REG_CTRL || address == REG_SRESET || address == REG_STATUS || address == REG_SAMPLE_CYCLES ||
+          address == REG_LOST)
+        continue;
+      host::write(address, 32'hFFFF_FFFF);
+      host::expect_word(address, masks[address] == 0 ? resets[address] : masks[address], "all ones");
+      host::write(address, 32'h0);
+      host::expect_word(address, masks[address] == 0 ? resets[address] : 32'h0, "all zeros");
+      host::write(address, 32'hA5C3_5A3C);
+      host::expect_word(address, masks[address] == 0 ? resets[address] : (32'hA5C3_5A3C & masks[address]), "pattern");
+    end
+    host::write(REG_CTRL, 32'hFFFF_FFFA);
+    host::expect_word(REG_CTRL, 32'h2, "CTRL without RX_EN");
+    #100;
+    checks++;
+    if (afe_en !== 1'b0) fail("afe_en high with AFE_EN clear");
+    host::write(REG_CTRL, 32'h4);
+    host::expect_word(REG_CTRL, 32'h4, "CTRL AFE_EN");
+    #100;
+    checks++;
+    if (afe_en !== 1'b1) fail("afe_en low with AFE_EN set");
+    host::expect_word(REG_SRESET, 0, "SRESET reads 0");
+    host::write(REG_STATUS, 32'hFFFF_FFFF);
+    host::expect_word(REG_STATUS, 0, "STATUS after W1C of all ones");
+    host::expect_word(REG_SOFT, 0, "SOFT with the queue empty");
+
+    // Every lane macro: first, last and middle words
+    words = '{0, 1, 17, 31, 32, 45, 62, 63};
+    for (int lane = 0; lane < model.num_lanes; lane++)
+      foreach (words[i]) host::write(LANE_BASE + 64 * lane + words[i], 32'h0101_0101 * (lane + 1) ^ (words[i] << 20) ^ 32'h8000_0005);
+    for (int lane = 0; lane < model.num_lanes; lane++)
+      foreach (words[i])
+        host::expect_word(LANE_BASE + 64 * lane + words[i], 32'h0101_0101 * (lane + 1) ^ (words[i] << 20) ^ 32'h8000_0005,
+                    $sformatf("lane %0d word %0d", lane, words[i]));
+
+    // Mask, preamble and combiner macros
+    words = '{0, 1, 85, 170, 254, 255};
+    foreach (words[i]) host::write(MASK_BASE + words[i], ~(32'h1357_9BDF + words[i]));
+    foreach (words[i]) host::expect_word(MASK_BASE + words[i], ~(32'h1357_9BDF + words[i]), $sformatf("mask word %0d", words[i]));
+    words = '{0, 1, 170, 255, 256, 341, 510, 511};
+    foreach (words[i]) begin
+      host::write(PREAMBLE_BASE + words[i], 32'hC001_0000 + 3 * words[i]);
+      host::write(COMBINER_BASE + words[i], 32'h0FED_0000 - 5 * words[i]);
+    end
+    foreach (words[i]) begin
+      host::expect_word(PREAMBLE_BASE + words[i], 32'hC001_0000 + 3 * words[i], $sformatf("preamble word %0d", words[i]));
+      host::expect_word(COMBINER_BASE + words[i], 32'h0FED_0000 - 5 * words[i], $sformatf("combiner word %0d", words[i]));
+    end
+
+    // Unmapped addresses read 0 and writes to them change nothing
+    foreach (unmapped[i]) begin
+      host::write(unmapped[i], 32'hDEAD_BEEF);
+      host::expect_word(unmapped[i], 0, "unmapped address");
+    end
+    host::expect_word(LANE_BASE, 32'h0101_0101 ^ 32'h8000_0005, "lane 0 word 0 after unmapped writes");
+    host::expect_word(LANE_BASE + 63, 32'h0101_0101 ^ (63 << 20) ^ 32'h8000_0005, "lane 0 word 63 after unmapped writes");
+    host::expect_word(MASK_BASE, ~32'h1357_9BDF, "mask word 0 after unmapped writes");
+    host::expect_word(PREAMBLE_BASE, 32'hC001_0000, "preamble word 0 after unmapped writes");
+    host::expect_word(COMBINER_BASE, 32'h0FED_0000, "combiner word 0 after unmapped writes");
+    host::expect_word(REG_ID, id_value(), "ID after unmapped writes");
+    for (int address = 0; address < 19; address++)
+      if (masks[address] != 0) host::expect_word(address, address == REG_CTRL ? 32'h4 : (32'hA5C3_5A3C & masks[address]),
+                                           "register after unmapped writes");
+
+    // Reset returns registers but leaves macros
+    chip_reset(100.0);
+    for (int address = 0; address < 19; address++) host::expect_word(address, resets[address], "reset value after rst_n");
+    host::expect_word(LANE_BASE + 64 * (model.num_lanes - 1) + 63, 32'h0101_0101 * model.num_lanes ^ (63 << 20) ^ 32'h8000_0005,
+                      "last lane word 63 after rst_n");
+    host::expect_word(COMBINER_BASE + 511, 32'h0FED_0000 - 5 * 511, "combiner word 511 after rst_n");
+  endtask
+
+  // Window check for one reset case, trying each boundary the timing allows
+  task automatic check_candidates(string what, int first, int last, int boundary[$], int gap_lengths[$], bit core);
+    bit [31:0] slots[2][32];
+    int match_count = 0;
+    string found = "";
+    host::read_slots(0, slots[0]);
+    host::read_slots(1, slots[1]);
+    foreach (boundary[b]) begin
+      foreach (gap_lengths[g]) begin
+        plcrx_model reference;
+        if (core) reference = replay(boundary[b], last, 0, 0);
+        else reference = replay(first, last, boundary[b], gap_lengths[g]);
+        if (slots_match(slots[0], reference, 0) && slots_match(slots[1], reference, 1)) begin
+          match_count++;
+          found = {found, $sformatf(" %0d/%0d", boundary[b], gap_lengths[g])};
+        end
+        if (core) break;
+      end
+    end
+    checks++;
+    if (match_count == 0) begin
+      fail($sformatf("%s: sample slots match no sequence without a duplicated or lost sample", what));
+      for (int j = 0; j < 6; j++) $display("  lane 0 slot %0d 0x%04h", j, slots[0][j]);
+      for (int i = last - 5; i <= last; i++) $display("  edge %0d sample 0x%03h", i, adc_values[i] & 'hFFF);
+    end else $display("  %s: samples consistent (start/gap%s)", what, found);
+    host::expect_word(REG_LOST, 0, {what, " LOST"});
+    host::expect_word(REG_STATUS, 0, {what, " STATUS.OVERRUN"}, 32'h20);
+
+    // Clear both so that the next case stands alone
+    host::write(REG_LOST, 0);
+    host::write(REG_STATUS, 32'h20);
+  endtask
+
+  // Each reset alone and together in mid-traffic
+  task automatic test_resets();
+    int last;
+    int edge_index;
+    int first;
+    int boundary[$];
+    real offsets[$] = '{-25.0, -12.0, -4.3, 0.0, 4.3, 8.7, 13.0, 17.4, 21.7, 26.0, 30.4, 300.0};
+    real write_offsets[$] = '{-700.0, -300.0, -60.0, -30.0, -10.0, 0.0, 10.0, 25.0, 60.0, 420.0};
+    bit [31:0] data;
+
+    power_up();
+    idle_mode = 1;
+
+    // rst_n of 100 ns at each cycle of the sample crossing
+    foreach (offsets[i]) begin
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      edge_index = first + 20 + (i % 2);
+      wait_edge(edge_index - 1);
+      #(edge_time(edge_index) + offsets[i] - $realtime);
+      rst_n = 0;
+      #1;
+      check_reset_outputs("during rst_n");
+      #99;
+      rst_n = 1;
+      #50;
+
+      // First frame after reset: a write and a read
+      host::write(REG_NODE, 32'h5A + i);
+      host::expect_word(REG_NODE, 32'h5A + i, "NODE in the first frames after rst_n");
+      host::expect_word(REG_CTRL, 0, "CTRL after rst_n");
+      host::expect_word(REG_DC, 6, "DC after rst_n");
+      host::expect_word(REG_LOST, 0, "LOST after rst_n");
+      model.set_register(REG_DC, 6);
+      model.set_register(REG_CTRL, 0);
+
+      // Samples restart cleanly
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      wait_edge(first + 40 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      boundary = '{first};
+      check_candidates($sformatf("rst_n at %0.1f ns", offsets[i]), first, last, boundary, '{0}, 1);
+    end
+
+    // Core soft reset at varied phase of the crossing and of the flag
+    host::write(REG_DC, 32'h3);
+    foreach (write_offsets[i]) begin
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      edge_index = first + 12 + (i % 2);
+      host::write_at(REG_SRESET, 32'h1, edge_index, write_offsets[i]);
+      boundary.delete();
+      for (int e = edge_index - 1; e <= edge_index + 2; e++)
+        if (edge_time(e) + 40.0 > edge_time(edge_index) + write_offsets[i] &&
+            edge_time(e) < edge_time(edge_index) + write_offsets[i] + 800.0)
+          boundary.push_back(e);
+      if (boundary.size() == 0) boundary.push_back(edge_index + 1);
+      boundary.push_back(boundary[boundary.size() - 1] + 1);
+      wait_edge(edge_index + 20 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      check_candidates($sformatf("core soft reset at %0.1f ns", write_offsets[i]), first, last,
+                       boundary, '{0}, 1);
+    end
+
+    // ADC soft reset, samples continue around a gap
+    foreach (write_offsets[i]) begin
+      if (i % 2 == 1) continue;
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      edge_index = first + 8 + (i % 4) / 2;
+      host::write_at(REG_SRESET, 32'h2, edge_index, write_offsets[i]);
+      boundary.delete();
+      for (int e = edge_index - 1; e <= edge_index + 2; e++)
+        if (edge_time(e) + 40.0 > edge_time(edge_index) + write_offsets[i] &&
+            edge_time(e) < edge_time(edge_index) + write_offsets[i] + 800.0)
+          boundary.push_back(e);
+      wait_edge(edge_index + 20 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      check_candidates($sformatf("ADC soft reset at %0.1f ns", write_offsets[i]), first, last,
+                       boundary, '{2, 3, 4, 5, 6}, 0);
+      host::expect_word(REG_SRESET, 0, "SRESET after the ADC reset");
+    end
+
+    // Both soft resets in one write
+    for (int i = 0; i < 2; i++) begin
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      edge_index = first + 10 + i;
+      host::write_at(REG_SRESET, 32'h3, edge_index, 200.0 * i - 20.0);
+      boundary.delete();
+      for (int e = edge_index; e <= edge_index + 8; e++) boundary.push_back(e);
+      wait_edge(edge_index + 24 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      check_candidates($sformatf("both soft resets, case %0d", i), first, last, boundary, '{0}, 1);
+    end
+
+    // rst_n during an ADC soft reset
+    first = write_edge() + 1;
+    rx_enable_at(first - 1, 32'h1);
+    host::write_at(REG_SRESET, 32'h2, first + 6, 30.0);
+    #600;
+    rst_n = 0;
+    #100;
+    rst_n = 1;
+    #50;
+    host::expect_word(REG_SRESET, 0, "SRESET after rst_n during an ADC reset");
+    host::expect_word(REG_CTRL, 0, "CTRL after rst_n during an ADC reset");
+    model.set_register(REG_DC, 6);
+    first = write_edge() + 1;
+    rx_enable_at(first - 1, 32'h1);
+    wait_edge(first + 40 - 4);
+    last = write_edge();
+    rx_disable_at(last, 32'h0);
+    wait_edge(last + 1);
+    check_candidates("rst_n during an ADC soft reset", first, last, '{first}, '{0}, 1);
+    check_reset_outputs("at the end");
+  endtask
+
+  // SPI frames at the edges of resets and of the lane schedule
+  task automatic test_spi_edge();
+    bit [31:0] data;
+    bit [31:0] unused;
+
+    // A frame while rst_n is low is ignored and leaves spi_miso released
+    rst_n = 0;
+    #150;
+    fork
+      host::frame(1, REG_NODE, 32'h33, unused);
+      begin
+        #40;
+        repeat (40) begin
+          #53;
+          checks++;
+          if (spi_miso !== miso_pull) fail($sformatf("spi_miso %b during a frame in reset", spi_miso));
+          miso_pull = ~miso_pull;
+        end
+      end
+    join
+    rst_n = 1;
+    #50;
+    reset_done = 1;
+
+    // First frame after rst_n
+    host::write(REG_NODE, 32'hC6);
+    host::expect_word(REG_NODE, 32'hC6, "NODE written in the first frame after rst_n");
+    read_lanes();
+    host::expect_word(REG_ID, id_value(), "ID");
+
+    // First frames after each soft reset
+    host::write(REG_SRESET, 32'h1);
+    host::write(REG_GAIN, 32'h9);
+    host::expect_word(REG_GAIN, 32'h9, "GAIN after a core soft reset");
+    host::write(REG_SRESET, 32'h2);
+    host::write(REG_NODE, 32'h3C);
+    host::expect_word(REG_NODE, 32'h3C, "NODE after an ADC soft reset");
+    host::write(REG_SRESET, 32'h3);
+    host::expect_word(REG_NODE, 32'h3C, "NODE read first after both soft resets");
+
+    // Lane writes while passes run, chip select raised 5 ns after the last edge
+    rx_enable_at(write_edge(), 32'h1);
+    wait_edge(adc_edges + 3);
+    for (int i = 0; i < 24; i++) begin
+      int lane = i % model.num_lanes;
+      int word = (i * 7) % 32;
+      bit [31:0] value = 32'h9E37_79B9 * (i + 1);
+      release_after = 5.0;
+      host::write_at(LANE_BASE + 64 * lane + word, value, write_edge() + 1, 25.0 * i + 13.0 * (i % 3));
+      release_after = 30.0;
+      host::expect_word(LANE_BASE + 64 * lane + word, value, $sformatf("lane %0d word %0d written while busy", lane, word));
+    end
+
+    // Back-to-back write and read of one mask word
+    release_after = 5.0;
+    host::write(MASK_BASE + 9, 32'h1111_2222);
+    host::write(MASK_BASE + 9, 32'h3333_4444);
+    release_after = 30.0;
+    host::expect_word(MASK_BASE + 9, 32'h3333_4444, "mask word written twice back to back");
+    release_after = 5.0;
+    host::write(PREAMBLE_BASE + 300, 32'h7777_0001);
+    host::expect_word(PREAMBLE_BASE + 300, 32'h7777_0001, "unused preamble word read right after its write");
+    release_after = 30.0;
+
+    // A cut-short frame changes nothing and extra edges are ignored
+    host::frame(1, REG_NODE, 32'h11, unused, 40);
+    host::expect_word(REG_NODE, 32'h3C, "NODE after a cut-short write");
+    host::frame(0, REG_ID, 0, data, 30);
+    host::expect_word(REG_NODE, 32'h3C, "NODE after a cut-short read");
+    host::frame(1, REG_NODE, 32'h22, unused, 56);
+    host::expect_word(REG_NODE, 32'h22, "NODE after a write with 8 extra edges");
+    host::frame(0, REG_NODE, 0, data, 72);
+    host::check("read with 8 extra edges", data, 32'h22);
+    host::expect_word(REG_NODE, 32'h22, "NODE after a read with extra edges");
+
+    // Frames with chip select low only just long enough before the first edge
+    host::write(REG_CTRL, 32'h0);
+    check_miso_released("at the end");
+  endtask
+
+  // PGA gain across the ADC domain
+  logic [3:0] gain_seen[$];
+  bit gain_watch = 0;
+  realtime last_adc_rise = 0;
+
+  always @(posedge adc_clk) last_adc_rise = $realtime;
+
+  always @(afe_gain) begin
+    if (gain_watch) begin
+      checks++;
+      if ($realtime != last_adc_rise) fail($sformatf("afe_gain changed to %b away from a rising adc_clk edge", afe_gain));
+    end
+  end
+
+  always @(posedge adc_clk) begin
+    #1;
+    if (gain_watch && (gain_seen.size() == 0 || gain_seen[gain_seen.size() - 1] != afe_gain)) gain_seen.push_back(afe_gain);
+  end
+
+  // Seen values must be the written ones, in order, ending at the last
+  task automatic check_gain_sequence(string what, logic [3:0] written[$]);
+    int position = 0;
+    foreach (gain_seen[i]) begin
+      while (position < written.size() && written[position] !== gain_seen[i]) position++;
+      checks++;
+      if (position == written.size()) begin
+        fail($sformatf("%s: afe_gain showed %b, which was not written in this order (seen %p, written %p)", what,
+                       gain_seen[i], gain_seen, written));
+        break;
+      end
+    end
+    host::check({what, " final afe_gain"}, afe_gain, written[written.size() - 1]);
+    host::expect_word(REG_GAIN, written[written.size() - 1], {what, " GAIN"});
+  endtask
+
+  task automatic test_gain();
+    logic [3:0] written[$];
+    logic [3:0] values[$] = '{4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h7, 4'h8, 4'hF, 4'h0, 4'hE, 4'h1, 4'hC, 4'h3, 4'h9,
+                              4'h6, 4'hB, 4'h4, 4'h5, 4'hA, 4'h7, 4'h8};
+
+    power_up();
+    gain_watch = 1;
+
+    // Every bit boundary, one write at a time
+    gain_seen.delete();
+    written = '{4'h0};
+    foreach (values[i]) begin
+      host::write(REG_GAIN, values[i]);
+      written.push_back(values[i]);
+      wait_edge(adc_edges + 4);
+      host::check($sformatf("afe_gain after writing %0h", values[i]), afe_gain, values[i]);
+    end
+    check_gain_sequence("single writes", written);
+
+    // Back-to-back writes land during a transfer
+    gain_seen.delete();
+    written = '{afe_gain};
+    for (int i = 0; i < 16; i++) begin
+      host::write(REG_GAIN, 4'(i ^ 4'h5));
+      written.push_back(4'(i ^ 4'h5));
+    end
+    wait_edge(adc_edges + 5);
+    check_gain_sequence("back-to-back writes", written);
+
+    // Two writes within one slow adc_clk period
+    set_adc_period(7000.0, 0.0);
+    wait_edge(adc_edges + 2);
+    gain_seen.delete();
+    written = '{afe_gain};
+    #(edge_time(adc_edges) - $realtime + 200.0);
+    host::write(REG_GAIN, 4'h7);
+    host::write(REG_GAIN, 4'h8);
+    written.push_back(4'h7);
+    written.push_back(4'h8);
+    checks++;
+    if ($realtime > edge_time(adc_edges)) fail("the two gain writes did not fit in one adc_clk period");
+    wait_edge(adc_edges + 4);
+    wait_edge(adc_edges + 4);
+    check_gain_sequence("two writes in one period", written);
+    host::check("afe_gain after two writes in one period", afe_gain, 4'h8);
+
+    // Gain holds through an ADC soft reset and a write during it is kept
+    set_adc_period(ADC_PERIOD, 1.0);
+    wait_edge(adc_edges + 3);
+    gain_seen.delete();
+    written = '{afe_gain};
+    host::write(REG_SRESET, 32'h2);
+    wait_edge(adc_edges + 6);
+    host::check("afe_gain through an ADC soft reset", afe_gain, 4'h8);
+    release_after = 5.0;
+    host::write(REG_SRESET, 32'h2);
+    host::write(REG_GAIN, 32'h3);
+    release_after = 30.0;
+    written.push_back(4'h3);
+    wait_edge(adc_edges + 6);
+    check_gain_sequence("write during an ADC soft reset", written);
+    for (int i = 0; i < 6; i++) begin
+      host::write(REG_SRESET, 32'h2);
+      host::write(REG_GAIN, 4'(i * 5 + 1));
+      written.push_back(4'(i * 5 + 1));
+      wait_edge(adc_edges + i);
+    end
+    wait_edge(adc_edges + 6);
+    check_gain_sequence("writes around ADC soft resets", written);
+
+    // rst_n returns the gain to 0
+    gain_watch = 0;
+    chip_reset(100.0);
+    host::check("afe_gain after rst_n", afe_gain, 0);
+    host::expect_word(REG_GAIN, 0, "GAIN after rst_n");
+    gain_watch = 1;
+    gain_seen.delete();
+    host::write(REG_GAIN, 32'hF);
+    wait_edge(adc_edges + 4);
+    check_gain_sequence("first write after rst_n", '{4'h0, 4'hF});
+  endtask
+
+  // ADC clock phase and period, and the overrun counter
+  task automatic test_crossing();
+    real periods[$] = '{ADC_PERIOD, ADC_PERIOD * 0.95, ADC_PERIOD * 1.05, ADC_PERIOD * 0.97, ADC_PERIOD * 1.02};
+    int first;
+    int last;
+    int burst_start;
+    bit [31:0] passes_before;
+    bit [31:0] passes_after;
+    bit [31:0] lost;
+    bit [31:0] data;
+
+    power_up();
+    idle_mode = 1;
+    host::write(REG_DC, 32'h4);
+    irq_enable = 32'h20;
+    host::write(REG_IRQ_EN, irq_enable);
+
+    // Samples cross intact at each period, with jitter
+    foreach (periods[i]) begin
+      set_adc_period(periods[i], 2.0 + i);
+      wait_edge(adc_edges + 2);
+      first = write_edge() + 1;
+      rx_enable_at(first - 1, 32'h1);
+      wait_edge(first + 45 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      check_candidates($sformatf("period %0.1f ns", periods[i]), first, last, '{first}, '{0}, 1);
+      checks++;
+      if (sts_irq !== 1'b0) fail("sts_irq with no overrun");
+    end
+
+    // Sample cycles stay within the stage budget
+    host::read(REG_SAMPLE_CYCLES, data);
+    checks++;
+    if (data[7:0] < 66 || data[7:0] > 80 || data[31:8] != 0) fail($sformatf("SAMPLE_CYCLES 0x%0h", data));
+    host::write(REG_SAMPLE_CYCLES, 32'h1234);
+    host::expect_word(REG_SAMPLE_CYCLES, 0, "SAMPLE_CYCLES after a clearing write");
+
+    // A burst of fast samples overruns; every edge is a pass or a lost sample
+    set_adc_period(ADC_PERIOD, 0.0);
+    wait_edge(adc_edges + 2);
+    host::read(REG_ZC_COUNT, passes_before);
+    first = write_edge() + 1;
+    rx_enable_at(first - 1, 32'h1);
+    wait_edge(first + 5);
+    set_adc_period(300.0, 0.0);
+    burst_start = adc_edges;
+    wait_edge(burst_start + 40);
+    set_adc_period(ADC_PERIOD, 0.0);
+    wait_edge(adc_edges + 4);
+    last = write_edge();
+    rx_disable_at(last, 32'h0);
+    wait_edge(last + 1);
+    host::read(REG_ZC_COUNT, passes_after);
+    host::read(REG_LOST, lost);
+    $display("  burst: %0d edges, %0d passes, %0d lost", last - first + 1, passes_after - passes_before, lost);
+    checks++;
+    if (lost == 0) fail("no sample lost in a burst at 300 ns");
+    host::check("passes plus lost samples", (passes_after - passes_before) + lost, last - first + 1);
+    host::expect_word(REG_STATUS, 32'h20, "STATUS.OVERRUN", 32'h20);
+    checks++;
+    if (sts_irq !== 1'b1) fail("sts_irq low with OVERRUN set and enabled");
+    host::write(REG_STATUS, 32'h20);
+    host::expect_word(REG_STATUS, 0, "STATUS.OVERRUN after W1C", 32'h20);
+    #20;
+    checks++;
+    if (sts_irq !== 1'b0) fail("sts_irq high after clearing OVERRUN");
+    host::write(REG_LOST, 32'h0);
+    host::expect_word(REG_LOST, 0, "LOST after a clearing write");
+    host::read(REG_SAMPLE_CYCLES, data);
+    checks++;
+    if (data[7:0] < 66 || data[7:0] > 80) fail($sformatf("SAMPLE_CYCLES 0x%0h after the burst", data));
+
+    // Without RX_EN no sample counts as lost
+    set_adc_period(300.0, 0.0);
+    wait_edge(adc_edges + 30);
+    set_adc_period(ADC_PERIOD, 0.0);
+    wait_edge(adc_edges + 2);
+    host::expect_word(REG_LOST, 0, "LOST with the receiver off");
+  endtask
+
+  // Two packets at different timing offsets
+  task automatic test_preamble_age();
+    int start_edge;
+    int stop_edge;
+    int first_peak;
+    int preamble_words[$] = '{0, 77, 200, 255};
+
+    power_up();
+    load_taps(0);
+    load_mask(77, 32'hFFFF_FFFF);
+    configure_receiver(frame_word(1, 1, 2, 1, 0), scale_word(16, 19, 4), 32'h0004_0000, 32'h0064_0A48);
+    irq_enable = 32'h01;
+    host::write(REG_IRQ_EN, irq_enable);
+
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h1);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(60);
+    add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, 600.0);
+    add_noise(150);
+    add_frame(model.pre_min + 2, model.sync_chirps, model.symbols, model.repeats, 450.0);
+    add_noise(260);
+    lock_monitor = 1;
+    wait_plan_sent();
+    lock_monitor = 0;
+    $display("Model: locks at %p, sync %p, ends %p, PEAK 0x%08h", model.lock_passes, model.sync_passes,
+             model.end_passes, model.peak());
+    checks++;
+    if (model.end_passes.size() != 2) fail("the model did not receive both packets; the stimulus is wrong");
+    checks++;
+    if (lock_pin_rises != model.lock_passes.size())
+      fail($sformatf("sts_lock rose %0d times, the model locked %0d times", lock_pin_rises, model.lock_passes.size()));
+    check_status_live("second packet");
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h0);
+    wait_edge(stop_edge + 2);
+    check_reception("second packet", preamble_words);
+  endtask
+
+  // Memory BIST entered in mid-traffic
+  task automatic test_bist();
+    bit [31:0] data;
+    realtime start;
+    int start_edge;
+
+    power_up();
+    load_mask(0, 32'hFFFF_FFFF);
+    host::write(LANE_BASE + 5, 32'h1234_5678);
+    host::write(REG_LOCK_TH, 32'h0);
+    host::write(REG_FRAME, frame_word(1, 1, 1, 2, 0));
+    irq_enable = 32'h01;
+    host::write(REG_IRQ_EN, irq_enable);
+    idle_mode = 1;
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h1);
+    wait_edge(start_edge + 5);
+
+    // Raise bist_en in the middle of a lane pass
+    #(edge_time(adc_edges) - $realtime + 270.0);
+    start = $realtime;
+    bist_en = 1;
+    #100;
+    checks++;
+    if (sts_irq !== 1'b0 || sts_lock !== 1'b0) fail($sformatf("sts_irq %b sts_lock %b at the start of BIST", sts_irq, sts_lock));
+    host::read(REG_BIST, data);
+    checks++;
+    if (data[18] !== 1'b1 || data[16] !== 1'b0) fail($sformatf("BIST 0x%0h while running", data));
+    host::read(LANE_BASE + 5, data);
+    host::check("lane word read during BIST", data, 0);
+    host::read(MASK_BASE, data);
+    host::check("mask word read during BIST", data, 0);
+    host::write(COMBINER_BASE + 3, 32'hFFFF_0000);
+    host::expect_word(REG_ID, id_value(), "ID during BIST");
+    fork
+      wait (sts_irq === 1'b1);
+      #100000;
+    join_any
+    disable fork;
+    $display("  BIST done after %0.1f us", ($realtime - start) / 1000.0);
+    checks++;
+    if (sts_irq !== 1'b1) fail("BIST not done within 100 us");
+    checks++;
+    if (sts_lock !== 1'b0) fail("BIST failed on sts_lock");
+    host::read(REG_BIST, data);
+    host::check("BIST register when done", data, 32'h0001_0000);
+    host::expect_word(REG_STATUS, 32'h40, "STATUS with BIST done", 32'hC0);
+
+    // Leave BIST and find every macro zero
+    bist_en = 0;
+    #200;
+    host::read(REG_BIST, data);
+    host::check("BIST register after the run", data, 32'h0001_0000);
+    for (int lane = 0; lane < model.num_lanes; lane++) begin
+      host::expect_word(LANE_BASE + 64 * lane, 0, $sformatf("lane %0d word 0 after BIST", lane));
+      host::expect_word(LANE_BASE + 64 * lane + 63, 0, $sformatf("lane %0d word 63 after BIST", lane));
+    end
+    host::expect_word(MASK_BASE, 0, "mask word 0 after BIST");
+    host::expect_word(MASK_BASE + 255, 0, "mask word 255 after BIST");
+    host::expect_word(PREAMBLE_BASE + 511, 0, "preamble word 511 after BIST");
+    host::expect_word(COMBINER_BASE + 3, 0, "combiner word 3 after BIST");
+    host::expect_word(COMBINER_BASE + 511, 0, "combiner word 511 after BIST");
+
+    // Macros serve the host again, and the receiver runs
+    host::write(MASK_BASE + 200, 32'hCAFE_F00D);
+    host::expect_word(MASK_BASE + 200, 32'hCAFE_F00D, "mask word after BIST");
+    host::write(LANE_BASE + 64 * 3 + 7, 32'h0BAD_CAFE);
+    host::expect_word(LANE_BASE + 64 * 3 + 7, 32'h0BAD_CAFE, "lane word after BIST");
+    host::expect_word(REG_CTRL, 32'h1, "CTRL after BIST");
+    host::expect_word(REG_LOST, 0, "LOST after BIST");
+
+    // A second run ends with the same result
+    bist_en = 1;
+    fork
+      wait (sts_irq === 1'b1);
+      #100000;
+    join_any
+    disable fork;
+    checks++;
+    if (sts_irq !== 1'b1 || sts_lock !== 1'b0) fail("second BIST run did not pass");
+    bist_en = 0;
+    #200;
+    host::expect_word(MASK_BASE + 200, 0, "mask word after the second BIST");
+  endtask
+
+  // Power workload: everything at its highest rate
+  task automatic test_virus();
+    bit [31:0] data;
+    int start_edge;
+    int window_edge;
+    realtime window_start;
+    realtime window_end;
+    int data_passes;
+
+    power_up();
+    load_taps(1);
+    for (int node = 0; node < 4; node++) load_mask(node, 32'hFFFF_FFFF);
+    host::write(REG_NODE, 32'h0);
+    host::write(REG_LOCK_TH, 32'h0);
+    host::write(REG_FRAME, frame_word(1, 1, 512, 15, 5));
+    host::write(REG_SCALE, scale_word(14, 20, 3));
+    // Keep the blanker computing without blanking, because a blanked sample freezes its envelope
+    host::write(REG_BLANK, blank_word(15, 3, 15, 4095));
+    host::write(REG_IRQ_EN, 32'h3D);
+    host::write(REG_GAIN, 32'h5);
+    idle_mode = 2;
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h7);
+    lock_monitor = 1;
+    wait_edge(start_edge + 3);
+    if (trace) $display("model blank_en %0d factor %0d floor %0d env_shift %0d holdoff %0d", model.blank_en, model.factor,
+                        model.floor_level, model.env_shift, model.holdoff);
+
+    // Run until the combiner works, then open the window
+    while (model.state != DATA && adc_edges < start_edge + 20 * model.chirp_len) @(adc_rise);
+    checks++;
+    if (model.state != DATA) fail("the model never reached data; the stimulus is wrong");
+    window_edge = adc_edges + 8;
+    wait_edge(window_edge);
+    window_start = $realtime;
+    $display("FIGURE virus_start_ns %0d", int'(window_start));
+    fork
+      begin
+        int i = 0;
+        while ($realtime < window_start + 60000.0) begin
+          host::read(LANE_BASE + 64 * (i % model.num_lanes) + (i % 64), data);
+          host::read(PREAMBLE_BASE + (i * 37) % 256, data);
+          host::read(COMBINER_BASE + i % 16, data);
+          host::read(MASK_BASE + i % 4, data);
+          i++;
+        end
+      end
+    join
+    window_end = $realtime;
+    $display("FIGURE virus_end_ns %0d", int'(window_end));
+    data_passes = model.pass_count;
+
+    host::read(REG_SAMPLE_CYCLES, data);
+    $display("FIGURE sample_cycles %0d", data[7:0]);
+    checks++;
+    if (data[7:0] > 80 || data[7:0] < 66) fail($sformatf("SAMPLE_CYCLES %0d outside 66 to 80", data[7:0]));
+    host::read(REG_LOST, data);
+    $display("FIGURE lost_samples %0d", data[15:0]);
+    host::check("LOST in the virus run", data, 0);
+    host::read(REG_STATUS, data);
+    host::check("STATUS.LOCKED in the virus run", data[0], 1);
+    checks++;
+    if (sts_lock !== 1'b1) fail("sts_lock low while the model is in data");
+  endtask
+
+endmodule

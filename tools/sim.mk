@@ -1,0 +1,82 @@
+# Simulation with Verilator and Poppy
+
+SIM_BUILD := build/tb
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_MODELS := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v tb/kit_cells.sv
+KIT_MODELS_4STATE := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/plcrx_model_pkg.sv tb/plcrx_tb.sv
+BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_NS := 8.68
+SIM_THREADS := 4
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --top plcrx_tb \
+	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+
+.PHONY: bench bench-build bench-poppy xcheck xcheck-broken
+
+# Build once, then run every plusargs entry as sign-off does
+$(SIM_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES) design.json
+	mkdir -p $(SIM_BUILD)
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/obj -o plcrx_tb $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(SIM_BUILD)/verilator_build.log 2>&1 || (tail -30 $(SIM_BUILD)/verilator_build.log; exit 1)
+
+bench-build: $(SIM_BUILD)/obj/plcrx_tb
+
+bench: $(SIM_BUILD)/obj/plcrx_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BUILD)/obj/plcrx_tb $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(SIM_BUILD)/$$name.log | grep -v '^\s*$$' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(SIM_BUILD)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s)"; grep -m 8 'ERROR\|%Error\|BENCH FAIL' $(SIM_BUILD)/$$name.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every run in Poppy, four-state
+bench-poppy:
+	@mkdir -p $(SIM_BUILD)/poppy
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  if poppy sim -DFUNCTIONAL $(KIT_MODELS_4STATE) $(RTL_FILES) $(BENCH_FILES) --top plcrx_tb --threads $(SIM_THREADS) \
+	       $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/poppy/$$name.log 2>&1 && \
+	     grep -v '^\s*$$' $(SIM_BUILD)/poppy/$$name.log | tail -1 | grep -q '^BENCH PASS$$'; then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	poppy sim -DFUNCTIONAL $(KIT_MODELS_4STATE) $(RTL_FILES) tb/plcrx_xcheck_tb.sv --top plcrx_xcheck_tb \
+		--threads $(SIM_THREADS) > $(SIM_BUILD)/xcheck/xcheck.log 2>&1; status=$$?; \
+	tail -5 $(SIM_BUILD)/xcheck/xcheck.log; \
+	test $$status -eq 0 && tail -1 $(SIM_BUILD)/xcheck/xcheck.log | grep -q '^XCHECK PASS$$'
+
+# The same check on a chip that leaves sts_irq unknown must fail
+xcheck-broken:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	if poppy sim -DFUNCTIONAL tests/cases/xcheck_broken_chip.sv tb/plcrx_xcheck_tb.sv --top plcrx_xcheck_tb \
+		> $(SIM_BUILD)/xcheck/broken.log 2>&1 && tail -1 $(SIM_BUILD)/xcheck/broken.log | grep -q '^XCHECK PASS$$'; then \
+	  echo "xcheck passed a broken chip"; exit 1; \
+	else \
+	  tail -3 $(SIM_BUILD)/xcheck/broken.log; echo "xcheck failed the broken chip as it should"; \
+	fi

@@ -7,7 +7,8 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 KIT_MODELS := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v tb/kit_cells.sv
-KIT_MODELS_4STATE := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_MODELS_4STATE := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := tb/plcrx_model_pkg.sv tb/plcrx_tb.sv
 BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -66,7 +67,7 @@ bench-poppy:
 # Four-state check that no control output is unknown after reset
 xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck
-	poppy sim -DFUNCTIONAL $(KIT_MODELS_4STATE) $(RTL_FILES) tb/plcrx_xcheck_tb.sv --top plcrx_xcheck_tb \
+	poppy sim -DFUNCTIONAL -nospecify $(KIT_MODELS_4STATE) $(RTL_FILES) tb/plcrx_xcheck_tb.sv --top plcrx_xcheck_tb \
 		--threads $(SIM_THREADS) > $(SIM_BUILD)/xcheck/xcheck.log 2>&1; status=$$?; \
 	tail -5 $(SIM_BUILD)/xcheck/xcheck.log; \
 	test $$status -eq 0 && tail -1 $(SIM_BUILD)/xcheck/xcheck.log | grep -q '^XCHECK PASS$$'

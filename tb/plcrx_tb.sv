@@ -871,19 +871,46 @@ module plcrx_tb;
     host::read_slots(1, slots[1]);
     foreach (boundary[b]) begin
       foreach (gap_lengths[g]) begin
-        plcrx_model reference;
-        if (core) reference = replay(boundary[b], last, 0, 0);
-        else reference = replay(first, last, boundary[b], gap_lengths[g]);
-        if (slots_match(slots[0], reference, 0) && slots_match(slots[1], reference, 1)) begin
-          match_count++;
-          found = {found, $sformatf(" %0d/%0d", boundary[b], gap_lengths[g])};
+        // A core reset restarts the sequence, and an ADC reset in the same write can still leave a gap after it
+        for (int gap_start = boundary[b]; gap_start <= boundary[b] + (core ? 4 : 0); gap_start++) begin
+          plcrx_model reference;
+          if (core) reference = replay(boundary[b], last, gap_start, gap_lengths[g]);
+          else reference = replay(first, last, boundary[b], gap_lengths[g]);
+          if (slots_match(slots[0], reference, 0) && slots_match(slots[1], reference, 1)) begin
+            match_count++;
+            found = {found, $sformatf(" %0d/%0d", boundary[b], gap_lengths[g])};
+          end
+          if (gap_lengths[g] == 0) break;
         end
-        if (core) break;
       end
     end
     checks++;
     if (match_count == 0) begin
       fail($sformatf("%s: sample slots match no sequence without a duplicated or lost sample", what));
+
+      if (trace) begin
+        plcrx_model reference = replay(boundary[0], last, 0, 0);
+        for (int j = 0; j < 32; j++) $display("  slot %0d 0x%04h   window %0d 0x%04h", j, slots[0][j], j,
+                                              reference.window_word(j));
+      end
+
+      // Say which gap would have matched
+      if (!core)
+        for (int gap_start = first; gap_start <= last; gap_start++)
+          for (int gap_length = 0; gap_length <= 10; gap_length++) begin
+            plcrx_model reference = replay(first, last, gap_start, gap_length);
+            if (slots_match(slots[0], reference, 0) && slots_match(slots[1], reference, 1))
+              $display("  a gap of %0d samples from edge %0d would match (first %0d, last %0d)", gap_length, gap_start,
+                       first, last);
+          end
+
+      // Say which nearby boundaries would have matched, to tell timing from corruption
+      for (int start_shift = -3; start_shift <= 3; start_shift++)
+        for (int end_shift = -3; end_shift <= 3; end_shift++) begin
+          plcrx_model reference = replay(boundary[0] + start_shift, last + end_shift, 0, 0);
+          if (slots_match(slots[0], reference, 0) && slots_match(slots[1], reference, 1))
+            $display("  a run from edge %0d to %0d would match", boundary[0] + start_shift, last + end_shift);
+        end
       for (int j = 0; j < 6; j++) $display("  lane 0 slot %0d 0x%04h", j, slots[0][j]);
       for (int i = last - 5; i <= last; i++) $display("  edge %0d sample 0x%03h", i, adc_values[i] & 'hFFF);
     end else $display("  %s: samples consistent (start/gap%s)", what, found);
@@ -967,14 +994,19 @@ module plcrx_tb;
     // ADC soft reset, samples continue around a gap
     foreach (write_offsets[i]) begin
       if (i % 2 == 1) continue;
+
+      // Start from a cleared front end, because RX_EN alone is not specified to clear it
+      host::write(REG_SRESET, 32'h1);
       first = write_edge() + 1;
       rx_enable_at(first - 1, 32'h1);
       edge_index = first + 8 + (i % 4) / 2;
       host::write_at(REG_SRESET, 32'h2, edge_index, write_offsets[i]);
+
+      // The request is served within 700 ns and crosses a two-stage synchronizer on adc_clk
       boundary.delete();
-      for (int e = edge_index - 1; e <= edge_index + 2; e++)
+      for (int e = edge_index - 1; e <= edge_index + 5; e++)
         if (edge_time(e) + 40.0 > edge_time(edge_index) + write_offsets[i] &&
-            edge_time(e) < edge_time(edge_index) + write_offsets[i] + 800.0)
+            edge_time(e) < edge_time(edge_index) + write_offsets[i] + 700.0 + 3.0 * ADC_PERIOD + 100.0)
           boundary.push_back(e);
       wait_edge(edge_index + 20 - 4);
       last = write_edge();
@@ -997,7 +1029,7 @@ module plcrx_tb;
       last = write_edge();
       rx_disable_at(last, 32'h0);
       wait_edge(last + 1);
-      check_candidates($sformatf("both soft resets, case %0d", i), first, last, boundary, '{0}, 1);
+      check_candidates($sformatf("both soft resets, case %0d", i), first, last, boundary, '{0, 1, 2, 3, 4, 5}, 1);
     end
 
     // rst_n during an ADC soft reset
@@ -1239,6 +1271,7 @@ module plcrx_tb;
     // Samples cross intact at each period, with jitter
     foreach (periods[i]) begin
       set_adc_period(periods[i], 2.0 + i);
+      host::write(REG_SRESET, 32'h1);
       wait_edge(adc_edges + 2);
       first = write_edge() + 1;
       rx_enable_at(first - 1, 32'h1);

@@ -138,7 +138,7 @@ Clocks and modes
      - Every register runs on ``clk``. ``scan_en`` = 1 shifts, 0 captures.
 
 ``clk`` may run before ``rst_n`` rises. ``adc_clk`` must run whenever the receiver is
-enabled. ``spi_sck`` runs only during frames.
+enabled, within 5% of 1.2 MHz. ``spi_sck`` runs only during frames.
 
 Resets
 ------
@@ -162,7 +162,8 @@ Resets
        search, combiner, soft-value queue, ``STATUS`` conditions of the receiver
        (``LOCKED``, ``SYNCED``)
      - Registers, SPI, ADC domain, the crossing's synchronizer and previous-flag
-       registers, ``LOST``, ``SAMPLE_CYCLES``, macro contents
+       registers, ``LOST``, ``SAMPLE_CYCLES``, ``PEAK``, ``ZC``, ``ZC_COUNT``, the
+       sticky ``STATUS`` bits, macro contents
    * - ADC soft reset, ``SRESET.ADC``
      - self-timed, 256 ``clk`` cycles (2.2 us)
      - Capture in the ADC domain: no sample is taken while it lasts
@@ -176,9 +177,17 @@ A core soft reset takes effect in the cycle after the write that requests it is
 accepted. Samples that arrive while it lasts are dropped without counting as lost. When
 it ends with ``CTRL.RX_EN`` set, the sequencer zeroes the sample words again before the
 first pass, and the preamble search starts afresh, exactly as after setting ``RX_EN``.
+A sample that arrives while the sample words are being zeroed is dropped without
+counting as lost.
+
+Setting ``RX_EN`` leaves the DC tracker and the blanker as they are, so that the DC
+estimate and envelope survive a pause. A core soft reset starts them from zero. Clearing
+``RX_EN`` returns the receiver to search: ``LOCKED`` and ``SYNCED`` clear, and the queue
+and the sticky bits keep their values.
 
 An ADC soft reset is passed to the ``adc_clk`` domain through a synchronizer and stops
-new captures there. The held word and the flag keep their values, so the core never
+new captures there, at the latest on the third ``adc_clk`` edge after the write is
+accepted. The held word and the flag keep their values, so the core never
 takes a word that the reset changed. The first sample that the core takes afterwards is
 the first capture after the request has been released in the ``adc_clk`` domain, which
 is at most two ``adc_clk`` periods after the 256 cycles end. ``afe_gain`` keeps its
@@ -383,7 +392,9 @@ Registers
      - 0
      - 15:0 samples since the last rising edge of ``zc_in``, saturating
 
-``STATUS`` bits 2, 4 and 5 are sticky and cleared by writing 1; bits 0, 1, 3, 6, 7 and
+Register bits outside the fields read 0. ``STATUS`` and ``sts_lock`` follow a decision of
+the receiver within two sample periods. ``STATUS`` bits 2, 4 and 5 are sticky and
+cleared by writing 1; bits 0, 1, 3, 6, 7 and
 the level follow the state and ignore writes. ``sts_irq`` is high while
 ``STATUS & IRQ_EN`` has a bit set. In the ``BIST`` register, bit l is lane l's macro,
 bit NUM_LANES the mask macro, NUM_LANES + 1 the preamble macro and NUM_LANES + 2 the
@@ -436,6 +447,11 @@ reset to 0 and a hold-off counter h reset to 0:
 The blanker's output is s = 0 with the blank flag set when blank = 1, else s = y with the
 flag clear. ``env`` never overflows, because it tends to a x 2^E.
 
+The envelope does not follow blanked samples, so a signal that stays above the threshold
+keeps the blanker closed. Start with ``BLANK_EN`` clear, which lets the envelope follow
+every sample, and set it once the envelope has settled (about 2^E samples), or set
+``FLOOR`` above the largest normal sample.
+
 Correlation
 ~~~~~~~~~~~
 
@@ -470,7 +486,9 @@ The timing offset is o = n mod L. Every pass reads preamble word P[o] and writes
 | old = 0 in the first L passes after the search starts, else P[o]
 | P[o] = usat_32(old - (old >> ``PRE_AGE``) + U)
 
-The search starts at n = 0 and again whenever the receiver returns to search. The
+The search starts at n = 0 and again whenever the receiver returns to search. After the
+end of a packet or the sync timeout, the first pass of the new search is the pass after
+the one that decided. The
 receiver has three states.
 
 Search. A period counter starts at 0 when the search starts and counts the passes with
@@ -478,7 +496,8 @@ o = L - 1. The largest value written since the last pass with o = 0 (or since th
 started) and the first offset O at which it was written are kept. In a pass with
 o = L - 1, after the counter has advanced, the receiver locks if the counter has
 reached ``PRE_MIN`` and the largest value is above ``LOCK_TH``: ``STATUS.LOCKED`` is set,
-``PEAK`` takes O and the value, and ``ZC`` takes ``ZC_COUNT``. The largest value is
+``PEAK`` takes O and the value, and ``ZC`` takes the value of ``ZC_COUNT`` after the lock
+pass has been counted. The largest value is
 cleared after every pass with o = L - 1.
 
 Locked. In each pass with o = O, a chirp is counted as a down-chirp when D > U. After

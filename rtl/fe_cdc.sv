@@ -7,6 +7,7 @@ module fe_cdc (
   input  logic        rx_en,
   input  logic        bist_hold,
   input  logic        rx_ready,
+  input  logic        pass_busy,
   input  logic [11:0] sample_word,
   input  logic        sample_flag,
   output logic        sample_valid,
@@ -38,7 +39,8 @@ module fe_cdc (
   assign flag_change = flag_sync ^ flag_previous;
   assign accept = flag_change && rx_en && !pipe_clear && !bist_hold;
 
-  // take the held word or count a loss
+  // Take the held word, or count a loss only while a pass runs: a word that meets the
+  // zeroing of the sample slots after an enable or a core soft reset is dropped silently.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
@@ -46,7 +48,7 @@ module fe_cdc (
       overrun <= 1'b0;
     end else begin
       sample_valid <= accept && rx_ready;
-      overrun <= accept && !rx_ready;
+      overrun <= accept && !rx_ready && pass_busy;
       if (accept && rx_ready) begin
         sample_data <= sample_word;
       end

@@ -253,6 +253,7 @@ module plcrx_core #(
     .rx_en        (rx_en),
     .bist_hold    (bist_hold),
     .rx_ready     (rx_ready),
+    .pass_busy    (corr_busy),
     .sample_word  (sample_word),
     .sample_flag  (sample_flag),
     .sample_valid (cdc_valid),

@@ -224,9 +224,13 @@ module plcrx_core #(
     .rst_out_n (core_rst_n)
   );
 
+  // Assert the ADC domain's reset from the clk domain's, which falls on the first clk edge
+  // of a reset. adc_clk may not rise during a short rst_n, and a rst_n that is low from
+  // power-up has no falling edge, so a four-state simulation would otherwise leave the
+  // domain unknown.
   rst_sync u_rst_sync_adc (
     .clk       (adc_clock),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (adc_rst_n)
   );
@@ -494,6 +498,7 @@ module plcrx_core #(
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),
     .rst_n           (rst_n),
+    .core_rst_n      (core_rst_n),
     .test_mode       (test_mode),
     .spi_miso        (spi_miso),
     .spi_miso_enable (spi_miso_enable),

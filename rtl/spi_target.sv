@@ -5,6 +5,7 @@ module spi_target (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        test_mode,
   output logic        spi_miso,
   output logic        spi_miso_enable,
@@ -63,10 +64,11 @@ module spi_target (
     end
   end
 
-  // Holding registers are cleared by rst_n alone, so a write survives spi_cs_n rising
-  // right after its last bit.
-  always_ff @(posedge spi_sck or negedge rst_n) begin
-    if (!rst_n) begin
+  // Holding registers are cleared with the bridge by the clk domain's reset and never by
+  // spi_cs_n, so a write survives spi_cs_n rising right after its last bit. That reset
+  // follows rst_n at once and is released before the host may start a frame.
+  always_ff @(posedge spi_sck or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       request <= 1'b0;
       request_write <= 1'b0;
       request_address <= '0;

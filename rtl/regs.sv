@@ -110,6 +110,9 @@ module regs
   logic        zc_previous;
   logic        zc_seen;
   logic [15:0] zc_count;
+  logic [15:0] zc_count_next;
+  logic        next_pass_odd;
+  logic [15:0] zc_odd_pass;
   logic [15:0] zc_at_lock;
   logic [31:0] read_value;
 
@@ -346,29 +349,53 @@ module regs
     .q     (zc_sync)
   );
 
+  // count of the next pass
+  always_comb begin
+    if (zc_seen) begin
+      zc_count_next = '0;
+    end else if (zc_count != 16'hFFFF) begin
+      zc_count_next = zc_count + 16'd1;
+    end else begin
+      zc_count_next = zc_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zc_previous <= 1'b0;
       zc_seen <= 1'b0;
       zc_count <= '0;
-      zc_at_lock <= '0;
     end else begin
       zc_previous <= zc_sync;
       if (pass_start && rx_en) begin
         zc_seen <= 1'b0;
+        zc_count <= zc_count_next;
       end
       if (zc_sync && !zc_previous) begin
         zc_seen <= 1'b1;
       end
-      if (pass_start && rx_en) begin
-        if (zc_seen) begin
-          zc_count <= '0;
-        end else if (zc_count != 16'hFFFF) begin
-          zc_count <= zc_count + 16'd1;
-        end
+    end
+  end
+
+  // A lock is decided only in a pass with o = L - 1, which is odd because L is even, and the
+  // decision arrives after the next pass has been counted. Keep the count of the last odd
+  // pass so that ZC gets the lock pass's own count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pass_odd <= 1'b0;
+      zc_odd_pass <= '0;
+      zc_at_lock <= '0;
+    end else begin
+      if (pipe_clear || !rx_en) begin
+        next_pass_odd <= 1'b0;
+      end else if (pass_start) begin
+        next_pass_odd <= !next_pass_odd;
+      end
+      if (pass_start && rx_en && next_pass_odd) begin
+        zc_odd_pass <= zc_count_next;
       end
       if (lock_pulse) begin
-        zc_at_lock <= zc_count;
+        zc_at_lock <= zc_odd_pass;
       end
     end
   end

@@ -182,8 +182,9 @@ counting as lost.
 
 Setting ``RX_EN`` leaves the DC tracker and the blanker as they are, so that the DC
 estimate and envelope survive a pause. A core soft reset starts them from zero. Clearing
-``RX_EN`` returns the receiver to search: ``LOCKED`` and ``SYNCED`` clear, and the queue
-and the sticky bits keep their values.
+``RX_EN`` returns the receiver to search at once: ``LOCKED`` and ``SYNCED`` clear, preamble
+and combiner updates still in flight are dropped, and the queue and the sticky bits keep
+their values.
 
 An ADC soft reset is passed to the ``adc_clk`` domain through a synchronizer and stops
 new captures there, at the latest on the third ``adc_clk`` edge after the write is

@@ -237,10 +237,15 @@ waits at most one lane pass (about 70 cycles) for the host slot, then takes two 
 for the read. That is about 75 cycles, or 650 ns, which leaves 150 ns.
 
 ``rst_n`` asserts asynchronously everywhere and is released through ``rst_sync`` in the
-clk and adc_clk domains. The SPI domain has no reset synchronizer, because SCK runs only
+clk domain. The adc_clk domain's ``rst_sync`` takes the clk domain's reset, which follows
+``rst_n`` at once and also falls on the first clk edge of a reset, so that the ADC domain
+is reset even when ``adc_clk`` does not run during a short ``rst_n`` pulse. The SPI domain has no reset synchronizer, because SCK runs only
 during frames. Its registers are held in reset while ``rst_n`` is low or ``spi_cs_n`` is
 high and are released by the falling edge of ``spi_cs_n``, at least 25 ns before the
-first rising SCK edge.
+first rising SCK edge. The address and data holding registers are not cleared by
+``spi_cs_n``. They are reset with the bridge by the clk domain's reset, which is released
+within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
+first frame.
 
 Power grid and IR budget
 ------------------------

@@ -169,7 +169,7 @@ package plcrx_model_pkg;
       pkt_done = 0;
       soft_ovf = 0;
       frontend_only = 0;
-      clear();
+      soft_reset();
     endfunction
 
     function void set_lanes(int lanes);
@@ -217,24 +217,35 @@ package plcrx_model_pkg;
       taps[1][1][k] = sign_extend(int'(value[29:24]), 6);
     endfunction
 
-    // Restart the pipeline as RX_EN or a core soft reset does
-    function void clear();
-      dc_acc = 0;
-      env = 0;
-      hold = 0;
+    // Setting RX_EN zeroes the sample words and restarts the search, with the DC tracker and blanker kept
+    function void enable();
       foreach (window[i]) begin
         window[i] = 0;
         window_blank[i] = 0;
       end
       blank_count = 0;
       pass_count = 0;
-      state = SEARCH;
       locked_passes = 0;
       down_count = 0;
       symbol = 0;
       round = 0;
-      queue.delete();
       start_search();
+    endfunction
+
+    // Clearing RX_EN returns to search and keeps the queue and the sticky bits
+    function void disable_receiver();
+      locked_passes = 0;
+      down_count = 0;
+      start_search();
+    endfunction
+
+    // Core soft reset, which also starts the front end from zero and empties the queue
+    function void soft_reset();
+      dc_acc = 0;
+      env = 0;
+      hold = 0;
+      queue.delete();
+      enable();
     endfunction
 
     function void start_search();
@@ -390,6 +401,7 @@ package plcrx_model_pkg;
               lock_offset = max_offset;
               peak_offset = max_offset;
               peak_energy = max_value;
+              // ZC_COUNT has already counted this pass
               zc = zc_count;
               locked_passes = 0;
               down_count = 0;

@@ -12,7 +12,9 @@ module plcrx_tb;
 
   // Chip pins
   logic clk = 0;
-  logic rst_n = 0;
+  // Start rst_n high so that its first fall is an edge. Asynchronous resets act on the edge in
+  // simulation, and a domain whose clock has not yet run would otherwise stay unknown.
+  logic rst_n = 1;
   logic adc_clk = 0;
   logic [11:0] adc_data = 0;
   wire [3:0] afe_gain;
@@ -135,6 +137,10 @@ module plcrx_tb;
   bit zc_pending = 0;
   bit trace = 0;
   bit model_locked[$];
+  bit [31:0] model_status[$];
+  int status_edges[$];
+  bit status_watch = 0;
+  int status_follow_checks = 0;
   int lock_pin_rises = 0;
   bit lock_monitor = 0;
   event adc_rise;
@@ -153,12 +159,16 @@ module plcrx_tb;
       adc_values[adc_edges] = value;
       if (lock_monitor) check_lock_pin();
       if (accept_from >= 0 && adc_edges >= accept_from && (accept_to < 0 || adc_edges <= accept_to)) begin
+        bit [31:0] status_before;
+        status_before = model.status();
         model.pass(value, zc_pending);
         zc_pending = 0;
         if (trace) $display("pass %0d o %0d sample %0d U %0d D %0d P %0d state %0d blank %0d/%0d at %0.1f", model.pass_count - 1,
                             (model.pass_count - 1) % model.chirp_len, value, model.last_up, model.last_down,
                             model.preamble[(model.pass_count - 1) % model.chirp_len], model.state, model.last_blank, model.blank_en, $realtime);
         model_locked.push_back(model.state != SEARCH);
+        model_status.push_back(model.status());
+        if (status_watch && model.status() != status_before) status_edges.push_back(adc_edges);
       end
       -> adc_rise;
       adc_edges++;
@@ -170,16 +180,15 @@ module plcrx_tb;
     end
   end
 
-  // sts_lock against the model, with a few passes of latency
+  // sts_lock at each sample edge shows every decision made two or more passes before
   function automatic void check_lock_pin();
     int size = model_locked.size();
-    if (size < 5) return;
-    if (model_locked[size - 1] == model_locked[size - 2] && model_locked[size - 2] == model_locked[size - 3] &&
-        model_locked[size - 3] == model_locked[size - 4]) begin
+    if (size < 2) return;
+    if (model_locked[size - 1] == model_locked[size - 2]) begin
       checks++;
-      if (sts_lock !== model_locked[size - 1])
-        fail($sformatf("sts_lock %b while the model has been %s for 4 passes (pass %0d)", sts_lock,
-                       model_locked[size - 1] ? "locked" : "searching", model.pass_count));
+      if (sts_lock !== model_locked[size - 2])
+        fail($sformatf("sts_lock %b two sample periods after the model %s (pass %0d)", sts_lock,
+                       model_locked[size - 2] ? "locked" : "returned to search", size - 2));
     end
   endfunction
 
@@ -215,6 +224,7 @@ module plcrx_tb;
   // SPI host, mode 0 at 20 MHz
   bit spi_busy = 0;
   real release_after = 30.0;
+  real frame_start = 0.0;
 
   // Host frames go through a queue to one process. The helpers are class methods, so each exists once
   typedef struct {
@@ -251,6 +261,7 @@ module plcrx_tb;
       bit [31:0] unused;
       frame(1, address, data, unused);
       if (address < 'h20) model.set_register(address, data);
+      if (address == REG_SRESET && data[0]) model.soft_reset();
     endtask
 
     static task read(int address, output bit [31:0] data);
@@ -297,6 +308,7 @@ module plcrx_tb;
       spi_busy = 1;
       read_data = 0;
       spi_cs_n = 0;
+      frame_start = $realtime;
       #30;
       for (int edge_number = 1; edge_number <= request.edges; edge_number++) begin
         spi_mosi = (edge_number <= 64) ? frame_bits[64 - edge_number] : 1'b0;
@@ -342,14 +354,17 @@ module plcrx_tb;
   task automatic rx_enable_at(int edge_index, bit [31:0] ctrl);
     accept_from = edge_index + 1;
     accept_to = -1;
-    model.clear();
+    model.enable();
     model_locked.delete();
+    model_status.delete();
+    status_edges.delete();
     host::write_at(REG_CTRL, ctrl, edge_index, 60.0);
   endtask
 
   task automatic rx_disable_at(int edge_index, bit [31:0] ctrl);
     accept_to = edge_index;
     host::write_at(REG_CTRL, ctrl, edge_index, 60.0);
+    model.disable_receiver();
   endtask
 
   task automatic wait_edge(int edge_index);
@@ -484,7 +499,8 @@ module plcrx_tb;
     model = new();
     case (test_name)
       "virus": watchdog_us = 5000.0;
-      "resets": watchdog_us = 9000.0;
+      "resets": watchdog_us = 13000.0;
+      "sync_timeout": watchdog_us = 12000.0;
       default: watchdog_us = 8000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -529,9 +545,11 @@ module plcrx_tb;
       "preamble_age": test_preamble_age();
       "bist": test_bist();
       "virus": test_virus();
+      "sync_timeout": test_sync_timeout();
       default: fail({"unknown test ", test_name});
     endcase
-    $display("Run %s: %0d checks, %0d errors", test_name, checks, errors);
+    $display("Run %s: %0d checks (%0d STATUS reads after decisions), %0d errors", test_name, checks,
+             status_follow_checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
@@ -586,21 +604,25 @@ module plcrx_tb;
     host::write(REG_LOCK_TH, lock_threshold);
   endtask
 
+  // Status, peak and zero-cross registers and the pins with RX_EN clear
+  task automatic check_reception_registers(string what);
+    host::expect_word(REG_STATUS, model.status(), {what, " STATUS"});
+    checks++;
+    if (sts_lock !== 1'b0) fail($sformatf("%s sts_lock %b with RX_EN clear", what, sts_lock));
+    host::expect_word(REG_PEAK, model.peak(), {what, " PEAK"});
+    host::expect_word(REG_ZC, model.zc, {what, " ZC"});
+    host::expect_word(REG_ZC_COUNT, model.zc_count, {what, " ZC_COUNT"});
+    checks++;
+    if (sts_irq !== |(model.status() & model_irq_enable()))
+      fail($sformatf("%s sts_irq %b, STATUS 0x%0h, IRQ_EN 0x%0h", what, sts_irq, model.status(), model_irq_enable()));
+  endtask
+
   // Results of a finished reception against the model
   task automatic check_reception(string what, int preamble_words[$]);
     bit [31:0] data;
     int expected_count = model.queue.size();
 
-    // Compare status, peak and zero-cross registers. LOCKED and SYNCED with RX_EN clear are not specified
-    host::expect_word(REG_STATUS, model.status(), {what, " STATUS"}, 32'h0000_1F1C);
-    host::expect_word(REG_PEAK, model.peak(), {what, " PEAK"});
-    host::expect_word(REG_ZC, model.zc, {what, " ZC"});
-    host::expect_word(REG_ZC_COUNT, model.zc_count, {what, " ZC_COUNT"});
-    if (!model.status()[0] || !irq_enable[0]) begin
-      checks++;
-      if (sts_irq !== |(model.status() & model_irq_enable()))
-        fail($sformatf("%s sts_irq %b, STATUS 0x%0h, IRQ_EN 0x%0h", what, sts_irq, model.status(), model_irq_enable()));
-    end
+    check_reception_registers(what);
 
     // Pop every soft value
     for (int i = 0; i < expected_count + 1; i++) begin
@@ -608,7 +630,7 @@ module plcrx_tb;
       host::read(REG_SOFT, data);
       host::check($sformatf("%s SOFT read %0d", what, i), data, expected);
     end
-    host::expect_word(REG_STATUS, model.status(), {what, " STATUS after the reads"}, 32'h0000_1F1C);
+    host::expect_word(REG_STATUS, model.status(), {what, " STATUS after the reads"});
 
     // Compare the combiner and preamble words
     for (int s = 0; s < COMBINER_WORDS; s++)
@@ -639,10 +661,38 @@ module plcrx_tb;
     end
     host::read(REG_STATUS, status);
     expected = model.status();
-    host::check({what, " STATUS while receiving"}, status & 32'h0000_1F1F, expected & 32'h0000_1F1F);
+    host::check({what, " STATUS while receiving"}, status, expected);
     checks++;
     if (sts_lock !== expected[0]) fail($sformatf("%s sts_lock %b while receiving", what, sts_lock));
   endtask
+
+  // Read STATUS with edge 16 two sample periods after each pass that changed it
+  initial begin
+    forever begin
+      int edge_index;
+      int pass_index;
+      real start;
+      bit [31:0] status;
+      wait (status_edges.size() > 0);
+      edge_index = status_edges.pop_front();
+      pass_index = edge_index - accept_from;
+      start = edge_time(edge_index + 2) - (30.0 + 15.0 * 50.0 + SCK_HALF);
+      if (spi_busy || spi_requests.size() > 0 || start < $realtime) continue;
+      #(start - $realtime);
+      if (!status_watch || spi_busy || spi_requests.size() > 0) continue;
+      host::read(REG_STATUS, status);
+
+      // Skip the comparison when other traffic delayed the frame
+      if (frame_start > start + 1.0 || model_status.size() <= pass_index + 2) continue;
+      checks++;
+      status_follow_checks++;
+      if (status != model_status[pass_index] && status != model_status[pass_index + 1] &&
+          status != model_status[pass_index + 2])
+        fail($sformatf("STATUS 0x%08h two sample periods after pass %0d, model 0x%08h before and 0x%08h after",
+                       status, pass_index, pass_index > 0 ? model_status[pass_index - 1] : 0,
+                       model_status[pass_index]));
+    end
+  end
 
   // Lane 0 and last lane slots against the model window
   task automatic check_window(string what, int lanes[$]);
@@ -686,6 +736,7 @@ module plcrx_tb;
     add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, amplitude);
     add_noise(300);
     lock_monitor = 1;
+    status_watch = 1;
 
     // Zero-cross edge half way between two samples
     wait_edge(start_edge + 150);
@@ -695,6 +746,7 @@ module plcrx_tb;
     $display("Sending %0d samples from edge %0d", sample_plan.size(), adc_edges);
     wait_plan_sent();
     lock_monitor = 0;
+    status_watch = 0;
 
     $display("Model: locks at passes %p, sync %p, ends %p, %0d soft values, PEAK 0x%08h",
              model.lock_passes, model.sync_passes, model.end_passes, model.pushed.size(), model.peak());
@@ -756,8 +808,10 @@ module plcrx_tb;
     sample_plan[sample_plan.size() - 12] = 1800;
     sample_plan[sample_plan.size() - 30] = -1700;
     lock_monitor = 1;
+    status_watch = 1;
     wait_plan_sent();
     lock_monitor = 0;
+    status_watch = 0;
     $display("Model: locks at %p, sync %p, ends %p, soft %0d", model.lock_passes, model.sync_passes, model.end_passes,
              model.pushed.size());
     checks++;
@@ -989,6 +1043,26 @@ module plcrx_tb;
       wait_edge(last + 1);
       check_candidates($sformatf("core soft reset at %0.1f ns", write_offsets[i]), first, last,
                        boundary, '{0}, 1);
+    end
+
+    // RX_EN set at each phase of the crossing; a sample that meets the zeroing is dropped uncounted
+    foreach (write_offsets[i]) begin
+      real write_time;
+      host::write(REG_SRESET, 32'h1);
+      edge_index = write_edge() + 1;
+      write_time = edge_time(edge_index) + write_offsets[i];
+      accept_from = edge_index;
+      accept_to = -1;
+      host::write_at(REG_CTRL, 32'h1, edge_index, write_offsets[i]);
+      boundary.delete();
+      for (int e = edge_index - 1; e <= edge_index + 3; e++)
+        if (edge_time(e) + 40.0 > write_time && edge_time(e) < write_time + 700.0 + 64.0 * period_ns + 100.0)
+          boundary.push_back(e);
+      wait_edge(edge_index + 40 - 4);
+      last = write_edge();
+      rx_disable_at(last, 32'h0);
+      wait_edge(last + 1);
+      check_candidates($sformatf("RX_EN set at %0.1f ns", write_offsets[i]), boundary[0], last, boundary, '{0}, 1);
     end
 
     // ADC soft reset, samples continue around a gap
@@ -1251,6 +1325,53 @@ module plcrx_tb;
     check_gain_sequence("first write after rst_n", '{4'h0, 4'hF});
   endtask
 
+  // Pause and resume reception and compare the slots with a front end that ran through the pause
+  task automatic check_resume();
+    int first;
+    int pause;
+    int second;
+    int last;
+    bit [31:0] slots[2][32];
+    plcrx_model kept;
+    plcrx_model fresh;
+
+    host::write(REG_BLANK, blank_word(6, 4, 2, 100));
+    host::write(REG_SRESET, 32'h1);
+    first = write_edge() + 1;
+    rx_enable_at(first - 1, 32'h1);
+    wait_edge(first + 40 - 4);
+    pause = write_edge();
+    rx_disable_at(pause, 32'h0);
+    second = write_edge() + 2;
+    rx_enable_at(second - 1, 32'h3);
+    wait_edge(second + 45 - 4);
+    last = write_edge();
+    rx_disable_at(last, 32'h0);
+    wait_edge(last + 1);
+
+    // Replay with the front end carried over the pause, and from zero
+    kept = replay(first, pause, 0, 0);
+    kept.set_register(REG_CTRL, 32'h3);
+    kept.enable();
+    for (int i = second; i <= last; i++) kept.pass(adc_values[i]);
+    fresh = replay(1, 0, 0, 0);
+    fresh.set_register(REG_CTRL, 32'h3);
+    fresh.soft_reset();
+    for (int i = second; i <= last; i++) fresh.pass(adc_values[i]);
+
+    host::read_slots(0, slots[0]);
+    host::read_slots(1, slots[1]);
+    checks++;
+    if (!slots_match(slots[0], kept, 0) || !slots_match(slots[1], kept, 1))
+      fail("sample slots after setting RX_EN again differ from a front end kept through the pause");
+    checks++;
+    if (slots_match(slots[0], fresh, 0) && slots_match(slots[1], fresh, 1))
+      fail("a front end started from zero gives the same slots; the pause check has no power");
+    $display("  resume: %0d samples, pause after edge %0d, resumed at edge %0d", last - first + 1, pause, second);
+    host::expect_word(REG_LOST, 0, "LOST after resuming");
+    host::write(REG_BLANK, 32'h0064_0A48);
+  endtask
+
   // ADC clock phase and period, and the overrun counter
   task automatic test_crossing();
     real periods[$] = '{ADC_PERIOD, ADC_PERIOD * 0.95, ADC_PERIOD * 1.05, ADC_PERIOD * 0.97, ADC_PERIOD * 1.02};
@@ -1315,6 +1436,11 @@ module plcrx_tb;
     host::expect_word(REG_STATUS, 32'h20, "STATUS.OVERRUN", 32'h20);
     checks++;
     if (sts_irq !== 1'b1) fail("sts_irq low with OVERRUN set and enabled");
+
+    // A core soft reset keeps the overrun flag and the count
+    host::write(REG_SRESET, 32'h1);
+    host::expect_word(REG_STATUS, 32'h20, "STATUS after a core soft reset with OVERRUN set");
+    host::expect_word(REG_LOST, lost, "LOST after a core soft reset");
     host::write(REG_STATUS, 32'h20);
     host::expect_word(REG_STATUS, 0, "STATUS.OVERRUN after W1C", 32'h20);
     #20;
@@ -1325,6 +1451,9 @@ module plcrx_tb;
     host::read(REG_SAMPLE_CYCLES, data);
     checks++;
     if (data[7:0] < 66 || data[7:0] > 80) fail($sformatf("SAMPLE_CYCLES 0x%0h after the burst", data));
+
+    // Setting RX_EN again keeps the DC estimate and the envelope
+    check_resume();
 
     // Without RX_EN no sample counts as lost
     set_adc_period(300.0, 0.0);
@@ -1352,14 +1481,17 @@ module plcrx_tb;
     rx_enable_at(start_edge, 32'h1);
     wait_edge(start_edge);
     sample_plan.delete();
-    add_noise(60);
+    // Gaps scale with the chirp so that the packets fall at the same offsets at any lane count
+    add_noise(model.chirp_len * 60 / 192);
     add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, 600.0);
-    add_noise(150);
+    add_noise(model.chirp_len * 150 / 192);
     add_frame(model.pre_min + 2, model.sync_chirps, model.symbols, model.repeats, 450.0);
-    add_noise(260);
+    add_noise(model.chirp_len * 260 / 192);
     lock_monitor = 1;
+    status_watch = 1;
     wait_plan_sent();
     lock_monitor = 0;
+    status_watch = 0;
     $display("Model: locks at %p, sync %p, ends %p, PEAK 0x%08h", model.lock_passes, model.sync_passes,
              model.end_passes, model.peak());
     checks++;
@@ -1372,6 +1504,136 @@ module plcrx_tb;
     rx_disable_at(stop_edge, 32'h0);
     wait_edge(stop_edge + 2);
     check_reception("second packet", preamble_words);
+  endtask
+
+  // Wait for the host port to go idle, with the STATUS reads after decisions stopped
+  task automatic quiet_host();
+    status_watch = 0;
+    while (spi_busy || spi_requests.size() > 0) #10;
+  endtask
+
+  // A packet that overfills the queue, a preamble left without sync until the timeout,
+  // a pause while locked and a core soft reset with the results held
+  task automatic test_sync_timeout();
+    int start_edge;
+    int stop_edge;
+    int decided;
+    int all_offsets[$];
+    bit [31:0] kept_peak;
+    bit [31:0] kept_zc;
+    bit [31:0] kept_count;
+    bit [31:0] data;
+
+    power_up();
+    load_taps(0);
+    load_mask(77, 32'hFFFF_FFFF);
+    configure_receiver(frame_word(2, 2, 17, 1, 0), scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
+    irq_enable = 32'h15;
+    host::write(REG_IRQ_EN, irq_enable);
+
+    // Send the packet, then up-chirps past the timeout
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h1);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(50);
+    add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, 600.0);
+    add_noise(100);
+    for (int i = 0; i < SYNC_TIMEOUT + model.pre_min + 3; i++) add_chirp(0, 600.0, 0.3 * i);
+    lock_monitor = 1;
+    status_watch = 1;
+    wait_edge(start_edge + 80);
+    #300 zc_in = 1;
+    zc_pending = 1;
+    #2000 zc_in = 0;
+    while (model.timeout_passes.size() == 0 && sample_plan.size() > 0) @(adc_rise);
+    $display("Model: locks at %p, sync %p, ends %p, timeouts %p, %0d soft values", model.lock_passes,
+             model.sync_passes, model.end_passes, model.timeout_passes, model.pushed.size());
+    checks++;
+    if (model.end_passes.size() != 1 || model.timeout_passes.size() != 1 || model.lock_passes.size() != 2)
+      fail("the model did not end the packet and then time out; the stimulus is wrong");
+
+    // Stop a few passes after the timeout, inside the first chirp period of the new search
+    decided = adc_edges - 1;
+    wait_edge(decided + 3);
+    quiet_host();
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h0);
+    lock_monitor = 0;
+    sample_plan.delete();
+    wait_edge(stop_edge + 2);
+    $display("  timeout decided at edge %0d, receiver stopped after edge %0d", decided, stop_edge);
+    checks++;
+    if (lock_pin_rises != model.lock_passes.size())
+      fail($sformatf("sts_lock rose %0d times, the model locked %0d times", lock_pin_rises, model.lock_passes.size()));
+
+    // Every preamble word shows where the new search started
+    for (int o = 0; o < model.chirp_len; o++) all_offsets.push_back(o);
+    check_reception_registers("after the timeout");
+    foreach (all_offsets[i])
+      host::expect_word(PREAMBLE_BASE + all_offsets[i], model.preamble_word(all_offsets[i]),
+                        $sformatf("preamble word %0d after the timeout%s", all_offsets[i],
+                                  (stop_edge - accept_from - all_offsets[i]) % model.chirp_len < 2 ?
+                                  ", written by a pass taken just before RX_EN was cleared" : ""));
+
+    // Lock again after setting RX_EN, then clear RX_EN while locked
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h1);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(30);
+    for (int i = 0; i < model.pre_min + 3; i++) add_chirp(0, 600.0, 0.3 * i);
+    lock_monitor = 1;
+    status_watch = 1;
+    while (model.state == SEARCH && sample_plan.size() > 0) @(adc_rise);
+    checks++;
+    if (model.state != LOCKED) fail("the model did not lock after RX_EN was set again; the stimulus is wrong");
+    wait_edge(adc_edges + 3);
+    quiet_host();
+    stop_edge = write_edge();
+    checks++;
+    if (model.state != LOCKED) fail("the model left the lock before RX_EN was cleared; the stimulus is wrong");
+    lock_monitor = 0;
+    rx_disable_at(stop_edge, 32'h0);
+    sample_plan.delete();
+    wait_edge(stop_edge + 2);
+    #60;
+    checks++;
+    if (sts_lock !== 1'b0) fail("sts_lock still high two sample periods after RX_EN was cleared");
+    check_reception_registers("after clearing RX_EN while locked");
+
+    // Read part of the queue, which clearing RX_EN kept
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] expected = model.pop_soft();
+      host::read(REG_SOFT, data);
+      host::check($sformatf("SOFT read %0d after the pause", i), data, expected);
+    end
+    host::expect_word(REG_STATUS, model.status(), "STATUS after reading part of the queue");
+
+    // A core soft reset empties the queue and keeps PEAK, ZC, ZC_COUNT and the sticky bits
+    host::read(REG_PEAK, kept_peak);
+    host::read(REG_ZC, kept_zc);
+    host::read(REG_ZC_COUNT, kept_count);
+    host::write(REG_SRESET, 32'h1);
+    #500;
+    host::expect_word(REG_STATUS, model.status(), "STATUS after a core soft reset");
+    checks++;
+    if ((model.status() & 32'h14) != 32'h14) fail("the model has no PKT_DONE or SOFT_OVF to keep; the stimulus is wrong");
+    host::expect_word(REG_PEAK, kept_peak, "PEAK after a core soft reset");
+    host::expect_word(REG_ZC, kept_zc, "ZC after a core soft reset");
+    host::expect_word(REG_ZC_COUNT, kept_count, "ZC_COUNT after a core soft reset");
+    host::expect_word(REG_SOFT, 0, "SOFT after a core soft reset");
+    checks++;
+    if (sts_irq !== 1'b1) fail("sts_irq low with PKT_DONE and SOFT_OVF kept and enabled");
+
+    // Clear the sticky bits
+    host::write(REG_STATUS, 32'h14);
+    model.pkt_done = 0;
+    model.soft_ovf = 0;
+    host::expect_word(REG_STATUS, 0, "STATUS after clearing PKT_DONE and SOFT_OVF");
+    #20;
+    checks++;
+    if (sts_irq !== 1'b0) fail("sts_irq high with every status bit clear");
   endtask
 
   // Memory BIST entered in mid-traffic
@@ -1483,6 +1745,7 @@ module plcrx_tb;
     start_edge = write_edge();
     rx_enable_at(start_edge, 32'h7);
     lock_monitor = 1;
+    status_watch = 1;
     wait_edge(start_edge + 3);
     if (trace) $display("model blank_en %0d factor %0d floor %0d env_shift %0d holdoff %0d", model.blank_en, model.factor,
                         model.floor_level, model.env_shift, model.holdoff);

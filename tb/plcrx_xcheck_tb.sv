@@ -5,7 +5,10 @@
 module plcrx_xcheck_tb;
 
   logic clk = 0;
-  logic rst_n = 0;
+  // Power up with rst_n high and pull it low after 100 ns, as the board's reset does. An
+  // asynchronous reset acts on its falling edge in simulation, so a rst_n that is low from time
+  // zero leaves the ADC domain unknown when adc_clk does not rise before rst_n is released.
+  logic rst_n = 1;
   logic adc_clk = 0;
   logic [11:0] adc_data = 0;
   wire [3:0] afe_gain;

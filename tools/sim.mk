@@ -18,7 +18,27 @@ SIM_THREADS := 4
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --top plcrx_tb \
 	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
 
-.PHONY: bench bench-build bench-poppy xcheck xcheck-broken
+.PHONY: bench bench-build bench-lanes9 bench-poppy xcheck xcheck-broken
+
+# Run a bench binary once for each plusargs entry: $(1) binary, $(2) runs, $(3) log folder
+define run_bench
+	@passed=0; failed=0; \
+	for run in $(2); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args +period_ns=$(PERIOD_NS) > $(3)/$$name.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(3)/$$name.log | grep -v '^\s*$$' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(3)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s)"; grep -m 8 'ERROR\|%Error\|BENCH FAIL' $(3)/$$name.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
 
 # Build once, then run every plusargs entry as sign-off does
 $(SIM_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES) design.json
@@ -29,22 +49,25 @@ $(SIM_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES) design.json
 bench-build: $(SIM_BUILD)/obj/plcrx_tb
 
 bench: $(SIM_BUILD)/obj/plcrx_tb
-	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr '%' ' '); \
-	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
-	  start=$$(date +%s.%N); \
-	  $(SIM_BUILD)/obj/plcrx_tb $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(SIM_BUILD)/$$name.log | grep -v '^\s*$$' | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(SIM_BUILD)/$$name.log; then \
-	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s)"; grep -m 8 'ERROR\|%Error\|BENCH FAIL' $(SIM_BUILD)/$$name.log; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_bench,$(SIM_BUILD)/obj/plcrx_tb,$(BENCH_RUNS),$(SIM_BUILD))
+
+# The reception runs at nine lanes. Verilator's -G reaches only the top module, which is the
+# bench, and the bench may not override the chip's parameters, so this build compiles a copy
+# of the chip top with the default lane count changed. The bench reads the count from ID.
+LANES9_BUILD := $(SIM_BUILD)/lanes9
+LANES9_RUNS := +test=rx_frame +test=full_scale +test=blanking +test=preamble_age +test=sync_timeout +test=access \
+	+test=virus
+
+$(LANES9_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(LANES9_BUILD)
+	sed 's/parameter int NUM_LANES = 6$$/parameter int NUM_LANES = 9/' rtl/plcrx_chip.sv > $(LANES9_BUILD)/plcrx_chip.sv
+	grep -q 'parameter int NUM_LANES = 9$$' $(LANES9_BUILD)/plcrx_chip.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(LANES9_BUILD)/obj -o plcrx_tb $(KIT_MODELS) \
+		$(filter-out rtl/plcrx_chip.sv,$(RTL_FILES)) $(LANES9_BUILD)/plcrx_chip.sv $(BENCH_FILES) \
+		> $(LANES9_BUILD)/verilator_build.log 2>&1 || (tail -30 $(LANES9_BUILD)/verilator_build.log; exit 1)
+
+bench-lanes9: $(LANES9_BUILD)/obj/plcrx_tb
+	$(call run_bench,$(LANES9_BUILD)/obj/plcrx_tb,$(LANES9_RUNS),$(LANES9_BUILD))
 
 # Every run in Poppy, four-state
 bench-poppy:

@@ -500,7 +500,7 @@ module plcrx_tb;
     case (test_name)
       "virus": watchdog_us = 5000.0;
       "resets": watchdog_us = 13000.0;
-      "sync_timeout": watchdog_us = 12000.0;
+      "sync_timeout": watchdog_us = 16000.0;
       default: watchdog_us = 8000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -720,7 +720,8 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, full_scale ? 32'hFFFF_FFFF : 32'hFFFF_7FDF);
-    if (full_scale) configure_receiver(frame_word(2, 1, 4, 1, 2), scale_word(8, 18, 2), 32'h0100_0000, 32'h0064_0A48);
+    // At full scale U and D saturate, so two rounds drive the combiner sums to both limits
+    if (full_scale) configure_receiver(frame_word(2, 1, 4, 2, 2), scale_word(8, 18, 2), 32'h0100_0000, 32'h0064_0A48);
     else configure_receiver(frame_word(2, 2, 5, 2, 2), scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
     irq_enable = 32'h0D;
     host::write(REG_IRQ_EN, irq_enable);
@@ -1202,6 +1203,8 @@ module plcrx_tb;
     host::frame(0, REG_NODE, 0, data, 72);
     host::check("read with 8 extra edges", data, 32'h22);
     host::expect_word(REG_NODE, 32'h22, "NODE after a read with extra edges");
+    host::frame(1, REG_NODE, 32'h2B, unused, 150);
+    host::expect_word(REG_NODE, 32'h2B, "NODE after a write with 102 extra edges");
 
     // Frames with chip select low only just long enough before the first edge
     host::write(REG_CTRL, 32'h0);
@@ -1576,13 +1579,14 @@ module plcrx_tb;
                                   (stop_edge - accept_from - all_offsets[i]) % model.chirp_len < 2 ?
                                   ", written by a pass taken just before RX_EN was cleared" : ""));
 
-    // Lock again after setting RX_EN, then clear RX_EN while locked
+    // Search longer than 15 periods with PRE_MIN at 15, lock, then clear RX_EN while locked
+    host::write(REG_FRAME, frame_word(15, 2, 17, 1, 0));
     start_edge = write_edge();
     rx_enable_at(start_edge, 32'h1);
     wait_edge(start_edge);
     sample_plan.delete();
-    add_noise(30);
-    for (int i = 0; i < model.pre_min + 3; i++) add_chirp(0, 600.0, 0.3 * i);
+    add_noise(17 * model.chirp_len + 30);
+    for (int i = 0; i < 3; i++) add_chirp(0, 600.0, 0.3 * i);
     lock_monitor = 1;
     status_watch = 1;
     while (model.state == SEARCH && sample_plan.size() > 0) @(adc_rise);
@@ -1668,6 +1672,10 @@ module plcrx_tb;
     host::check("lane word read during BIST", data, 0);
     host::read(MASK_BASE, data);
     host::check("mask word read during BIST", data, 0);
+    host::read(PREAMBLE_BASE + 17, data);
+    host::check("preamble word read during BIST", data, 0);
+    host::read(COMBINER_BASE + 17, data);
+    host::check("combiner word read during BIST", data, 0);
     host::write(COMBINER_BASE + 3, 32'hFFFF_0000);
     host::expect_word(REG_ID, id_value(), "ID during BIST");
     fork

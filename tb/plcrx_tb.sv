@@ -787,7 +787,7 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
-    configure_receiver(frame_word(1, 1, 4, 2, 3), scale_word(16, 20, 2), 32'h0004_0000, blank_word(6, 3, 6, 900));
+    configure_receiver(frame_word(1, 1, 4, 2, 3), scale_word(16, 20, 2), 32'h0004_0000, blank_word(6, 3, 7, 900));
     irq_enable = 32'h04;
     host::write(REG_IRQ_EN, irq_enable);
 
@@ -1247,6 +1247,8 @@ module plcrx_tb;
   endtask
 
   task automatic test_gain();
+    bit [31:0] passes_before;
+    bit [31:0] passes_after;
     logic [3:0] written[$];
     logic [3:0] values[$] = '{4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h7, 4'h8, 4'hF, 4'h0, 4'hE, 4'h1, 4'hC, 4'h3, 4'h9,
                               4'h6, 4'hB, 4'h4, 4'h5, 4'hA, 4'h7, 4'h8};
@@ -1326,6 +1328,19 @@ module plcrx_tb;
     host::write(REG_GAIN, 32'hF);
     wait_edge(adc_edges + 4);
     check_gain_sequence("first write after rst_n", '{4'h0, 4'hF});
+
+    // Samples flow again after an ADC soft reset
+    host::write(REG_SRESET, 32'h2);
+    #(256.0 * period_ns + 3.0 * ADC_PERIOD);
+    host::read(REG_ZC_COUNT, passes_before);
+    host::write(REG_CTRL, 32'h1);
+    wait_edge(adc_edges + 12);
+    host::write(REG_CTRL, 32'h0);
+    host::read(REG_ZC_COUNT, passes_after);
+    checks++;
+    if (passes_after - passes_before < 9)
+      fail($sformatf("%0d passes in 12 sample periods after an ADC soft reset", passes_after - passes_before));
+    host::expect_word(REG_LOST, 0, "LOST after an ADC soft reset");
   endtask
 
   // Pause and resume reception and compare the slots with a front end that ran through the pause
@@ -1476,7 +1491,8 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
-    configure_receiver(frame_word(1, 1, 2, 1, 0), scale_word(16, 19, 4), 32'h0004_0000, 32'h0064_0A48);
+    // Lock after three periods, so that the peak comes from a whole chirp wherever the search starts
+    configure_receiver(frame_word(3, 1, 2, 1, 0), scale_word(16, 19, 4), 32'h0004_0000, 32'h0064_0A48);
     irq_enable = 32'h01;
     host::write(REG_IRQ_EN, irq_enable);
 
@@ -1727,6 +1743,28 @@ module plcrx_tb;
     bist_en = 0;
     #200;
     host::expect_word(MASK_BASE + 200, 0, "mask word after the second BIST");
+
+    // A run cut short returns the macros, and the next full run passes
+    bist_en = 1;
+    #10000;
+    bist_en = 0;
+    #200;
+    host::write(MASK_BASE + 201, 32'h1357_2468);
+    host::expect_word(MASK_BASE + 201, 32'h1357_2468, "mask word after a cut-short BIST");
+    bist_en = 1;
+    #1000;
+    fork
+      wait (sts_irq === 1'b1);
+      #100000;
+    join_any
+    disable fork;
+    checks++;
+    if (sts_irq !== 1'b1 || sts_lock !== 1'b0) fail("BIST after a cut-short run did not pass");
+    host::read(REG_BIST, data);
+    host::check("BIST register after a cut-short run and a full one", data, 32'h0001_0000);
+    bist_en = 0;
+    #200;
+    host::expect_word(MASK_BASE + 201, 0, "mask word after the full BIST");
   endtask
 
   // Power workload: everything at its highest rate

@@ -121,6 +121,7 @@ package plcrx_model_pkg;
 
     // Memories and outputs
     longint preamble[PREAMBLE_WORDS];
+    longint preamble_before[PREAMBLE_WORDS];
     bit preamble_written[PREAMBLE_WORDS];
     longint combiner[COMBINER_WORDS];
     bit combiner_written[COMBINER_WORDS];
@@ -156,6 +157,7 @@ package plcrx_model_pkg;
       foreach (taps[c, p, k]) taps[c][p][k] = 0;
       foreach (preamble[i]) begin
         preamble[i] = 0;
+        preamble_before[i] = 0;
         preamble_written[i] = 0;
       end
       foreach (combiner[i]) begin
@@ -384,6 +386,7 @@ package plcrx_model_pkg;
       // Preamble word
       old = (search_passes < chirp_len) ? 0 : preamble[offset];
       written = sat_unsigned(old - (old >> pre_age) + up, 32);
+      preamble_before[offset] = preamble[offset];
       preamble[offset] = written;
       preamble_written[offset] = 1;
       search_passes++;

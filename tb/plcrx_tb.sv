@@ -1589,11 +1589,20 @@ module plcrx_tb;
     // Every preamble word shows where the new search started
     for (int o = 0; o < model.chirp_len; o++) all_offsets.push_back(o);
     check_reception_registers("after the timeout");
-    foreach (all_offsets[i])
-      host::expect_word(PREAMBLE_BASE + all_offsets[i], model.preamble_word(all_offsets[i]),
-                        $sformatf("preamble word %0d after the timeout%s", all_offsets[i],
-                                  (stop_edge - accept_from - all_offsets[i]) % model.chirp_len < 2 ?
-                                  ", written by a pass taken just before RX_EN was cleared" : ""));
+    // Updates of the last two passes may still be in flight when RX_EN clears and may be dropped
+    foreach (all_offsets[i]) begin
+      int offset = all_offsets[i];
+      if ((stop_edge - accept_from - offset) % model.chirp_len < 2) begin
+        host::read(PREAMBLE_BASE + offset, data);
+        checks++;
+        if (data != model.preamble_word(offset) && data != 32'(model.preamble_before[offset]))
+          fail($sformatf("preamble word %0d, updated just before RX_EN was cleared: got 0x%0h, expected 0x%0h or 0x%0h",
+                         offset, data, model.preamble_word(offset), 32'(model.preamble_before[offset])));
+      end else begin
+        host::expect_word(PREAMBLE_BASE + offset, model.preamble_word(offset),
+                          $sformatf("preamble word %0d after the timeout", offset));
+      end
+    end
 
     // Search longer than 15 periods with PRE_MIN at 15, lock, then clear RX_EN while locked
     host::write(REG_FRAME, frame_word(15, 2, 17, 1, 0));

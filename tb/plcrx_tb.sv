@@ -196,9 +196,15 @@ module plcrx_tb;
 
   always @(sts_lock) if (trace) $display("sts_lock %b at pass %0d", sts_lock, model.pass_count);
 
-  // Released spi_miso reads the pull in both directions
+  // Released spi_miso reads the pull in both directions. The probes take turns on the
+  // pull, since a watcher that flips it inside another probe's window reads as a driven pin.
+  bit miso_probe = 0;
+
   task automatic check_miso_released(string where);
-    bit saved = miso_pull;
+    bit saved;
+    wait (!miso_probe);
+    miso_probe = 1;
+    saved = miso_pull;
     miso_pull = 0;
     #0.5;
     checks++;
@@ -207,16 +213,19 @@ module plcrx_tb;
     #0.5;
     if (spi_miso !== 1'b1) fail($sformatf("spi_miso driven (%b) %s, pull high", spi_miso, where));
     miso_pull = saved;
+    miso_probe = 0;
   endtask
 
   // Watch spi_miso between frames
   initial begin
     forever begin
       #997;
-      if (reset_done && spi_cs_n) begin
+      if (reset_done && spi_cs_n && !miso_probe) begin
+        miso_probe = 1;
         miso_pull = ~miso_pull;
         #0.5;
         if (spi_cs_n && spi_miso !== miso_pull) fail($sformatf("spi_miso %b with spi_cs_n high", spi_miso));
+        miso_probe = 0;
       end
     end
   end

@@ -29,7 +29,8 @@ FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
-  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case scan-shift scan-shift-case \
+  checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
 $(PLACED_DEF): $(STAMPS)/gp.done
@@ -101,10 +102,30 @@ check-clock-report-case:
 	$(call expect_failure,check-clock-report CLOCK_SPEF_DIR=$(CHECKS_FAIL_DIR)/no_parasitics \
 	  CLOCK_MODES=func CLOCK_CORNERS=typ_1p20V_25C,clock_report_no_parasitics,typ_1p20V_25C.spef is missing)
 
-# Every own check on the final layout, after a whole sign-off run
-own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report
+# Scan shift through every chain of the routed netlist at 25 MHz. The chains are traced in
+# SCAN_NETLIST, and SCAN_SIM_NETLIST, the same netlist unless given, is simulated.
+SCAN_DIR = build/dft/scan
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SIM_NETLIST ?= $(SCAN_NETLIST)
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)
+	$(call run_scan_shift,$(SCAN_SIM_NETLIST),$(SCAN_DIR)/scan_chains.f,$(SCAN_DIR)/$(basename $(notdir $(SCAN_SIM_NETLIST))).log)
 
-checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case
+# The shift must fail on a copy of the netlist whose first lockup latch takes a constant
+SCAN_CASE_DIR = build/dft/cases
+scan-shift-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
+scan-shift-case:
+	mkdir -p $(SCAN_CASE_DIR)
+	sed -f tests/cases/scan_broken_lockup.sed $(SCAN_NETLIST) > $(SCAN_CASE_DIR)/broken_lockup.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/broken_lockup.v
+	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/broken_lockup.v,scan_broken_lockup,SCAN FAIL)
+
+# Every own check on the final layout, after a whole sign-off run
+own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift
+
+checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
+  scan-shift-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -1,0 +1,124 @@
+# Scan chains of a netlist
+
+import re
+import sys
+from pathlib import Path
+
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
+SCAN_FLOP = re.compile(r"sg13g2_sdfr\w+")
+LOCKUP = re.compile(r"sg13g2_dll\w+")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w+")
+INVERTER = re.compile(r"sg13g2_inv_\w+")
+
+
+def read_netlist(path):
+    """Each instance's cell and pins, and the driver of each net."""
+    if not Path(path).exists():
+        raise SystemExit(f"ERROR: {path} is missing")
+    text = Path(path).read_text()
+    cells, pins, drivers = {}, {}, {}
+    for cell, name, body in INSTANCE.findall(text):
+        cells[name] = cell
+        pins[name] = dict(PIN.findall(body))
+        for pin, net in pins[name].items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+    print(f"  {len(cells)} instances in {path}")
+    return cells, pins, drivers
+
+
+def walk_back(net, cells, pins, drivers):
+    """From a scan input pin back to the flop or scan pad that drives it."""
+    inverted = False
+    lockups = []
+    while True:
+        if net not in drivers:
+            raise SystemExit(f"ERROR: net {net} has no driver on the chain")
+        name, _ = drivers[net]
+        cell = cells[name]
+        if SCAN_FLOP.fullmatch(cell):
+            return name, inverted, lockups
+        if cell == "sg13g2_IOPadIn":
+            return name, inverted, lockups
+        if LOCKUP.fullmatch(cell):
+            lockups.append(name)
+            net = pins[name]["D"]
+        elif PASS_THROUGH.fullmatch(cell):
+            net = pins[name]["A"]
+        elif INVERTER.fullmatch(cell):
+            inverted = not inverted
+            net = pins[name]["A"]
+        else:
+            raise SystemExit(f"ERROR: {cell} {name} on a chain is neither buffer, inverter nor lockup latch")
+
+
+def trace(netlist, chain):
+    cells, pins, drivers = netlist
+    pad_out = next((n for n, p in pins.items()
+                    if cells[n].startswith("sg13g2_IOPadOut") and p.get("pad") == f"scan_out[{chain}]"), None)
+    pad_in = next((n for n, p in pins.items()
+                   if cells[n] == "sg13g2_IOPadIn" and p.get("pad") == f"scan_in[{chain}]"), None)
+    if pad_out is None or pad_in is None:
+        raise SystemExit(f"ERROR: no pad for scan_in[{chain}] or scan_out[{chain}]")
+
+    # follow the chain from its output back to its input
+    flops, lockups, seen = [], [], set()
+    parity = False
+    name, inverted, crossed = walk_back(pins[pad_out]["c2p"], cells, pins, drivers)
+    while True:
+        parity ^= inverted
+        lockups += [(latch, len(flops)) for latch in crossed]
+        if name == pad_in:
+            break
+        if cells[name] == "sg13g2_IOPadIn":
+            raise SystemExit(f"ERROR: chain {chain} starts at {name}, not at scan_in[{chain}]")
+        if name in seen:
+            raise SystemExit(f"ERROR: chain {chain} loops at {name}")
+        seen.add(name)
+        flops.append(name)
+        name, inverted, crossed = walk_back(pins[name]["SCD"], cells, pins, drivers)
+    flops.reverse()
+    length = len(flops)
+    lockups = sorted((length - position, latch) for latch, position in lockups)
+    all_flops = sum(1 for cell in cells.values() if SCAN_FLOP.fullmatch(cell))
+    return flops, lockups, parity, all_flops
+
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: scan_chains.py NETLIST OUTPUT_DIR")
+    netlist, output = sys.argv[1], Path(sys.argv[2])
+    output.mkdir(parents=True, exist_ok=True)
+
+    # trace each chain from its scan_out pad
+    cells, pins, drivers = read_netlist(netlist)
+    pads = {p.get("pad") for p in pins.values()}
+    args = []
+    chained = 0
+    chain = 0
+    while f"scan_in[{chain}]" in pads:
+        print(f"chain {chain}")
+        flops, lockups, parity, all_flops = trace((cells, pins, drivers), chain)
+        chained += len(flops)
+        print(f"  {len(flops)} flops from {flops[0]} to {flops[-1]}, {len(lockups)} lockup latches,"
+              f" {'inverting' if parity else 'not inverting'}")
+        for position, latch in lockups:
+            print(f"  {latch} after flop {position}")
+        args += [f"+scan_length_{chain}={len(flops)}", f"+scan_invert_{chain}={int(parity)}",
+                 f"+scan_lockups_{chain}={len(lockups)}"]
+        chain += 1
+    if chain == 0:
+        raise SystemExit(f"ERROR: {netlist} has no scan_in port")
+
+    # every scan flop must sit on a chain
+    print(f"{chained} of {all_flops} scan flops on {chain} chains")
+    if chained != all_flops:
+        raise SystemExit(f"ERROR: {all_flops - chained} scan flops are on no chain")
+    args.insert(0, f"+scan_chains={chain}")
+    (output / "scan_chains.f").write_text("\n".join(args) + "\n")
+    print(f"chains written to {output / 'scan_chains.f'}")
+
+
+main()

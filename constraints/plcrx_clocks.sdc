@@ -1,12 +1,12 @@
 # Clocks and electrical environment
 
-# Set by the mode file: plcrx_mode (func, shift or bist) and core_period in ns.
+# Set by the mode file: plcrx_mode (func, shift, capture or bist) and core_period in ns.
 
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
 
-# outside clocks, stopped in shift mode where the test muxes put their domains on clk
-if {$plcrx_mode ne "shift"} {
+# outside clocks, stopped in test mode where the test muxes put their domains on clk
+if {$plcrx_mode ni {shift capture}} {
   create_clock -name adc_clk -period 833.3 [get_ports adc_clk]
   create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
 }

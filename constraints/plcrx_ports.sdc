@@ -23,8 +23,8 @@ if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
   set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 }
 
-if {$plcrx_mode eq "shift"} {
-  # In shift mode the test muxes clock the ADC and SPI registers from clk, and the tester
+if {$plcrx_mode in {shift capture}} {
+  # In test mode the test muxes clock the ADC and SPI registers from clk, and the tester
   # drives and strobes their pins against it.
   set_input_delay {*}$core_clock -max $core_share [get_ports {adc_data[*] spi_mosi spi_cs_n}]
   set_input_delay {*}$core_clock -min 0.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]

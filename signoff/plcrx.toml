@@ -55,6 +55,10 @@ sdc = ["constraints/plcrx_shift.sdc"]
 name = "bist"
 sdc = ["constraints/plcrx_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/plcrx_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
@@ -64,7 +68,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# Pins of the core clock: a quarter of its period, so 2.17 ns at speed and 10 ns in shift
+# The tester's capture pulse comes at the shift rate, as the locked limits have no period for it
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# Pins of the core clock: a quarter of its period, so 2.17 ns at speed and 10 ns in shift and capture
 [[timing.port]]
 name = "scan_in*"
 input_pct = [0.0, 25.0]
@@ -90,30 +101,30 @@ input_ns = [0.0, 0.0]
 name = "bist_en"
 input_ns = [0.0, 0.0]
 
-# In shift mode the ADC and SPI pins are timed against clk, as every register is then on it
+# In test mode the ADC and SPI pins are timed against clk, as every register is then on it
 [[timing.port]]
 name = "adc_data*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = "spi_mosi"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = "spi_cs_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = "afe_gain*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = "spi_miso"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
 # Outside pins of the output pads face the 10 pF board load, above the pads' own limits.
@@ -191,7 +202,7 @@ reason = "rst_n asserts at once and is released through the reset synchronizers 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and rst_n reaches every register, and the tester moves it only while clk is stopped"
 
 [[crossing]]

@@ -20,7 +20,7 @@ endef
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
 	FLOW_BUILD=$(abspath $(BUILD)) SDC_FILE=$(abspath $(FLOW_SDC)) \
-	OPENROAD_EXE=$(LAYPNR) SDC_SCAN_EN_FREE=1
+	OPENROAD_EXE=$(LAYPNR)
 
 # A layout script in the flow's environment, with its log under the flow's logs
 define run_layout_script

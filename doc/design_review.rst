@@ -94,8 +94,12 @@ named by their plusargs.
      - Scan capture is not timed in any mode, so hold between the merged domains is never
        checked.
      - serious
-     - To be settled: a capture analysis with every register on the 25 MHz clk.
-     - Open
+     - Sign-off times a capture mode: ``test_mode`` = 1, ``scan_en`` = 0, ``bist_en`` = 0,
+       every register on clk at 40 ns, and no exception between the former domains.
+     - Sign-off slack in mode ``capture`` at every corner. On the current routed layout the
+       worst hold across a former boundary is 0.164 ns at fast and 0.371 ns at slow
+       (``gain_acknowledge`` into its synchronizer in ``regs``), so no hold repair is
+       needed
    * - S2
      - Preamble sums are never aged or cleared, so an old packet's peak wins.
      - serious

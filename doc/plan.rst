@@ -187,7 +187,7 @@ Clocks and resets
      - Domain
    * - clk
      - ``clk``
-     - 8.68 ns (func, bist), 40 ns (shift)
+     - 8.68 ns (func, bist), 40 ns (shift, capture)
      - Everything but the two below
    * - adc_clk
      - ``adc_clk``

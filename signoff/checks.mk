@@ -70,7 +70,7 @@ check-clock-ir-case:
 	$(call expect_failure,check-clock-ir CLOCK_IR_DIR=tests/cases/clock_ir_hot_buffer,clock_ir_hot_buffer,tree cells over 14.4 mV)
 
 # Clock slew at every pin of the tree, and skew and insertion delay, at each mode and corner
-CLOCK_MODES = func shift bist
+CLOCK_MODES = func shift capture bist
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 define each_mode_and_corner

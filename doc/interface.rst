@@ -113,7 +113,7 @@ Pins
      - out
      - south
      - clk
-     - Scan chain outputs, low in functional mode
+     - Scan chain outputs; outside shift they follow the last register of each chain
 
 Outputs use 16 mA pads. ``spi_miso`` uses the three-state 16 mA pad so that other SPI
 targets can share the line.

@@ -1,0 +1,94 @@
+# Layout settings of the chip
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = plcrx_chip
+export DESIGN_NICKNAME = plcrx
+export FLOW_VARIANT ?= base
+export FLOW_DIR
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/synth.v
+export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# Macros and pads, in both corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan: die from the cell area, pad ring, scan flops
+# The clock tree and timing repair add 15 to 20% to the synthesized cells. The pads' inner
+# edge lies 320 um inside the die edge, and the core ring with the pad straps takes 45 um.
+export CORE_UTILIZATION_TARGET = 53
+export CELL_GROWTH = 1.18
+export CORE_MARGIN_UM = 365
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Macros and blockages
+# The first synthesis gave at most 66,000 um2 of cells to a lane with scan and growth, so
+# two lanes at 60% fill a channel of 784 um by 287 um between two facing macros.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export LANE_CHANNEL_DENSITY = 0.60
+export PAIR_GAP_UM = 15
+export WEST_STRIP_UM = 130
+export KEEPOUT_UM = 250
+
+# Power grid
+# Straps of 4 um on a 40 um pitch put a TopMetal1 strap of each net over the lane channels
+# every 20 um, and the Metal5 straps cross every 8 um of each macro's supply pins.
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_straps.tcl
+export PDN_TM1_WIDTH = 4.0
+export PDN_TM1_PITCH = 40.0
+export PDN_TM2_WIDTH = 4.5
+export PDN_TM2_PITCH = 40.0
+export PDN_M5_WIDTH = 2.5
+export PDN_M5_PITCH = 16.0
+
+# Placement and scan chains
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.25
+# Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
+# instead of clocked 1.8 ns early.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The SRAMs need 1 ns of hold on their inputs at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Finishing: fill cells without decaps, metal fill, seal ring
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1
+export SEAL_GDS = $(FLOW_BUILD)/seal/sealring.gds

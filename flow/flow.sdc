@@ -1,0 +1,19 @@
+# Layout constraints
+
+# Leave scan_en free in the functional constraints, so that the scan paths get hold repair.
+set ::env(SDC_SCAN_EN_FREE) 1
+source [file join [file dirname [file normalize [info script]]] .. constraints plcrx_func.sdc]
+
+# scan_en changes only between shift cycles of 40 ns, so its paths have four core periods.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# scan_en is held in functional mode, and in shift mode the ADC and SPI registers run on
+# clk, so its setup paths into those two domains are false in every mode.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks {adc_clk spi_sck}]
+
+# Bond pads carry no timing, so their pins are no endpoints.
+set bond_pins [get_pins -quiet IO_BOND_*/pad]
+if {[llength $bond_pins]} {
+  set_false_path -to $bond_pins
+}

@@ -1,0 +1,11 @@
+# Timing repair after the clock tree
+
+# Read the constraints again, now that port budgets can follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

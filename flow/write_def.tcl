@@ -1,0 +1,4 @@
+# DEF of a stage
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)

@@ -120,6 +120,76 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# Return the metal layers and box of a wire segment or via, a shape of a routed or special wire
+proc shape_piece {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL" && [catch {$shape getBlockVia} via]} {
+      set via [$shape getVia]
+    }
+    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+  } else {
+    set layers [list [$shape getTechLayer]]
+  }
+  list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
+# Return every segment and via of a routed wire as {layers x0 y0 x1 y1}
+proc wire_pieces {wire} {
+  set pieces {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      lappend pieces [shape_piece [$step cget -shape]]
+    }
+  }
+  return $pieces
+}
+
+# Return the metal layers of every segment, patch and via of a routed wire as {layers x y}.
+# The path iterator skips RECT patches, so the wire's own encoding is read here.
+proc wire_layers {wire} {
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set at {0 0}
+  set drawn 0
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $code \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set drawn 0
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        set at [lrange [$decoder getPoint] 0 1]
+        if {$drawn} {
+          lappend pieces [list [list $layer] {*}$at]
+        }
+        set drawn 1
+      } \
+      $::odb::dbWireDecoder_RECT {
+        lappend pieces [list [list $layer] {*}$at]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA - \
+      $::odb::dbWireDecoder_VIA {
+        set via [expr {$code == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set ends [list [$via getBottomLayer] [$via getTopLayer]]
+        lappend pieces [list $ends {*}$at]
+        set layer [lindex $ends [expr {[lindex $ends 0] eq $layer}]]
+        set drawn 1
+      }
+  }
+  return $pieces
+}
+
 # Follow a scan path from a net through buffers to its next scan element
 proc scan_next {net} {
   set found {}
@@ -285,11 +355,9 @@ if {[catch {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set shapes [odb::dbWireShapeItr]
-      $shapes begin $wire
-      set shape [odb::dbShape]
-      while {[$shapes next $shape]} {
-        if {[overlaps $shape $x0 $y0 $x1 $y1]} {
+      foreach piece [wire_pieces $wire] {
+        lassign $piece layers px0 py0 px1 py1
+        if {$px0 < $x1 && $px1 > $x0 && $py0 < $y1 && $py1 > $y0} {
           lappend wired [plain [$net getName]]
           break
         }
@@ -466,37 +534,53 @@ if {[catch {
     }
   }
 
-  # Check the layers of the signal wiring
+  # Check every segment and via of the signal wiring against the layer range
   puts "Routing layers"
   set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+  set bottom_signal_layer ""
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 1} {
+      set bottom_signal_layer [$layer getName]
+    }
+  }
   set wired 0
-  set above {}
+  set pieces 0
+  set outside {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set net_pieces {}
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire ne "NULL"} {
+      set net_pieces [wire_layers $wire]
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend net_pieces [lrange [shape_piece $box] 0 2]
+      }
+    }
+    if {![llength $net_pieces]} {
       continue
     }
     incr wired
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        lappend above [plain [$net getName]]
+    incr pieces [llength $net_pieces]
+    foreach piece $net_pieces {
+      lassign $piece layers px0 py0
+      set levels [lmap layer $layers {$layer getRoutingLevel}]
+      if {[tcl::mathfunc::min {*}$levels] < 1 || [tcl::mathfunc::max {*}$levels] > $top_level} {
+        set names [join [lsort -unique [lmap layer $layers {$layer getName}]] /]
+        lappend outside [format "%s on %s at %.3f %.3f um" [plain [$net getName]] $names [um $px0] [um $py0]]
         break
       }
     }
   }
   if {$wired == 0} {
     puts "  note  no signal net is routed yet"
-  } elseif {[llength $above]} {
-    fail "[llength $above] signal nets are wired above $top_signal_layer, such as [lrange $above 0 2]"
+  } elseif {[llength $outside]} {
+    fail "[llength $outside] signal nets are wired outside $bottom_signal_layer to $top_signal_layer, such as [join [lrange $outside 0 2] {, }]"
   } else {
-    pass "$wired routed signal nets stay on $top_signal_layer and below"
+    pass "$pieces segments, patches and vias of $wired signal nets lie on $bottom_signal_layer to $top_signal_layer"
   }
 } message]} {
   puts "ERROR: $message"

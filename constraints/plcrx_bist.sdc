@@ -7,7 +7,6 @@ source [file join $constraints plcrx_clocks.sdc]
 
 # The BIST runs at speed with test mode off, so the outside clocks stay on their domains.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 1 [get_ports bist_en]
 
 # scan_en acts only with test_mode high, and the tester keeps it low during the BIST.
 set_case_analysis 0 [get_ports scan_en]

@@ -10,7 +10,4 @@ source [file join $constraints plcrx_clocks.sdc]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The tester keeps the BIST request low for the whole scan test.
-set_case_analysis 0 [get_ports bist_en]
-
 source [file join $constraints plcrx_ports.sdc]

@@ -5,9 +5,8 @@ set core_period 8.68
 set constraints [file dirname [file normalize [info script]]]
 source [file join $constraints plcrx_clocks.sdc]
 
-# Scan and BIST are off in normal reception, which keeps the test muxes on adc_clk and spi_sck.
+# Scan is off in normal reception, which keeps the test muxes on adc_clk and spi_sck.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports bist_en]
 
 # scan_en must be low outside test mode. The layout flow can leave it free with
 # SDC_SCAN_EN_FREE=1, so that the scan paths also get hold repair.

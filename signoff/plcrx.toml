@@ -92,15 +92,6 @@ output_pct = [0.0, 25.0]
 name = "sts_*"
 output_pct = [0.0, 25.0]
 
-# Asynchronous inputs of clk: a zero input delay beside their bound
-[[timing.port]]
-name = "zc_in"
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "bist_en"
-input_ns = [0.0, 0.0]
-
 # In test mode the ADC and SPI pins are timed against clk, as every register is then on it
 [[timing.port]]
 name = "adc_data*"
@@ -191,6 +182,26 @@ reason = "the bridge's acknowledge toggle is synchronized in the SPI domain"
 scheme = "qualified"
 from = ["u_core.u_spi_bridge.read_data"]
 reason = "read data is loaded into the shifter at edge 32 only when the synchronized acknowledge matches the request"
+
+# Resets between the domains
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_sync_clk.u_sync.q"]
+to = ["u_core.u_rst_sync_adc.u_sync.stage1", "u_core.u_rst_sync_adc.u_sync.q"]
+reason = "the clk domain's reset asserts the ADC domain's reset synchronizer at once and is released through its two adc_clk stages"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rst_sync_clk.u_sync.q"]
+to = ["u_core.u_spi_target.request", "u_core.u_spi_target.request_write", "u_core.u_spi_target.request_address", "u_core.u_spi_target.request_wdata"]
+reason = "the SPI holding registers are reset with the bridge by the clk domain's reset, which is released within three clk cycles of rst_n and so while SCK is stopped, because the host keeps spi_cs_n high for at least 50 ns after rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_target.edge_count", "u_core.u_spi_target.frame_write", "u_core.u_spi_target.shift_in", "u_core.u_spi_target.shift_out", "u_core.u_spi_target.u_sync_ack.stage1", "u_core.u_spi_target.u_sync_ack.q"]
+modes = ["func", "bist"]
+reason = "rst_n reaches the SPI frame registers through the frame reset, which is asserted while rst_n is low or spi_cs_n is high and is released by the falling edge of spi_cs_n at least 25 ns before the first rising SCK edge, timed as recovery against spi_sck"
 
 # Asynchronous inputs
 [[crossing]]

@@ -171,6 +171,7 @@ package plcrx_model_pkg;
       pkt_done = 0;
       soft_ovf = 0;
       frontend_only = 0;
+      lock_offset = 0;
       soft_reset();
     endfunction
 

@@ -443,6 +443,17 @@ module plcrx_tb;
     model.mask_words[node] = value;
   endtask
 
+  // The preamble macro powers up unknown and the receiver writes only offsets below L, so
+  // give every word that a run compares a known value first. Words at L and above must keep it.
+  task automatic load_preamble(int offsets[$]);
+    bit [31:0] value;
+    foreach (offsets[i]) begin
+      value = 32'hA5C3_0000 ^ (32'h0001_0307 * offsets[i]);
+      host::write(PREAMBLE_BASE + offsets[i], value);
+      model.preamble[offsets[i]] = value;
+    end
+  endtask
+
   function automatic void add_chirp(bit down, real amplitude, real theta);
     for (int t = 0; t < model.chirp_len; t++)
       sample_plan.push_back(clip12(dc_level + amplitude * $cos(chirp_phase(down, t) + theta) + noise()));
@@ -458,10 +469,15 @@ module plcrx_tb;
   function automatic void add_frame(int preamble, int sync_chirps, int symbols, int repeats, real amplitude);
     frame_bits.delete();
     for (int s = 0; s < symbols; s++) frame_bits.push_back($urandom_range(1, 0));
+    add_frame_chirps(preamble, sync_chirps, repeats, amplitude);
+  endfunction
+
+  // Chirps of a frame whose symbols are already in frame_bits
+  function automatic void add_frame_chirps(int preamble, int sync_chirps, int repeats, real amplitude);
     for (int i = 0; i < preamble; i++) add_chirp(0, amplitude, 0.3 * i);
     for (int i = 0; i < sync_chirps; i++) add_chirp(1, amplitude, 0.7 + 0.2 * i);
     for (int r = 0; r < repeats; r++)
-      for (int s = 0; s < symbols; s++) add_chirp(frame_bits[s] == 0, amplitude, 1.1 * s + 0.4 * r);
+      for (int s = 0; s < frame_bits.size(); s++) add_chirp(frame_bits[s] == 0, amplitude, 1.1 * s + 0.4 * r);
   endfunction
 
   // Wait until the planned samples have all been sent
@@ -729,6 +745,7 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, full_scale ? 32'hFFFF_FFFF : 32'hFFFF_7FDF);
+    load_preamble(preamble_words);
     // At full scale U and D saturate, so two rounds drive the combiner sums to both limits
     if (full_scale) configure_receiver(frame_word(2, 1, 4, 2, 2), scale_word(8, 18, 2), 32'h0100_0000, 32'h0064_0A48);
     else configure_receiver(frame_word(2, 2, 5, 2, 2), scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
@@ -743,7 +760,14 @@ module plcrx_tb;
     wait_edge(start_edge);
     sample_plan.delete();
     add_noise(37);
-    add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, amplitude);
+    // Fix the symbols at full scale, because the combiner reaches both limits only when a
+    // down-chirp and an up-chirp fall at the symbols whose phases give the widest metrics
+    if (full_scale) begin
+      frame_bits = '{0, 0, 0, 1};
+      add_frame_chirps(model.pre_min + 1, model.sync_chirps, model.repeats, amplitude);
+    end else begin
+      add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, amplitude);
+    end
     add_noise(300);
     lock_monitor = 1;
     status_watch = 1;
@@ -796,6 +820,7 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
+    load_preamble(preamble_words);
     configure_receiver(frame_word(1, 1, 4, 2, 3), scale_word(16, 20, 2), 32'h0004_0000, blank_word(6, 3, 7, 900));
     irq_enable = 32'h04;
     host::write(REG_IRQ_EN, irq_enable);
@@ -1500,6 +1525,7 @@ module plcrx_tb;
     power_up();
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
+    load_preamble(preamble_words);
     // Lock after three periods, so that the peak comes from a whole chirp wherever the search starts
     configure_receiver(frame_word(3, 1, 2, 1, 0), scale_word(16, 19, 4), 32'h0004_0000, 32'h0064_0A48);
     irq_enable = 32'h01;
@@ -1509,11 +1535,14 @@ module plcrx_tb;
     rx_enable_at(start_edge, 32'h1);
     wait_edge(start_edge);
     sample_plan.delete();
-    // Gaps scale with the chirp so that the packets fall at the same offsets at any lane count
+    // Gaps scale with the chirp so that the packets fall at the same offsets at any lane count.
+    // The second packet is the louder one. The first pass of the new search still sees the end of
+    // the first packet, and when that is an up-chirp its energy ages too slowly to lose to a weaker
+    // preamble, so the lock would depend on the random data bits.
     add_noise(model.chirp_len * 60 / 192);
     add_frame(model.pre_min + 1, model.sync_chirps, model.symbols, model.repeats, 600.0);
     add_noise(model.chirp_len * 150 / 192);
-    add_frame(model.pre_min + 2, model.sync_chirps, model.symbols, model.repeats, 450.0);
+    add_frame(model.pre_min + 2, model.sync_chirps, model.symbols, model.repeats, 900.0);
     add_noise(model.chirp_len * 260 / 192);
     lock_monitor = 1;
     status_watch = 1;

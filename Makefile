@@ -42,11 +42,11 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
 
 # Floorplan: die, pad ring, scan flops, macros, power grid
 floorplan: $(STAMPS)/floorplan.done
-$(STAMPS)/floorplan.sha: FORCE
-	$(call stamp,$@,$(STAMPS)/synth.sha $(FLOW_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.sdc) \
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v FORCE
+	$(call stamp,$@,$(SYNTH_DIR)/synth.v $(FLOW_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.sdc) \
 	  flow/floorplan.tcl flow/pad_ring.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl \
 	  flow/macro_place.tcl flow/pdn.tcl flow/pad_straps.tcl,)
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/synth.v
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/synth.v $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc

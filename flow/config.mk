@@ -89,6 +89,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Finishing: fill cells without decaps, metal fill, seal ring
+# The router fills Metal5 and the top metals. Metal1 to Metal4 are filled in the GDS
+# (fill.drc), closer to the wires, because the router's fill left Metal2 under 25% in
+# the 800 um windows over the lane column.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
+override export FILL_CONFIG = $(FLOW_DIR)/fill.json
 export SEAL_GDS = $(FLOW_BUILD)/seal/sealring.gds

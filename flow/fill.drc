@@ -1,9 +1,7 @@
 # Activ, GatPoly, Metal1 and Metal2 fill
 
 # Fill the open areas inside the seal ring on a fixed grid, in tiles on several threads,
-# with the kit's fill shapes and spacings (AFil, GFil, MFil). The router's own fill keeps
-# 1 um from wires and uses one shape, which leaves Metal1 and Metal2 under their global 35%
-# and Metal2 to Metal4 under 25% in the 800 um windows over the lane column.
+# with the kit's fill shapes and spacings (AFil, GFil, MFil).
 source($input)
 target($output, source.cell_name)
 tiles(400.um)
@@ -41,12 +39,12 @@ activ_tile = fill_pattern("activ_fill").shape(1, 22, box(0, 0, 3.4, 3.4)).origin
 gatpoly_tile = fill_pattern("gatpoly_fill").shape(5, 22, box(0, 0, 5.0, 1.4)).origin(0, -1).dim(5, 3.4)
 (inside - gatpoly_keepout - activ_keepout).fill(gatpoly_tile, hstep(10.0, 0), vstep(5.0, 2.5), origin(0, 0))
 
-# Metal1 to Metal4 fill, large shapes first and small ones in what is left
-[[8, 23], [10, 23], [30, 23], [50, 23]].each do |layer, nofill|
-  metal = input(layer, 0) | input(layer, 22)
-  keepout = metal.sized(0.45) | input(layer, nofill)
-  large = fill_pattern("metal#{layer}_large").shape(layer, 22, box(0, 0, 5.0, 2.0)).dim(5.6, 2.6)
+# Metal1 to Metal4 fill, shapes along each layer's routing direction, large ones first
+# and small ones in what is left, each open area on a grid of its own
+[[8, 5.0, 2.0], [10, 2.0, 5.0], [30, 5.0, 2.0], [50, 2.0, 5.0]].each do |layer, width, height|
+  keepout = input(layer, 0).sized(0.45) | input(layer, 22).sized(0.6) | input(layer, 23)
+  large = fill_pattern("metal#{layer}_large").shape(layer, 22, box(0, 0, width, height)).dim(width + 0.6, height + 0.6)
   small = fill_pattern("metal#{layer}_small").shape(layer, 22, box(0, 0, 2.0, 2.0)).dim(2.6, 2.6)
-  left = (inside - keepout).fill_with_left(large, hstep(5.6, 0), vstep(0, 2.6), origin(0, 0))
+  left = (inside - keepout).fill_with_left(large, hstep(width + 0.6, 0), vstep(0, height + 0.6), multi_origin)
   left.fill(small, hstep(2.6, 0), vstep(0, 2.6), multi_origin)
 end

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full chip, from the synthesized netlist
+of the commit shown. WNS, TNS and hold are the flow's own figures on the extracted layout
+at both corners, in the flow's constraints (the functional ones with ``scan_en`` free),
+unless the stage says otherwise. Overflow is the global router's, and DRC counts the
+detailed router's violations. Area is the standard-cell area without fill, in um2. The
+records below the table tell what each run decided.
+
+==== ======== ============= ======== ========= ======= ======== ===== =======
+Run  Commit   Stage         WNS, ns  TNS, ns   Hold    Overflow DRC   Area
+==== ======== ============= ======== ========= ======= ======== ===== =======
+r01a 55c0fa1  clock tree    +0.632   0         +0.100  not run  -     -
+r01b 55c0fa1  clock tree    +0.171   0         +0.100  not run  -     -
+r02a f4e62c8  GDS           -2.53    -2,975    +0.077  493      0     648,545
+r02b f4e62c8  GDS           +0.000   0         +0.087  -        0     648,222
+r03a f88b596  route         +0.000   0         +0.055  1,494    199   656,673
+r03b ff2f9ae  GDS           +0.275   0         +0.039  1,128    0     656,238
+r04  e412f86  GDS, filled   -1.21    -4.68     -0.166  969      0     651,382
+==== ======== ============= ======== ========= ======= ======== ===== =======
+
+The clock-tree rows give the flow's slack after the repair that follows the tree, with
+estimated wires. The layout flow was not yet committed for r01 to r03b, and its changes
+are the subject of each record. Run r04 is timed with the port budgets of e412f86, which
+count from the clock pin's edge instead of the mean clock arrival. Its misses are the
+output ports (``scan_out``, ``sts_irq``, ``afe_en``, ``sts_lock``, up to -1.21 ns) and the
+hold of ``adc_data`` into ``u_adc_if`` (-0.166 ns). An output path holds 3.8 ns of clock
+latency, of which the board driver takes 1.9 ns to charge the 1.8 pF of the clock pad and
+bond pad, and 4.8 ns of the output pad into 10 pF, so no placement of the output register
+meets the 8.38 ns left. The routed netlist of r03b and r04 is equivalent to the RTL with
+``scan_en`` held low, and the GDS of r04 passes the kit's density deck.
+
+Records
+-------
+
+- ``r01_clock_tree.rst``: the tree spent skew on the SRAMs, now balanced.
+- ``r02_scan_paths.rst``: scan enable timing and the ends of the scan chains.
+- ``r03_pad_straps.rst``: the core supply pads joined to the grid.
+- ``r04_fill.rst``: Activ, GatPoly and metal density of the GDS.
+
+Layout
+------
+
+``plcrx_layout.png`` shows the routed chip without fill, grid and wires (``make picture``).

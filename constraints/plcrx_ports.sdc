@@ -10,24 +10,27 @@
 # in scan shift.
 set core_share [expr {0.25 * $core_period}]
 
-# Status, AFE enable and scan outputs are levels that the host reads without a clock in
-# normal operation, so they get the whole core period into the board load there. In test
-# mode the tester strobes them against clk and keeps the quarter.
-if {$plcrx_mode in {shift capture}} {
-  set level_share $core_share
-} else {
-  set level_share 0.0
-}
-
 # core clock: status and AFE enable
-set_output_delay -clock clk -max $level_share [get_ports {afe_en sts_irq sts_lock}]
-set_output_delay -clock clk -min 0.0 [get_ports {afe_en sts_irq sts_lock}]
+# The host reads these as levels without a clock, and the pad alone takes 4.3 ns into the
+# 10 pF board load at slow, so in normal operation they are bounded to two core periods
+# from the clock pin instead of given an output delay. The tester strobes them against clk
+# in shift and capture, with the quarter.
+if {$plcrx_mode in {shift capture}} {
+  set_output_delay -clock clk -max $core_share [get_ports {afe_en sts_irq sts_lock}]
+  set_output_delay -clock clk -min 0.0 [get_ports {afe_en sts_irq sts_lock}]
+} else {
+  # Level outputs: settle within two core periods, no hold requirement at the host
+  set_max_delay [expr {2.0 * $core_period}] -to [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
+  set_false_path -hold -to [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
+}
 
 # core clock: scan ports
 set_input_delay -clock clk -max $core_share [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max $level_share [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+if {$plcrx_mode in {shift capture}} {
+  set_output_delay -clock clk -max $core_share [get_ports {scan_out[*]}]
+  set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+}
 if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
   set_input_delay -clock clk -max $core_share [get_ports scan_en]
   set_input_delay -clock clk -min 0.0 [get_ports scan_en]

@@ -76,8 +76,8 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
 # Pins of the core clock: a quarter of its period, so 2.17 ns at speed and 10 ns in shift and
-# capture. Status, AFE enable and scan outputs are read without a clock in normal operation and
-# get the whole period there.
+# capture. Status, AFE enable and scan outputs are levels without a clock in func and bist,
+# where the constraints bound them to two core periods instead.
 [[timing.port]]
 name = "scan_in*"
 input_pct = [0.0, 25.0]
@@ -88,29 +88,14 @@ modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
-name = "scan_out*"
-modes = ["func", "bist"]
-output_pct = [0.0, 0.0]
-
-[[timing.port]]
 name = "afe_en"
 modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
-name = "afe_en"
-modes = ["func", "bist"]
-output_pct = [0.0, 0.0]
-
-[[timing.port]]
 name = "sts_*"
 modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = "sts_*"
-modes = ["func", "bist"]
-output_pct = [0.0, 0.0]
 
 # In test mode the ADC and SPI pins are timed against clk, as every register is then on it
 [[timing.port]]

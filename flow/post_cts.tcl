@@ -7,5 +7,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Buffer the test-mode select at its pad. Case analysis holds it constant, so repair leaves
+# the long net alone, and the pad's core-side driver would see a slow edge.
+set test_mode_net [get_nets -of_objects [get_pins u_pad_test_mode.u_cell/p2c]]
+insert_buffer -net $test_mode_net -buffer_cell sg13g2_buf_8 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 detailed_placement
 check_placement -verbose

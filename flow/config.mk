@@ -27,10 +27,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export CORNERS = slow fast
 
 # Floorplan: die from the cell area, pad ring, scan flops
-# The clock tree and timing repair add 15 to 20% to the synthesized cells. The pads' inner
-# edge lies 320 um inside the die edge, and the core ring with the pad straps takes 45 um.
+# The clock tree and timing repair added 8% to the synthesized cells with scan in run r05
+# (1.18 had left the routed core at 50.6%). The pads' inner edge lies 320 um inside the die
+# edge, and the core ring with the pad straps takes 45 um.
 export CORE_UTILIZATION_TARGET = 53
-export CELL_GROWTH = 1.18
+export CELL_GROWTH = 1.08
 export CORE_MARGIN_UM = 365
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl

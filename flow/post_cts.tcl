@@ -8,6 +8,14 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# Repair hold in scan capture too, where the ADC and SPI registers run on clk and their
+# input pins are timed against it, then return to the functional constraints.
+read_sdc [file join [file dirname $::env(FLOW_SDC)] .. constraints plcrx_capture.sdc]
+set_propagated_clock [all_clocks]
+repair_timing_helper -hold
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Buffer the test-mode select at its pad. Case analysis holds it constant, so repair leaves
 # the long net alone, and the pad's core-side driver would see a slow edge.
 set test_mode_net [get_nets -of_objects [get_pins u_pad_test_mode.u_cell/p2c]]

@@ -247,6 +247,29 @@ first rising SCK edge. The address and data holding registers are not cleared by
 within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
 first frame.
 
+Floorplan
+---------
+
+The die is square and follows from the cell area at 53% core utilization. Synthesis with
+scan flops gives about 603,000 um2 of cells, and the clock tree, hold buffers and repair
+add about 8%, which makes 651,000 um2. With 512,000 um2 of macros the core needs
+2.19 mm2, a square of 1,481 um. The I/O cells' inner edge lies 320 um inside the die edge
+(70 um seal-ring offset, 70 um bond pad, 180 um I/O cell), and the core ring with the
+straps to the supply pads takes 45 um more, so the core starts 365 um inside the die
+edge and the die is 2,212 um square.
+
+The floorplan follows the data flow from west to east. The front end sits at the west
+edge, next to the ADC pads. The six lane macros (784 x 64 um) form a column in three facing
+pairs: the lower macro of each pair is flipped (MX), so that both pin edges face the channel
+between them, which holds those two lanes' logic. A channel is sized for 60% local density
+from the lane area of the synthesis, 261 um. The pairs are back to back with 15 um between
+them, blocked for placement. Lane 0 is at the bottom, nearest the clock pad. The mask,
+preamble and combiner macros are placed east of the column, R0 or MX and never rotated, so
+that their vertical Metal4 supply pins cross the horizontal Metal5 straps, with the
+detector and combiner against the east ends of the channels. The 250 x 250 um keep-out at
+the north-east core corner is a placement, routing and grid blockage on every layer.
+Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
+
 Power grid and IR budget
 ------------------------
 

@@ -18,6 +18,8 @@ r02b f4e62c8  GDS           +0.000   0         +0.087  -        0     648,222
 r03a f88b596  route         +0.000   0         +0.055  1,494    199   656,673
 r03b ff2f9ae  GDS           +0.275   0         +0.039  1,128    0     656,238
 r04  e412f86  GDS, filled   -1.21    -4.68     -0.166  969      0     651,382
+r05  93187c5  GDS, filled   +0.44    0         +0.045  -        0     652,382
+r06  5d6c5b2  GDS, filled   +0.183   0         +0.031  -        0     650,742
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -31,6 +33,25 @@ bond pad, and 4.8 ns of the output pad into 10 pF, so no placement of the output
 meets the 8.38 ns left. The routed netlist of r03b and r04 is equivalent to the RTL with
 ``scan_en`` held low, and the GDS of r04 passes the kit's density deck.
 
+Runs r05 and r06 follow the first whole sign-off run (``full1.rst``). In r05 the level
+outputs are bounded to two core periods in func and bist and the test-mode select is
+buffered at its pad; its WNS is the flow's. Run r06 (``r06_capture_hold.rst``) sizes the
+die for the growth measured in r05 and repairs hold in scan capture; its WNS and hold are
+the sign-off figures of run ``lead-slack3``, because the flow's own report of r06 still
+carries the capture mode's output delays (-2.43 ns on ``afe_en``, which sign-off does
+not apply in func).
+
+Sign-off runs
+-------------
+
+====== ======== ======== ========= ======== ============================================
+Run    Layout   Setup    Hold      IR, VDD  Verdict
+====== ======== ======== ========= ======== ============================================
+full1  r03b     +0.264   +0.045    0.23%    FAIL: 23 passed, 7 failed (``full1.rst``)
+full2  r05      -        -0.502    0.22%    stopped after the timing and power checks
+full3  r06      see below
+====== ======== ======== ========= ======== ============================================
+
 Records
 -------
 
@@ -38,6 +59,8 @@ Records
 - ``r02_scan_paths.rst``: scan enable timing and the ends of the scan chains.
 - ``r03_pad_straps.rst``: the core supply pads joined to the grid.
 - ``r04_fill.rst``: Activ, GatPoly and metal density of the GDS.
+- ``full1.rst``: the first whole sign-off run and what it changed.
+- ``r06_capture_hold.rst``: utilization and hold in scan capture.
 
 Layout
 ------

@@ -43,8 +43,9 @@ named by their plusargs.
        it (no slack at 8 lanes, four values lost per sample at 9).
      - serious
      - Eight result registers per lane, each held for a whole sample period.
-     - ``+test=rx_frame`` and ``+test=blanking`` against the model; synthesis and bench at
-       9 lanes
+     - ``+test=rx_frame`` and ``+test=blanking`` against the model; synthesis at 9 lanes
+       (42,834 cells, clock met by the estimate) and the reception runs at 9 lanes
+       (``bench-lanes9``, 7 of 7 pass)
    * - R5
      - A 2,100 um die leaves a 1,460 um opening inside the pad ring for a 1,550 um core.
      - serious

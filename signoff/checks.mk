@@ -154,3 +154,8 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 ci-floorplan: check-floorplan check-floorplan-case
+
+# Maps of the static drop on both rails from the sign-off run, kept in runs/
+ir-maps:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 VDD runs/ir_vdd.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 1.2 VSS runs/ir_vss.png

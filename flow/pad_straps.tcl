@@ -75,6 +75,34 @@ proc inner_pin {inst pin layer side} {
   return $best
 }
 
+# Split a plate into parallel pieces at most 25 um wide, 5 um apart, so that no TopMetal2
+# shape needs the kit's slits (Slt.c.TM2, 30 um). Pieces run along the given axis.
+proc slit_free_pieces {plate axis} {
+  lassign $plate x0 y0 x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {round(30.0 * $dbu)}]
+  if {min($x1 - $x0, $y1 - $y0) <= $limit} {
+    return [list $plate]
+  }
+
+  # Share the width evenly, on a 10 nm grid, so that no piece is a sliver
+  set gap [expr {round(5.0 * $dbu)}]
+  set width [expr {$axis eq "y" ? $x1 - $x0 : $y1 - $y0}]
+  set count [expr {int(ceil(double($width + $gap) / (round(25.0 * $dbu) + $gap)))}]
+  set piece [expr {(($width - ($count - 1) * $gap) / $count) / 10 * 10}]
+  set pieces {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$index * ($piece + $gap)}]
+    set end [expr {$index == $count - 1 ? $width : $start + $piece}]
+    if {$axis eq "y"} {
+      lappend pieces [list [expr {$x0 + $start}] $y0 [expr {$x0 + $end}] $y1]
+    } else {
+      lappend pieces [list $x0 [expr {$y0 + $start}] $x1 [expr {$y0 + $end}]]
+    }
+  }
+  return $pieces
+}
+
 # Fill the overlap of two boxes with TopVia2 cuts, clear of the vias already there
 proc add_cuts {swire via a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -231,7 +259,10 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    odb::dbSBox_create $swire $tm2 {*}$plate STRIPE
+    set pieces [slit_free_pieces $plate [expr {$side in {south north} ? "y" : "x"}]]
+    foreach piece $pieces {
+      odb::dbSBox_create $swire $tm2 {*}$piece STRIPE
+    }
   }
 
   if {$side in {south north}} {
@@ -251,15 +282,19 @@ foreach inst [$block getInsts] {
       }
       odb::dbSBox_create $swire $tm1 {*}$link STRIPE
       if {$plate ne {}} {
-        incr cuts [add_cuts $swire $via $link $plate]
+        foreach piece $pieces {
+          incr cuts [add_cuts $swire $via $link $piece]
+        }
       }
       incr links
     }
   } else {
     # drop the plate onto the net's track, and onto a TopMetal1 pin
-    incr cuts [add_cuts $swire $via $track $plate]
-    if {$tm1_pin ne {}} {
-      incr cuts [add_cuts $swire $via $tm1_pin $plate]
+    foreach piece $pieces {
+      incr cuts [add_cuts $swire $via $track $piece]
+      if {$tm1_pin ne {}} {
+        incr cuts [add_cuts $swire $via $tm1_pin $piece]
+      }
     }
     incr links
   }

@@ -283,3 +283,12 @@ Only Metal5 and the top metals cross the macros, so the lane channels get their 
 from Metal5 straps that run over the macros to the TopMetal1 straps above. The west edge
 has no core supply pad and the keep-out takes grid from the north-east corner, so both are
 fed from the straps of the other three edges.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2c3eaa0, the last change to ``rtl/``. The routed layout of
+that RTL has a core of 1,481 x 1,478 um (2.19 mm2) and a die of 2,212 um square
+(4.89 mm2). Later changes to the RTL need a reason from a report, a review or a failing
+test.
+

@@ -20,6 +20,7 @@ r03b ff2f9ae  GDS           +0.275   0         +0.039  1,128    0     656,238
 r04  e412f86  GDS, filled   -1.21    -4.68     -0.166  969      0     651,382
 r05  93187c5  GDS, filled   +0.44    0         +0.045  -        0     652,382
 r06  5d6c5b2  GDS, filled   +0.183   0         +0.031  -        0     650,742
+r07  bc6ec4f  GDS, filled   +0.183   0         +0.031  -        0     650,742
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -49,8 +50,13 @@ Run    Layout   Setup    Hold      IR, VDD  Verdict
 ====== ======== ======== ========= ======== ============================================
 full1  r03b     +0.264   +0.045    0.23%    FAIL: 23 passed, 7 failed (``full1.rst``)
 full2  r05      -        -0.502    0.22%    stopped after the timing and power checks
-full3  r06      see below
+full3  r06      +0.183   +0.031    -        stopped before DRC, when r07 replaced r06
+full4  r07      +0.183   +0.031    0.22%    see ``full4.rst``
 ====== ======== ======== ========= ======== ============================================
+
+Run r07 differs from r06 only in the supply pads' TopMetal2 plates, which are split into
+pieces of at most 25 um so that none needs the kit's slits (rule Slt.c.TM2, five markers
+in full1 and full2). Its WNS and hold are those of full4.
 
 Records
 -------
@@ -61,6 +67,10 @@ Records
 - ``r04_fill.rst``: Activ, GatPoly and metal density of the GDS.
 - ``full1.rst``: the first whole sign-off run and what it changed.
 - ``r06_capture_hold.rst``: utilization and hold in scan capture.
+- ``full4.rst``: the sign-off run of the final layout.
+
+``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full4, drawn by
+``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.
 
 Layout
 ------

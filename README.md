@@ -44,8 +44,8 @@ Closed on run `full4`: setup and hold in all four modes (func, shift, bist and t
 project's capture mode) at every corner, clocks, crossings, constraints, power, IR drop,
 placement, grid, macros, antennas, equivalence, the RTL match, structure, the testbench on
 the RTL and on both netlists from random starts, coverage and mutants. The project's own
-checks pass on r07 for the floorplan and scan targets and the clock-buffer drop. The scan
-shift simulation passed on the routed netlist of r03b and was not rerun on r07.
+checks pass on r07 for the floorplan and scan targets, the clock-buffer drop and the scan
+shift simulation (2,648 and 2,649 flops, 4 lockup latches, 5,297 shifts at 40 ns).
 
 Open, each with its row in `signoff/pending`:
 

@@ -51,7 +51,8 @@ Run    Layout   Setup    Hold      IR, VDD  Verdict
 full1  r03b     +0.264   +0.045    0.23%    FAIL: 23 passed, 7 failed (``full1.rst``)
 full2  r05      -        -0.502    0.22%    stopped after the timing and power checks
 full3  r06      +0.183   +0.031    -        stopped before DRC, when r07 replaced r06
-full4  r07      +0.183   +0.031    0.22%    see ``full4.rst``
+full4  r07      +0.183   +0.031    0.22%    FAIL on DRC, see ``full4.rst``
+drc5   r07      -        -         -        DRC alone on the snapped fill: 2 markers open
 ====== ======== ======== ========= ======== ============================================
 
 Run r07 differs from r06 only in the supply pads' TopMetal2 plates, which are split into
@@ -68,6 +69,8 @@ Records
 - ``full1.rst``: the first whole sign-off run and what it changed.
 - ``r06_capture_hold.rst``: utilization and hold in scan capture.
 - ``full4.rst``: the sign-off run of the final layout.
+- ``signoff.csv``: the main figures of full4, written by sign-off's recording run
+  (``signoff run --record``) for later runs to be compared with.
 
 ``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full4, drawn by
 ``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.

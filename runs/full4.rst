@@ -30,14 +30,33 @@ Clock-path slew at slow       0.250 ns     0.272 ns at 3 buffer inputs
 TopMetal2 spacing             5 um         4.01 um (2 places), 4.45 um (1)
 ============================= ============ ===================================
 
-DRC found two rules broken besides the bond pads' Pad.fR markers, which the run notes and
-does not count. TM2.bR marks the top TopMetal2 core strap, 4.45 um below the ring along
+DRC found five rules broken besides the bond pads' Pad.fR markers, which the run notes and
+does not count. Three are fill shapes off the 5 nm drawing grid on Metal1, Metal3 and
+Metal4 (928, 568 and 580 markers), because the fill places its pattern cells from an
+origin of each open area's own. The merge now flattens the fill and snaps it to the grid,
+which changes the GDS alone; run drc5 checks that GDS (below). The other two are in the power
+grid. TM2.bR marks the top TopMetal2 core strap, 4.45 um below the ring along
 1,168 um, because the strap pitch of the 2,212 um die no longer ends clear of the ring.
 Slt.c.TM2 marks an east supply pad, where the split plate merges with the pad's own
-TopMetal2 pin into a shape 32.8 um wide. Both are in ``signoff/pending`` with the MISO
+TopMetal2 pin into a shape 32.8 um wide. These two are in ``signoff/pending`` with the MISO
 pad's load and the routing-layer check's bond pads. The clock-path slew and the TopMetal2
 spacing are the project's own checks, also listed there.
 
 The next layout must move the top TopMetal2 strap 1 um further from the ring, keep the
 east plates' pieces clear of the pad pin's outline, and hold the clock-path slew on the
 net that drives clkbuf_leaf_268 to 270.
+
+drc5
+----
+
+Run drc5 repeated DRC alone on the GDS of commit bde58e3, whose fill is flattened and
+snapped to the grid, with the same database and DEF as full4. The three off-grid rules
+are gone, the density rules still pass, and only the two power-grid markers remain, both
+on the pending list:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed
+         fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+         fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines ...'
+

@@ -34,7 +34,7 @@ bc6ec4f (`runs/full4.rst`), and from the project's own checks on that layout. Th
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | 4.01 um at 2 places, 4.45 um at 1 | TopMetal2 script on r07 |
 | MBIST | passes on every macro | passes on the RTL and on the synthesized and final netlists | bench `+test=bist`, gatesim in full4 |
 | Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 98.3% lines, 97.1% branches, 26 of 30 and 18 of 20 | full4 |
-| DRC | no marker | 2 markers: TM2.bR (4.45 um strap to ring), Slt.c.TM2 (one 32.8 um pad plate) | full4 |
+| DRC | no marker | 2 markers: TM2.bR (4.45 um strap to ring), Slt.c.TM2 (one 32.8 um pad plate) | drc5 (GDS of bde58e3) |
 | LVS | clean | clean (27 of 27) | full4 |
 | Clock-path slew at slow | 0.250 ns | 0.272 ns at 3 buffer inputs | clock slew script on full4 |
 
@@ -50,7 +50,9 @@ shift simulation (2,648 and 2,649 flops, 4 lockup latches, 5,297 shifts at 40 ns
 Open, each with its row in `signoff/pending`:
 
 - DRC marks the top TopMetal2 core strap at 4.45 um from the ring (TM2.bR) and one east
-  supply pad plate that merges with the pad's pin into a 32.8 um shape (Slt.c.TM2).
+  supply pad plate that merges with the pad's pin into a 32.8 um shape (Slt.c.TM2). Full4
+  also found fill off the 5 nm grid; the fill is now snapped, and DRC run drc5 on that GDS
+  (commit bde58e3) leaves only these two markers.
 - Three clock buffer inputs see 0.272 ns of slew at slow against the 0.250 ns clock-path
   limit (`clock_slew`).
 - The TopMetal2 spacing script finds three places at 4.01 and 4.45 um where 5 um is needed,
@@ -59,8 +61,6 @@ Open, each with its row in `signoff/pending`:
   three-state pad; a three-state pad is needed so that MISO leaves a shared SPI line free.
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
   fault of the check for a padded chip; the floorplan check's routing-layer test stands in.
-- `runs/signoff.csv` is written by the recording run, so the check `record` compares
-  against that run.
 
 The RTL is frozen at commit 2c3eaa0 (`doc/plan.rst`, section RTL freeze).
 

@@ -38,7 +38,7 @@ Runs r05 and r06 follow the first whole sign-off run (``full1.rst``). In r05 the
 outputs are bounded to two core periods in func and bist and the test-mode select is
 buffered at its pad; its WNS is the flow's. Run r06 (``r06_capture_hold.rst``) sizes the
 die for the growth measured in r05 and repairs hold in scan capture; its WNS and hold are
-the sign-off figures of run ``lead-slack3``, because the flow's own report of r06 still
+the sign-off figures of run ``slack3``, because the flow's own report of r06 still
 carries the capture mode's output delays (-2.43 ns on ``afe_en``, which sign-off does
 not apply in func).
 

@@ -36,7 +36,7 @@ Worst hold, ns           -0.502   +0.031
 Router violations        0        0
 ======================== ======== ========
 
-The setup and hold figures are sign-off's (runs full2 and lead-slack3, slack and electrical
+The setup and hold figures are sign-off's (runs full2 and slack3, slack and electrical
 only). The flow's own final report of r06 reads -2.43 ns, because the capture
 constraints' output delays on ``afe_en`` and the status pins stay loaded after the
 functional constraints are read again. Sign-off reads each mode's constraints alone and

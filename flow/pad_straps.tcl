@@ -227,10 +227,12 @@ foreach inst [$block getInsts] {
       set plate [list [lindex $track 0] [expr {$py0 + $inset}] $px1 [expr {$py1 - $inset}]]
     }
 
-    # keep the plate 5 um from the other net's TopMetal2 along its length (TM2.bR)
+    # keep the plate 5 um from the TopMetal2 along its length (TM2.bR): the other net's
+    # straps, and the net's own link from the ring to the pad, which would otherwise bridge
+    # the gaps between the plate's pieces into one shape that needs slits (Slt.c.TM2)
     set other [$block findNet [expr {[$net getName] eq "VDD" ? "VSS" : "VDD"}]]
     set blockers {}
-    foreach box [net_boxes $other $tm2 STRIPE] {
+    foreach box [concat [net_boxes $other $tm2 STRIPE] [net_boxes $net $tm2 STRIPE]] {
       lassign $box bx0 by0 bx1 by1
       if {$bx1 > [lindex $plate 0] && $bx0 < [lindex $plate 2]} {
         lappend blockers [list [expr {$by0 - $wide_space}] [expr {$by1 + $wide_space}]]

@@ -23,8 +23,21 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_TM1_PITCH) \
   -offset 10.0 -spacing [expr {$::env(PDN_TM1_PITCH) / 2.0 - $::env(PDN_TM1_WIDTH)}] -extend_to_core_ring
+# The TopMetal2 straps run across the core. Their offset shares the core height's remainder
+# between the bottom and top ends, so that the outermost straps keep the kit's 5 um (TM2.bR)
+# from the ring on both sides, with 4.5 um of margin: a fixed offset had left the top strap
+# 4.45 um from the ring once the die shrank.
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_height [expr {double([$core_box dy]) / $dbu}]
+set ring_gap 5.0
+set tm2_step [expr {$::env(PDN_TM2_PITCH) / 2.0}]
+set tm2_room [expr {$core_height - 2 * $ring_gap - $::env(PDN_TM2_WIDTH)}]
+set tm2_rest [expr {$tm2_room - floor($tm2_room / $tm2_step) * $tm2_step}]
+set tm2_offset [expr {$ring_gap + $tm2_rest / 2.0}]
+puts [format "Power grid: core height %.2f um, TopMetal2 strap offset %.2f um" $core_height $tm2_offset]
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) -pitch $::env(PDN_TM2_PITCH) \
-  -offset 12.0 -spacing [expr {$::env(PDN_TM2_PITCH) / 2.0 - $::env(PDN_TM2_WIDTH)}] -extend_to_core_ring
+  -offset $tm2_offset -spacing [expr {$::env(PDN_TM2_PITCH) / 2.0 - $::env(PDN_TM2_WIDTH)}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

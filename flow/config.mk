@@ -73,9 +73,14 @@ export SCAN_CHAINS = 2
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.25
+# Aim the tree at 0.22 ns, under the constraints' 0.25 ns clock-path limit, and buffer every
+# tree wire over 160 um: in r07 a 300 um branch of one tree net left three leaf-buffer inputs
+# at 0.272 ns after routing.
+export CTS_MAX_SLEW = 0.22
+export CTS_BUF_DISTANCE = 160
 # Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
 # instead of clocked 1.8 ns early.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The SRAMs need 1 ns of hold on their inputs at the slow corner.

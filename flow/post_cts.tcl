@@ -13,6 +13,13 @@ repair_timing_helper
 read_sdc [file join [file dirname $::env(FLOW_SDC)] .. constraints plcrx_capture.sdc]
 set_propagated_clock [all_clocks]
 repair_timing_helper -hold
+
+# read_sdc adds to the constraints in force, so take off what capture set and the functional
+# file does not set again: the case values of the test ports, and the output delays of the
+# status and scan pins against clk. The later stages and the final report then time the
+# functional constraints alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -18,7 +18,7 @@ SIM_THREADS := 4
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --top plcrx_tb \
 	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
 
-.PHONY: bench bench-build bench-lanes9 bench-poppy xcheck xcheck-broken
+.PHONY: bench bench-build bench-lanes9 bench-poppy xcheck xcheck-netlist xcheck-broken
 
 # Run a bench binary once for each plusargs entry: $(1) binary, $(2) runs, $(3) log folder
 define run_bench
@@ -94,6 +94,16 @@ xcheck:
 		--threads $(SIM_THREADS) > $(SIM_BUILD)/xcheck/xcheck.log 2>&1; status=$$?; \
 	tail -5 $(SIM_BUILD)/xcheck/xcheck.log; \
 	test $$status -eq 0 && tail -1 $(SIM_BUILD)/xcheck/xcheck.log | grep -q '^XCHECK PASS$$'
+
+# The same check on the final netlist
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+xcheck-netlist:
+	@test -f "$(XCHECK_NETLIST)" || { echo "no final netlist at '$(XCHECK_NETLIST)'"; exit 1; }
+	@mkdir -p $(SIM_BUILD)/xcheck
+	poppy sim -DFUNCTIONAL -nospecify $(KIT_MODELS_4STATE) $(XCHECK_NETLIST) tb/plcrx_xcheck_tb.sv --top plcrx_xcheck_tb \
+		--threads $(SIM_THREADS) > $(SIM_BUILD)/xcheck/netlist.log 2>&1; status=$$?; \
+	tail -5 $(SIM_BUILD)/xcheck/netlist.log; \
+	test $$status -eq 0 && tail -1 $(SIM_BUILD)/xcheck/netlist.log | grep -q '^XCHECK PASS$$'
 
 # The same check on a chip that leaves sts_irq unknown must fail
 xcheck-broken:

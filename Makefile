@@ -159,10 +159,10 @@ handoff: $(STAMPS)/gds.done
 	ls $(HANDOFF)/plcrx_chip.lef $(HANDOFF)/plcrx_chip.v $(HANDOFF)/plcrx_chip.spef \
 	  $(HANDOFF)/plcrx_chip_slow.lib $(HANDOFF)/plcrx_chip_typ.lib $(HANDOFF)/plcrx_chip_fast.lib
 
-# Sign-off: the locked limits, then the project's own checks
+# Sign-off: the locked limits, then every one of the project's own checks, even after a miss
 signoff: gds
 	signoff run signoff/plcrx.toml
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 # Testbench runs, where the testbench's make include gives them as variables
 ifdef BENCH_RUN

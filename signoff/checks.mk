@@ -122,10 +122,11 @@ scan-shift-case:
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/broken_lockup.v,scan_broken_lockup,SCAN FAIL)
 
 # Every own check on the final layout, after a whole sign-off run
-own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift
+own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
+  xcheck-netlist
 
 checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  scan-shift-case
+  scan-shift-case xcheck-broken
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

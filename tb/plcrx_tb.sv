@@ -1703,11 +1703,100 @@ module plcrx_tb;
     if (sts_irq !== 1'b0) fail("sts_irq high with every status bit clear");
   endtask
 
-  // Memory BIST entered in mid-traffic
+  // Count clk cycles until sts_irq rises
+  task automatic cycles_to_irq(output int cycles);
+    cycles = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      cycles++;
+    end while (sts_irq !== 1'b1 && cycles < 20000);
+  endtask
+
+  // Race a host access against a 250 ns BIST request raised a whole number of cycles after its
+  // request edge (16 or 48), which comes 3 ns after a clk edge. The March cannot reach the last
+  // word of any macro in that time.
+  task automatic race_bist(bit write, int address, bit [31:0] value, int shift, output bit [31:0] read_data);
+    real lead = write ? 55.0 + 47.0 * 50.0 : 55.0 + 15.0 * 50.0;
+    real request_edge;
+
+    quiet_host();
+    @(posedge clk);
+    request_edge = $realtime + $ceil((lead + 20.0) / period_ns) * period_ns + 3.0;
+    #(request_edge - lead - $realtime);
+    read_data = 0;
+    fork
+      begin
+        if (write) host::write(address, value);
+        else host::read(address, read_data);
+      end
+      begin
+        #(request_edge + shift * period_ns - $realtime);
+        bist_en = 1;
+        #250;
+        bist_en = 0;
+      end
+    join
+    #300;
+  endtask
+
+  // Reads and writes that meet the start of a BIST. The start is not given to the cycle, but a
+  // read and a write whose requests reach the chip at the same time must see the same start:
+  // a write lands exactly when a read at that time returns the word instead of 0.
+  task automatic check_bist_start(string name, int address);
+    bit [31:0] data;
+    bit [31:0] original;
+    bit served[int];
+    bit landed[int];
+    int served_count = 0;
+
+    for (int shift = -3; shift <= 5; shift++) begin
+      original = 32'hC3A5_0000 ^ (address << 4) ^ (shift & 32'hF);
+
+      // Read a known word as the BIST starts
+      host::write(address, original);
+      race_bist(0, address, 0, shift, data);
+      checks++;
+      if (data != original && data != 0)
+        fail($sformatf("%s read with the BIST started %0d cycles after the request: got 0x%0h, expected 0x%0h or 0", name,
+                       shift, data, original));
+      served[shift] = data == original;
+
+      // Write its complement at the same time, then read it back
+      race_bist(1, address, ~original, shift, data);
+      host::read(address, data);
+      checks++;
+      if (data != original && data != ~original)
+        fail($sformatf("%s written with the BIST started %0d cycles after the request: got 0x%0h, expected 0x%0h or 0x%0h",
+                       name, shift, data, original, ~original));
+      landed[shift] = data == ~original;
+      checks++;
+      if (landed[shift] != served[shift])
+        fail($sformatf("%s with the BIST started %0d cycles after the request: the read was %0s but the write %0s", name,
+                       shift, served[shift] ? "served" : "dropped", landed[shift] ? "landed" : "was dropped"));
+      if (served[shift]) served_count++;
+    end
+
+    // Expect one step from dropped to served
+    for (int shift = -3; shift < 5; shift++) begin
+      checks++;
+      if (served[shift] && !served[shift + 1])
+        fail($sformatf("%s read served with the BIST %0d cycles after it but dropped at %0d", name, shift, shift + 1));
+    end
+    checks++;
+    if (served_count == 0 || served_count == 9)
+      fail($sformatf("%s: %0d of 9 reads served, so the sweep misses the BIST start; the stimulus is wrong", name,
+                     served_count));
+    $display("  %s: %0d of 9 requests served around the BIST start", name, served_count);
+  endtask
+
+  // Memory BIST entered in mid-traffic, against host accesses and through rst_n
   task automatic test_bist();
     bit [31:0] data;
     realtime start;
     int start_edge;
+    int request_cycles;
+    int reset_cycles;
 
     power_up();
     load_mask(0, 32'hFFFF_FFFF);
@@ -1812,6 +1901,52 @@ module plcrx_tb;
     bist_en = 0;
     #200;
     host::expect_word(MASK_BASE + 201, 0, "mask word after the full BIST");
+
+    // Stop the receiver so that only the BIST start decides the host accesses
+    host::write(REG_CTRL, 32'h0);
+    host::write(REG_IRQ_EN, 32'h0);
+    irq_enable = 0;
+    check_bist_start("lane 2 word 63", LANE_BASE + 64 * 2 + 63);
+    check_bist_start("mask word 255", MASK_BASE + 255);
+    check_bist_start("preamble word 511", PREAMBLE_BASE + 511);
+    check_bist_start("combiner word 511", COMBINER_BASE + 511);
+
+    // Time a run from bist_en. March C- makes 10 accesses to each word of the 512-word
+    // macros, one a cycle, after the two waiting cycles.
+    quiet_host();
+    #1000;
+    @(negedge clk);
+    #1;
+    bist_en = 1;
+    cycles_to_irq(request_cycles);
+    $display("  BIST done %0d cycles after bist_en rose", request_cycles);
+    checks++;
+    if (request_cycles < 5122 || request_cycles > 5400)
+      fail($sformatf("BIST done %0d cycles after bist_en rose, expected 5122 to 5400", request_cycles));
+    bist_en = 0;
+    #200;
+
+    // Hold the request through rst_n. The clk domain leaves reset on the second clk edge after
+    // rst_n rises, so the run ends exactly two cycles later than one from bist_en.
+    rst_n = 0;
+    bist_en = 1;
+    #100;
+    @(negedge clk);
+    #1;
+    rst_n = 1;
+    cycles_to_irq(reset_cycles);
+    $display("  BIST done %0d cycles after rst_n rose", reset_cycles);
+    checks++;
+    if (reset_cycles != request_cycles + 2)
+      fail($sformatf("BIST held through rst_n done %0d cycles after rst_n rose, expected %0d", reset_cycles,
+                     request_cycles + 2));
+    checks++;
+    if (sts_lock !== 1'b0) fail("BIST held through rst_n failed on sts_lock");
+    host::read(REG_BIST, data);
+    host::check("BIST register after a run held through rst_n", data, 32'h0001_0000);
+    bist_en = 0;
+    #200;
+    host::expect_word(REG_CTRL, 0, "CTRL after a BIST held through rst_n");
   endtask
 
   // Power workload: everything at its highest rate

@@ -569,6 +569,7 @@ module plcrx_tb;
       "crossing": test_crossing();
       "preamble_age": test_preamble_age();
       "bist": test_bist();
+      "bist_abort": test_bist_abort();
       "virus": test_virus();
       "sync_timeout": test_sync_timeout();
       default: fail({"unknown test ", test_name});
@@ -1947,6 +1948,128 @@ module plcrx_tb;
     bist_en = 0;
     #200;
     host::expect_word(REG_CTRL, 0, "CTRL after a BIST held through rst_n");
+  endtask
+
+  // Last word of every macro, which a March cut short can leave unwritten or all ones
+  function automatic void last_macro_words(ref int addresses[$], ref string names[$]);
+    addresses.delete();
+    names.delete();
+    for (int lane = 0; lane < model.num_lanes; lane++) begin
+      addresses.push_back(LANE_BASE + 64 * lane + 63);
+      names.push_back($sformatf("lane %0d word 63", lane));
+    end
+    addresses.push_back(MASK_BASE + 255);
+    names.push_back("mask word 255");
+    addresses.push_back(PREAMBLE_BASE + 511);
+    names.push_back("preamble word 511");
+    addresses.push_back(COMBINER_BASE + 511);
+    names.push_back("combiner word 511");
+  endfunction
+
+  // Drop bist_en once during a March and raise it again. The drop ends 1 ns after a falling
+  // clk edge, as bist_en rises in the timed run of the bist test, so the new run is counted
+  // the same way.
+  task automatic check_bist_drop(string where, int drop_cycle, real drop_length);
+    bit [31:0] data;
+    bit [31:0] running_word;
+    bit [31:0] running_status;
+    int addresses[$];
+    string names[$];
+    string what;
+    int span_cycles;
+    int restart_cycles;
+    bit done_in_drop;
+    realtime drop_end;
+
+    what = $sformatf("%0.1f ns drop %s", drop_length, where);
+    $display("  %s, %0d cycles into the run", what, drop_cycle);
+
+    // Fill the last words so that a short March shows in them
+    last_macro_words(addresses, names);
+    foreach (addresses[i]) host::write(addresses[i], 32'h5A5A_0000 | addresses[i]);
+    quiet_host();
+    #1000;
+
+    // Start a run and wait for the drop point
+    @(negedge clk);
+    #1;
+    bist_en = 1;
+    repeat (drop_cycle) @(posedge clk);
+    #1;
+    checks++;
+    if (sts_irq !== 1'b0) fail($sformatf("%s: BIST done before the drop", what));
+
+    // Drop the request
+    span_cycles = $rtoi($ceil(drop_length / period_ns)) + 1;
+    @(negedge clk);
+    drop_end = $realtime + span_cycles * period_ns + 1.0;
+    #(drop_end - drop_length - $realtime);
+    bist_en = 0;
+    done_in_drop = 0;
+    fork
+      begin
+        wait (sts_irq === 1'b1);
+        done_in_drop = 1;
+      end
+    join_none
+    #(drop_end - $realtime);
+    disable fork;
+    bist_en = 1;
+    checks++;
+    if (done_in_drop) fail($sformatf("%s: sts_irq rose while bist_en was low", what));
+
+    // Time the new run and look at the registers while it runs
+    fork
+      cycles_to_irq(restart_cycles);
+      begin
+        host::read(REG_BIST, running_word);
+        host::read(REG_STATUS, running_status);
+      end
+    join
+    $display("  %s: BIST done %0d cycles after bist_en rose again", what, restart_cycles);
+    checks++;
+    if (restart_cycles < 5122 || restart_cycles > 5400)
+      fail($sformatf("%s: BIST done %0d cycles after bist_en rose again, expected 5122 to 5400", what,
+                     restart_cycles));
+    host::check($sformatf("%s: BIST register in the new run", what), running_word, 32'h0004_0000);
+    host::check($sformatf("%s: STATUS BIST bits in the new run", what), running_status & 32'hC0, 0);
+
+    // The new run passes like a whole one
+    checks++;
+    if (sts_lock !== 1'b0) fail($sformatf("%s: BIST failed on sts_lock", what));
+    host::read(REG_BIST, data);
+    host::check($sformatf("%s: BIST register when done", what), data, 32'h0001_0000);
+    host::expect_word(REG_STATUS, 32'h40, $sformatf("%s: STATUS with BIST done", what), 32'hC0);
+
+    // Leave BIST, find the March's zeros and a macro that serves the host
+    bist_en = 0;
+    #200;
+    checks++;
+    if (sts_irq !== 1'b0 || sts_lock !== 1'b0)
+      fail($sformatf("%s: sts_irq %b sts_lock %b after BIST", what, sts_irq, sts_lock));
+    foreach (addresses[i]) host::expect_word(addresses[i], 0, $sformatf("%s: %s after BIST", what, names[i]));
+    host::write(MASK_BASE + 100, 32'h2468_ACE0 ^ drop_cycle);
+    host::expect_word(MASK_BASE + 100, 32'h2468_ACE0 ^ drop_cycle, $sformatf("%s: mask word after BIST", what));
+  endtask
+
+  // bist_en dropped in mid-March and raised again
+  task automatic test_bist_abort();
+    // The pin reaches clk through a two-stage synchronizer, so a low shorter than one clk
+    // period may pass unseen. Both drops last over two clk periods, so the chip must see
+    // them, and the short one is about 20 ns at 115.2 MHz.
+    real short_drop = 2.0 * period_ns + 3.0;
+    real long_drop = 8.0 * period_ns;
+
+    power_up();
+    host::write(REG_IRQ_EN, 32'h0);
+    irq_enable = 0;
+
+    check_bist_drop("early", 300, short_drop);
+    check_bist_drop("early", 300, long_drop);
+    check_bist_drop("in the middle", 3000, short_drop);
+    check_bist_drop("in the middle", 3000, long_drop);
+    check_bist_drop("near the end", 5080, short_drop);
+    check_bist_drop("near the end", 5080, long_drop);
   endtask
 
   // Power workload: everything at its highest rate

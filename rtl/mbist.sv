@@ -87,6 +87,7 @@ module mbist #(
   state_t     state;
   logic       bist_en_sync;
   logic       request;
+  logic       march_aborted;
   logic       all_idle;
   logic       hold_delayed;
   logic [1:0] drain_count;
@@ -143,6 +144,7 @@ module mbist #(
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
+      march_aborted <= 1'b0;
       bist_done <= 1'b0;
       bist_running <= 1'b0;
     end else begin
@@ -183,12 +185,14 @@ module mbist #(
           element <= '0;
           address <= '0;
           second_op <= 1'b0;
+          march_aborted <= 1'b0;
           state <= MARCH;
         end
 
         MARCH: begin
           if (!request) begin
             drain_count <= '0;
+            march_aborted <= 1'b1;
             state <= DRAIN;
           end else if (two_ops && !second_op) begin
             second_op <= 1'b1;
@@ -208,13 +212,14 @@ module mbist #(
           end
         end
 
-        // let the last read compare land
+        // Let the last read compare land. A request that dropped during the March ends the
+        // run without DONE even if it has come back, so that it restarts from the soft reset.
         DRAIN: begin
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'd3) begin
-            bist_done <= request;
+            bist_done <= request && !march_aborted;
             bist_running <= 1'b0;
-            state <= request ? FINISHED : QUIET_OUT;
+            state <= request && !march_aborted ? FINISHED : QUIET_OUT;
           end
         end
 

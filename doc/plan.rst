@@ -292,3 +292,11 @@ that RTL has a core of 1,481 x 1,478 um (2.19 mm2) and a die of 2,212 um square
 (4.89 mm2). Later changes to the RTL need a reason from a report, a review or a failing
 test.
 
+=========  ===========================================================================
+Commit     Change after the freeze, and its reason
+=========  ===========================================================================
+c6b9e97    A drop of ``bist_en`` during the March ends the run without ``DONE``, so that
+           the request starts a whole new run. The ``bist_abort`` run failed without it:
+           after a 20 ns drop, ``DONE`` rose 6 cycles later on a partial March.
+=========  ===========================================================================
+

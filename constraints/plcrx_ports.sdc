@@ -95,3 +95,11 @@ if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
 # budget is taken off it, and the 20 ns input budget of spi_cs_n counts in the arrival.
 set_max_delay -from [get_ports {rst_n spi_cs_n}] -to [get_ports spi_miso] 75.0
 set_false_path -hold -from [get_ports {rst_n spi_cs_n}] -to [get_ports spi_miso]
+
+# The MISO bond pad's pin lies on the port's node, beyond the pad, and has no output delay.
+# Bound rst_n to it as to the port, less the 25 ns output budget, instead of the 8.68 ns of
+# the asynchronous inputs, which would otherwise end there too.
+set miso_bond_pin [get_pins -quiet IO_BOND_u_pad_spi_miso.u_cell/pad]
+if {[llength $miso_bond_pin]} {
+  set_max_delay -from [get_ports rst_n] -to $miso_bond_pin 50.0
+}

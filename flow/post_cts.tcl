@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# Buffer the tree's wires over 250 um, such as a leaf buffer's 575 um run to the ADC clock mux
+repair_clock_nets -max_wire_length 250
+
 # Read the constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

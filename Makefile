@@ -22,10 +22,11 @@ include $(wildcard tools/*.mk signoff/*.mk)
 .PHONY: all synth floorplan gp place cts route gds picture equiv ir figures handoff signoff clean FORCE
 all: gds picture
 
-# Record the content of a stage's inputs, and touch the record only when it changes
+# Record the content of a stage's inputs, and touch the record only when it changes. Each
+# record follows the stage before, whose record it reads, and a missing input stops make.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
 	@cmp -s $(1).new $(1) || mv $(1).new $(1)
 	@rm -f $(1).new
 endef
@@ -55,7 +56,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 
 # Global placement with scan chains, then the checks that CI holds the flow to
 gp: $(STAMPS)/gp.done
-$(STAMPS)/gp.sha: FORCE
+$(STAMPS)/gp.sha: FORCE | $(STAMPS)/floorplan.done
 	$(call stamp,$@,$(STAMPS)/floorplan.sha $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/check_place.tcl,)
 $(STAMPS)/gp.done: $(STAMPS)/gp.sha $(STAMPS)/floorplan.done
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -64,7 +65,7 @@ $(STAMPS)/gp.done: $(STAMPS)/gp.sha $(STAMPS)/floorplan.done
 
 # Detailed placement
 place: $(STAMPS)/place.done
-$(STAMPS)/place.sha: FORCE
+$(STAMPS)/place.sha: FORCE | $(STAMPS)/gp.done
 	$(call stamp,$@,$(STAMPS)/gp.sha $(FLOW_SCRIPTS),)
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/gp.done
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -72,7 +73,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/gp.done
 
 # Clock tree and timing repair
 cts: $(STAMPS)/cts.done
-$(STAMPS)/cts.sha: FORCE
+$(STAMPS)/cts.sha: FORCE | $(STAMPS)/place.done
 	$(call stamp,$@,$(STAMPS)/place.sha $(FLOW_SCRIPTS) flow/post_cts.tcl,)
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 	$(FLOW_MAKE) do-cts
@@ -80,7 +81,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 
 # Global and detailed routing, antenna repair, fill cells
 route: $(STAMPS)/route.done
-$(STAMPS)/route.sha: FORCE
+$(STAMPS)/route.sha: FORCE | $(STAMPS)/cts.done
 	$(call stamp,$@,$(STAMPS)/cts.sha $(FLOW_SCRIPTS) flow/global_route.tcl flow/antenna.tcl,)
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(FLOW_MAKE) do-route
@@ -99,7 +100,7 @@ $(SEAL_GDS): $(STAMPS)/floorplan.done
 # Final report and GDS with the seal ring, then Activ, GatPoly and lower metal fill
 FILL_DIR = $(BUILD)/fill
 gds: $(STAMPS)/gds.done
-$(STAMPS)/gds.sha: FORCE
+$(STAMPS)/gds.sha: FORCE | $(STAMPS)/route.done
 	$(call stamp,$@,$(STAMPS)/route.sha $(FLOW_SCRIPTS) flow/fill.drc flow/merge_fill.py,)
 $(STAMPS)/gds.done: $(STAMPS)/gds.sha $(STAMPS)/route.done $(SEAL_GDS)
 	$(FLOW_MAKE) do-finish do-gds

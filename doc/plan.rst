@@ -296,7 +296,7 @@ test.
 Commit     Change after the freeze, and its reason
 =========  ===========================================================================
 c6b9e97    A drop of ``bist_en`` during the March ends the run without ``DONE``, so that
-           the request starts a whole new run. The ``bist_abort`` run failed without it:
+           the request starts a whole new run. The abort checks of the ``bist`` run failed without it:
            after a 20 ns drop, ``DONE`` rose 6 cycles later on a partial March.
 =========  ===========================================================================
 

@@ -568,8 +568,10 @@ module plcrx_tb;
       "gain": test_gain();
       "crossing": test_crossing();
       "preamble_age": test_preamble_age();
-      "bist": test_bist();
-      "bist_abort": test_bist_abort();
+      "bist": begin
+        test_bist();
+        test_bist_abort();
+      end
       "virus": test_virus();
       "sync_timeout": test_sync_timeout();
       default: fail({"unknown test ", test_name});

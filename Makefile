@@ -162,8 +162,9 @@ handoff: $(STAMPS)/gds.done
 
 # Sign-off: the locked limits, then every one of the project's own checks, even after a miss
 signoff: gds
-	signoff run signoff/plcrx.toml
-	$(MAKE) -k own-checks
+	@status=0; signoff run signoff/plcrx.toml || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # Testbench runs, where the testbench's make include gives them as variables
 ifdef BENCH_RUN

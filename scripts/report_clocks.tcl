@@ -13,6 +13,15 @@ if {[catch {
     set name [get_name $clock]
     set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      # Skip registers behind a clock mux that another clock reaches in this mode, since the
+      # arrival is then that clock's
+      set reaching {}
+      foreach other [get_property $pin clocks] {
+        lappend reaching [get_name $other]
+      }
+      if {$reaching ne [list $name]} {
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne "" && $arrival ne "INF"} {
         lappend latencies $arrival

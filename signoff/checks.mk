@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case scan-shift scan-shift-case \
   checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -45,6 +45,10 @@ check-floorplan: $(FLOORPLAN_DEF)
 	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG=flow/config.mk \
 	  CELL_GROWTH=$(FLOORPLAN_GROWTH) LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# The same targets on the routed layout, where the layer test reads every signal wire
+check-floorplan-final:
+	$(CHECK_MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF)
 
 # The floorplan check must fail on a placed layout with a rotated east macro
 check-floorplan-case: $(PLACED_DEF)
@@ -122,7 +126,7 @@ scan-shift-case:
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/broken_lockup.v,scan_broken_lockup,SCAN FAIL)
 
 # Every own check on the final layout, after a whole sign-off run
-own-checks: check-floorplan check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
+own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist
 
 checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \

@@ -21,6 +21,7 @@ r04  e412f86  GDS, filled   -1.21    -4.68     -0.166  969      0     651,382
 r05  93187c5  GDS, filled   +0.44    0         +0.045  -        0     652,382
 r06  5d6c5b2  GDS, filled   +0.183   0         +0.031  -        0     650,742
 r07  bc6ec4f  GDS, filled   +0.183   0         +0.031  -        0     650,742
+r08  d6c34c5  GDS, filled   +0.22    0         +0.08   -        0     657,820
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -42,6 +43,11 @@ the sign-off figures of run ``slack3``, because the flow's own report of r06 sti
 carries the capture mode's output delays (-2.43 ns on ``afe_en``, which sign-off does
 not apply in func).
 
+Run r08 (``r08_grid_and_tree.rst``) clears the grid's DRC markers and the clock-path
+slew, and removes the capture constraints before the later stages, so its WNS and hold
+are the flow's own again. Its layout is the same from commit ba62588 on, and d6c34c5 is
+the commit of the final sign-off run full7.
+
 Sign-off runs
 -------------
 
@@ -53,7 +59,26 @@ full2  r05      -        -0.502    0.22%    stopped after the timing and power c
 full3  r06      +0.183   +0.031    -        stopped before DRC, when r07 replaced r06
 full4  r07      +0.183   +0.031    0.22%    FAIL on DRC, see ``full4.rst``
 drc5   r07      -        -         -        DRC alone on the snapped fill: 2 markers open
+drc6   r08 grid -        -         -        DRC alone on the new grid: no marker
+tim7   r08 tree +0.129   +0.051    -        timing only, tree aimed at 0.22 ns: slew 0.261 ns
+tim8   r08 tree -0.217   +0.065    -        timing only: rst_n to the MISO bond pin missed
+tim8b  r08 tree +0.299   +0.065    -        timing only, with the bond pin bound: clk pad 0.257 ns
+tim9   r08 tree +0.295   +0.045    -        timing only, rows kept under the lowest lane: 0.265 ns
+tim10  r08      +0.187   +0.049    -        timing only, on the layout that full5 rebuilt
+tim11  r08 tree -0.616   +0.057    -        timing only, tree without buffer distance
+full5  r08      +0.187   +0.049    0.22%    FAIL on record only: ``signoff.csv`` held r07
+full6  r08      +0.187   +0.049    0.22%    recording run; its DRC read a GDS without fill
+full7  r08      +0.187   +0.049    0.22%    OPEN, two listed rows; ``full7.rst``
 ====== ======== ======== ========= ======== ============================================
+
+Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
+d6c34c5, which rebuild the layout from the RTL. Full5 stopped after the sign-off command's
+FAIL, and its own checks were run by ``make -k own-checks`` in the same checkout; ``make
+signoff`` now goes on to them in any case. Full6 ran on a copy of the layout that was
+taken before the fill was merged into the GDS, so its DRC failed on Metal4 density (M4.j,
+M4Fil.h). Its figures, which do not depend on the fill, equal those of full5 and are the
+ones in ``signoff.csv``. The rows marked tree and grid are the trial layouts that
+``r08_grid_and_tree.rst`` describes.
 
 Run r07 differs from r06 only in the supply pads' TopMetal2 plates, which are split into
 pieces of at most 25 um so that none needs the kit's slits (rule Slt.c.TM2, five markers
@@ -68,11 +93,14 @@ Records
 - ``r04_fill.rst``: Activ, GatPoly and metal density of the GDS.
 - ``full1.rst``: the first whole sign-off run and what it changed.
 - ``r06_capture_hold.rst``: utilization and hold in scan capture.
-- ``full4.rst``: the sign-off run of the final layout.
-- ``signoff.csv``: the main figures of full4, written by sign-off's recording run
-  (``signoff run --record``) for later runs to be compared with.
+- ``full4.rst``: the sign-off run of layout r07.
+- ``r08_grid_and_tree.rst``: the power grid's clearances, the clock tree's slew and the
+  flow's constraints after the capture repair.
+- ``full7.rst``: ``make signoff`` from a clean checkout on layout r08.
+- ``signoff.csv``: the main figures of r08, written by sign-off's recording run
+  (``signoff run --record``, run full6) for later runs to be compared with.
 
-``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full4, drawn by
+``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full7, drawn by
 ``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.
 
 Layout

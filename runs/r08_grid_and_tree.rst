@@ -38,7 +38,9 @@ aim 0.22 ns, no distance, wires over      2.00-2.61  1,152+97 0.226    -0.616   
 With the aim and the distance alone, the ADC clock's leaf inverter still drove a 575 um
 wire to the clock mux (0.261 ns) and the core clock pad reached 0.253 ns. A buffer beside
 each clock pad did not help: the nearest free site to the clk pad lies beyond the lowest
-lane macro, 122 um away, and the pad then read 0.257 ns, so it was dropped.
+lane macro, 122 um away, and the pad then read 0.257 ns. Three rows kept free under that
+macro did not help either, because the rows below a macro are cut away with it (0.265 ns),
+so both were dropped.
 ``repair_clock_nets -max_wire_length 250`` after the tree mends both. Without the 160 um
 distance the tree was 1 ns shorter, but the wire buffers then skewed it: the lane 5 macro's
 read into its BIST compare missed setup by 0.616 ns and a port register's clock arrived

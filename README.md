@@ -6,63 +6,83 @@ its own clock. The chip crosses each sample into a 115.2 MHz core, removes DC, b
 impulse noise, correlates the last 192 samples against an up-chirp and a down-chirp in six
 identical lanes, finds the preamble timing from masked subband energies and combines
 repeated data chirps into 8-bit soft values that the host reads over SPI. Memory BIST
-covers all nine SRAM macros. The chip is flat, about 40,000 standard cells after layout in a
-50-pad ring on a 2,212 um square die.
+covers all nine SRAM macros. The chip is flat, about 41,000 standard cells after layout in a
+50-pad ring on a 2,211 um square die.
 
 ![Layout of the chip](runs/plcrx_layout.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off run `full4` on the layout r07, built from commit
-bc6ec4f (`runs/full4.rst`), and from the project's own checks on that layout. The chip is
-**not signed off**: the run does not end in SIGNOFF PASS, and each open item stands in
-`signoff/pending` with its figure and cause.
+The figures come from the whole sign-off run `full7`, which `make signoff` ran from a
+clean checkout of commit d6c34c5 (layout r08, `runs/r08_grid_and_tree.rst`), and from the
+project's own checks in the same command (`runs/full7.rst`). The chip is **not signed
+off**: the run ends in SIGNOFF OPEN, not SIGNOFF PASS, one own check fails, and each open
+item stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.183 ns worst slack (func, bist) | full4 |
-| Hold at slow and fast | 50 ps uncertainty | +0.031 ns worst slack (shift and capture, fast) | full4 |
-| Scan shift and capture | 25 MHz | +1.43 ns setup, +0.031 ns hold | full4 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full4 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.61 mV), VSS 0.19% (2.33 mV) at 50.3 mW | full4 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.93 mV worst over 1,066 tree cells | clock-buffer IR script on full4 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full4 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full4 |
-| Core utilization | 53% | 53% routed | r07 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check on r07 |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on r07 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | 4.01 um at 2 places, 4.45 um at 1 | TopMetal2 script on r07 |
-| MBIST | passes on every macro | passes on the RTL and on the synthesized and final netlists | bench `+test=bist`, gatesim in full4 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 98.3% lines, 97.1% branches, 26 of 30 and 18 of 20 | full4 |
-| DRC | no marker | 2 markers: TM2.bR (4.45 um strap to ring), Slt.c.TM2 (one 32.8 um pad plate) | drc5 (GDS of bde58e3) |
-| LVS | clean | clean (27 of 27) | full4 |
-| Clock-path slew at slow | 0.250 ns | 0.272 ns at 3 buffer inputs | clock slew script on full4 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.187 ns worst slack (func, bist) | full7 |
+| Hold at slow and fast | 50 ps uncertainty | +0.049 ns worst slack (shift, fast) | full7 |
+| Scan shift and capture | 25 MHz | +4.41 ns setup, +0.049 ns hold | full7 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full7 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.65 mV), VSS 0.20% (2.36 mV) at 50.4 mW | full7 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.90 mV worst over 1,473 tree cells | clock-buffer IR script in full7 |
+| Clock-path slew at slow | 0.250 ns | 0.223 ns worst, every mode | clock slew script in full7 |
+| clk skew and insertion at slow | none | 0.891 ns over 5,161 register and macro clock pins, 3.47 to 4.36 ns | clock report script in full7 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full7 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full7 |
+| Core utilization | 53% | 53.6% routed | full7 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full7 |
+| Signal layers | Metal1 to Metal5 | 683,276 wire segments, patches and vias of 41,339 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout of full7 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full7 |
+| MBIST | passes on every macro | passes on the RTL and on the synthesized and final netlists | bench `+test=bist`, gatesim in full7 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20 | full7 |
+| DRC | no marker | none | full7 |
+| LVS | clean | clean (27 of 27) | full7 |
+| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, 5,297 shifts at 40 ns with no mismatch | scan shift simulation in full7 |
 
 ## Status
 
-Closed on run `full4`: setup and hold in all four modes (func, shift, bist and the
+Closed on run `full7`: setup and hold in all four modes (func, shift, bist and the
 project's capture mode) at every corner, clocks, crossings, constraints, power, IR drop,
-placement, grid, macros, antennas, equivalence, the RTL match, structure, the testbench on
-the RTL and on both netlists from random starts, coverage and mutants. The project's own
-checks pass on r07 for the floorplan and scan targets, the clock-buffer drop and the scan
-shift simulation (2,648 and 2,649 flops, 4 lockup latches, 5,297 shifts at 40 ns).
+placement, grid, macros, antennas, DRC, LVS, equivalence, the RTL match, structure, the
+testbench on the RTL and on both netlists from random starts, coverage, mutants and the
+record of the main figures. The project's own checks pass for the floorplan and scan
+targets, the TopMetal2 spacing, the clock-path slew, the clock-buffer drop, the clock
+report and the scan shift simulation, and the four-state check passes on the RTL. `make
+signoff` ends with an error, because the four-state check fails on the final netlist.
 
 Open, each with its row in `signoff/pending`:
 
-- DRC marks the top TopMetal2 core strap at 4.45 um from the ring (TM2.bR) and one east
-  supply pad plate that merges with the pad's pin into a 32.8 um shape (Slt.c.TM2). Full4
-  also found fill off the 5 nm grid; the fill is now snapped, and DRC run drc5 on that GDS
-  (commit bde58e3) leaves only these two markers.
-- Three clock buffer inputs see 0.272 ns of slew at slow against the 0.250 ns clock-path
-  limit (`clock_slew`).
-- The TopMetal2 spacing script finds three places at 4.01 and 4.45 um where 5 um is needed,
-  near the north-east keep-out and the north core edge (`tm2_spacing`).
 - The MISO pad drives 10.25 pF, beyond the 10 pF to which the kit characterizes every
-  three-state pad; a three-state pad is needed so that MISO leaves a shared SPI line free.
+  three-state pad. The 10 pF board load is the specification's, and a three-state pad is
+  needed so that MISO leaves a shared SPI line free.
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
-  fault of the check for a padded chip; the floorplan check's routing-layer test stands in.
+  fault of the check for a padded chip (seen again with sign-off 1.6d). The floorplan
+  check's routing-layer test stands in and passes.
+- The four-state check of the outputs after reset fails on the final netlist: in
+  functional mode each scan output follows its chain's last register, a datapath register
+  without reset, so `scan_out` stays unknown until the datapath writes it. The control
+  outputs are known throughout.
 
-The RTL is frozen at commit 2c3eaa0 (`doc/plan.rst`, section RTL freeze).
+Four mutants survive (three of 30 over all modules, one of 20 in control logic). Each was
+read against the RTL, and none was found to change the pins, but none is proved
+equivalent. The `dp_step >= 5` to `>= 4` mutant in `corr_seq` only meets odd values, for
+which both compare the same. The preamble macro's BIST read enable stuck at 1 only adds
+reads that no compare or user takes. The BIST's element bit cleared on an abort, and the
+detector's `max_offset` updated in every search cycle, leave every value that reaches a
+pin as it was. The last three were also applied by hand to a copy of the RTL, where the
+bench passes as it did on the RTL.
+
+Weaknesses that pass their checks: the clk tree is long (3.47 to 4.36 ns at slow, 1,473
+cells with the pad and wire buffers), since a tree without the 160 um buffer distance was
+1 ns shorter but missed setup by 0.616 ns once its long wires were buffered (run tim11).
+Hold keeps only 49 ps at the fast corner in scan shift. The host-port arbitration logic is
+written three times, in `comb`, `det_sync` and `det_energy`.
+
+The RTL was frozen at commit 2c3eaa0 (`doc/plan.rst`, section RTL freeze). One change
+followed, with a failing test as its reason: a short drop of `bist_en` during the March
+now ends that run without `DONE` (commit c6b9e97).
 
 ## Building
 

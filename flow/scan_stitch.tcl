@@ -195,11 +195,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # Drive the scan output pad from the last flop
+  # Drive the scan output pad from the last flop, gated by test_mode. In functional mode the
+  # last flop holds datapath bits without reset, so the pad would toggle with them and
+  # start unknown.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [output_net $previous Q]
+  [$gate findITerm B] connect [[[pad_cell test_mode] findITerm p2c] getNet]
   set pad_pin [[pad_cell "scan_out\[$chain\]"] findITerm c2p]
   set old [$pad_pin getNet]
   $pad_pin disconnect
-  $pad_pin connect [output_net $previous Q]
+  $pad_pin connect [output_net $gate X]
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"

@@ -215,6 +215,13 @@ proc scan_next {net} {
         lappend found [list latch $inst]
       } elseif {[string match sg13g2_IOPad*Out* $master] && $pin eq "c2p" && [pad_port $inst] in $::scan_outputs} {
         lappend found [list pad $inst]
+      } elseif {[string match sg13g2_and2_* $master] && $pin eq "A"
+                && [source_port [[$inst findITerm B] getNet]] eq "test_mode"} {
+        # The gate that holds a scan output low outside test mode. A gate with any other
+        # select is functional logic, and a chain that ends there stops.
+        if {[[$inst findITerm X] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
       } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -225,6 +232,31 @@ proc scan_next {net} {
     }
   }
   return $found
+}
+
+# Return the input port that drives a net through its pad and any buffers, or ""
+proc source_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] && [[$driver getMTerm] getName] eq "p2c"} {
+      return [pad_port $inst]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 # Return the port on a pad's outside pin

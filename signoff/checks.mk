@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-final check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case scan-shift scan-shift-case \
   checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -56,6 +56,13 @@ check-floorplan-case: $(PLACED_DEF)
 	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) > $(CHECKS_FAIL_DIR)/rotated_macro.def
 	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/rotated_macro.def \
 	  FLOORPLAN_GROWTH=$(CELL_GROWTH_SETTING),floorplan_rotated_macro,is placed R90)
+
+# The chain trace must fail on a routed layout whose first scan output gate has no select
+check-floorplan-final-case:
+	mkdir -p $(CHECKS_FAIL_DIR)
+	sed -f tests/cases/floorplan_ungated_scan_out.sed $(FINAL_DEF) > $(CHECKS_FAIL_DIR)/ungated_scan_out.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/ungated_scan_out.def
+	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/ungated_scan_out.def,floorplan_ungated_scan_out,chain 0 branches or stops)
 
 # TopMetal2 spacing of wide lines on the GDS
 TM2_GDS ?= $(FINAL_GDS)
@@ -129,7 +136,7 @@ scan-shift-case:
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist
 
-checks-cases: check-floorplan-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
+checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   scan-shift-case xcheck-broken
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan

@@ -73,11 +73,14 @@ export SCAN_CHAINS = 2
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.25
-# Aim the tree at 0.22 ns, under the constraints' 0.25 ns clock-path limit, and buffer every
+# Aim the tree at 0.20 ns, under the constraints' 0.25 ns clock-path limit, and buffer every
 # tree wire over 160 um: in r07 a 300 um branch of one tree net left three leaf-buffer inputs
-# at 0.272 ns after routing.
-export CTS_MAX_SLEW = 0.22
+# at 0.272 ns after routing, and at an aim of 0.22 ns branch nets of r09 reached 0.263 ns.
+export CTS_MAX_SLEW = 0.20
 export CTS_BUF_DISTANCE = 160
+# Tree branches, nets that feed only tree cells, whose driver's estimated slew exceeds this are
+# sized up one step after the tree (flow/post_cts.tcl)
+export CLOCK_BRANCH_SLEW = 0.16
 # Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
 # instead of clocked 1.8 ns early.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -distance_between_buffers $(CTS_BUF_DISTANCE)

@@ -9,6 +9,56 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep the clock network as the tree builder sized it. Setup repair sizes every cell for
+# slack and area, and in layout r09 it took the clock muxes down from the RTL's mux2_2 and
+# tree buffers to buf_1, whose routed clock-path slew reached 0.263 ns at slow.
+set clock_cells {}
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+
+# A tree net that feeds only other tree cells is a long branch, and routing added up to
+# 0.04 ns of slew to the estimate there (0.224 ns estimated, 0.258 and 0.263 ns routed at
+# the inputs of buffers behind a buf_1 in layouts r09 and its first repair). Size such a
+# driver up one step while its estimated slew exceeds CLOCK_BRANCH_SLEW.
+set branch_slew $::env(CLOCK_BRANCH_SLEW)
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_1 sg13g2_mux2_2}
+set tree [dict create]
+foreach inst $clock_cells {
+  dict set tree [get_full_name $inst] 1
+}
+set upsized 0
+foreach inst $clock_cells {
+  set master [get_property $inst ref_name]
+  if {![dict exists $stronger $master]} {
+    continue
+  }
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set branch 1
+  foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    if {![dict exists $tree [get_full_name [get_cells -of_objects $load]]]} {
+      set branch 0
+      break
+    }
+  }
+  if {$branch && [get_property $out slew_max] > $branch_slew} {
+    replace_cell $inst [dict get $stronger $master]
+    incr upsized
+  }
+}
+puts "Clock network: $upsized branch drivers over $branch_slew ns sized up one step"
+estimate_parasitics -placement
+
+puts "Clock network: [llength $clock_cells] cells kept as sized"
+set_dont_touch $clock_cells
+
 repair_timing_helper
 
 # Repair hold in scan capture too, where the ADC and SPI registers run on clk and their

@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfr\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\w+")
 
 
 def read_netlist(path):
@@ -27,6 +28,20 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
     print(f"  {len(cells)} instances in {path}")
     return cells, pins, drivers
+
+
+def source_port(net, cells, pins, drivers):
+    """The input port whose pad drives a net through buffers, or None."""
+    for _ in range(32):
+        if net not in drivers:
+            return None
+        name, _ = drivers[net]
+        if cells[name] == "sg13g2_IOPadIn":
+            return pins[name].get("pad")
+        if not PASS_THROUGH.fullmatch(cells[name]):
+            return None
+        net = pins[name]["A"]
+    return None
 
 
 def walk_back(net, cells, pins, drivers):
@@ -49,6 +64,12 @@ def walk_back(net, cells, pins, drivers):
             net = pins[name]["A"]
         elif INVERTER.fullmatch(cell):
             inverted = not inverted
+            net = pins[name]["A"]
+        elif OUTPUT_GATE.fullmatch(cell):
+            select = source_port(pins[name]["B"], cells, pins, drivers)
+            if select != "test_mode":
+                raise SystemExit(f"ERROR: {cell} {name} gates a chain with {select or 'an internal net'}, "
+                                 "not test_mode")
             net = pins[name]["A"]
         else:
             raise SystemExit(f"ERROR: {cell} {name} on a chain is neither buffer, inverter nor lockup latch")

@@ -22,6 +22,8 @@ r05  93187c5  GDS, filled   +0.44    0         +0.045  -        0     652,382
 r06  5d6c5b2  GDS, filled   +0.183   0         +0.031  -        0     650,742
 r07  bc6ec4f  GDS, filled   +0.183   0         +0.031  -        0     650,742
 r08  d6c34c5  GDS, filled   +0.22    0         +0.08   -        0     657,820
+r09  436a850  GDS, filled   +0.26    0         +0.09   -        0     654,993
+r10  2000514  GDS, filled   +0.12    0         +0.09   -        0     661,068
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -46,7 +48,13 @@ not apply in func).
 Run r08 (``r08_grid_and_tree.rst``) clears the grid's DRC markers and the clock-path
 slew, and removes the capture constraints before the later stages, so its WNS and hold
 are the flow's own again. Its layout is the same from commit ba62588 on, and d6c34c5 is
-the commit of the final sign-off run full7.
+the commit of sign-off run full7.
+
+Run r09 (``r09_scan_out_gate.rst``) gates each scan output with ``test_mode``, which
+full7's four-state check of the final netlist called for. Run r10
+(``r10_clock_branches.rst``) sizes the clock tree's branch drivers for the routed slew,
+which r09 missed at slow. Both are placed and routed again from global placement, so
+their paths differ from r08's.
 
 Sign-off runs
 -------------
@@ -69,6 +77,13 @@ tim11  r08 tree -0.616   +0.057    -        timing only, tree without buffer dis
 full5  r08      +0.187   +0.049    0.22%    FAIL on record only: ``signoff.csv`` held r07
 full6  r08      +0.187   +0.049    0.22%    recording run; its DRC read a GDS without fill
 full7  r08      +0.187   +0.049    0.22%    OPEN, two listed rows; ``full7.rst``
+tim12  r09      +0.159   +0.064    -        timing, structure, equivalence, crossings, gatesim
+full8  r09      +0.159   +0.064    0.22%    recording run: OPEN, two listed rows; own checks failed
+tim13  r10 tree +0.211   +0.069    -        timing only, clock cells kept: slew 0.258 ns
+tim14  r10 tree +0.206   +0.066    -        timing only, aim 0.20 ns: slew 0.260 ns
+tim15  r10 tree +0.046   +0.048    -        timing only, aim 0.19 ns: slew 0.231 ns
+tim16  r10      +0.198   +0.072    -        timing only: slew 0.210 ns
+tim17  r10 tree +0.184   +0.059    -        timing only, aim 0.22 ns with sizing: slew 0.221 ns
 ====== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -97,8 +112,10 @@ Records
 - ``r08_grid_and_tree.rst``: the power grid's clearances, the clock tree's slew and the
   flow's constraints after the capture repair.
 - ``full7.rst``: ``make signoff`` from a clean checkout on layout r08.
-- ``signoff.csv``: the main figures of r08, written by sign-off's recording run
-  (``signoff run --record``, run full6) for later runs to be compared with.
+- ``r09_scan_out_gate.rst``: the scan outputs held low outside test mode.
+- ``r10_clock_branches.rst``: the clock tree's branch drivers and the own checks of r09.
+- ``signoff.csv``: the main figures of the layout in force, written by sign-off's
+  recording run (``signoff run --record``) for later runs to be compared with.
 
 ``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full7, drawn by
 ``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.

@@ -84,6 +84,9 @@ tim14  r10 tree +0.206   +0.066    -        timing only, aim 0.20 ns: slew 0.260
 tim15  r10 tree +0.046   +0.048    -        timing only, aim 0.19 ns: slew 0.231 ns
 tim16  r10      +0.198   +0.072    -        timing only: slew 0.210 ns
 tim17  r10 tree +0.184   +0.059    -        timing only, aim 0.22 ns with sizing: slew 0.221 ns
+full9  r09      -        -         -        make signoff, stopped in the fill when full8's own checks failed
+full10 r10      +0.198   +0.072    0.23%    recording run: OPEN, two listed rows
+full11 r10      +0.198   +0.072    0.23%    OPEN, two listed rows, all own checks pass; ``full11.rst``
 ====== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -99,6 +102,11 @@ Run r07 differs from r06 only in the supply pads' TopMetal2 plates, which are sp
 pieces of at most 25 um so that none needs the kit's slits (rule Slt.c.TM2, five markers
 in full1 and full2). Its WNS and hold are those of full4.
 
+Runs full8 and full10 are recording runs on the layouts of r09 and r10, built in the
+working tree, and their own checks were run by ``make -k own-checks`` on their data. Full11
+is ``make signoff`` from a clean checkout of commit 45f3f28; its rebuilt DEF and netlist
+are byte for byte those of full10's layout.
+
 Records
 -------
 
@@ -112,12 +120,13 @@ Records
 - ``r08_grid_and_tree.rst``: the power grid's clearances, the clock tree's slew and the
   flow's constraints after the capture repair.
 - ``full7.rst``: ``make signoff`` from a clean checkout on layout r08.
+- ``full11.rst``: ``make signoff`` from a clean checkout on layout r10.
 - ``r09_scan_out_gate.rst``: the scan outputs held low outside test mode.
 - ``r10_clock_branches.rst``: the clock tree's branch drivers and the own checks of r09.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's
   recording run (``signoff run --record``) for later runs to be compared with.
 
-``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full7, drawn by
+``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full11, drawn by
 ``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.
 
 Layout

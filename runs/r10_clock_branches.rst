@@ -2,22 +2,26 @@ r10: clock-tree branches sized for their routed slew
 ====================================================
 
 The own checks of layout r09, run on the sign-off data of its recording run full8, failed
-twice:
+three times (the four-state checks passed):
 
 .. code-block:: text
 
    FAIL  chain 0 branches or stops after u_core.u_det_sync.aged[15]$_DFFE_PN0P_ (0 next elements)
    FAIL  chain 1 branches or stops after u_core.gen_lane[5].u_lane.segment[1][7]$_DFFE_PN0P_ (0 next elements)
+   ERROR: sg13g2_and2_2 scan_out_gate_0 on a chain is neither buffer, inverter nor lockup latch
    func   slow_1p08V_125C    8107 pins, worst 0.263 ns at clkbuf_23_28__f__009_/A, limit 0.250 ns, 6 over
      over: clkbuf_0_u_core__1447_/A 0.254
      over: clkbuf_22_9_0__009_/X 0.263
      over: u_core.u_clk_mux_spi.u_mux/X 0.254
 
-The first is the floorplan check, whose chain trace stopped at the new scan-output gate of
-r09. It now follows an AND gate whose other input comes from the ``test_mode`` pad, and a
-case with the select removed shows it failing (``make check-floorplan-final-case``).
+The first two are the project's chain tracers, in the floorplan check and in the scan
+shift simulation, which stopped at the new scan-output gate of r09. Both now follow an
+AND gate whose other input comes from the ``test_mode`` pad through buffers, and stop at
+any other. A case with the gate's select removed shows the floorplan check failing (``make
+check-floorplan-final-case``), and the scan tracer failed on a copy of the netlist with
+the select tied to the gate's own output.
 
-The second is the layout's. ``clkbuf_22_9_0__009_`` is a buf_1 that drives three buffers
+The third is the layout's. ``clkbuf_22_9_0__009_`` is a buf_1 that drives three buffers
 over 120 um, and the SPI clock mux, a mux2_2 in the RTL, had become a mux2_1 that drives
 the root inverter of its tree 107 um away. Loading the stages one by one showed that the
 mux stays mux2_2 through placement and changes inside the tree builder, which sizes every

@@ -37,7 +37,7 @@ off**: the run ends in SIGNOFF OPEN, not SIGNOFF PASS, and each open item stands
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full11 |
 | MBIST | passes on every macro | passes on the RTL and on the synthesized and final netlists | bench `+test=bist`, gatesim in full11 |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20 | full11 |
-| Outputs after reset, four-state | no unknown | none on the RTL and on the final netlist | four-state check in full11 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full11 |
 | DRC | no marker | none | full11 |
 | LVS | clean | clean (27 of 27) | full11 |
 | Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, 5,297 shifts at 40 ns with no mismatch | scan shift simulation in full11 |

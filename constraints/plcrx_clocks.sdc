@@ -30,6 +30,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Board drivers and loads in pF, the libraries' unit
+# Board drivers and loads in pF, the libraries' unit: a 9 pF board load on every output, in
+# every mode, as the interface specification's pin table gives it
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 9.0 [all_outputs]

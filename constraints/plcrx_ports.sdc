@@ -6,13 +6,13 @@
 # so the clock tree's insertion delay is spent inside the chip's share.
 
 # Board and tester pins of the core clock take a quarter of its period. That leaves an output
-# pad's 4 to 5 ns into the 10 pF board load inside the cycle, and matches the tester's strobe
+# pad's 4 to 5 ns into the 9 pF board load inside the cycle, and matches the tester's strobe
 # in scan shift.
 set core_share [expr {0.25 * $core_period}]
 
 # core clock: status and AFE enable
-# The host reads these as levels without a clock, and the pad alone takes 4.3 ns into the
-# 10 pF board load at slow, so in normal operation they are bounded to two core periods
+# The host reads these as levels without a clock, and the pad alone takes about 4 ns into the
+# 9 pF board load at slow, so in normal operation they are bounded to two core periods
 # from the clock pin instead of given an output delay. The tester strobes them against clk
 # in shift and capture, with the quarter.
 if {$plcrx_mode in {shift capture}} {

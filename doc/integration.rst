@@ -45,6 +45,15 @@ ring on TopMetal1 and TopMetal2. The west edge carries only the ADC pins and one
 IOVSS pair, so the ADC end of the core is fed through the grid. The I/O supply needs
 3.3 V on IOVDD and the core supply 1.2 V on VDD.
 
+Board load
+----------
+
+Each output pin is timed into a 9 pF board load, trace and receiver together, in every
+mode. Keep ``spi_miso``, on the kit's three-state pad, at 9 pF or less: the pad is
+characterized up to 10 pF, its own load included, and the line is shared with the other
+SPI targets. The two-state outputs' delay tables reach 15 pF, so a heavier load on them
+only adds delay, which the constraints do not cover.
+
 Keep-out
 --------
 

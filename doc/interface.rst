@@ -118,6 +118,12 @@ Pins
 Outputs use 16 mA pads. ``spi_miso`` uses the three-state 16 mA pad so that other SPI
 targets can share the line.
 
+The board load is 9 pF on every output pin, the pad's own load not included. Every
+timing figure of this page and every mode's constraints assume it. The kit characterizes
+its three-state pad up to 10 pF at the pad pin, the pad's own 0.22 to 0.37 pF included, so
+9 pF is the most that the ``spi_miso`` line may carry. Inputs are timed with the edge of
+a board driver that is as strong as the kit's 4x core buffer.
+
 Clocks and modes
 ----------------
 

@@ -69,7 +69,7 @@ output_ns = [0.0, 25.0]
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 9000
 
 [[goal]]
 figure = "bench_sample_cycles"
@@ -78,3 +78,7 @@ max = 80
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4893000

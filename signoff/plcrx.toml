@@ -123,7 +123,7 @@ name = "spi_miso"
 modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
-# Outside pins of the output pads face the 10 pF board load, above the pads' own limits.
+# Outside pins of the output pads face the 9 pF board load, above the pads' own limits.
 # The clock pads' outside pins are driven by the board model, ahead of the clock tree.
 [[timing.macro_pin]]
 name = [
@@ -137,7 +137,7 @@ name = [
   "u_pad_adc_clk.u_cell/pad",
   "u_pad_spi_sck.u_cell/pad",
 ]
-reason = "board side of a pad: the output pads drive the 10 pF board load, which their delay tables cover up to 15 pF, and the clock pads take the board driver's edge"
+reason = "board side of a pad: the output pads drive the 9 pF board load, which the two-state 16 mA pad's delay tables cover up to 15 pF and the three-state 16 mA pad's up to 10 pF, and the clock pads take the board driver's edge"
 
 # ADC to core
 [[crossing]]

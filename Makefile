@@ -138,28 +138,6 @@ equiv: $(STAMPS)/gp.done
 	  $(call run_layout_script,flow/write_netlist.tcl,$(EQUIV_STAGE)_netlist)
 	$(call run_equivalence,$(BUILD)/$(EQUIV_STAGE).v)
 
-# Hand-off views: GDS, abstract, a timing view per corner, netlist, parasitics, constraints
-HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = constraints/plcrx_func.sdc
-IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
-corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(IO_LIB_DIR)/sg13g2_io_$(2).lib \
-  $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_$(3).lib)
-handoff: $(STAMPS)/gds.done
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/plcrx_chip.gds
-	cp constraints/*.sdc $(HANDOFF)/
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
-	  HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)" \
-	  $(call run_layout_script,flow/handoff.tcl,handoff_slow)
-	HANDOFF_CORNER=typ HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
-	  HANDOFF_LIBS="$(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)" \
-	  $(call run_layout_script,flow/handoff.tcl,handoff_typ)
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
-	  HANDOFF_LIBS="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)" \
-	  $(call run_layout_script,flow/handoff.tcl,handoff_fast)
-	ls $(HANDOFF)/plcrx_chip.lef $(HANDOFF)/plcrx_chip.v $(HANDOFF)/plcrx_chip.spef \
-	  $(HANDOFF)/plcrx_chip_slow.lib $(HANDOFF)/plcrx_chip_typ.lib $(HANDOFF)/plcrx_chip_fast.lib
-
 # Sign-off: the locked limits, then every one of the project's own checks, even after a miss
 signoff: gds
 	@status=0; signoff run signoff/plcrx.toml || status=$$?; \

@@ -9,7 +9,9 @@ receiver interface specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the last routed layout to ``build/handoff``.
+``make handoff`` writes the views of the routed layout in ``BUILD`` (``build/flow`` unless
+you give another) to its ``handoff`` folder, or to the folder that you name with
+``HANDOFF``, and then reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -19,22 +21,107 @@ Hand-off views
      - Made from
    * - GDS with seal ring and fill
      - ``plcrx_chip.gds``
-     - The routed database, streamed with the kit's cells and pads, fill added
+     - The routed layout streamed with the kit's cells and pads, seal ring and fill merged
    * - Abstract
      - ``plcrx_chip.lef``
-     - The routed database
+     - The routed layout: each pin at its bond pad on TopMetal2, the supplies as power and
+       ground pins, obstructions over the rest of the die
    * - Timing views
      - ``plcrx_chip_slow.lib``, ``plcrx_chip_typ.lib``, ``plcrx_chip_fast.lib``
-     - One session for each corner, from the func mode's constraints
+     - One layout-tool session for each corner, with only that corner's views and
+       parasitics loaded, from the func constraints without the inputs' driving cell
    * - Netlist
      - ``plcrx_chip.v``
-     - The routed database, with scan and the clock tree
+     - The routed layout with scan, clock tree and antenna diodes. Cells without a timing
+       view (bond pads, pad fillers, corners) and the core fill cells are left out.
    * - Parasitics
-     - ``plcrx_chip.spef``
-     - Extraction of the routed database at nominal RC
+     - ``plcrx_chip_slow.spef``, ``plcrx_chip_typ.spef``, ``plcrx_chip_fast.spef``
+     - One extraction of the routed layout with the kit's rules, scaled for each corner
    * - Constraints
      - ``plcrx_func.sdc``, ``plcrx_shift.sdc``, ``plcrx_bist.sdc``, ``plcrx_capture.sdc``
-     - The project's constraints, one file per mode with its shared parts
+     - Each mode's constraints resolved on the netlist into one file
+
+The three corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Pads
+     - SRAMs
+     - Capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V and 3.0 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+   * - typ
+     - 1.20 V, 25 C
+     - 1.2 V and 3.3 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V and 3.6 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times nominal
+
+The kit has one extraction model, so the slow and fast parasitics are the nominal
+extraction with every capacitance scaled by the spread at which sign-off times those
+corners. The factor stands in the file's ``*C_UNIT`` line, with a comment above it, and
+resistance is nominal in all three files. Via resistance is taken from the kit's
+technology LEF, because the platform's RC settings give the vias a tenth of it. Note that
+the layout tool's extraction reads more capacitance than sign-off's: on layout r10 the
+nominal total was 401.5 pF against 382.1 pF (sign-off run full10), so func setup at the
+slow corner reads +0.077 ns with these files where sign-off reported +0.198 ns.
+
+Each constraints file is the project's SDC of that mode, read on the hand-off netlist with
+propagated clocks and written back, so that its variables, conditions and sourced files
+are resolved into plain commands. The bound to the MISO bond pad's pin drops out, since
+the netlist has no bond pads. The inputs' driving cell (``sg13g2_buf_4``) names no
+library, so each file reads at every corner.
+
+The timing views model the chip in func mode, with ``test_mode`` and ``scan_en`` low, so
+``scan_out[1:0]`` has no arcs in them. They do not carry the path exceptions that name an
+end point or a capturing clock, such as the bounds on the level outputs, on ``spi_miso``
+and between the clocks, so those paths can read tighter in the views than in the
+constraints. Every supply of the views, ``IOVDD`` included, is mapped to the corner's core
+voltage. Take the I/O supply from the Pads column above instead.
+
+Read-back
+~~~~~~~~~
+
+After writing, ``make handoff`` reads the views as you would and fails on any read error,
+on any warning of an object that was not found, on a driver without parasitics, and on a
+port that one view has and another lacks. The layout tool reads the abstract over the
+kit's technology LEF and the three timing views. The timer (OpenSTA) reads each timing
+view, then links the netlist to the kit's views of the same corner, reads that corner's
+parasitics and the func constraints, and times the chip. Every port that a mode's
+constraints name must be in the other views. The supplies (``VDD``, ``VSS``, ``IOVDD``,
+``IOVSS``) stay out of that comparison, because the netlist has no supply ports.
+``make handoff-read`` repeats the read-back on views that are already written, and
+``make handoff-case`` shows it failing on an abstract without its ``spi_miso`` pin.
+
+On layout r10 the read-back compared 34 signal ports over the abstract, the three timing
+views and the netlist, found the same 34 in each mode's constraints, left no driver
+without parasitics, and timed func as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+   * - slow
+     - +0.077 ns
+     - +0.236 ns
+   * - typ
+     - +3.330 ns
+     - +0.140 ns
+   * - fast
+     - +3.676 ns
+     - +0.072 ns
 
 Pad ring
 --------

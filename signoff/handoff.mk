@@ -1,6 +1,6 @@
-# Hand-off views
+# Hand-off views and pinout
 
-.PHONY: handoff handoff-read handoff-case
+.PHONY: handoff handoff-read handoff-case pinout pinout-case
 
 # Hand-off views: GDS, abstract, a timing view per corner, netlist, parasitics per corner and
 # constraints per mode
@@ -79,3 +79,26 @@ handoff-case:
 	! cmp -s $(HANDOFF)/plcrx_chip.lef $(HANDOFF)/cases/plcrx_chip.lef
 	$(call expect_failure,handoff-read READ_LEF=$(HANDOFF)/cases/plcrx_chip.lef \
 	  READ_DIR=$(HANDOFF)/cases/read,handoff_lef_no_miso,spi_miso is missing from the abstract)
+
+# Pinout: the pad table of the routed layout into the integration notes, checked against the
+# interface specification
+PINOUT_DIR ?= $(BUILD)/pinout
+PINOUT_DEF ?= $(RESULTS)/6_final.def
+PINOUT_DOC ?= doc/integration.rst
+PINOUT_LAYOUT ?= $(BUILD)
+pinout:
+	mkdir -p $(PINOUT_DIR)
+	rm -f $(PINOUT_DIR)/pads.tsv
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PINOUT_DEF) PADS_FILE=$(PINOUT_DIR)/pads.tsv \
+	  $(OPENROAD_CHECK) scripts/pinout.tcl > $(PINOUT_DIR)/pinout.log 2>&1 || { tail -20 $(PINOUT_DIR)/pinout.log; exit 1; }
+	python3 scripts/pinout.py $(PINOUT_DIR)/pads.tsv doc/interface.rst $(PINOUT_DOC) --layout "$(PINOUT_LAYOUT)"
+
+# The pinout must fail on a copy of the layout whose spi_sck pad stands on the north edge
+pinout-case: CHECKS_FAIL_DIR = $(PINOUT_DIR)/cases
+pinout-case:
+	mkdir -p $(PINOUT_DIR)/cases
+	sed -f tests/cases/pinout_moved_pad.sed $(PINOUT_DEF) > $(PINOUT_DIR)/cases/moved_pad.def
+	! cmp -s $(PINOUT_DEF) $(PINOUT_DIR)/cases/moved_pad.def
+	cp $(PINOUT_DOC) $(PINOUT_DIR)/cases/integration.rst
+	$(call expect_failure,pinout PINOUT_DEF=$(PINOUT_DIR)/cases/moved_pad.def PINOUT_DIR=$(PINOUT_DIR)/cases \
+	  PINOUT_DOC=$(PINOUT_DIR)/cases/integration.rst,pinout_moved_pad,spi_sck is on the north edge)

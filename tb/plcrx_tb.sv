@@ -126,7 +126,6 @@ module plcrx_tb;
   function automatic int idle_sample();
     case (idle_mode)
       1: return int'($urandom_range(4095, 0)) - 2048;
-      2: return (int'($urandom_range(1, 0)) != 0) ? 2047 : -2048;
       default: return clip12(real'(dc_level + noise()));
     endcase
   endfunction
@@ -423,7 +422,7 @@ module plcrx_tb;
   // Alternate the extreme tap values word by word for the most toggling
   function automatic bit [31:0] toggle_tap_word(int k);
     bit [15:0] up = (k % 2 == 0) ? 16'hE0E0 : 16'h1F1F;
-    bit [15:0] down = (k % 4 < 2) ? 16'h1FE0 : 16'hE01F;
+    bit [15:0] down = (k % 2 == 0) ? 16'h1FE0 : 16'hE01F;
     return {down, up};
   endfunction
 
@@ -2082,7 +2081,17 @@ module plcrx_tb;
     realtime window_start;
     realtime window_end;
     int data_passes;
+    int bist_cycles;
 
+    // Run the BIST and reset, so that every macro word is known and the window's power counts
+    // no unknown read
+    power_up();
+    bist_en = 1;
+    cycles_to_irq(bist_cycles);
+    checks++;
+    if (sts_irq !== 1'b1 || sts_lock !== 1'b0) fail("the BIST before the virus window did not pass");
+    bist_en = 0;
+    #200;
     power_up();
     load_taps(1);
     for (int node = 0; node < 4; node++) load_mask(node, 32'hFFFF_FFFF);
@@ -2094,7 +2103,7 @@ module plcrx_tb;
     host::write(REG_BLANK, blank_word(15, 3, 15, 4095));
     host::write(REG_IRQ_EN, 32'h3D);
     host::write(REG_GAIN, 32'h5);
-    idle_mode = 2;
+    idle_mode = 1;
     start_edge = write_edge();
     rx_enable_at(start_edge, 32'h7);
     lock_monitor = 1;

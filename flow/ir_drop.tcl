@@ -15,13 +15,30 @@ if {[file exists $::env(RESULTS_DIR)/$::env(STAGE).spef]} {
 if {[info exists ::env(IR_ACTIVITY)]} {
   set_power_activity -global -activity $::env(IR_ACTIVITY)
 }
+
+# Take each pin's switching from a simulated window
+if {[info exists ::env(IR_SAIF)]} {
+  read_saif -scope $::env(IR_SAIF_SCOPE) $::env(IR_SAIF)
+}
 set corner [expr {[info exists ::env(IR_CORNER)] ? $::env(IR_CORNER) : "fast"}]
 report_power -corner $corner
+
+# Scale every cell's power, since the drop is judged at a multiple of the simulated power
+if {[info exists ::env(IR_SCALE)]} {
+  set scene [sta::find_scene $corner]
+  set total 0.0
+  foreach inst [get_cells *] {
+    set power [expr {[lindex [sta::instance_power $inst $scene] 3] * $::env(IR_SCALE)}]
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $power -corner $corner
+    set total [expr {$total + $power}]
+  }
+  puts [format "IR power: %.3f mW, %s times the computed power" [expr {$total * 1e3}] $::env(IR_SCALE)]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set top_layers [list [[ord::get_db_tech] findLayer TopMetal1] [[ord::get_db_tech] findLayer TopMetal2]]
-set supply [expr {$corner eq "fast" ? 1.32 : 1.08}]
+set supply [dict get {fast 1.32 slow 1.08 typ 1.2} $corner]
 foreach {net_name master pin volts} [list VDD sg13g2_IOPadVdd vdd $supply VSS sg13g2_IOPadVss vss 0.0] {
 
   # Feed the net at the top metal pins of its pads that face the core

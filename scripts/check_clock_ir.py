@@ -55,8 +55,8 @@ def voltages(path):
     return lowest, highest
 
 
-def main(def_path, ir_folder):
-    print("Clock buffer supply drop")
+def main(def_path, ir_folder, limit_mv=LIMIT_MV):
+    print(f"Clock buffer supply drop, limit {limit_mv} mV")
     cells = tree_cells(def_path)
     power, _ = voltages(Path(ir_folder) / "VDD.voltage.csv")
     _, ground = voltages(Path(ir_folder) / "VSS.voltage.csv")
@@ -67,17 +67,17 @@ def main(def_path, ir_folder):
     if missing:
         raise SystemExit(f"ERROR: {len(missing)} tree cells have no node voltage, such as {', '.join(missing[:3])}")
     sags = sorted(((SUPPLY_V - power[name]) * 1e3 + ground[name] * 1e3, name) for name in cells)
-    over = [(sag, name) for sag, name in sags if sag > LIMIT_MV]
+    over = [(sag, name) for sag, name in sags if sag > limit_mv]
     for sag, name in (over or sags[-1:])[-5:]:
         print(f"  {name}: VDD drop {(SUPPLY_V - power[name]) * 1e3:.2f} mV, VSS rise {ground[name] * 1e3:.2f} mV, {sag:.2f} mV in all")
     if over:
-        print(f"Clock buffer supply drop: {len(over)} of {len(cells)} tree cells over {LIMIT_MV} mV")
+        print(f"Clock buffer supply drop: {len(over)} of {len(cells)} tree cells over {limit_mv} mV")
         return 1
-    print(f"Clock buffer supply drop: passed, worst {sags[-1][0]:.2f} mV of {LIMIT_MV} mV over {len(cells)} tree cells")
+    print(f"Clock buffer supply drop: passed, worst {sags[-1][0]:.2f} mV of {limit_mv} mV over {len(cells)} tree cells")
     return 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: check_clock_ir.py LAYOUT.def IR_FOLDER")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: check_clock_ir.py LAYOUT.def IR_FOLDER [LIMIT_MV]")
+    sys.exit(main(sys.argv[1], sys.argv[2], *(float(value) for value in sys.argv[3:])))

@@ -1,0 +1,105 @@
+# Power virus and MBIST on the final netlist
+
+VIRUS_DIR ?= build/virus
+VIRUS_NETLIST ?= $(RESULTS)/6_final.v
+VIRUS_DEF ?= $(RESULTS)/6_final.def
+VIRUS_SCALES = 1.00 1.25
+SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_LEF)/$(m).lef)
+
+# The limits hold at 1.25 times the virus's power: 2% of 1.2 V on each rail, and 1.5% as
+# VDD drop plus VSS rise at a clock buffer
+IR_SPEC_SCALE = 1.25
+IR_LIMIT_MV = 24
+CLOCK_IR_LIMIT_MV = 18
+
+.PHONY: virus-activity virus-window virus-ir virus-ir-check virus-ir-case bist-netlist bist-netlist-slow bist-netlist-fast \
+  bist-netlist-sdf
+
+# Record the netlist's content, so that the activity follows the netlist and not its date
+$(VIRUS_DIR)/netlist.sha: FORCE
+	@mkdir -p $(VIRUS_DIR)
+	@sha256sum < $(VIRUS_NETLIST) > $@.new || { rm -f $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Run the virus on the final netlist for its window, then again up to the window's end
+virus-activity: $(VIRUS_DIR)/virus_pins.saif
+
+$(VIRUS_DIR)/virus.log: $(VIRUS_DIR)/netlist.sha $(BENCH_FILES)
+	$(call netlist_bench,+test=virus,$(VIRUS_NETLIST),$@.new)
+	mv $@.new $@
+
+$(VIRUS_DIR)/window.saif: $(VIRUS_DIR)/virus.log
+	start=$$(sed -n 's/^FIGURE virus_start_ns //p' $<) && end=$$(sed -n 's/^FIGURE virus_end_ns //p' $<) && \
+	  test -n "$$start" -a -n "$$end" && \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) virus-window \
+	    VIRUS_START_NS=$$start VIRUS_END_NS=$$end BUILD=$(BUILD) VIRUS_DIR=$(VIRUS_DIR)
+
+virus-window:
+	$(call netlist_activity,$(VIRUS_NETLIST),$(VIRUS_START_NS),$(VIRUS_END_NS),$(VIRUS_DIR)/window.saif,$(VIRUS_DIR)/window.log)
+
+# Give every cell pin the activity of its net
+$(VIRUS_DIR)/virus_pins.saif: $(VIRUS_DIR)/window.saif scripts/virus_activity.py
+	python3 scripts/virus_activity.py $< plcrx_tb/dut $(VIRUS_NETLIST) $@.new
+	mv $@.new $@
+
+# Power and static drop of each rail at the typical corner, at each scale of the virus's power
+VIRUS_IR_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir_drop.tcl) RUN_LOG_NAME_STEM=ir \
+  WORK_HOME=$(abspath $(VIRUS_DIR))/orfs RESULTS_DIR=$(abspath $(RESULTS)) CORNERS="slow fast typ"
+virus-ir: $(VIRUS_DIR)/virus_pins.saif
+	for scale in $(VIRUS_SCALES); do \
+	  rm -rf $(VIRUS_DIR)/ir_$$scale && mkdir -p $(VIRUS_DIR)/ir_$$scale && \
+	  STAGE=6_final IR_CORNER=typ IR_SAIF=$(abspath $<) IR_SAIF_SCOPE=plcrx_tb/dut IR_SCALE=$$scale \
+	    $(VIRUS_IR_RUN) LOG_DIR=$(abspath $(VIRUS_DIR))/ir_$$scale REPORTS_DIR=$(abspath $(VIRUS_DIR))/ir_$$scale \
+	    > $(VIRUS_DIR)/ir_$$scale.out 2>&1 || { tail -20 $(VIRUS_DIR)/ir_$$scale.out; exit 1; }; \
+	  ln -sf ir_VDD.csv $(VIRUS_DIR)/ir_$$scale/VDD.voltage.csv && ln -sf ir_VSS.csv $(VIRUS_DIR)/ir_$$scale/VSS.voltage.csv; \
+	done
+	@status=0; \
+	$(CHECK_MAKE) virus-ir-check BUILD=$(BUILD) VIRUS_DIR=$(VIRUS_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_clock_ir.py $(VIRUS_DEF) $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE) $(CLOCK_IR_LIMIT_MV) || status=1; \
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE)/ir_$$rail.csv 1.2 $$rail $(VIRUS_DIR)/ir_$$rail.png || status=1; \
+	done; \
+	exit $$status
+
+# The drop check must fail on the 1.25 times results with one cell's VDD node 30 mV down
+VIRUS_CASE_DIR = $(VIRUS_DIR)/cases/virus_ir_hot
+virus-ir-case: CHECKS_FAIL_DIR = $(VIRUS_DIR)/cases
+virus-ir-case:
+	rm -rf $(VIRUS_CASE_DIR) && mkdir -p $(VIRUS_CASE_DIR)
+	cp $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE)/ir.log $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE)/ir_VSS.csv $(VIRUS_CASE_DIR)/
+	sed -f tests/cases/virus_ir_hot_cell.sed $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE)/ir_VDD.csv > $(VIRUS_CASE_DIR)/ir_VDD.csv
+	! cmp -s $(VIRUS_DIR)/ir_$(IR_SPEC_SCALE)/ir_VDD.csv $(VIRUS_CASE_DIR)/ir_VDD.csv
+	$(call expect_failure,virus-ir-check VIRUS_CHECK_DIRS=$(VIRUS_CASE_DIR)=$(IR_SPEC_SCALE),virus_ir_hot_cell,over $(IR_LIMIT_MV).0 mV)
+
+VIRUS_CHECK_DIRS ?= $(foreach s,$(VIRUS_SCALES),$(VIRUS_DIR)/ir_$(s)=$(s))
+virus-ir-check:
+	python3 scripts/virus_ir.py --def $(VIRUS_DEF) --lef $(SRAM_LEFS) --limit-mv $(IR_LIMIT_MV) --limit-scale $(IR_SPEC_SCALE) \
+	  --signoff $(SIGNOFF_OUT)/report.json $(VIRUS_CHECK_DIRS)
+
+# MBIST on the final netlist, four-state without delays, then with the layout's delays at the
+# slow and fast corners
+BISTNET_DIR ?= build/bistnet
+BISTNET_NETLIST ?= $(RESULTS)/6_final.v
+bist-netlist:
+	mkdir -p $(BISTNET_DIR)
+	$(call netlist_bench,+test=bist,$(BISTNET_NETLIST),$(BISTNET_DIR)/bist.log)
+
+# Write the delays of one corner, then run the bench with the larger delay of each pair at
+# the slow corner and the smaller one at the fast corner
+define bist_with_delays
+	mkdir -p $(BISTNET_DIR)
+	rm -f $(BISTNET_DIR)/$(1).sdf
+	SDF_CORNER=$(1) SDF_FILE=$(abspath $(BISTNET_DIR))/$(1).sdf $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_sdf.tcl) \
+	  RUN_LOG_NAME_STEM=sdf_$(1) WORK_HOME=$(abspath $(BISTNET_DIR))/orfs RESULTS_DIR=$(abspath $(RESULTS)) \
+	  LOG_DIR=$(abspath $(BISTNET_DIR)) REPORTS_DIR=$(abspath $(BISTNET_DIR)) > $(BISTNET_DIR)/sdf_$(1).out 2>&1 \
+	  || { tail -20 $(BISTNET_DIR)/sdf_$(1).out; exit 1; }
+	$(call netlist_bench_sdf,+test=bist,$(BISTNET_NETLIST),$(BISTNET_DIR)/$(1).sdf,$(2),$(BISTNET_DIR)/bist_$(1).log)
+endef
+
+bist-netlist-slow:
+	$(call bist_with_delays,slow,max)
+
+bist-netlist-fast:
+	$(call bist_with_delays,fast,min)
+
+bist-netlist-sdf: bist-netlist-slow bist-netlist-fast

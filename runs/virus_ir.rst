@@ -39,8 +39,10 @@ trial, uniform samples                      42.5     936                 working
 vir2, all three changes                     42.74    0                   4260ae7
 =========================================== ======== =================== ================
 
-Power is in mW at the typical corner. The run passes on the RTL (all twelve runs of the
-testbench) and on the final netlist, four-state:
+Power is in mW at the typical corner. The changed run passes with the other eleven runs
+of the testbench on the RTL, and on the final netlist four-state from unknown, from
+registers started at random (two seeds) and at all ones, and from random registers on
+the synthesized netlist. On the final netlist from unknown:
 
 .. code-block:: text
 

@@ -1,15 +1,15 @@
 MBIST on the final netlist of layout r10 (draft)
 ================================================
 
-The memory BIST runs March C- on all nine macros at once at the core clock. The bench
-run ``+test=bist`` starts it in mid-traffic and checks the outcome of every run through the
-``BIST`` register: ``DONE`` set, ``FAIL`` clear and no fail bit of any macro
-(``0x0001_0000``), ``sts_lock`` low, every macro word zero afterwards and the macros
-serving the host again. It also times the run from ``bist_en`` and from ``rst_n``, and
-drops ``bist_en`` for 20.4 and 69.4 ns early, in the middle and near the end of a March.
-This record runs it on the routed netlist of layout r10 (``6_final.v``, sha256
-``351cad80``) with the kit's cell and SRAM models. It will be run again on the release
-layout.
+The memory BIST runs March C- on all nine macros at once at the core clock. The
+testbench run ``+test=bist`` starts it in mid-traffic and checks the outcome of every
+run through the ``BIST`` register: ``DONE`` set, ``FAIL`` clear and no fail bit of any
+macro (``0x0001_0000``), ``sts_lock`` low, every macro word zero afterwards and the
+macros serving the host again. It also times the run from ``bist_en`` and from
+``rst_n``, and drops ``bist_en`` for 20.4 and 69.4 ns early, in the middle and near the
+end of a March. This record runs it on the routed netlist of layout r10 (``6_final.v``,
+sha256 ``351cad80``) with the kit's cell and SRAM models. It will be run again on the
+release layout.
 
 Without delays
 --------------
@@ -33,10 +33,11 @@ With the layout's delays
 
 The simulator takes SDF, and the router writes it from the routed database
 (``flow/write_sdf.tcl``, ``write_sdf`` on the flow's extraction of r10 at the slow and
-the fast corner). ``make bist-netlist-sdf`` runs the same bench with the larger delays of
-the slow file and the smaller ones of the fast file, with the specify blocks on and timing
-checks reported without notifiers. Every one of the 40,261 cells and the nine macros is
-annotated. The 43 wire delays that are not applied end on the 34 bond pads and 9 antenna
+the fast corner). ``make bist-netlist-sdf`` runs the same testbench with the larger
+delays of the slow file and the smaller ones of the fast file, with the specify blocks
+on and timing checks reported without notifiers. Every one of the 40,261 cells, the nine
+macros among them, is matched, and 40,259 of the 40,260 that have delays are annotated
+in full. The 43 wire delays that are not applied end on the 34 bond pads and 9 antenna
 diodes, which the netlist does not hold.
 
 ===== ======== ====== =============================== =========================
@@ -56,13 +57,14 @@ released 1 ns after ``spi_cs_n`` rises, which assume a netlist without delays:
    ERROR 3444.0 ns: spi_miso driven (0) 1 ns after the frame to 0x0 ended, pull high
    ERROR 500570.5 ns: spi_miso 0 with spi_cs_n high
 
-At the slow corner the release path takes 10.5 ns from the ``spi_cs_n`` pin (1.82 ns of
-board edge, 2.28 ns through the input pad, 1.38 ns of logic and 5.00 ns for the
-three-state pad into 9 pF), so the first check fails at the end of every frame. At the fast corner only
-one frame end falls inside the between-frames probe. The testbench prints only its first
-60 errors, so a copy with that limit lifted was run at the slow corner: all 340 errors
-are of these two kinds. The fix belongs in the testbench, which should probe
-``spi_miso`` after the release time that it allows, not 1 ns.
+The router times the release path at 10.5 ns at the slow corner from the ``spi_cs_n``
+pin (1.82 ns of board edge, 2.28 ns through the input pad, 1.38 ns of logic and 5.00 ns
+for the three-state pad into 9 pF), so the first check fails at the end of every frame.
+At the fast corner only one frame end falls inside the between-frames probe. The
+testbench prints only its first 60 errors, so a copy with that limit lifted was run at
+the slow corner: all 340 errors are of these two kinds. The fix belongs in the
+testbench, which should probe ``spi_miso`` after the release time that it allows, not 1
+ns.
 
 The timing checks that fire are all expected:
 

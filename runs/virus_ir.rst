@@ -31,7 +31,7 @@ unknown for part of the window, because the run read macro words that nothing ha
 The BIST before the window now leaves every word zero.
 
 =========================================== ======== =================== ================
-Run (bench, final netlist of r10)           Power    Unknown nets        Commit
+Run (testbench on the final netlist of r10) Power    Unknown nets        Commit
 =========================================== ======== =================== ================
 vir1, the virus run before the change       42.12    936                 7ea9509
 trial, down taps alternating every word     42.3     936                 working copy
@@ -62,10 +62,10 @@ window's end and has the simulator count every net's activity from its start int
 The simulator names nets only, so ``scripts/virus_activity.py`` gives each cell pin the
 activity of its net (146,346 of 146,346 connected pins) and fails when a net was unknown
 in the window. The router then reads that file with the parasitics of r10 at the typical
-corner (``flow/ir_drop.tcl`` with ``IR_SAIF``). Run vir2 gives:
+corner (``flow/ir_drop.tcl`` with ``IR_SAIF``). Run vir2 gives, in mW:
 
 =============== ============ ============= ========== ===========
-Group           Internal     Switching     Leakage    Total, mW
+Group           Internal     Switching     Leakage    Total
 =============== ============ ============= ========== ===========
 Sequential      14.1         0.79          0.004      14.90
 Combinational   1.67         4.56          0.004      6.23
@@ -76,20 +76,21 @@ Total           31.4         11.3          0.009      42.74
 =============== ============ ============= ========== ===========
 
 Sign-off's power check gave 50.62 mW in full10, for the window of the earlier virus run
-simulated by sign-off itself. Nearly all of the difference is in the registers: where a register's
-activity is the same in both, sign-off's figures give it about 2.5 uW more than the
-router's, which is about the clock pin's own internal power of ``sg13g2_sdfrbpq_1``
-(11 fJ per edge at 115.2 MHz). Drop is linear in power, so at 1.25 times sign-off's power
-the drops below would be 50.62 / 42.74 = 1.18 times larger, still under a quarter of the
-limits.
+simulated by sign-off itself. Nearly all of the difference is in the registers: where a
+register's activity is the same in both, sign-off's figures give it about 2.5 uW more
+than the router's, which is about the clock pin's own internal power of
+``sg13g2_sdfrbpq_1`` (11 fJ per edge at 115.2 MHz). Drop is linear in power, so at 1.25
+times sign-off's power the drops below would be 50.62 / 42.74 = 1.18 times larger: 5.0 mV
+on the worst rail and 8.4 mV at the worst clock buffer.
 
 Static drop
 -----------
 
 ``make virus-ir`` solves each rail with ``analyze_power_grid`` fed at the core-facing
 TopMetal pins of the six supply pads of each net, with every cell's power scaled by 1.00
-and by 1.25 (``IR_SCALE``). ``scripts/virus_ir.py`` holds each run to 24 mV times its
-scale over 1.25, and checks that the drop per unit of scale is the same in both runs:
+and by 1.25 (``IR_SCALE``). ``scripts/virus_ir.py`` holds each solution to 24 mV times
+its scale over 1.25, and checks that the drop per unit of scale is the same in both. Run
+vir2 gives:
 
 ========= ======= ======== ========= ========================================================
 Rail      Scale   mW       Drop, mV  Worst pin, (x, y) in um, and its place

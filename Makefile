@@ -74,7 +74,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/gp.done
 # Clock tree and timing repair
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.sha: FORCE | $(STAMPS)/place.done
-	$(call stamp,$@,$(STAMPS)/place.sha $(FLOW_SCRIPTS) flow/post_cts.tcl,)
+	$(call stamp,$@,$(STAMPS)/place.sha $(FLOW_SCRIPTS) flow/post_cts.tcl scripts/report_clock_tree.tcl,)
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 	$(FLOW_MAKE) do-cts
 	touch $@
@@ -82,7 +82,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 # Global and detailed routing, antenna repair, fill cells
 route: $(STAMPS)/route.done
 $(STAMPS)/route.sha: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$@,$(STAMPS)/cts.sha $(FLOW_SCRIPTS) flow/global_route.tcl flow/antenna.tcl,)
+	$(call stamp,$@,$(STAMPS)/cts.sha $(FLOW_SCRIPTS) flow/global_route.tcl flow/antenna.tcl flow/route_eco.tcl,)
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(FLOW_MAKE) do-route
 	touch $@

@@ -70,31 +70,40 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 2
 
 # Clock tree
+# The tree builder roots the tree in a 16x buffer at the clk pad and balances one tree over
+# every register and macro clock pin, the test clock muxes and the clock gate included. Its
+# own spacing of buffers sets the levels: a forced buffer every 160 um (layouts r07 to r10)
+# gave 28 levels and 3.2 ns of insertion, against 11 levels and 2.1 ns without.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.25
-# Aim the tree at 0.20 ns, under the constraints' 0.25 ns clock-path limit, and buffer every
-# tree wire over 160 um: in r07 a 300 um branch of one tree net left three leaf-buffer inputs
-# at 0.272 ns after routing, and at an aim of 0.22 ns branch nets of r09 reached 0.263 ns.
 export CTS_MAX_SLEW = 0.20
-export CTS_BUF_DISTANCE = 160
+export CTS_ROOT_BUFFER = sg13g2_buf_16
 # Tree branches, nets that feed only tree cells, whose driver's estimated slew exceeds this are
 # sized up one step after the tree (flow/post_cts.tcl)
 export CLOCK_BRANCH_SLEW = 0.16
 # Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
 # instead of clocked 1.8 ns early.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -root_buf $(CTS_ROOT_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The SRAMs need 1 ns of hold on their inputs at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
+# The stock final report's drop analysis feeds the grid at every strap, so it is left to the
+# project's own drop analysis from the supply pads (make ir)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export ROUTE_SETUP_MARGIN = 0.10
+export ROUTE_HOLD_MARGIN = 0.15
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Finishing: fill cells without decaps, metal fill, seal ring

@@ -1,12 +1,42 @@
 # Timing repair after the clock tree
 
-# Buffer the tree's wires over 250 um, such as a leaf buffer's 575 um run to the ADC clock mux
-repair_clock_nets -max_wire_length 250
-
 # Read the constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffer each clock pad at its core-side pin, beside any macro that lies in front of the pad.
+# The tree builder roots its tree up to 280 um into the core, and in layout r11 the clk pad's
+# own output reached 0.254 ns on a wire that ran round the lowest lane macro to a buffer
+# placed above it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set margin [expr {5 * $dbu}]
+foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
+  set pin_box [[[$block findInst $pad.u_cell] findITerm p2c] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    if {[$box yMin] <= [$core yMin] + $margin || [$box yMax] >= [$core yMax] - $margin} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $margin : [$box xMax] + $margin}]
+    } else {
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $margin : [$box yMax] + $margin}]
+    }
+  }
+  set pad_net [get_nets -of_objects [get_pins $pad.u_cell/p2c]]
+  insert_buffer -net $pad_net -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -buffer_name ${pad}_buffer -net_name ${pad}_buffered
+  puts [format "Clock pad %s: buffer at %.1f %.1f um" $pad [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 estimate_parasitics -placement
 
 # Keep the clock network as the tree builder sized it. Setup repair sizes every cell for
@@ -76,10 +106,19 @@ unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Buffer the test-mode select at its pad. Case analysis holds it constant, so repair leaves
-# the long net alone, and the pad's core-side driver would see a slow edge.
-set test_mode_net [get_nets -of_objects [get_pins u_pad_test_mode.u_cell/p2c]]
-insert_buffer -net $test_mode_net -buffer_cell sg13g2_buf_8 -buffer_name test_mode_buffer -net_name test_mode_buffered
+# Buffer the test-mode select and the reset at their pads. Case analysis holds test_mode
+# constant, so repair leaves its long net alone, and the pads' core-side drivers would see a
+# slow edge. The router's noise estimate put 0.69 of the supply on rst_n's 361 um net in
+# layout r10.
+foreach port {test_mode rst_n} {
+  set port_net [get_nets -of_objects [get_pins u_pad_$port.u_cell/p2c]]
+  insert_buffer -net $port_net -buffer_cell sg13g2_buf_8 -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
 detailed_placement
 check_placement -verbose
+
+# Report the tree as built, level by level and region by region
+source [file join $::env(FLOW_DIR) .. scripts report_clock_tree.tcl]
+estimate_parasitics -placement
+report_clock_tree [[[ord::get_db_block] findInst u_pad_clk.u_cell] findITerm p2c]

@@ -8,11 +8,16 @@ if {[catch {
   read_layout $mode $corner
   set lines {}
 
-  # Latency of each clock at its registers' clock pins
+  # Latency of each clock at its register and macro clock pins, held to the limits at slow
+  set skew_limit [need CLOCK_SKEW_LIMIT]
+  set insertion_limit [need CLOCK_INSERTION_LIMIT]
+  set misses {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set latencies {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"]
+    set macros 0
+    foreach pin [concat [all_registers -clock $clock -clock_pins -edge_triggered] $macro_pins] {
       # Skip registers behind a clock mux that another clock reaches in this mode, since the
       # arrival is then that clock's
       set reaching {}
@@ -25,6 +30,9 @@ if {[catch {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne "" && $arrival ne "INF"} {
         lappend latencies $arrival
+        if {[lsearch -exact $macro_pins $pin] >= 0} {
+          incr macros
+        }
       }
     }
     if {![llength $latencies]} {
@@ -33,8 +41,16 @@ if {[catch {
     set least [tcl::mathfunc::min {*}$latencies]
     set most [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    lappend lines [format "%-6s %-16s %-8s %6d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
-                     $mode $corner $name [llength $latencies] $least $most $mean [expr {$most - $least}]]
+    if {[string match slow_* $corner]} {
+      if {$most - $least > $skew_limit} {
+        lappend misses [format "%s %s %s: skew %.3f ns over the limit of %.3f ns" $mode $corner $name [expr {$most - $least}] $skew_limit]
+      }
+      if {$most > $insertion_limit} {
+        lappend misses [format "%s %s %s: insertion %.3f ns over the limit of %.3f ns" $mode $corner $name $most $insertion_limit]
+      }
+    }
+    lappend lines [format "%-6s %-16s %-8s %6d registers and %d macro pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+                     $mode $corner $name [expr {[llength $latencies] - $macros}] $macros $least $most $mean [expr {$most - $least}]]
   }
 
   # Utilization of the core by cells and macros
@@ -62,6 +78,12 @@ if {[catch {
     set file [open $::env(REPORT) a]
     puts $file [join $lines \n]
     close $file
+  }
+  foreach miss $misses {
+    puts "FAIL $miss"
+  }
+  if {[llength $misses]} {
+    exit 1
   }
 } message]} {
   puts "ERROR: $message"

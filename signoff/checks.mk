@@ -29,7 +29,7 @@ FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
-  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case scan-shift scan-shift-case \
+  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case \
   checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
@@ -88,7 +88,8 @@ define each_mode_and_corner
 	rm -f $(2)
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  MODE=$$mode CORNER=$$corner LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(LAYOUT_LEFS)" \
-	    EXTRA_SDC=$(EXTRA_SDC) REPORT=$(2) $(OPENROAD_CHECK) $(1) > $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log 2>&1; \
+	    EXTRA_SDC=$(EXTRA_SDC) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    REPORT=$(2) $(OPENROAD_CHECK) $(1) > $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log 2>&1; \
 	  status=$$?; grep -v '^\[' $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log | tail -12; \
 	  test $$status -eq 0 || failed=1; \
 	done; done; test $$failed -eq 0
@@ -103,6 +104,9 @@ check-clock-slew-case:
 	$(call expect_failure,check-clock-slew EXTRA_SDC=tests/cases/clock_slew_limit.sdc CLOCK_MODES=func \
 	  CLOCK_CORNERS=typ_1p20V_25C,clock_slew_limit,limit 0.010 ns)
 
+# Skew over every register and macro clock pin, and insertion from the clock port, at slow
+CLOCK_SKEW_LIMIT ?= 0.35
+CLOCK_INSERTION_LIMIT ?= 3.0
 check-clock-report:
 	mkdir -p $(CHECKS_DIR)
 	$(call each_mode_and_corner,scripts/report_clocks.tcl,$(CHECKS_DIR)/clock_report.txt)
@@ -112,6 +116,11 @@ check-clock-report-case:
 	mkdir -p $(CHECKS_FAIL_DIR)/no_parasitics
 	$(call expect_failure,check-clock-report CLOCK_SPEF_DIR=$(CHECKS_FAIL_DIR)/no_parasitics \
 	  CLOCK_MODES=func CLOCK_CORNERS=typ_1p20V_25C,clock_report_no_parasitics,typ_1p20V_25C.spef is missing)
+
+# The report must fail on a skew limit that no tree meets
+check-clock-report-skew-case:
+	$(call expect_failure,check-clock-report CLOCK_SKEW_LIMIT=0.010 CLOCK_MODES=func \
+	  CLOCK_CORNERS=slow_1p08V_125C,clock_report_skew_limit,over the limit of 0.010 ns)
 
 # Scan shift through every chain of the routed netlist at 25 MHz. The chains are traced in
 # SCAN_NETLIST, and SCAN_SIM_NETLIST, the same netlist unless given, is simulated.
@@ -137,7 +146,7 @@ own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check
   xcheck-netlist
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  scan-shift-case xcheck-broken
+  check-clock-report-skew-case scan-shift-case xcheck-broken
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

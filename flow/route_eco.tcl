@@ -1,0 +1,22 @@
+# Timing repair on the routed layout
+
+# Repair on extracted wires what the estimates of placement and global routing missed. The
+# fast corner is extracted at nominal capacitance here, and sign-off reads it at 0.88 times
+# that, so hold gets a margin of its own: in layout r11 a scan input met hold by 0.1 ns on the
+# estimates and missed by 0.012 ns at sign-off. Run one round each, without repair_design,
+# since a third round of r11's first try stopped in the buffering step.
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -rounds 1 -skip_design -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args $extract_args
+
+# Repair hold in scan capture as well, then return to the functional constraints, as after the
+# tree. Capture's constraints are read on top of the functional ones, whose output limits then
+# misstate setup by up to 3.2 ns, so setup gets a margin that asks for no repair.
+read_sdc [file join $::env(FLOW_DIR) .. constraints plcrx_capture.sdc]
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 1 -skip_design -setup_margin -10.0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args $extract_args
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]

@@ -138,9 +138,11 @@ equiv: $(STAMPS)/gp.done
 	  $(call run_layout_script,flow/write_netlist.tcl,$(EQUIV_STAGE)_netlist)
 	$(call run_equivalence,$(BUILD)/$(EQUIV_STAGE).v)
 
-# Sign-off: the locked limits, then every one of the project's own checks, even after a miss
+# Sign-off: the locked limits, then every one of the project's own checks, even after a miss.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	@status=0; signoff run signoff/plcrx.toml || status=$$?; \
+	@status=0; signoff run signoff/plcrx.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

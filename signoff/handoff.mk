@@ -1,6 +1,6 @@
 # Hand-off views and pinout
 
-.PHONY: handoff handoff-read handoff-case pinout pinout-case
+.PHONY: handoff handoff-read handoff-case pinout pinout-check pinout-case
 
 # Hand-off views: GDS, abstract, a timing view per corner, netlist, parasitics per corner and
 # constraints per mode
@@ -92,6 +92,13 @@ pinout:
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PINOUT_DEF) PADS_FILE=$(PINOUT_DIR)/pads.tsv \
 	  $(OPENROAD_CHECK) scripts/pinout.tcl > $(PINOUT_DIR)/pinout.log 2>&1 || { tail -20 $(PINOUT_DIR)/pinout.log; exit 1; }
 	python3 scripts/pinout.py $(PINOUT_DIR)/pads.tsv doc/interface.rst $(PINOUT_DOC) --layout "$(PINOUT_LAYOUT)"
+
+# Check the pinout of the routed layout against the interface specification, writing the table
+# into a copy of the integration notes
+pinout-check:
+	mkdir -p $(PINOUT_DIR)
+	cp $(PINOUT_DOC) $(PINOUT_DIR)/integration.rst
+	$(CHECK_MAKE) pinout PINOUT_DOC=$(PINOUT_DIR)/integration.rst
 
 # The pinout must fail on a copy of the layout whose spi_sck pad stands on the north edge
 pinout-case: CHECKS_FAIL_DIR = $(PINOUT_DIR)/cases

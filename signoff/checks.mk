@@ -143,10 +143,10 @@ scan-shift-case:
 
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
-  xcheck-netlist handoff pinout-check virus-ir bist-netlist
+  xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case xcheck-broken handoff-case pinout-case virus-ir-case
+  check-clock-report-skew-case scan-shift-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -215,11 +215,17 @@ module plcrx_tb;
     miso_probe = 0;
   endtask
 
+  // The MISO pad must follow spi_cs_n within 30 ns, so that the next target can drive the
+  // line one SCK period later. On a netlist with the layout's delays it takes 10.5 ns at slow.
+  localparam real MISO_RELEASE = 30.0;
+  realtime cs_high_since = 0.0;
+  always @(posedge spi_cs_n) cs_high_since = $realtime;
+
   // Watch spi_miso between frames
   initial begin
     forever begin
       #997;
-      if (reset_done && spi_cs_n && !miso_probe) begin
+      if (reset_done && spi_cs_n && $realtime - cs_high_since >= MISO_RELEASE && !miso_probe) begin
         miso_probe = 1;
         miso_pull = ~miso_pull;
         #0.5;
@@ -343,7 +349,8 @@ module plcrx_tb;
       end
       spi_mosi = 0;
       #1;
-      if (rst_n) check_miso_released($sformatf("1 ns after the frame to 0x%0h ended", request.address));
+      if (cs_high_since + MISO_RELEASE - 1.0 > $realtime) #(cs_high_since + MISO_RELEASE - 1.0 - $realtime);
+      if (rst_n) check_miso_released($sformatf("30 ns after the frame to 0x%0h ended", request.address));
       #49;
       spi_results[spi_completed] = read_data;
       spi_completed++;

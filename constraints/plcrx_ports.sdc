@@ -79,8 +79,16 @@ if {$plcrx_mode in {shift capture}} {
 # each needs only a bound of one functional core period and no hold check. The modes set no value
 # on bist_en, because it feeds only its synchronizer and a case value would hide that crossing.
 set async_bound 8.68
-set_max_delay -from [get_ports {rst_n zc_in bist_en}] $async_bound
+set_max_delay -from [get_ports {zc_in bist_en}] $async_bound
 set_false_path -hold -from [get_ports {rst_n zc_in bist_en}]
+
+# In test mode rst_n bypasses its synchronizers and releases the registers directly, between
+# two edges of the tester's 40 ns clock, so its bound there is one period of that clock
+if {$plcrx_mode in {shift capture}} {
+  set_max_delay -from [get_ports rst_n] $core_period
+} else {
+  set_max_delay -from [get_ports rst_n] $async_bound
+}
 
 # The layout flow's timer counts a register input as constrained only with a clocked arrival,
 # so its constraints (SDC_SCAN_EN_FREE set) also give zc_in and bist_en a zero input delay

@@ -230,7 +230,8 @@ drives ``spi_mosi`` and ``spi_cs_n`` after a falling edge of SCK, and the chip s
 In a read the chip launches bit 31 - i on rising edge 32 + i and the host takes it on
 the next rising edge, so bit 31 is taken on edge 33 and bit 0 on edge 64. ``spi_miso``
 is driven from the falling edge of ``spi_cs_n`` to its rising edge and is 0 outside the
-data phase. The address is taken at edge 16 and the write data at edge 48, into holding
+data phase. It is at high impedance again within 30 ns of the rising edge, so that another
+target can drive the line one SCK period later. The address is taken at edge 16 and the write data at edge 48, into holding
 registers that ``spi_cs_n`` does not clear, so the host may raise ``spi_cs_n`` right
 after the last bit. Extra edges after a complete frame are ignored. A frame cut short
 has no effect, except that a read already requested completes inside the chip and is

@@ -102,7 +102,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
-export ROUTE_SETUP_MARGIN = 0.10
+# Sign-off reads the slow corner at 1.12 times the extracted capacitance and the fast one at
+# 0.88 times: a lane macro's read path that met setup by 0.239 ns here read 0.085 ns there
+# (run tim28), and a scan input that met hold by 0.1 ns missed by 0.012 ns (tim19).
+export ROUTE_SETUP_MARGIN = 0.30
 export ROUTE_HOLD_MARGIN = 0.15
 export SKIP_INCREMENTAL_REPAIR = 0
 

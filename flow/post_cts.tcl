@@ -6,15 +6,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Buffer each clock pad at its core-side pin, beside any macro that lies in front of the pad.
-# The tree builder roots its tree up to 280 um into the core, and in layout r11 the clk pad's
-# own output reached 0.254 ns on a wire that ran round the lowest lane macro to a buffer
-# placed above it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set margin [expr {5 * $dbu}]
-foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
+# Buffer a pad at its core-side pin, beside any macro that lies in front of it. The clk,
+# rst_n and test_mode pads face the lowest lane macro, and in layout r11 their buffers went
+# above it: the wires from the pads ran round the macro, the clk pad's own output reached
+# 0.254 ns and the router's noise estimate put 1.0 of the supply on rst_n's.
+proc buffer_pad {pad cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set margin [expr {5 * $dbu}]
   set pin_box [[[$block findInst $pad.u_cell] findITerm p2c] getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
@@ -33,9 +33,14 @@ foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
     }
   }
   set pad_net [get_nets -of_objects [get_pins $pad.u_cell/p2c]]
-  insert_buffer -net $pad_net -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]] -buffer_name ${pad}_buffer -net_name ${pad}_buffered
-  puts [format "Clock pad %s: buffer at %.1f %.1f um" $pad [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  insert_buffer -net $pad_net -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${pad}_buffer -net_name ${pad}_buffered
+  puts [format "Pad %s: %s at %.1f %.1f um" $pad $cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Buffer the clock pads, since the tree builder roots its tree up to 280 um into the core
+foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
+  buffer_pad $pad sg13g2_buf_2
 }
 estimate_parasitics -placement
 
@@ -108,12 +113,14 @@ set_propagated_clock [all_clocks]
 
 # Buffer the test-mode select and the reset at their pads. Case analysis holds test_mode
 # constant, so repair leaves its long net alone, and the pads' core-side drivers would see a
-# slow edge. The router's noise estimate put 0.69 of the supply on rst_n's 361 um net in
-# layout r10.
-foreach port {test_mode rst_n} {
-  set port_net [get_nets -of_objects [get_pins u_pad_$port.u_cell/p2c]]
-  insert_buffer -net $port_net -buffer_cell sg13g2_buf_8 -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
+# slow edge. The reset's wire from its pad gets double spacing, since an edge coupled onto it
+# would reset the chip. The router's noise estimate still puts 0.99 of the supply on that
+# wire, which the pad's own weak driver takes 300 um round the lowest lane macro. Sent the
+# other way, to the macro's west end, it read 1.00 and broke recovery in shift (run tim24).
+buffer_pad u_pad_test_mode sg13g2_buf_8
+buffer_pad u_pad_rst_n sg13g2_buf_8
+create_ndr -name reset_spacing -spacing *2
+assign_ndr -ndr reset_spacing -net [get_full_name [get_nets -of_objects [get_pins u_pad_rst_n.u_cell/p2c]]]
 
 detailed_placement
 check_placement -verbose

@@ -156,14 +156,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [core_ends [lrange $flops $start [expr {$start + $length - 1}]] $group_clock $core_clock]
   incr start $length
 
-  # End no chain on the first stage of a synchronizer
-  if {[first_stage [lindex $members end]]} {
-    set last [lindex $members end]
-    set members [lreplace $members end end]
-    set members [linsert $members end-1 $last]
-  }
-  if {[first_stage [lindex $members end]]} {
-    utl::error FLW 30 "Chain $chain ends on a synchronizer's first stage."
+  # Follow each synchronizer's first stage by its own second stage, so that the first stage
+  # feeds one flop and nothing else. Ordered by place alone, the ADC reset synchronizer's
+  # first stage of layout r11 fed a lockup latch.
+  foreach inst $members {
+    if {![first_stage $inst]} {
+      continue
+    }
+    set second ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $members [$iterm getInst]] >= 0} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq ""} {
+      utl::error FLW 30 "The second stage of [plain_name $inst] is not on chain $chain."
+    }
+    set members [lsearch -all -inline -not -exact $members $second]
+    set members [linsert $members [expr {[lsearch -exact $members $inst] + 1}] $second]
   }
 
   # Link the flops, with a lockup latch where the clock net changes

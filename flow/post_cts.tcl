@@ -119,7 +119,7 @@ set_propagated_clock [all_clocks]
 # other way, to the macro's west end, it read 1.00 and broke recovery in shift (run tim24).
 buffer_pad u_pad_test_mode sg13g2_buf_8
 buffer_pad u_pad_rst_n sg13g2_buf_8
-create_ndr -name reset_spacing -spacing *2
+create_ndr -name reset_spacing -spacing *2 -width *1
 assign_ndr -ndr reset_spacing -net [get_full_name [get_nets -of_objects [get_pins u_pad_rst_n.u_cell/p2c]]]
 
 detailed_placement

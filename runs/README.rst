@@ -24,6 +24,8 @@ r07  bc6ec4f  GDS, filled   +0.183   0         +0.031  -        0     650,742
 r08  d6c34c5  GDS, filled   +0.22    0         +0.08   -        0     657,820
 r09  436a850  GDS, filled   +0.26    0         +0.09   -        0     654,993
 r10  2000514  GDS, filled   +0.12    0         +0.09   -        0     661,068
+r11  ae7f8b5  GDS, filled   +0.355   0         +0.163  -        0     656,107
+r12  0bf2874  GDS, filled   +0.324   0         +0.167  -        0     666,453
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -49,6 +51,12 @@ Run r08 (``r08_grid_and_tree.rst``) clears the grid's DRC markers and the clock-
 slew, and removes the capture constraints before the later stages, so its WNS and hold
 are the flow's own again. Its layout is the same from commit ba62588 on, and d6c34c5 is
 the commit of sign-off run full7.
+
+Runs r11 and r12 (``r11_clock_tree.rst``, ``r12_closure.rst``) build the clk tree from
+the tree builder's own spacing and repair once more on extracted wires after detailed
+routing. Their global routes exceed the adjusted capacity of some gcell edges (the
+reserve that the layer adjustments keep free on Metal2 and Metal3), with free tracks on
+every edge, and the detailed router leaves no violation.
 
 Run r09 (``r09_scan_out_gate.rst``) gates each scan output with ``test_mode``, which
 full7's four-state check of the final netlist called for. Run r10
@@ -87,6 +95,22 @@ tim17  r10 tree +0.184   +0.059    -        timing only, aim 0.22 ns with sizing
 full9  r09      -        -         -        make signoff, stopped in the fill when full8's own checks failed
 full10 r10      +0.198   +0.072    0.23%    recording run: OPEN, two listed rows
 full11 r10      +0.198   +0.072    0.23%    OPEN, two listed rows, all own checks pass; ``full11.rst``
+tim18  r10      -        -         -        electrical at the 9 pF board load: MISO pad 9.25 pF passes
+tim19  r11 tree +0.197   -0.012    -        timing only, builder's own spacing: a scan input misses hold
+tim20  r11 tree +0.217   +0.168    -        timing only, one round of repair on extracted wires
+tim21  r11 tree +0.350   +0.168    -        timing only, clock pads buffered: clk pad 0.254 ns
+tim22  r11      +0.333   +0.120    -        timing only: clk skew 0.245 ns, clock-path slew 0.212 ns
+full12 r11      +0.333   +0.120    0.23%    recording run: FAIL on crossings, the ADC reset synchronizer
+                                            fed a lockup latch
+tim23  r12 pads +0.393   +0.168    -        timing only, pad buffers beside the lowest lane macro
+tim24  r12 pads +0.382   +0.154    -        timing only, rst_n buffer at the macro's west end:
+                                            recovery in shift -0.252 ns, not kept
+tim26  r12 scan +0.085   +0.162    -        timing only, synchronizer pairs kept together on the
+                                            chains: rst_n recovery in shift -0.261 ns
+tim27  r12 scan +0.085   +0.162    -        timing only, rst_n as a clocked test input: refused by
+                                            the sdc and constrained checks, not kept
+tim28  r12 scan +0.085   +0.162    -        timing only, rst_n bound to one test clock period
+tim29  r12      +0.195   +0.162    -        timing only, repair aims setup at +0.30 ns
 ====== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -123,6 +147,9 @@ Records
 - ``full11.rst``: ``make signoff`` from a clean checkout on layout r10.
 - ``r09_scan_out_gate.rst``: the scan outputs held low outside test mode.
 - ``r10_clock_branches.rst``: the clock tree's branch drivers and the own checks of r09.
+- ``r10_warnings.rst``: every violation and warning class of r10, and the flow's figures
+  against sign-off's.
+- ``r11_clock_tree.rst``: the clock tree rebuilt from its levels.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's
   recording run (``signoff run --record``) for later runs to be compared with.
 

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and
-the plan, and again later on the plan alone. Each row is a failing case that they showed,
+The plan was reviewed before design work against the requirements and the plan, and
+again later on the plan alone. Each row is a failing case that they showed,
 with the fix that the plan now carries and the test or run that covers it. Bench runs are
 named by their plusargs.
 

@@ -123,6 +123,31 @@ without parasitics, and timed func as follows.
      - +3.676 ns
      - +0.072 ns
 
+Bonding, supplies and bring-up
+------------------------------
+
+Bond every one of the 50 pads. Each bond pad is 70 x 70 um on TopMetal2, with its centre
+given in the pinout below, and the seal ring lies 70 um inside the die edge. Supply 1.2 V
+to every VDD pad and 3.3 V to every IOVDD pad, with the grounds VSS and IOVSS at 0 V. The
+core draws about 50 mW in the power-virus workload at the typical corner (sign-off's
+power check), and the chip has no on-chip regulator or power-on reset.
+
+Bring the chip up in this order:
+
+1. Apply both supplies, with ``rst_n`` low, ``test_mode``, ``scan_en`` and ``bist_en``
+   low and ``spi_cs_n`` high.
+2. Start ``clk`` at 115.2 MHz. ``adc_clk`` (1.2 MHz) may start with it or later, but must
+   run before the receiver is enabled.
+3. Hold ``rst_n`` low for at least 100 ns, then raise it. Wait at least 50 ns before the
+   first SPI frame.
+4. Load the lane taps and masks over SPI, set the thresholds, and set ``CTRL.RX_EN``.
+5. Wait for ``sts_irq`` and read the soft values from ``SOFT``, as the interface
+   specification describes.
+
+Memory BIST can run at any time after reset with ``test_mode`` low: raise ``bist_en``
+and wait for ``sts_irq``. Afterwards every macro word is zero, so load the taps and masks
+again.
+
 Pad ring
 --------
 
@@ -590,5 +615,7 @@ Test
 
 ``test_mode`` high puts every register on ``clk``. Two scan chains run from ``scan_in[i]``
 to ``scan_out[i]``, balanced within one register, at 25 MHz. Hold ``scan_en`` high to
-shift and low to capture. Memory BIST runs at the functional clock when ``bist_en`` is
+shift and low to capture. In test mode ``rst_n`` reaches the reset pins directly,
+without its synchronizers, so the tester must change it at least one clock period (40 ns)
+before the capturing edge. Memory BIST runs at the functional clock when ``bist_en`` is
 raised with ``test_mode`` low, and shows done on ``sts_irq`` and fail on ``sts_lock``.

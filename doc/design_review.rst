@@ -23,14 +23,14 @@ named by their plusargs.
      - The SPI domain is reset by ``rst_n`` low or ``spi_cs_n`` high and released by the
        falling edge of ``spi_cs_n``. Address and data go to holding registers that
        ``spi_cs_n`` does not clear.
-     - ``+test=spi_edge``, passing on the RTL and on both netlists in sign-off run full11
+     - ``+test=spi_edge``, passing on the RTL and on both netlists in sign-off run full15
    * - R2
      - Soft resets clear the sample flag or the crossing's synchronizer, so the core takes
        a stale word or loses the next one.
      - serious
      - Flag, held word, synchronizer and previous-flag registers are reset by ``rst_n``
        only.
-     - ``+test=resets``, passing in full11
+     - ``+test=resets``, passing in full15
    * - R3
      - Entering BIST mid-schedule accesses a macro in the cycle before or after
        ``A_BIST_EN`` changes, which the datasheet forbids.
@@ -38,7 +38,7 @@ named by their plusargs.
      - ``mbist`` idles every user, keeps every enable low for one cycle on each side of a
        registered ``A_BIST_EN``.
      - Assertion in every macro wrapper in every run; ``+test=bist`` enters in mid-traffic;
-       both pass in full11
+       both pass in full15
    * - R4
      - With four result registers a lane overwrites segment 0 before the detector has read
        it (no slack at 8 lanes, four values lost per sample at 9).
@@ -62,14 +62,14 @@ named by their plusargs.
      - Rotated east macros put their Metal4 supply stripes parallel to the Metal5 straps.
      - minor
      - Mask, preamble and combiner macros placed R0 or MX only.
-     - Floorplan check in CI; sign-off macros and grid checks, passing in full11
+     - Floorplan check in CI; sign-off macros and grid checks, passing in full15
    * - R8
      - The gain register returns to its reset value on an ADC reset, and a per-bit
        synchronizer shows torn gain values.
      - minor
      - The gain lives in ``regs`` and goes over as one word by a request and acknowledge
        handshake whose registers only ``rst_n`` resets.
-     - ``+test=gain``, passing in full11
+     - ``+test=gain``, passing in full15
    * - R9
      - The first 256 samples after reset read unwritten sample slots, which are unknown in
        four-state simulation.
@@ -82,25 +82,25 @@ named by their plusargs.
      - Programmable right shifts with saturation before every 32-bit write and for the
        soft value.
      - ``+test=virus``, ``+test=full_scale`` and ``+test=rx_frame`` against the model,
-       passing in full11
+       passing in full15
    * - R11
      - A throughput bar of 96 cycles uses up the margin for the ADC clock's tolerance.
      - minor
      - Every stage busy for at most 80 cycles per sample.
-     - FIGURE ``sample_cycles`` in ``+test=virus`` against its goal: 72 cycles in full11
+     - FIGURE ``sample_cycles`` in ``+test=virus`` against its goal: 72 cycles in full15
    * - R12
      - Judged per rail, a clock buffer can see 24 mV across it at 1.25 times the power.
      - minor
      - VDD drop plus VSS rise at each clock buffer, at most 14.4 mV at the virus's power.
-     - Clock-buffer IR script in ``make signoff``: 4.97 mV worst in full11
+     - Clock-buffer IR script in ``make signoff``: 5.08 mV worst in full15
    * - S1
      - Scan capture is not timed in any mode, so hold between the merged domains is never
        checked.
      - serious
      - Sign-off times a capture mode: ``test_mode`` = 1, ``scan_en`` = 0, ``bist_en`` = 0,
        every register on clk at 40 ns, and no exception between the former domains.
-     - Sign-off slack in mode ``capture`` at every corner, passing in full11 with a worst
-       hold of +0.072 ns at fast. The flow repairs hold with the capture constraints too
+     - Sign-off slack in mode ``capture`` at every corner, passing in full15 with a worst
+       hold of +0.162 ns at fast. The flow repairs hold with the capture constraints too
        (run r06)
    * - S2
      - Preamble sums are never aged or cleared, so an old packet's peak wins.
@@ -134,3 +134,13 @@ March let the run end with ``DONE`` after part of the March, and skip the hand-b
 the macros and the core soft reset. The ``bist`` run now drops the request early, in the
 middle and near the end of the March, and checks that a whole new run follows. The fix
 is listed in the plan under RTL freeze.
+
+Three more came from the layouts of the closing runs. The scan chains are ordered by
+place, and on layout r11 the ADC reset synchronizer's first stage fed a lockup latch as
+well as its second stage, which sign-off's crossing check failed (run full12). The
+stitching now keeps each synchronizer's two stages together. In shift and capture,
+``rst_n`` bypasses its synchronizers, and the functional 8.68 ns bound on it missed
+recovery by 0.261 ns there (tim26); the bound is one period of the 40 ns test clock in
+those modes. The bench probed the released MISO pin 1 ns after ``spi_cs_n`` rose, which
+only a netlist without delays meets; it now waits the 30 ns that the constraints and the
+interface specification give the pad.

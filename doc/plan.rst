@@ -270,6 +270,35 @@ detector and combiner against the east ends of the channels. The 250 x 250 um ke
 the north-east core corner is a placement, routing and grid blockage on every layer.
 Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
 
+Layout figures
+~~~~~~~~~~~~~~
+
+The routed layout r12 of release 1.0 has these sizes and margins (sign-off run full15 and
+its own checks, and the flow's figures of the same layout for the cell count, at the slow
+corner unless given):
+
+====================================== =============================================
+Figure                                 Layout r12
+====================================== =============================================
+Die, core                              2,211 um square (4.89 mm2), core 2.18 mm2
+Standard cells, area                   41,835 cells, 666,453 um2 without fill
+Macros                                 9, 511,863 um2
+Core utilization                       54.0%
+Signal wire                            2.38 m on Metal1 to Metal5
+Clock tree                             10 levels below the clk pad, 1,354 buffers,
+                                       clk insertion 1.92 to 2.25 ns,
+                                       skew 0.331 ns over registers and macro pins
+Setup, hold                            +0.195 ns at slow, +0.162 ns at fast
+Power, virus window at typical         50.6 mW
+Static drop, VDD and VSS               2.79 mV and 2.37 mV
+====================================== =============================================
+
+The clock tree is built by the tree builder from a 16x root buffer beside the clk pad,
+with its own spacing of buffers, and balances the registers, the macro clock pins, the
+clock gate and the test clock muxes in one tree. Each lane macro's clock pin arrives inside
+the span of its lane's registers. The clock pads, ``rst_n`` and ``test_mode`` get a buffer
+beside the lowest lane macro, which lies in front of their pads.
+
 Power grid and IR budget
 ------------------------
 

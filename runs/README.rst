@@ -111,6 +111,10 @@ tim27  r12 scan +0.085   +0.162    -        timing only, rst_n as a clocked test
                                             the sdc and constrained checks, not kept
 tim28  r12 scan +0.085   +0.162    -        timing only, rst_n bound to one test clock period
 tim29  r12      +0.195   +0.162    -        timing only, repair aims setup at +0.30 ns
+full13 r12      +0.195   +0.162    0.23%    recording run: OPEN, only the routing-layer tool row
+full14 r12      +0.195   +0.162    0.23%    OPEN, only the routing-layer tool row, all own checks pass
+full15 r12      +0.195   +0.162    0.23%    release bars: FAIL on the tool row alone, all own checks
+                                            pass; ``full15.rst``
 ====== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -131,6 +135,12 @@ working tree, and their own checks were run by ``make -k own-checks`` on their d
 is ``make signoff`` from a clean checkout of commit 45f3f28; its rebuilt DEF and netlist
 are byte for byte those of full10's layout.
 
+Run full13 is the recording run of layout r12, built in the working tree. Runs full14 and
+full15 are ``make signoff`` from clean checkouts of commit d76406b, the commit of release
+1.0, without and with the release bars (``SIGNOFF_FLAGS=--release``). Both rebuilt the
+layout from the RTL, and their routed DEF and netlist are byte for byte those of full13's
+layout.
+
 Records
 -------
 
@@ -150,10 +160,16 @@ Records
 - ``r10_warnings.rst``: every violation and warning class of r10, and the flow's figures
   against sign-off's.
 - ``r11_clock_tree.rst``: the clock tree rebuilt from its levels.
+- ``r12_closure.rst``: crossings, the test-mode reset bound and the last margins of r12.
+- ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
+  checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
+- ``virus_ir.rst``: the power virus and the static drop at 1.25 times its power, with the
+  maps ``virus_vdd.png`` and ``virus_vss.png``.
+- ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's
   recording run (``signoff run --record``) for later runs to be compared with.
 
-``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full11, drawn by
+``ir_vdd.png`` and ``ir_vss.png`` map the static drop of each rail in run full15, drawn by
 ``scripts/ir_map.py`` (``make ir-maps``). Red is the worst drop of the rail.
 
 Layout

@@ -105,6 +105,7 @@ Setup                       +0.198           +0.333           +0.195
 Hold, fast                  +0.072           +0.120           +0.162
 clk skew                    1.122            0.245            0.331
 clk insertion               3.162 to 4.284   2.060 to 2.305   1.918 to 2.248
+Tree levels, tree buffers   37, 1,418        12, 1,069        10, 1,354
 Clock-path slew             0.210            0.212            0.209
 Crossings                   pass             fail (full12)    pass (tim29)
 =========================== ================ ================ ================

@@ -1,12 +1,15 @@
-Power virus and static drop on layout r10 (draft)
-=================================================
+Power virus and static drop on layout r12
+=========================================
 
 The specification asks for 2% (24 mV) of static drop on each rail at 1.25 times the
 power-virus power, and 1.5% (18 mV) as VDD drop plus VSS rise at every clock buffer. Its
 sign-off part judges the drop at the virus's own power, against 1.6%. This record takes
-the final netlist of layout r10 (the layout of recording run full10, DEF sha256
-``0980445f``) through the virus run of the testbench and the router's static analysis,
-at the virus's power and at 1.25 times it. It will be run again on the release layout.
+the final netlist of layout r12, the layout of release 1.0, through the virus run of the
+testbench and the router's static analysis, at the virus's power and at 1.25 times it.
+``make virus-ir`` is one of the own checks of ``make signoff``. Its figures below are
+those of run vir4 on r12 in the working tree, whose routed DEF and netlist are those of the
+release run full15, and full15's own checks repeated it with the same result. The run
+was first made on layout r10 (vir1, vir2).
 
 The virus run
 -------------
@@ -42,15 +45,15 @@ vir2, all three changes                     42.74    0                   4260ae7
 Power is in mW at the typical corner. The changed run passes with the other eleven runs
 of the testbench on the RTL, and on the final netlist four-state from unknown, from
 registers started at random (two seeds) and at all ones, and from random registers on
-the synthesized netlist. On the final netlist from unknown:
+the synthesized netlist. On the final netlist of r12 from unknown (vir4):
 
 .. code-block:: text
 
-   FIGURE virus_start_ns 1194519
-   FIGURE virus_end_ns 1260239
+   FIGURE virus_start_ns 1207852
+   FIGURE virus_end_ns 1274132
    FIGURE sample_cycles 72
    FIGURE lost_samples 0
-   Run virus: 1096 checks (2 STATUS reads after decisions), 0 errors
+   Run virus: 1106 checks (2 STATUS reads after decisions), 0 errors
    BENCH PASS
 
 Activity and power
@@ -60,28 +63,28 @@ Activity and power
 delays, and reads the window from the run's own figures. A second run stops at the
 window's end and has the simulator count every net's activity from its start into SAIF.
 The simulator names nets only, so ``scripts/virus_activity.py`` gives each cell pin the
-activity of its net (146,346 of 146,346 connected pins) and fails when a net was unknown
-in the window. The router then reads that file with the parasitics of r10 at the typical
-corner (``flow/ir_drop.tcl`` with ``IR_SAIF``). Run vir2 gives, in mW:
+activity of its net and fails when a net was unknown in the window. The router then reads
+that file with the flow's parasitics at the typical corner (``flow/ir_drop.tcl`` with
+``IR_SAIF``). Run vir4 gives, in mW:
 
 =============== ============ ============= ========== ===========
 Group           Internal     Switching     Leakage    Total
 =============== ============ ============= ========== ===========
-Sequential      14.1         0.79          0.004      14.90
-Combinational   1.67         4.56          0.004      6.23
-Clock           2.64         5.74          0.000      8.38
-Macro           13.0         0.08          0.001      13.10
-Pad             0.03         0.16          0.000      0.19
-Total           31.4         11.3          0.009      42.74
+Sequential      14.0         0.78          0.004      14.8
+Combinational   1.72         4.48          0.004      6.21
+Clock           2.33         5.43          0.000      7.76
+Macro           13.0         0.08          0.001      13.1
+Pad             0.03         0.17          0.000      0.19
+Total           31.1         10.9          0.009      42.0
 =============== ============ ============= ========== ===========
 
-Sign-off's power check gave 50.62 mW in full10, for the window of the earlier virus run
-simulated by sign-off itself. Nearly all of the difference is in the registers: where a
-register's activity is the same in both, sign-off's figures give it about 2.5 uW more
-than the router's, which is about the clock pin's own internal power of
-``sg13g2_sdfrbpq_1`` (11 fJ per edge at 115.2 MHz). Drop is linear in power, so at 1.25
-times sign-off's power the drops below would be 50.62 / 42.74 = 1.18 times larger: 5.0 mV
-on the worst rail and 8.4 mV at the worst clock buffer.
+Sign-off's power check gave 50.61 mW for r12 in full13 and full15, for the same kind of
+window simulated by sign-off itself. Nearly all of the difference is in the registers:
+where a register's activity is the same in both, sign-off's figures give it about 2.5 uW
+more than the router's, which is about the clock pin's own internal power of
+``sg13g2_sdfrbpq_1`` (11 fJ per edge at 115.2 MHz), as measured on r10. Drop is linear in
+power, so at sign-off's power the drops below would be 50.61 / 42.0 = 1.2 times larger,
+still under a quarter of each limit.
 
 Static drop
 -----------
@@ -90,34 +93,36 @@ Static drop
 TopMetal pins of the six supply pads of each net, with every cell's power scaled by 1.00
 and by 1.25 (``IR_SCALE``). ``scripts/virus_ir.py`` holds each solution to 24 mV times
 its scale over 1.25, and checks that the drop per unit of scale is the same in both. Run
-vir2 gives:
+vir4 gives:
 
 ========= ======= ======== ========= ========================================================
 Rail      Scale   mW       Drop, mV  Worst pin, (x, y) in um, and its place
 ========= ======= ======== ========= ========================================================
-VDD       1.00    42.74    2.66      ``rebuffer1115`` (576.9, 1081.4), lane channel between
-                                     the lane 2 and lane 3 macros, amid lane 3's cells
-VSS       1.00    42.74    3.40      ``u_core.gen_lane[2].u_lane._3702_`` (490.2, 1160.2),
-                                     west strip, at the west end of the gap between the
-                                     lane 3 and lane 4 macros
-VDD       1.25    53.42    3.33      the same pin, limit 24 mV
-VSS       1.25    53.42    4.25      the same pin, limit 24 mV
+VDD       1.00    42.0     3.75      ``clkbuf_leaf_1__009_`` (1423.6, 885.0), a clk tree
+                                     leaf buffer beside the west edge of the preamble
+                                     macro, between the lane column and the east macros
+VSS       1.00    42.0     2.47      ``clkbuf_4_0_0__009_`` (994.8, 1085.2), a clk tree
+                                     buffer in the channel of lanes 2 and 3, at the edge of
+                                     the lane 3 macro
+VDD       1.25    52.5     4.69      the same pin, limit 24 mV
+VSS       1.25    52.5     3.08      the same pin, limit 24 mV
 ========= ======= ======== ========= ========================================================
 
 .. code-block:: text
 
-   scale 1.25 VDD: 3.33 mV (0.278% of 1.2 V), within 24.0 mV, at rebuffer1115 (576.9, 1081.4) of 122278 pins
-   scale 1.25 VSS: 4.25 mV (0.354% of 1.2 V), within 24.0 mV, at u_core.gen_lane[2].u_lane._3702_ (490.2, 1160.2) of 122269 pins
-   Virus static drop: passed, worst VSS 3.40 mV at 1.00 times, 18% of its limit
-   wire9179: VDD drop 2.89 mV, VSS rise 4.25 mV, 7.13 mV in all
-   Clock buffer supply drop: passed, worst 7.13 mV of 18.0 mV over 1449 tree cells
+   scale 1.25 VDD: 4.69 mV (0.391% of 1.2 V), within 24.0 mV, at clkbuf_leaf_1__009_ (1423.6, 885.0) of 121286 pins
+   scale 1.25 VSS: 3.08 mV (0.257% of 1.2 V), within 24.0 mV, at clkbuf_4_0_0__009_ (994.8, 1085.2) of 121277 pins
+   Virus static drop: passed, worst VDD 3.75 mV at 1.00 times, 20% of its limit
+   clkbuf_leaf_1__009_: VDD drop 4.69 mV, VSS rise 2.02 mV, 6.70 mV in all
+   Clock buffer supply drop: passed, worst 6.70 mV of 18.0 mV over 1364 tree cells
 
 The clock-buffer check (``scripts/check_clock_ir.py`` with an 18 mV limit) finds the
-worst of the 1,449 tree cells at ``wire9179``, 7.13 mV at 1.25 times. Both rails' maps at
-1.25 times are ``build/virus/ir_VDD.png`` and ``ir_VSS.png``: VDD is highest in the
-middle lane channel, VSS at the west ends of the gaps between back-to-back lane macros,
-where the west edge has no supply pad. Sign-off's analysis in full10 fed each net at its
-bond pads and found 2.70 mV on VDD and 2.42 mV on VSS at its 50.62 mW.
+worst of the 1,364 tree cells at ``clkbuf_leaf_1__009_``, 6.70 mV at 1.25 times. Both
+rails' maps at 1.25 times are ``virus_vdd.png`` and ``virus_vss.png`` in this folder,
+drawn by ``scripts/ir_map.py``. The worst points are clock buffers, which switch on every
+edge. On r10 they lay at the west side of the lane column, where the west edge has no
+supply pad. Sign-off's own analysis of r12 in full15 fed each net at its bond pads and
+found 2.79 mV on VDD and 2.37 mV on VSS at 50.61 mW.
 
 ``make virus-ir-case`` shows the check failing on the 1.25 times results with one cell's
 VDD node set 30 mV down (``tests/cases/virus_ir_hot_cell.sed``).
@@ -126,6 +131,6 @@ Not checked
 -----------
 
 The activity comes from a run without cell delays, so glitch power is left out, as in
-sign-off. The parasitics are the flow's one extraction of r10. The drop inside the
+sign-off. The parasitics are the flow's one extraction of r12. The drop inside the
 supply pad cells, between the bond pad and the core-facing pins, is not in the solution.
 The drop was not solved on the IOVDD and IOVSS rings, which feed no core cell.

@@ -92,4 +92,5 @@ Open rows                     none             2                   1, a tool row
 Not run in full15: MBIST on the final netlist with the layout's delays, which is no own
 check of ``make signoff``; it ran on the same layout as runs bist5 and bist6
 (``bist_netlist.rst``). ``make checks-cases``, which sees each own check fail on its bad
-input, was not run in the clean clones.
+input, was not run in the clean clones. It ran in the working tree on the same layout with
+the sign-off data of full13 (run cases12), where each of its 16 cases failed as it must.

@@ -12,6 +12,9 @@ LOCKUP = re.compile(r"sg13g2_dll\w+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 OUTPUT_GATE = re.compile(r"sg13g2_and2_\w+")
+TIE = re.compile(r"sg13g2_tie\w+")
+CONSTANT = re.compile(r"1'[bh][01]")
+SPARE_PREFIX = "spare_"
 
 
 def read_netlist(path):
@@ -24,7 +27,7 @@ def read_netlist(path):
         cells[name] = cell
         pins[name] = dict(PIN.findall(body))
         for pin, net in pins[name].items():
-            if pin in OUTPUT_PINS:
+            if pin in OUTPUT_PINS and net:
                 drivers[net] = (name, pin)
     print(f"  {len(cells)} instances in {path}")
     return cells, pins, drivers
@@ -42,6 +45,29 @@ def source_port(net, cells, pins, drivers):
             return None
         net = pins[name]["A"]
     return None
+
+
+def reset_source(net, cells, pins, drivers):
+    """The cell that drives a reset pin through buffers and inverters, or None for a constant."""
+    while not CONSTANT.fullmatch(net):
+        if net not in drivers:
+            raise SystemExit(f"ERROR: reset net {net} has no driver")
+        name, _ = drivers[net]
+        cell = cells[name]
+        if TIE.fullmatch(cell):
+            return None
+        if not (PASS_THROUGH.fullmatch(cell) or INVERTER.fullmatch(cell)):
+            return name
+        net = pins[name]["A"]
+    return None
+
+
+def plain_name(name):
+    return name.lstrip("\\")
+
+
+def is_spare(name):
+    return plain_name(name).startswith(SPARE_PREFIX)
 
 
 def walk_back(net, cells, pins, drivers):
@@ -86,6 +112,7 @@ def trace(netlist, chain):
 
     # follow the chain from its output back to its input
     flops, lockups, seen = [], [], set()
+    to_output = []
     parity = False
     name, inverted, crossed = walk_back(pins[pad_out]["c2p"], cells, pins, drivers)
     while True:
@@ -99,12 +126,30 @@ def trace(netlist, chain):
             raise SystemExit(f"ERROR: chain {chain} loops at {name}")
         seen.add(name)
         flops.append(name)
+        to_output.append(parity)
         name, inverted, crossed = walk_back(pins[name]["SCD"], cells, pins, drivers)
     flops.reverse()
+    to_output.reverse()
     length = len(flops)
     lockups = sorted((length - position, latch) for latch, position in lockups)
-    all_flops = sum(1 for cell in cells.values() if SCAN_FLOP.fullmatch(cell))
-    return flops, lockups, parity, all_flops
+    return flops, lockups, parity, to_output
+
+
+def write_reset_bits(path, flops, parity, to_output, netlist):
+    """Per flop from scan_out: the scan_in bit that sets Q, and the reset value at scan_out."""
+    cells, pins, drivers = netlist
+    sources = {}
+    lines = []
+    for name, inverted in zip(reversed(flops), reversed(to_output)):
+        source = reset_source(pins[name]["RESET_B"], cells, pins, drivers)
+        sources[source] = sources.get(source, 0) + 1
+
+        # Load ones at Q, since every RESET_B flop of the kit clears Q
+        load = int(not (parity ^ inverted))
+        expected = "x" if source is None else str(int(inverted))
+        lines.append(f"{load} {expected} {plain_name(name)}")
+    path.write_text("\n".join(lines) + "\n")
+    return sources
 
 
 def main():
@@ -117,26 +162,41 @@ def main():
     cells, pins, drivers = read_netlist(netlist)
     pads = {p.get("pad") for p in pins.values()}
     args = []
-    chained = 0
+    chained = set()
+    tied = 0
     chain = 0
     while f"scan_in[{chain}]" in pads:
         print(f"chain {chain}")
-        flops, lockups, parity, all_flops = trace((cells, pins, drivers), chain)
-        chained += len(flops)
+        flops, lockups, parity, to_output = trace((cells, pins, drivers), chain)
+        spares = [name for name in flops if is_spare(name)]
+        if spares:
+            raise SystemExit(f"ERROR: {len(spares)} spare flops on chain {chain}, first {spares[0]}")
+        chained.update(flops)
         print(f"  {len(flops)} flops from {flops[0]} to {flops[-1]}, {len(lockups)} lockup latches,"
               f" {'inverting' if parity else 'not inverting'}")
         for position, latch in lockups:
             print(f"  {latch} after flop {position}")
+
+        # write the bits of the reset test
+        reset_file = output / f"scan_reset_{chain}.txt"
+        sources = write_reset_bits(reset_file, flops, parity, to_output, (cells, pins, drivers))
+        tied += sources.get(None, 0)
+        for source, count in sorted(sources.items(), key=lambda item: -item[1]):
+            print(f"  {count} flops reset by {source or 'a constant, not checked'}")
         args += [f"+scan_length_{chain}={len(flops)}", f"+scan_invert_{chain}={int(parity)}",
-                 f"+scan_lockups_{chain}={len(lockups)}"]
+                 f"+scan_lockups_{chain}={len(lockups)}", f"+scan_reset_{chain}={reset_file.absolute()}"]
         chain += 1
     if chain == 0:
         raise SystemExit(f"ERROR: {netlist} has no scan_in port")
 
-    # every scan flop must sit on a chain
-    print(f"{chained} of {all_flops} scan flops on {chain} chains")
-    if chained != all_flops:
-        raise SystemExit(f"ERROR: {all_flops - chained} scan flops are on no chain")
+    # every scan flop but the spares must sit on a chain
+    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.fullmatch(cell)}
+    spares = {name for name in scan_flops if is_spare(name)}
+    print(f"{len(chained)} of {len(scan_flops) - len(spares)} scan flops on {chain} chains,"
+          f" {len(spares)} spare scan flops left out, {tied} flops with a constant reset")
+    missing = scan_flops - spares - chained
+    if missing:
+        raise SystemExit(f"ERROR: {len(missing)} scan flops are on no chain, first {min(missing)}")
     args.insert(0, f"+scan_chains={chain}")
     (output / "scan_chains.f").write_text("\n".join(args) + "\n")
     print(f"chains written to {output / 'scan_chains.f'}")

@@ -30,7 +30,7 @@ FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case \
-  checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+  scan-reset-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
 $(PLACED_DEF): $(STAMPS)/gp.done
@@ -141,12 +141,21 @@ scan-shift-case:
 	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/broken_lockup.v
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/broken_lockup.v,scan_broken_lockup,SCAN FAIL)
 
+# The reset test must fail on a copy whose ADC domain reset mux ignores rst_n in test mode
+scan-reset-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
+scan-reset-case:
+	mkdir -p $(SCAN_CASE_DIR)
+	sed -f tests/cases/scan_reset_tied_adc_mux.sed $(SCAN_NETLIST) > $(SCAN_CASE_DIR)/tied_adc_mux.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/tied_adc_mux.v
+	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/tied_adc_mux.v \
+	  SCAN_DIR=$(SCAN_CASE_DIR)/tied_adc_mux,scan_reset_tied_adc_mux,did not reset from rst_n)
+
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case
+  check-clock-report-skew-case scan-shift-case scan-reset-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -30,7 +30,7 @@ FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case \
-  scan-reset-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+  scan-reset-case check-reset check-reset-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
 $(PLACED_DEF): $(STAMPS)/gp.done
@@ -150,12 +150,44 @@ scan-reset-case:
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/tied_adc_mux.v \
 	  SCAN_DIR=$(SCAN_CASE_DIR)/tied_adc_mux,scan_reset_tied_adc_mux,did not reset from rst_n)
 
+# Reset network of the routed layout: depth from the pad, arrival at slow in every mode, noise
+# on its nets by the layout tool's figures and by the extracted parasitics at every corner
+RESET_DIR ?= $(CHECKS_DIR)/reset
+RESET_REPORT ?= $(CHECKS_DIR)/reset_report.txt
+RESET_PORT = rst_n
+RESET_MODES ?= func shift capture bist
+RESET_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RESET_RUNS = $(addsuffix :$(firstword $(RESET_CORNERS)),$(RESET_MODES)) \
+  $(addprefix $(firstword $(RESET_MODES)):,$(wordlist 2,$(words $(RESET_CORNERS)),$(RESET_CORNERS)))
+RESET_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+RESET_LOGS ?= $(LOGS)
+RESET_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report
+check-reset:
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)
+	@for run in $(RESET_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; echo "tracing the reset network in $$mode at $$corner"; \
+	  MODE=$$mode CORNER=$$corner RESET_PORT=$(RESET_PORT) RESET_DATA=$(RESET_DIR)/$$mode.$$corner.tsv \
+	    LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(RESET_SPEF_DIR) LEF_FILES="$(LAYOUT_LEFS)" EXTRA_SDC=$(EXTRA_SDC) \
+	    $(OPENROAD_CHECK) scripts/check_reset.tcl > $(RESET_DIR)/$$mode.$$corner.log 2>&1; \
+	  grep -v '^\[' $(RESET_DIR)/$$mode.$$corner.log | tail -6; \
+	done
+	-$(call stage_noise_figures,$(RESET_LOGS),$(RESET_STAGES),$(RESET_DIR)/stages.tsv)
+	python3 scripts/check_reset.py --layout $(FINAL_DEF) --data $(RESET_DIR) --modes $(RESET_MODES) \
+	  --corners $(RESET_CORNERS) --spef $(RESET_SPEF_DIR) --stages $(RESET_DIR)/stages.tsv --report $(RESET_REPORT)
+
+# The reset check must fail on a reset port that settles 20 ns after the clock edge
+check-reset-case:
+	$(call expect_failure,check-reset EXTRA_SDC=tests/cases/reset_late_port.sdc RESET_MODES=func \
+	  RESET_CORNERS=slow_1p08V_125C RESET_DIR=$(CHECKS_FAIL_DIR)/reset RESET_REPORT=$(CHECKS_FAIL_DIR)/reset_report.txt,reset_late_port,func arrival)
+
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
-  xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs
+  xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case scan-reset-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case
+  check-clock-report-skew-case scan-shift-case scan-reset-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
+  check-reset-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -66,7 +66,7 @@ $(STAMPS)/gp.done: $(STAMPS)/gp.sha $(STAMPS)/floorplan.done
 # Detailed placement
 place: $(STAMPS)/place.done
 $(STAMPS)/place.sha: FORCE | $(STAMPS)/gp.done
-	$(call stamp,$@,$(STAMPS)/gp.sha $(FLOW_SCRIPTS),)
+	$(call stamp,$@,$(STAMPS)/gp.sha $(FLOW_SCRIPTS) flow/reset_tree.tcl flow/spare_cells.tcl,)
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/gp.done
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@

@@ -49,6 +49,10 @@ export LANE_CHANNEL_DENSITY = 0.60
 export PAIR_GAP_UM = 15
 export WEST_STRIP_UM = 130
 export KEEPOUT_UM = 250
+# Four rows between the south core edge and the macros, so that the south pads' buffers and
+# the reset driver stand right at their pads' core-side pins. With the lowest lane macro on
+# the core edge, layout r12 had to put the reset pad's buffer 300 um away, round its end.
+export PAD_CHANNEL_UM = 15
 
 # Power grid
 # Straps of 4 um on a 40 um pitch put a TopMetal1 strap of each net over the lane channels
@@ -69,6 +73,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 2
 
+# Reset tree and spare cells, on the global placement
+# Timing-driven placement strung the 5,000 reset pins of the clk domain on chains of up to 50
+# buffers in layout r12, in slack order, since the functional constraints time that net only
+# from its synchronizer at 8.68 ns. The tree script takes those buffers out again.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PITCH_UM = 150
+
 # Clock tree
 # The tree builder roots the tree in a 16x buffer at the clk pad and balances one tree over
 # every register and macro clock pin, the test clock muxes and the clock gate included. Its
@@ -82,6 +94,7 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 # Tree branches, nets that feed only tree cells, whose driver's estimated slew exceeds this are
 # sized up one step after the tree (flow/post_cts.tcl)
 export CLOCK_BRANCH_SLEW = 0.16
+export CLOCK_LEAF_SLEW = 0.18
 # Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
 # instead of clocked 1.8 ns early.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -root_buf $(CTS_ROOT_BUFFER)

@@ -47,7 +47,8 @@ set column_x0 [on_sites [expr {$::core_x0 + $::env(WEST_STRIP_UM)}]]
 set column_x1 [expr {$column_x0 + $lane_width}]
 puts [format "Macro: lane cells %.0f um2 at most, channel %.2f um for two lanes at %.0f%% density" \
         [dict get $sizes lane] $channel [expr {100 * $::env(LANE_CHANNEL_DENSITY)}]]
-set y $::core_y0
+set pad_channel [on_rows [expr {$::core_y0 + $::env(PAD_CHANNEL_UM)}]]
+set y $pad_channel
 set channels {}
 for {set index 0} {$index < [llength $lanes]} {incr index 2} {
   set lower [lindex $lanes $index 1]
@@ -107,7 +108,7 @@ set mask_channel [logic_channel [unit_area $sizes u_det_energy*] $east_span]
 puts [format "Macro: east channels %.2f um for the combiner and preamble search, %.2f um for the detector" \
         $comb_channel $mask_channel]
 
-set y $::core_y0
+set y $pad_channel
 place_macro_at $combiner $east_x $y MX
 set y [expr {[on_rows [expr {$y + [macro_height $combiner]}]] + $comb_channel}]
 place_macro_at $preamble $east_x $y R0

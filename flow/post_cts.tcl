@@ -60,8 +60,11 @@ foreach inst [get_cells *] {
 # A tree net that feeds only other tree cells is a long branch, and routing added up to
 # 0.04 ns of slew to the estimate there (0.224 ns estimated, 0.258 and 0.263 ns routed at
 # the inputs of buffers behind a buf_1 in layouts r09 and its first repair). Size such a
-# driver up one step while its estimated slew exceeds CLOCK_BRANCH_SLEW.
+# driver up one step while its estimated slew exceeds CLOCK_BRANCH_SLEW. A leaf driver goes up
+# a step over CLOCK_LEAF_SLEW, since sign-off holds register clock pins to 0.150 ns at the
+# typical corner and a leaf of run tim32 reached 0.151 ns there.
 set branch_slew $::env(CLOCK_BRANCH_SLEW)
+set leaf_slew $::env(CLOCK_LEAF_SLEW)
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
   sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_1 sg13g2_mux2_2}
@@ -83,12 +86,13 @@ foreach inst $clock_cells {
       break
     }
   }
-  if {$branch && [get_property $out slew_max] > $branch_slew} {
+  set slew [get_property $out slew_max]
+  if {($branch && $slew > $branch_slew) || (!$branch && $slew > $leaf_slew)} {
     replace_cell $inst [dict get $stronger $master]
     incr upsized
   }
 }
-puts "Clock network: $upsized branch drivers over $branch_slew ns sized up one step"
+puts "Clock network: $upsized drivers over $branch_slew ns (branches) or $leaf_slew ns (leaves) sized up one step"
 estimate_parasitics -placement
 
 puts "Clock network: [llength $clock_cells] cells kept as sized"
@@ -111,16 +115,9 @@ unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Buffer the test-mode select and the reset at their pads. Case analysis holds test_mode
-# constant, so repair leaves its long net alone, and the pads' core-side drivers would see a
-# slow edge. The reset's wire from its pad gets double spacing, since an edge coupled onto it
-# would reset the chip. The router's noise estimate still puts 0.99 of the supply on that
-# wire, which the pad's own weak driver takes 300 um round the lowest lane macro. Sent the
-# other way, to the macro's west end, it read 1.00 and broke recovery in shift (run tim24).
+# Buffer the test-mode select at its pad. Case analysis holds test_mode constant, so repair
+# leaves its long net alone, and the pad's core-side driver would see a slow edge.
 buffer_pad u_pad_test_mode sg13g2_buf_8
-buffer_pad u_pad_rst_n sg13g2_buf_8
-create_ndr -name reset_spacing -spacing *2 -width *1
-assign_ndr -ndr reset_spacing -net [get_full_name [get_nets -of_objects [get_pins u_pad_rst_n.u_cell/p2c]]]
 
 detailed_placement
 check_placement -verbose

@@ -485,7 +485,7 @@ if {[catch {
   puts "Scan chains"
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [plain [$inst getName]]]} {
       incr scan_flops
     }
   }
@@ -564,6 +564,47 @@ if {[catch {
     } else {
       fail "$total of $scan_flops scan flops on the chains"
     }
+  }
+
+  # Spare cells: inputs tied low through their own tie cells, outputs open
+  puts "Spare cells"
+  set spares [dict create]
+  set loose {}
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_tielo"} {
+      continue
+    }
+    dict incr spares $master
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          lappend loose "$name/[[$iterm getMTerm] getName] drives [plain [$net getName]]"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"
+          || ![string match spare_* [plain [[$driver getInst] getName]]]} {
+        lappend loose "$name/[[$iterm getMTerm] getName] is not tied low by a spare tie cell"
+      }
+    }
+  }
+  if {![dict size $spares]} {
+    puts "  note  the layout has no spare cells yet"
+  } elseif {[llength $loose]} {
+    fail "[llength $loose] spare cell pins are not as placed, such as [join [lrange $loose 0 2] {, }]"
+  } else {
+    set total [tcl::mathop::+ {*}[dict values $spares]]
+    pass "$total spare cells, inputs tied and outputs open: [join [lmap {kind count} $spares {string cat $count { } [string map {sg13g2_ {}} $kind]}] {, }]"
   }
 
   # Check every segment and via of the signal wiring against the layer range

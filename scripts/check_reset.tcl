@@ -169,7 +169,7 @@ if {[catch {
   # Note the fastest edge on every driven net, for the noise on its neighbours
   foreach driver [get_pins -hierarchical * -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $driver]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     set slew [fastest_slew $driver]

@@ -154,16 +154,22 @@ proc new_net {name} {
   return $net
 }
 
-# Areas free of macros: bands between macro edges, cut by the macros that span the band
+# Areas free of macros: bands between macro edges, cut by the macros that span the band.
+# The blocked gaps between back-to-back lane macros count as macros, so that no leaf runs
+# along a gap from one side of the lane column to the other.
 proc find_regions {} {
   set ::region_boxes {}
-  set edges {}
   foreach inst [$::reset_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend ::region_boxes $box
-      lappend edges [$box yMin] [$box yMax]
+      lappend ::region_boxes [$inst getBBox]
     }
+  }
+  foreach blockage [$::reset_block getBlockages] {
+    lappend ::region_boxes [$blockage getBBox]
+  }
+  set edges {}
+  foreach box $::region_boxes {
+    lappend edges [$box yMin] [$box yMax]
   }
   set ::region_edges [lsort -integer -unique $edges]
 }

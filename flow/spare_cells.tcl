@@ -143,11 +143,13 @@ foreach {unit pattern} {
 # Every lane channel must hold spares
 set lanes [lane_macros]
 for {set index 0} {$index + 1 < [llength $lanes]} {incr index 2} {
-  set bottom [[[lindex $lanes $index 1] getBBox] yMax]
+  set lower [[lindex $lanes $index 1] getBBox]
+  set bottom [$lower yMax]
   set top [[[lindex $lanes [expr {$index + 1}] 1] getBBox] yMin]
   set inside 0
   foreach point $grid_points {
-    if {[lindex $point 1] > $bottom && [lindex $point 1] < $top} {
+    lassign $point x y
+    if {$y > $bottom && $y < $top && $x > [$lower xMin] && $x < [$lower xMax]} {
       incr inside
     }
   }

@@ -29,7 +29,7 @@ FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
-  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case \
+  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case check-reset check-reset-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
@@ -150,6 +150,15 @@ scan-reset-case:
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/tied_adc_mux.v \
 	  SCAN_DIR=$(SCAN_CASE_DIR)/tied_adc_mux,scan_reset_tied_adc_mux,did not reset from rst_n)
 
+# The chain trace must fail on a copy in which a flop on a chain is named as a spare cell
+scan-spare-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
+scan-spare-case:
+	mkdir -p $(SCAN_CASE_DIR)
+	sed -f tests/cases/scan_spare_on_chain.sed $(SCAN_NETLIST) > $(SCAN_CASE_DIR)/spare_on_chain.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/spare_on_chain.v
+	$(call expect_failure,scan-shift SCAN_NETLIST=$(SCAN_CASE_DIR)/spare_on_chain.v \
+	  SCAN_DIR=$(SCAN_CASE_DIR)/spare_on_chain,scan_spare_on_chain,spare flops on chain)
+
 # Reset network of the routed layout: depth from the pad, arrival at slow in every mode, noise
 # on its nets by the layout tool's figures and by the extracted parasitics at every corner
 RESET_DIR ?= $(CHECKS_DIR)/reset
@@ -186,7 +195,7 @@ own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check
   xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case scan-reset-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
+  check-clock-report-skew-case scan-shift-case scan-reset-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan

@@ -12,6 +12,7 @@ ERROR_LINE = re.compile(r"^\s*(\[ERROR\b|Error\b|ERROR\b)")
 WARNING_LINE = re.compile(r"^\s*(\[WARNING\b|Warning\b|WARNING\b)")
 UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
 SDC_PORTS = re.compile(r"get_ports\s+(\{[^}]*\}|\S+?)\]")
+INSTANCE = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 
 
 def read_log(path, failures):
@@ -54,13 +55,49 @@ def sdc_ports(path, failures):
     return names
 
 
+def connected_pins(netlist, failures):
+    """The pins of each instance of the netlist that connect to a net."""
+    if not netlist.exists():
+        failures.append(f"{netlist} is missing")
+        return {}
+    pins = {}
+    for name, body in INSTANCE.findall(netlist.read_text()):
+        pins[name.lstrip("\\")] = {pin for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body) if net}
+    return pins
+
+
+def unannotated_drivers(lines, pins):
+    """Count the unannotated drivers that the timer lists, less pins that the netlist leaves open."""
+    counts, listed, current = [], {0: [], 1: []}, None
+    for line in lines:
+        match = UNANNOTATED.match(line)
+        if match:
+            counts.append(int(match.group(1)))
+            current = len(counts) - 1
+        elif current is not None and line.startswith(" ") and "/" in line:
+            listed[current].append(line.strip())
+        elif current is not None:
+            current = None
+    if len(counts) != 2:
+        return None
+    left = []
+    for kind in (0, 1):
+        if len(listed[kind]) != counts[kind]:
+            return None
+        left.append([driver for driver in listed[kind]
+                     if driver.rsplit("/", 1)[0] not in pins or driver.rsplit("/", 1)[1] in pins[driver.rsplit("/", 1)[0]]])
+    return counts, left
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("read_dir", type=pathlib.Path)
     parser.add_argument("sessions", nargs="+", help="layout, then one timer session per corner")
     parser.add_argument("--sdc", nargs="+", type=pathlib.Path, required=True)
+    parser.add_argument("--netlist", type=pathlib.Path, required=True)
     args = parser.parse_args()
     failures = []
+    pins = connected_pins(args.netlist, failures)
 
     # Logs: every session must finish, without errors or objects it could not find
     print("checking the read logs")
@@ -71,11 +108,15 @@ def main():
         for line in warnings[:10]:
             print(f"    {line.strip()}")
         if session.startswith("timer_"):
-            counts = [int(m.group(1)) for m in map(UNANNOTATED.match, lines) if m]
-            if len(counts) != 2:
-                failures.append(f"{session}.log has no report of unannotated drivers")
-            elif any(counts):
-                failures.append(f"{session}: {counts[0]} unannotated and {counts[1]} partially annotated drivers")
+            drivers = unannotated_drivers(lines, pins)
+            if drivers is None:
+                failures.append(f"{session}.log has no full report of unannotated drivers")
+            else:
+                counts, left = drivers
+                print(f"    {counts[0]} unannotated drivers, {counts[0] - len(left[0])} of them open outputs")
+                if left[0] or left[1]:
+                    failures.append(f"{session}: {len(left[0])} unannotated and {len(left[1])} partially annotated "
+                                    f"drivers on nets, such as {(left[0] + left[1])[0]}")
             for line in lines:
                 if line.startswith("worst "):
                     print(f"    {line}")

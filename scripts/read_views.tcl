@@ -26,7 +26,7 @@ close $out
 
 # Annotate the parasitics and time the func mode
 read_spef $::env(READ_SPEF)
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 read_sdc $::env(READ_SDC)
 report_checks -path_delay min_max -format end -group_path_count 1
 puts "worst setup slack [format %.3f [worst_slack -max]] ns"

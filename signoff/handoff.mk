@@ -69,7 +69,7 @@ handoff-read:
 	$(call read_timer,typ)
 	$(call read_timer,fast)
 	python3 scripts/check_views.py $(READ_DIR) layout timer_slow timer_typ timer_fast \
-	  --sdc $(foreach mode,$(HANDOFF_MODES),$(READ_SDC_DIR)/plcrx_$(mode).sdc)
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(READ_SDC_DIR)/plcrx_$(mode).sdc) --netlist $(READ_NETLIST)
 
 # The read-back must fail on an abstract that lacks the spi_miso pin
 handoff-case: CHECKS_FAIL_DIR = $(HANDOFF)/cases

@@ -144,3 +144,17 @@ recovery by 0.261 ns there (tim26); the bound is one period of the 40 ns test cl
 those modes. The bench probed the released MISO pin 1 ns after ``spi_cs_n`` rose, which
 only a netlist without delays meets; it now waits the 30 ns that the constraints and the
 interface specification give the pad.
+
+Three came from the reset network of release 1.0 (layout r12), which repair had built.
+Timing-driven placement strung the 5,000 reset pins of the clk domain on chains of its
+smallest buffers, because the functional constraints time that net only from its
+synchronizer, so in shift and capture ``rst_n`` passed 58 cells and took 10.26 ns to the
+last reset pin. The reset pad's buffer stood 300 um from the pad, round the lowest lane
+macro, on a wire that the router's noise figure put at 0.99 of the supply. The layout had
+no spare cells. Where the resets are synchronized and how test mode releases them is
+unchanged, so the specification needs no new row. Layout r13 builds the reset tree by
+script from buffers at the pads, in a channel below the macros, and places 432 spare
+cells. ``make check-reset`` covers the depth (9 cells), the arrival in every mode and the
+noise on every reset net, and the scan test on the final netlist pulses ``rst_n`` in test
+mode and checks that every register behind it resets (``make scan-shift``, failing as it
+must on a netlist whose ADC reset mux takes a constant, ``make scan-reset-case``).

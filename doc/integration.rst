@@ -603,6 +603,43 @@ characterized up to 10 pF, its own load included, and the line is shared with th
 SPI targets. The two-state outputs' delay tables reach 15 pF, so a heavier load on them
 only adds delay, which the constraints do not cover.
 
+Reset network
+-------------
+
+``rst_n`` is buffered right at its pad by a 16x buffer and reaches every register's reset
+pin through at most nine cells, the synchronizers included, in every mode. In shift and
+capture it arrives at all 5,298 reset pins within 2.93 ns at the slow corner, so the
+tester's 40 ns period leaves room for a slow board edge. ``spi_cs_n``, which holds the SPI
+target in reset while it is high, has its own 16x buffer at its pad. ``make check-reset``
+reports the depth, the arrival in each mode and two noise figures for every net that
+carries a reset: the router's own figure from each stage's log, and an estimate from the
+extracted coupling, the driver's holding resistance and the neighbours' fastest edges,
+with every neighbour switching at once. Keep fast-edged board traces away from the
+``rst_n`` and ``spi_cs_n`` bond wires, since no check covers the wires outside the chip.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The core holds 54 groups of spare cells, each with two inverters, a NAND2, a NOR2, an
+AND-OR (``a21o``), a 2-input mux, a buffer and a scan flop with reset, and three tie-low
+cells that hold every input low. The plan gives their kinds and pattern. The instances are
+named ``spare_<group>_<kind>``, and their outputs are open.
+
+A late logic fix can be made in the metal and via layers alone:
+
+1. Pick the nearest group to the logic that changes, from the DEF or the layout view.
+2. Disconnect the spare inputs that the fix uses from their tie net, and connect them,
+   and the spare outputs, to the nets of the fix.
+3. For a spare flop, take the clock from the nearest clock leaf net of the same clock and
+   the reset from the nearest reset leaf net (``reset_net_*``), and keep it off the scan
+   chains or stitch it in with its neighbours' order.
+4. Route only the nets that changed on the routed database, in an incremental global and
+   detailed route, and leave the base layers (Activ, GatPoly, Cont) as they are.
+
+Run the whole sign-off on the changed layout. Its equivalence and RTL checks then compare
+the patched netlist with the changed RTL, and the spare cells that stay unused need no
+waiver in any check.
+
 Keep-out
 --------
 

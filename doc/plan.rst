@@ -247,6 +247,33 @@ first rising SCK edge. The address and data holding registers are not cleared by
 within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
 first frame.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The resets are distributed by a tree of their own, which ``flow/reset_tree.tcl`` builds on
+the global placement before repair. It finds the reset pins and the cells that pass a
+reset on by query, from the ``rst_n`` and ``spi_cs_n`` pads:
+
+- a 16x buffer at each pad's core-side pin, in the channel between the south core edge
+  and the macros (48 um of wire from the ``rst_n`` pad);
+- the two reset synchronizers, the SPI target's reset mux and its select gate as placed,
+  with a 16x root buffer beside each reset mux;
+- below each root, buffers of at most eight loads (4x at the leaves, 8x above them, 16x
+  higher up), grouped within the areas that the macros leave free, so that no branch
+  runs round a macro;
+- the ADC domain's synchronizer at the top of the clk domain's tree, so that it and its
+  own tree add only their root's depth.
+
+At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift and
+capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
+within 2.93 ns at the slow corner (run tim33), against the 8.68 ns of an asynchronous
+input. The tree is kept from repair, and the wires above the leaves have double spacing.
+The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
+behind buffers of their own. A delay gate follows the SPI select gate, because the strong
+tree left only 0.09 ns of removal margin on the SPI frame registers at the fast corner.
+``make check-reset`` reports the depth, the arrival in every mode and the noise on every
+reset net (Integration notes, "Reset network").
+
 Floorplan
 ---------
 
@@ -263,7 +290,9 @@ edge, next to the ADC pads. The six lane macros (784 x 64 um) form a column in t
 pairs: the lower macro of each pair is flipped (MX), so that both pin edges face the channel
 between them, which holds those two lanes' logic. A channel is sized for 60% local density
 from the lane area of the synthesis, 261 um. The pairs are back to back with 15 um between
-them, blocked for placement. Lane 0 is at the bottom, nearest the clock pad. The mask,
+them, blocked for placement. Lane 0 is at the bottom, nearest the clock pad. The column
+and the east macros stand 15 um (four rows) above the south core edge, so that the buffers
+of the south pads stand right at their pads. The mask,
 preamble and combiner macros are placed east of the column, R0 or MX and never rotated, so
 that their vertical Metal4 supply pins cross the horizontal Metal5 straps, with the
 detector and combiner against the east ends of the channels. The 250 x 250 um keep-out at
@@ -296,8 +325,38 @@ Static drop, VDD and VSS               2.79 mV and 2.37 mV
 The clock tree is built by the tree builder from a 16x root buffer beside the clk pad,
 with its own spacing of buffers, and balances the registers, the macro clock pins, the
 clock gate and the test clock muxes in one tree. Each lane macro's clock pin arrives inside
-the span of its lane's registers. The clock pads, ``rst_n`` and ``test_mode`` get a buffer
-beside the lowest lane macro, which lies in front of their pads.
+the span of its lane's registers. The clock pads and ``test_mode`` get a buffer at their
+pads, and a clock driver whose estimated slew exceeds 0.16 ns on a branch or 0.18 ns at
+the registers is sized up one step.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 54 groups of spare cells for a later fix in metal only, 432 cells in all
+(about 1% of the cells), and 162 tie cells. ``flow/spare_cells.tcl`` places them on the
+global placement:
+
+======================= ====================== =======
+Cell                    Kind                   A group
+======================= ====================== =======
+``sg13g2_inv_2``        Inverter               1
+``sg13g2_inv_4``        Inverter               1
+``sg13g2_nand2_2``      NAND2                  1
+``sg13g2_nor2_2``       NOR2                   1
+``sg13g2_a21o_2``       AND-OR                 1
+``sg13g2_mux2_2``       2-input mux            1
+``sg13g2_buf_4``        Buffer                 1
+``sg13g2_sdfrbpq_1``    Scan flop with reset   1
+``sg13g2_tielo``        Tie low                3
+======================= ====================== =======
+
+Fifty groups stand on a grid of 150 um over the core, where a point lies at least 20 um
+from every macro and blockage, and four more at the middle of the cells of the detector,
+the combiner, the front end and the SPI logic. In layout r13, 21 groups stand in the three
+lane channels (11, 5 and 5 from the lowest), and the script stops if a channel has none.
+Every input is tied low through the group's tie cells (the flop's clock and reset too),
+the outputs are open, and the cells are named ``spare_<group>_<kind>``. They are kept from
+repair and lie on no scan chain.
 
 Power grid and IR budget
 ------------------------

@@ -1,5 +1,5 @@
-MBIST on the final netlist of layout r12
-========================================
+MBIST on the final netlist of layouts r12 and r13
+=================================================
 
 The memory BIST runs March C- on all nine macros at once at the core clock. The
 testbench run ``+test=bist`` starts it in mid-traffic and checks the outcome of every
@@ -66,6 +66,32 @@ Elsewhere                                                      0      0
 The ``bist`` run drops ``rst_n`` at an arbitrary time in the middle of the run, so the
 registers that it resets change between clock edges, and their loads see that change
 inside a setup window.
+
+Layout r13
+----------
+
+Runs bist7 (slow) and bist8 (fast) repeat ``make bist-netlist-sdf`` on layout r13, in the
+working tree on the layout of the recording run full17. Both pass every BIST check, with
+runs of 5,140 cycles from ``bist_en`` and 5,142 from ``rst_n``:
+
+============================================================== ====== ======
+Where                                                          Slow   Fast
+============================================================== ====== ======
+Registers in reset at start-up, before ``rst_n`` rises         448    0
+``u_fe_cdc.u_sync_flag.stage1``, the ADC flag synchronizer     20     10
+``u_spi_bridge.u_sync_request.stage1``, ``u_mbist``            2      0
+synchronizer first stages
+``u_det_sync.host_trail[0]``, not classified                   1      1
+============================================================== ====== ======
+
+Every start-up check fires in the first 9.1 ns, while ``rst_n`` is held low for 150 ns.
+The reset tree of r13 reaches every register within 3 ns, so the registers take their
+reset value before the first clock edge, and the logic behind them settles inside that
+edge's setup window, which the reset makes harmless. The check on
+``u_det_sync.host_trail[0]`` (8 ps short at 824 us at slow, 21 ps at 140 us at fast) is
+not explained: sign-off gives its D pin +2.27 ns of setup slack at slow (tim34), the
+slow one lies near the time at which r12's runs saw the registers react to the
+mid-run fall of ``rst_n`` (771 to 823 us), and the fast one does not.
 
 Not checked
 -----------

@@ -3,16 +3,16 @@ plcrx,bench_lost_samples,0
 plcrx,bench_sample_cycles,72
 plcrx,bench_virus_end_ns,1.11914e+06
 plcrx,bench_virus_start_ns,1.05286e+06
-plcrx,cell_area_um2,666453
+plcrx,cell_area_um2,673578
 plcrx,core_area_um2,2.18229e+06
 plcrx,die_area_um2,4.88852e+06
-plcrx,excepted_endpoints,22508
+plcrx,excepted_endpoints,22500
 plcrx,exceptions,20
-plcrx,hold_slack_ns,0.161852
+plcrx,hold_slack_ns,0.161866
 plcrx,max_delays_ns,191.04
 plcrx,period_ns,8.68
-plcrx,power_mw,50.6129
-plcrx,setup_slack_ns,0.194696
+plcrx,power_mw,50.4355
+plcrx,setup_slack_ns,0.360829
 plcrx,synth_cells,34056
-plcrx,timed_endpoints,67880
-plcrx,wire_length_um,2.38362e+06
+plcrx,timed_endpoints,67876
+plcrx,wire_length_um,2.41996e+06

@@ -127,6 +127,26 @@ found 2.79 mV on VDD and 2.37 mV on VSS at 50.61 mW.
 ``make virus-ir-case`` shows the check failing on the 1.25 times results with one cell's
 VDD node set 30 mV down (``tests/cases/virus_ir_hot_cell.sed``).
 
+Layout r13
+----------
+
+Layout r13 of release 1.1 keeps the grid and the virus run. Its own checks in the
+recording run full17 repeated ``make virus-ir`` on its final netlist:
+
+.. code-block:: text
+
+   scale 1.00 VDD: 3.41 mV (0.284% of 1.2 V), within 19.2 mV, at clkbuf_7_20_0__009_ (1423.6, 907.7) of 120479 pins
+   scale 1.00 VSS: 2.67 mV (0.223% of 1.2 V), within 19.2 mV, at clkbuf_6_2_0__009_ (838.3, 1485.9) of 120470 pins
+   scale 1.25 VDD: 4.26 mV (0.355% of 1.2 V), within 24.0 mV, at clkbuf_7_20_0__009_ (1423.6, 907.7) of 120479 pins
+   scale 1.25 VSS: 3.34 mV (0.279% of 1.2 V), within 24.0 mV, at clkbuf_6_2_0__009_ (838.3, 1485.9) of 120470 pins
+   clkbuf_7_20_0__009_: VDD drop 4.26 mV, VSS rise 1.93 mV, 6.19 mV in all
+   Clock buffer supply drop: passed, worst 6.19 mV of 18.0 mV over 1246 tree cells
+
+The worst VDD point is again a clk tree buffer between the lane column and the east
+macros. The maps ``virus_vdd.png`` and ``virus_vss.png`` are those of r13 (full17).
+Sign-off's own analysis of r13 in full17 found 2.66 mV on VDD and 2.39 mV on VSS at
+50.44 mW.
+
 Not checked
 -----------
 

@@ -6,48 +6,58 @@ its own clock. The chip crosses each sample into a 115.2 MHz core, removes DC, b
 impulse noise, correlates the last 192 samples against an up-chirp and a down-chirp in six
 identical lanes, finds the preamble timing from masked subband energies and combines
 repeated data chirps into 8-bit soft values that the host reads over SPI. Memory BIST
-covers all nine SRAM macros. The chip is flat, about 42,000 standard cells after layout in a
+covers all nine SRAM macros. The chip is flat, about 41,500 standard cells after layout, 432 spare cells among them, in a
 50-pad ring on a 2,211 um square die.
 
 ![Layout of the chip](runs/plcrx_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d76406b, layout r12 (`runs/r11_clock_tree.rst`,
-`runs/r12_closure.rst`). Its figures come from run `full15`, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which rebuilt the layout from
-the RTL, ran the whole sign-off with the release bars and then every one of the project's
-own checks (`runs/full15.rst`). Run `full14` is plain `make signoff` from a clean checkout
-of the same commit. The chip is **not signed off**: full14 ends in SIGNOFF OPEN, not
-SIGNOFF PASS, with one open item, the routing-layer check's fault below, and the release
-bars, which allow no open item, end full15 in SIGNOFF FAIL on that item alone. Every own check passes.
+Release 1.1 is layout r13 (`runs/r13_reset.rst`). It keeps the design of release 1.0,
+rebuilds its reset network by script from buffers at the reset pads, in a channel that the
+floorplan now leaves between the south core edge and the macros, and places 432 spare
+cells for a later fix in metal only. Its figures come from the recording run `full17` on
+layout r13 in the working tree (sign-off and then every own check,
+`signoff run --record` and `make -k own-checks`). The chip is **not signed off**: sign-off
+ends in SIGNOFF OPEN with one open item, the routing-layer check's fault below, which the
+release bars turn into SIGNOFF FAIL, and the project's reset check fails on the router's
+noise figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.195 ns worst slack (func and bist) | full15 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack (shift and capture, fast), +0.167 ns in func and bist | full15 |
-| Scan shift and capture | 25 MHz | +7.29 ns setup, +0.162 ns hold | full15 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full15 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full15 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.23% (2.79 mV), VSS 0.20% (2.37 mV) at 50.6 mW | full15 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.08 mV worst over 1,364 tree cells | clock-buffer IR script in full15 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.69 mV, VSS 3.08 mV, clock buffers 6.70 mV | virus IR report in full15 |
-| Clock-path slew | 0.250 ns | 0.209 ns worst at slow, every mode | clock slew script in full15 |
-| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.331 ns over 5,152 registers and 27 macro clock pins, 1.918 to 2.248 ns | clock report script in full15 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.086 ns, 0.041 ns | clock report script in full15 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full15 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full15 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full15 |
-| Core utilization | 53% | 54.0% routed | floorplan check in full15 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full15 |
-| Signal layers | Metal1 to Metal5 | 682,791 wire segments, patches and vias of 42,323 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full15 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full15 |
-| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast | bench `+test=bist`, gatesim and the final-netlist run in full15; with delays, runs bist5 and bist6 on the same layout |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full15 |
-| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full15 |
-| DRC | no marker | none | full15 |
-| LVS | clean | clean (27 of 27) | full15 |
-| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full15 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.361 ns worst slack (func and bist) | full17 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full17 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full17 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full17 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full17 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full17 |
+| Reset arrival at slow, every mode | 8.68 ns | 2.83 ns in shift and capture (all 5,298 reset pins), 2.57 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full17 |
+| Noise on every reset net | 0.3 of the supply | **not met** by the router's figure: 0.69 to 0.77 from placement on; 0.217 by the project's estimate from the extracted layout | reset check in full17 |
+| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain | floorplan and scan checks in full17 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.66 mV), VSS 0.20% (2.39 mV) at 50.4 mW | full17 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.00 mV worst over 1,246 tree cells | clock-buffer IR script in full17 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.26 mV, VSS 3.34 mV, clock buffers 6.19 mV | virus IR report in full17 |
+| Clock-path slew | 0.250 ns | 0.213 ns worst at slow, every mode | clock slew script in full17 |
+| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.337 ns over 5,152 registers and 27 macro clock pins, 1.988 to 2.325 ns | clock report script in full17 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.038 ns, 0.035 ns | clock report script in full17 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full17 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full17 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full17 |
+| Core utilization | 53% | 54.3% routed | floorplan check in full17 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full17 |
+| Signal layers | Metal1 to Metal5 | 695,633 wire segments, patches and vias of 41,542 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full17 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full17 |
+| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast | bench `+test=bist`, gatesim and the final-netlist run in full17; with delays, runs bist7 and bist8 on the same layout |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full17 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full17 |
+| Test-mode reset on the final netlist | every register behind `rst_n` resets | 5,298 of 5,298 scan flops reset, 0 mismatches | scan shift simulation in full17 |
+| DRC | no marker | none | full17 |
+| LVS | clean | clean (27 of 27) | full17 |
+| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full17 |
+
+Release 1.0 is commit d76406b, layout r12, signed off to the same verdict in runs full14
+and full15 (`runs/full15.rst`). A clean checkout of d76406b rebuilds its layout with
+`make`, since every stage follows from the committed files.
 
 ## Status
 
@@ -55,20 +65,34 @@ Closed: setup and hold in all four modes (func, shift, bist and the project's ca
 at every corner, clocks, crossings, constraints, the 9 pF board load, power, IR drop,
 placement, grid, macros, antennas, DRC, LVS, equivalence, the RTL match, structure, the
 testbench on the RTL and on both netlists from random starts, coverage, mutants, goals and
-the record of the main figures. The own checks all pass: the floorplan and scan targets on
-the placed and routed layouts, the TopMetal2 spacing, the clock-path slew, the clock-buffer
-drop, the clock report with its skew and insertion limits, the scan shift simulation, the
-four-state check on the RTL and on the final netlist, the hand-off views read back, the
-pinout against the interface specification, the virus drop at 1.25 times its power, MBIST
-on the final netlist, and the proofs of the surviving mutants.
+the record of the main figures (full17 wrote r13's into `runs/signoff.csv`). The reset network meets its depth and delay targets: at
+most 9 cells from the `rst_n` pad to any reset pin, and 2.83 ns to the last of them in
+shift and capture at slow. Every own check but the reset check passes: the floorplan and
+scan targets on the placed and routed layouts (the spare cells among them), the TopMetal2
+spacing, the clock-path slew, the clock-buffer drop, the clock report with its skew and
+insertion limits, the scan shift simulation with the test-mode reset test, the four-state
+check on the RTL and on the final netlist, the hand-off views read back, the pinout
+against the interface specification, the virus drop at 1.25 times its power, MBIST on the
+final netlist, and the proofs of the surviving mutants. In full17 the hand-off read-back
+failed on the 432 spare cells' open outputs, which the timer counts as drivers without
+parasitics. The read-back now accepts exactly the pins that the netlist leaves open, and
+passed on full17's views after the change.
 
-Open, with its row in `signoff/pending`:
+Open:
 
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
-  fault of the check for a padded chip, tried again with sign-off 1.6d in full13, full14
-  and full15. In full13 its 34 items are exactly the 34 signal ports, whose pins lie on
-  the bond pads, and no routed signal wire lies above Metal5. The floorplan check's
+  fault of the check for a padded chip, with its row in `signoff/pending`, tried again with
+  sign-off 1.6d on r12 and r13. Its 34 items are exactly the 34 signal ports, whose pins
+  lie on the bond pads, and no routed signal wire lies above Metal5. The floorplan check's
   routing-layer test stands in and passes.
+- Reset noise, by the router's figure: `make check-reset` fails, because the router puts
+  0.69 to 0.77 of the supply on the `rst_n` pad's driven net at every stage from placement
+  on, and 0.73 on the `rst_n` port's own net at the routing stage, against the 0.3 limit.
+  The router prints only the worst net of a stage and nothing under about 0.62, and its
+  figure barely follows the driver or the spacing (`tools/README.rst`), so no reset tree
+  that spans the core meets it. The project's own estimate from the extracted coupling,
+  the drivers' strength and the neighbours' edges puts every reset net at 0.217 or less.
+  Sign-off has no noise check.
 
 Four mutants survive (three of 30 over all modules, one of 20 in control logic), and each
 is proved to change no pin. `make mutant-proofs` builds a miter of the RTL against a copy
@@ -84,23 +108,21 @@ maximum is zero, when no lock can take it. The preamble macro's BIST read enable
 port. `make mutant-proofs-case` shows each proof failing on a nearby mutant that changes
 the outputs. No bench run was found that kills any of them.
 
-Weaknesses that pass their checks: in shift and capture `rst_n` bypasses its
-synchronizers and reaches the reset pins through a chain of about 50 repair buffers
-(10.3 ns at slow), within the bound of one 40 ns test clock period that the constraints
-give it there. The router's noise estimate puts 0.99 of the supply on `rst_n`'s wire from
-its pad, which runs 300 um round the lowest lane macro; sign-off has no noise check. The
-clk skew of 0.331 ns uses most of its 0.35 ns target. With the layout's delays, the
-final-netlist BIST reports timing-check violations on registers held in reset and on
-synchronizer first stages (`runs/bist_netlist.rst`). The host-port arbitration logic is
-written three times, in `comb`, `det_sync` and `det_energy`. Sign-off's match of the RTL
-with the synthesized netlist is not a full proof: 411 of 18,036 compare points (the first
-are `u_det_energy.high_high[10]` to `[12]`) rest on random runs with no difference, and the
-layout netlist is proved equal to the synthesized one with `scan_en` low only.
+Weaknesses that pass their checks: the clk skew of 0.337 ns uses most of its 0.35 ns
+target. With the layout's delays, the final-netlist BIST reports timing-check violations
+on registers held in reset and on synchronizer first stages, and one on
+`u_det_sync.host_trail[0]` at each corner that is not explained (`runs/bist_netlist.rst`).
+The host-port arbitration logic is written three times, in `comb`, `det_sync` and
+`det_energy`. Sign-off's match of the RTL with the synthesized netlist is not a full
+proof: 411 of 18,036 compare points (the first are `u_det_energy.high_high[10]` to `[12]`)
+rest on random runs with no difference, and the layout netlist is proved equal to the
+synthesized one with `scan_en` low only. The noise of the board wires to `rst_n` and
+`spi_cs_n` is not judged.
 
 The RTL was frozen at commit 2c3eaa0 (`doc/plan.rst`, section RTL freeze). One change
 followed, with a failing test as its reason: a short drop of `bist_en` during the March
-now ends that run without `DONE` (commit c6b9e97). The scan-output gate (commit 436a850)
-and the pad buffers are added by the layout flow, not the RTL.
+now ends that run without `DONE` (commit c6b9e97). The scan-output gate, the pad buffers,
+the reset tree and the spare cells are added by the layout flow, not the RTL.
 
 ## Hand-off
 

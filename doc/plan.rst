@@ -302,25 +302,29 @@ Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The routed layout r12 of release 1.0 has these sizes and margins (sign-off run full15 and
-its own checks, and the flow's figures of the same layout for the cell count, at the slow
-corner unless given):
+The routed layout r13 of release 1.1 has these sizes and margins, beside r12 of release
+1.0 (sign-off runs full17 and full15 and their own checks, and the flow's figures of the
+same layouts for the cell count, at the slow corner unless given):
 
-====================================== =============================================
-Figure                                 Layout r12
-====================================== =============================================
-Die, core                              2,211 um square (4.89 mm2), core 2.18 mm2
-Standard cells, area                   41,835 cells, 666,453 um2 without fill
-Macros                                 9, 511,863 um2
-Core utilization                       54.0%
-Signal wire                            2.38 m on Metal1 to Metal5
-Clock tree                             10 levels below the clk pad, 1,354 buffers,
-                                       clk insertion 1.92 to 2.25 ns,
-                                       skew 0.331 ns over registers and macro pins
-Setup, hold                            +0.195 ns at slow, +0.162 ns at fast
-Power, virus window at typical         50.6 mW
-Static drop, VDD and VSS               2.79 mV and 2.37 mV
-====================================== =============================================
+====================================== ========================== ==========================
+Figure                                 Layout r12                 Layout r13
+====================================== ========================== ==========================
+Die, core                              2,211 um square (4.89      the same
+                                       mm2), core 2.18 mm2
+Standard cells, area                   41,835 cells,              41,485 cells, 432 spares
+                                       666,453 um2 without fill   among them, 673,578 um2
+Macros                                 9, 511,863 um2             the same
+Core utilization                       54.0%                      54.3%
+Signal wire                            2.38 m on Metal1 to        2.42 m on Metal1 to
+                                       Metal5                     Metal5
+Clock tree, clk                        1,354 buffers, insertion   1,234 buffers, insertion
+                                       1.92 to 2.25 ns, skew      1.99 to 2.33 ns, skew
+                                       0.331 ns                   0.337 ns
+Reset to the last reset pin, shift     58 cells, 10.26 ns         9 cells, 2.83 ns
+Setup, hold                            +0.195 ns, +0.162 ns       +0.361 ns, +0.162 ns
+Power, virus window at typical         50.6 mW                    50.4 mW
+Static drop, VDD and VSS               2.79 mV and 2.37 mV        2.66 mV and 2.39 mV
+====================================== ========================== ==========================
 
 The clock tree is built by the tree builder from a 16x root buffer beside the clk pad,
 with its own spacing of buffers, and balances the registers, the macro clock pins, the
@@ -352,11 +356,11 @@ Cell                    Kind                   A group
 
 Fifty groups stand on a grid of 150 um over the core, where a point lies at least 20 um
 from every macro and blockage, and four more at the middle of the cells of the detector,
-the combiner, the front end and the SPI logic. In layout r13, 21 groups stand in the three
-lane channels (11, 5 and 5 from the lowest), and the script stops if a channel has none.
-Every input is tied low through the group's tie cells (the flop's clock and reset too),
-the outputs are open, and the cells are named ``spare_<group>_<kind>``. They are kept from
-repair and lie on no scan chain.
+the combiner, the front end and the SPI logic. In layout r13, 24 of the grid's groups
+start in the three lane channels (12, 6 and 6 from the lowest), and the script stops if a
+channel has none. Every input is tied low through the group's tie cells (the flop's clock
+and reset too), the outputs are open, and the cells are named ``spare_<group>_<kind>``.
+They are kept from repair and lie on no scan chain.
 
 Power grid and IR budget
 ------------------------

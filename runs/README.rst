@@ -134,6 +134,8 @@ tim34  r13      +0.361   +0.162    -        timing only, lane gaps count as macr
 full17 r13      +0.361   +0.162    0.22%    recording run: OPEN, only the routing-layer tool row; own
                                             checks: reset check fails on the router's noise figure,
                                             hand-off read-back failed on the spares' open outputs
+full18 r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; own checks pass
+                                            but the reset check's router figure; ``full18.rst``
 ====== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -165,7 +167,9 @@ reset tree r13 changed afterwards; it showed that the spare cells and the tree p
 sign-off check. Run full17 is the recording run of layout r13, built in the working tree.
 Its own checks ran with the flow's folder named differently from the layout's build, so
 ``make`` rebuilt the layout before them; the rebuilt DEF and netlist, exported as
-sign-off exports them, are byte for byte those that full17 signed off.
+sign-off exports them, are byte for byte those that full17 signed off. Run full18 is
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 2ce49ba, the
+commit of release 1.1, and rebuilt the layout byte for byte as full17's.
 
 Records
 -------
@@ -191,6 +195,7 @@ Records
   tree and the spare cells of r13.
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
+- ``full18.rst``: the release run of release 1.1, on layout r13.
 - ``virus_ir.rst``: the power virus and the static drop at 1.25 times its power, with the
   maps ``virus_vdd.png`` and ``virus_vss.png``.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.

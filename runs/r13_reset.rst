@@ -143,10 +143,10 @@ Spare cells
 ``flow/spare_cells.tcl`` (``POST_RESIZE_TCL``) places 54 groups of eight spares, 432
 cells, with 162 tie-low cells: 50 groups on a 150 um grid, 20 um clear of macros and
 blockages, and one group at the middle of each of the detector, the combiner, the front
-end and the SPI logic. 21 groups stand in the three lane channels (11, 5 and 5). Every
-input is tied low through the group's tie cells, outputs are open, and every cell is
-kept from repair and named ``spare_*``. The checks take them as follows, with no entry in
-the sign-off configuration:
+end and the SPI logic. 24 of the grid's groups start in the three lane channels (12, 6 and
+6 from the lowest). Every input is tied low through the group's tie cells, outputs are
+open, and every cell is kept from repair and named ``spare_*``. The checks take them as
+follows, with no entry in the sign-off configuration:
 
 ================ ============================================================
 Check            How it takes the spares
@@ -198,7 +198,11 @@ routing-layer tool row open, and writes r13's figures into ``signoff.csv``:
    figures: setup_slack_ns=0.36083 hold_slack_ns=0.16187 placed_cells=41485 utilisation_pct=54.3
    SIGNOFF OPEN plcrx (not signed off): 28 passed; open: routing
 
-Of its own checks, two failed. The reset check fails on the router's figure, as above.
+The release run full18, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 2ce49ba, rebuilt the same layout byte for byte and ends in SIGNOFF FAIL on that
+row alone (``full18.rst``); its own checks all pass but the reset check.
+
+Of full17's own checks, two failed. The reset check fails on the router's figure, as above.
 The hand-off read-back failed on the 432 spare outputs, which the timer lists as drivers
 without parasitics; it now accepts exactly the pins that the netlist leaves open, passed
 on full17's views after the change, and still fails on a copy of the netlist with one

@@ -13,47 +13,49 @@ covers all nine SRAM macros. The chip is flat, about 41,500 standard cells after
 
 ## Release 1.1
 
-Release 1.1 is layout r13 (`runs/r13_reset.rst`). It keeps the design of release 1.0,
-rebuilds its reset network by script from buffers at the reset pads, in a channel that the
-floorplan now leaves between the south core edge and the macros, and places 432 spare
-cells for a later fix in metal only. Its figures come from the recording run `full17` on
-layout r13 in the working tree (sign-off and then every own check,
-`signoff run --record` and `make -k own-checks`). The chip is **not signed off**: sign-off
-ends in SIGNOFF OPEN with one open item, the routing-layer check's fault below, which the
-release bars turn into SIGNOFF FAIL, and the project's reset check fails on the router's
-noise figure.
+Release 1.1 is commit 2ce49ba, layout r13 (`runs/r13_reset.rst`). It keeps the design of
+release 1.0, rebuilds its reset network by script from buffers at the reset pads, in a
+channel that the floorplan now leaves between the south core edge and the macros, and
+places 432 spare cells for a later fix in metal only. Its figures come from run `full18`,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which rebuilt
+the layout from the RTL, byte for byte that of the recording run full17, ran the whole
+sign-off with the release bars and then every one of the project's own checks
+(`runs/full18.rst`). The chip is **not signed off**: sign-off ends in SIGNOFF FAIL under
+the release bars on one open item, the routing-layer check's fault below (SIGNOFF OPEN
+without the bars, in full17), and the project's reset check fails on the router's noise
+figure, so `make signoff` ends in an error.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.361 ns worst slack (func and bist) | full17 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full17 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full17 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full17 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full17 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full17 |
-| Reset arrival at slow, every mode | 8.68 ns | 2.83 ns in shift and capture (all 5,298 reset pins), 2.57 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full17 |
-| Noise on every reset net | 0.3 of the supply | **not met** by the router's figure: 0.69 to 0.77 from placement on; 0.217 by the project's estimate from the extracted layout | reset check in full17 |
-| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain | floorplan and scan checks in full17 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.66 mV), VSS 0.20% (2.39 mV) at 50.4 mW | full17 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.00 mV worst over 1,246 tree cells | clock-buffer IR script in full17 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.26 mV, VSS 3.34 mV, clock buffers 6.19 mV | virus IR report in full17 |
-| Clock-path slew | 0.250 ns | 0.213 ns worst at slow, every mode | clock slew script in full17 |
-| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.337 ns over 5,152 registers and 27 macro clock pins, 1.988 to 2.325 ns | clock report script in full17 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.038 ns, 0.035 ns | clock report script in full17 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full17 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full17 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full17 |
-| Core utilization | 53% | 54.3% routed | floorplan check in full17 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full17 |
-| Signal layers | Metal1 to Metal5 | 695,633 wire segments, patches and vias of 41,542 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full17 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full17 |
-| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast | bench `+test=bist`, gatesim and the final-netlist run in full17; with delays, runs bist7 and bist8 on the same layout |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full17 |
-| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full17 |
-| Test-mode reset on the final netlist | every register behind `rst_n` resets | 5,298 of 5,298 scan flops reset, 0 mismatches | scan shift simulation in full17 |
-| DRC | no marker | none | full17 |
-| LVS | clean | clean (27 of 27) | full17 |
-| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full17 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.361 ns worst slack (func and bist) | full18 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full18 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full18 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full18 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full18 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full18 |
+| Reset arrival at slow, every mode | 8.68 ns | 2.83 ns in shift and capture (all 5,298 reset pins), 2.57 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full18 |
+| Noise on every reset net | 0.3 of the supply | **not met** by the router's figure: 0.69 to 0.77 from placement on; 0.217 by the project's estimate from the extracted layout | reset check in full18 |
+| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain | floorplan and scan checks in full18 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.66 mV), VSS 0.20% (2.39 mV) at 50.4 mW | full18 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.00 mV worst over 1,246 tree cells | clock-buffer IR script in full18 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.26 mV, VSS 3.34 mV, clock buffers 6.19 mV | virus IR report in full18 |
+| Clock-path slew | 0.250 ns | 0.213 ns worst at slow, every mode | clock slew script in full18 |
+| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.337 ns over 5,152 registers and 27 macro clock pins, 1.988 to 2.325 ns | clock report script in full18 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.038 ns, 0.035 ns | clock report script in full18 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full18 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full18 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full18 |
+| Core utilization | 53% | 54.3% routed | floorplan check in full18 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full18 |
+| Signal layers | Metal1 to Metal5 | 695,633 wire segments, patches and vias of 41,542 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full18 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full18 |
+| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast | bench `+test=bist`, gatesim and the final-netlist run in full18; with delays, runs bist7 and bist8 on the same layout |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full18 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full18 |
+| Test-mode reset on the final netlist | every register behind `rst_n` resets | 5,298 of 5,298 scan flops reset, 0 mismatches | scan shift simulation in full18 |
+| DRC | no marker | none | full18 |
+| LVS | clean | clean (27 of 27) | full18 |
+| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full18 |
 
 Release 1.0 is commit d76406b, layout r12, signed off to the same verdict in runs full14
 and full15 (`runs/full15.rst`). A clean checkout of d76406b rebuilds its layout with

@@ -608,7 +608,7 @@ Reset network
 
 ``rst_n`` is buffered right at its pad by a 16x buffer and reaches every register's reset
 pin through at most nine cells, the synchronizers included, in every mode. In shift and
-capture it arrives at all 5,298 reset pins within 2.93 ns at the slow corner, so the
+capture it arrives at all 5,298 reset pins within 2.83 ns at the slow corner, so the
 tester's 40 ns period leaves room for a slow board edge. ``spi_cs_n``, which holds the SPI
 target in reset while it is high, has its own 16x buffer at its pad. ``make check-reset``
 reports the depth, the arrival in each mode and two noise figures for every net that

@@ -259,14 +259,14 @@ reset on by query, from the ``rst_n`` and ``spi_cs_n`` pads:
 - the two reset synchronizers, the SPI target's reset mux and its select gate as placed,
   with a 16x root buffer beside each reset mux;
 - below each root, buffers of at most eight loads (4x at the leaves, 8x above them, 16x
-  higher up), grouped within the areas that the macros leave free, so that no branch
-  runs round a macro;
+  higher up), grouped within the areas that the macros and the blocked gaps between
+  back-to-back lanes leave free, so that no branch runs round a macro;
 - the ADC domain's synchronizer at the top of the clk domain's tree, so that it and its
   own tree add only their root's depth.
 
 At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift and
 capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
-within 2.93 ns at the slow corner (run tim33), against the 8.68 ns of an asynchronous
+within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynchronous
 input. The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
 behind buffers of their own. A delay gate follows the SPI select gate, because the strong

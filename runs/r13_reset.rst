@@ -152,6 +152,7 @@ follows, with no entry in the sign-off configuration:
 Check            How it takes the spares
 ================ ============================================================
 equiv, rtl       unread registers and gates with constant inputs; both pass
+make equiv       runs on the global placement, before the spares exist
 lvs              cells of the layout like any other, open outputs; passes
 structure        passes, no entry
 power            included; their inputs never switch

@@ -1937,6 +1937,7 @@ module plcrx_tb;
 
     // Hold the request through rst_n. The clk domain leaves reset on the second clk edge after
     // rst_n rises, so the run ends exactly two cycles later than one from bist_en.
+    $display("  rst_n falls at %0.3f us, with bist_en held high through it", $realtime / 1000.0);
     rst_n = 0;
     bist_en = 1;
     #100;

@@ -87,11 +87,17 @@ synchronizer first stages
 Every start-up check fires in the first 9.1 ns, while ``rst_n`` is held low for 150 ns.
 The reset tree of r13 reaches every register within 3 ns, so the registers take their
 reset value before the first clock edge, and the logic behind them settles inside that
-edge's setup window, which the reset makes harmless. The check on
-``u_det_sync.host_trail[0]`` (8 ps short at 824 us at slow, 21 ps at 140 us at fast) is
-not explained: sign-off gives its D pin +2.27 ns of setup slack at slow (tim34), the
-slow one lies near the time at which r12's runs saw the registers react to the
-mid-run fall of ``rst_n`` (771 to 823 us), and the fast one does not.
+edge's setup window, which the reset makes harmless.
+
+The check on ``u_det_sync.host_trail[0]`` (8 ps short at 824.49 us at slow, 21 ps at
+140.30 us at fast) is not explained. Sign-off gives its D pin +2.27 ns of setup slack at
+slow (tim34), and it does not coincide with the mid-run fall of ``rst_n``: the testbench
+now prints that time (commit af15dcd), and runs bist9 (slow) and bist10 (fast) on
+the same layout put it at 770.98 us at both corners, with the same checks as bist7 and
+bist8. The same print shows that r12's eleven fast-corner checks above, at 822.5 us, did
+not come from that fall either, while its three slow-corner ones, at 770.99 us, did. The
+fast row of r12's table is therefore not classified either. Both are report-only checks
+of a run whose every BIST outcome passes.
 
 Not checked
 -----------

@@ -113,7 +113,8 @@ the outputs. No bench run was found that kills any of them.
 Weaknesses that pass their checks: the clk skew of 0.337 ns uses most of its 0.35 ns
 target. With the layout's delays, the final-netlist BIST reports timing-check violations
 on registers held in reset and on synchronizer first stages, and one on
-`u_det_sync.host_trail[0]` at each corner that is not explained (`runs/bist_netlist.rst`).
+`u_det_sync.host_trail[0]` at each corner that is not explained, nor are r12's eleven at
+the fast corner (`runs/bist_netlist.rst`).
 The host-port arbitration logic is written three times, in `comb`, `det_sync` and
 `det_energy`. Sign-off's match of the RTL with the synthesized netlist is not a full
 proof: 411 of 18,036 compare points (the first are `u_det_energy.high_high[10]` to `[12]`)

@@ -94,8 +94,9 @@ The check on ``u_det_sync.host_trail[0]`` (8 ps short at 824.49 us at slow, 21 p
 slow (tim34), and it does not coincide with the mid-run fall of ``rst_n``: the testbench
 now prints that time (commit af15dcd), and runs bist9 (slow) and bist10 (fast) on
 the same layout put it at 770.98 us at both corners, with the same checks as bist7 and
-bist8. The same print shows that r12's eleven fast-corner checks above, at 822.5 us, did
-not come from that fall either, while its three slow-corner ones, at 770.99 us, did. The
+bist8. The testbench runs cycle for cycle alike on both layouts up to that point, so r12's
+eleven fast-corner checks above, at 822.5 us, did not come from that fall either, while
+its three slow-corner ones, at 770.99 us, did. The
 fast row of r12's table is therefore not classified either. Both are report-only checks
 of a run whose every BIST outcome passes.
 

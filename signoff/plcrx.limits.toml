@@ -25,7 +25,7 @@ uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 

@@ -68,13 +68,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The tester's capture pulse comes at the shift rate, as the locked limits have no period for it
-[[timing.clock]]
-name = "clk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.3]
-
 # Pins of the core clock: a quarter of its period, so 2.17 ns at speed and 10 ns in shift and
 # capture. Status, AFE enable and scan outputs are levels without a clock in func and bist,
 # where the constraints bound them to two core periods instead.

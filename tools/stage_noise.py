@@ -27,6 +27,16 @@ def later_stages(folder, stages):
     return found
 
 
+def read_warning(path, number, line):
+    """Figure, net and count of a warning line, None for another line, an error for one unread."""
+    if "RSZ-9971" not in line and "of the supply" not in line:
+        return None
+    match = WARNING.search(line)
+    if not match:
+        raise ValueError(f"{path} line {number}: cannot read '{line.strip()[:100]}'")
+    return float(match[3]), match[2], int(match[1])
+
+
 def read_stage(path):
     """Worst figure, net and count of the RSZ-9971 warnings of one stage log."""
     worst = None
@@ -34,14 +44,9 @@ def read_stage(path):
     for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
         if line.startswith(STAGE_END):
             ended = True
-        if "RSZ-9971" not in line and "of the supply" not in line:
-            continue
-        match = WARNING.search(line)
-        if not match:
-            raise ValueError(f"{path} line {number}: cannot read '{line.strip()[:100]}'")
-        figure = float(match[3])
-        if worst is None or figure > worst[0]:
-            worst = (figure, match[2], int(match[1]))
+        warning = read_warning(path, number, line)
+        if warning and (worst is None or warning[0] > worst[0]):
+            worst = warning
     if not ended:
         raise ValueError(f"{path} has no '{STAGE_END}' line, so the stage did not finish")
     return worst

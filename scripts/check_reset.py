@@ -11,6 +11,8 @@ SPEF_UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
 RESISTANCE_UNITS = {"OHM": 1.0, "KOHM": 1e3}
 TIME_UNITS = {"1ps": 1e-3, "10ps": 1e-2, "100ps": 0.1, "1ns": 1.0}
 CAPACITANCE_UNITS = {"ff": 1e-3, "pf": 1.0}
+DATA_FIELDS = {"mode": 2, "corner": 2, "liberty": 2, "depth": 2, "deepest": 3, "reset_pins": 4, "arrival": 4,
+               "net": 6, "load": 6, "slew": 6, "held": 3}
 
 
 class Group:
@@ -44,13 +46,15 @@ def plain(name):
 
 
 def read_data(path):
-    """The reset trace, arrival and driver transitions written by check_reset.tcl."""
+    """The reset trace, arrival, driver transitions and constant nets written by check_reset.tcl."""
     if not path.exists():
         fail(f"{path} is missing")
-    data = {"liberty": [], "nets": {}, "slews": {}}
+    data = {"liberty": [], "nets": {}, "edges": {}, "held": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         key = fields[0]
+        if len(fields) != DATA_FIELDS.get(key, -1):
+            fail(f"{path} line {number}: cannot read '{line[:80]}'")
         if key in ("mode", "corner"):
             data[key] = fields[1]
         elif key == "liberty":
@@ -70,13 +74,15 @@ def read_data(path):
         elif key == "load":
             data["nets"][plain(fields[1])]["loads"].append((fields[2], fields[3], fields[4], float(fields[5])))
         elif key == "slew":
-            data["slews"][plain(fields[1])] = float(fields[2])
-        else:
-            fail(f"{path} line {number}: cannot read '{line[:80]}'")
+            if fields[3] not in ("0", "1", "X", "U", "R", "F"):
+                fail(f"{path} line {number}: unknown logic value {fields[3]}")
+            data["edges"][plain(fields[1])] = (float(fields[2]), fields[3], plain(fields[4]), fields[5])
+        elif key == "held":
+            data["held"][plain(fields[1])] = fields[2].split()
     for key in ("mode", "corner", "depth", "deepest", "reset_pins", "arrival"):
         if key not in data:
             fail(f"{path} has no {key} line")
-    if not data["nets"] or not data["slews"] or not data["liberty"]:
+    if not data["nets"] or not data["edges"] or not data["liberty"]:
         fail(f"{path} lists no reset net, transition or Liberty file")
     return data
 
@@ -142,6 +148,14 @@ class Library:
         self.capacitance = float(load_unit[0]) * CAPACITANCE_UNITS[load_unit[1].lower()]
         self.templates = {template.arguments[0]: template for template in group.children("lu_table_template")}
         self.cells = {cell.arguments[0]: cell for cell in group.children("cell")}
+
+    def is_tie(self, cell_name):
+        """Whether every output of a cell is a constant 0 or 1."""
+        cell = self.cells.get(cell_name)
+        if cell is None:
+            return False
+        outputs = [pin for pin in cell.children("pin") if pin.value("direction") == "output"]
+        return bool(outputs) and all(pin.value("function", "").strip() in ("0", "1") for pin in outputs)
 
     def table(self, table):
         """Input slews, loads and delays of a delay table, in ns and pF."""
@@ -291,13 +305,62 @@ def read_spef(path, victims):
     return parasitics
 
 
-def estimate_noise(data, parasitics, libraries):
-    """Share of the supply that coupled neighbours can put on each reset net."""
+def cells_of(libraries):
+    """The library of every cell, first file first."""
     cell_library = {}
     for library in libraries:
         for name in library.cells:
             cell_library.setdefault(name, library)
-    estimates = {}
+    return cell_library
+
+
+def net_edges(runs, name):
+    """Fastest edge of a net over the modes, the mode that gives it, the fastest slew that the
+    timer puts on it where it is constant, and why a mode cannot tell."""
+    fastest, fastest_mode, quiet, doubts = None, None, None, []
+    for run in runs:
+        if name not in run["edges"]:
+            doubts.append(f"no driver in {run['mode']}")
+            continue
+        slew, value = run["edges"][name][:2]
+        if value in ("0", "1"):
+            if slew > 0.0 and (quiet is None or slew < quiet):
+                quiet = slew
+        elif slew <= 0.0:
+            doubts.append(f"value {value} without a slew in {run['mode']}")
+        elif fastest is None or slew < fastest:
+            fastest, fastest_mode = slew, run["mode"]
+    return fastest, fastest_mode, quiet, doubts
+
+
+def constant_kind(runs, name, cell_library):
+    """Kind of a net that the timer holds at 0 or 1 in every mode, with its driver or ports, or None."""
+    driver, cell = runs[0]["edges"][name][2:]
+    library = cell_library.get(cell)
+    if driver.startswith("spare_"):
+        return "spare", f"({driver})"
+    if library is not None and library.is_tie(cell):
+        return "tie", f"({cell} {driver})"
+    ports = []
+    for run in runs:
+        if name not in run["held"]:
+            return None
+        ports += [port for port in run["held"][name] if port not in ports]
+    return "case", " and ".join(ports)
+
+
+def coupled_share(coupling, total, resistance, transition):
+    """Share of the supply that a coupled edge leaves on a net that its driver holds."""
+    tau = resistance * total * 1e-3
+    slowing = (tau / transition) * (1.0 - math.exp(-transition / tau)) if tau > 0.0 else 1.0
+    return coupling / total * slowing
+
+
+def estimate_noise(data, runs, parasitics, libraries):
+    """Share of the supply that coupled neighbours can put on each reset net, and the
+    neighbours that have no edge in any mode."""
+    cell_library = cells_of(libraries)
+    estimates, neighbours = {}, {}
     for name, net in data["nets"].items():
         wires = parasitics[name]
         coupling = sum(wires["coupled"].values())
@@ -307,17 +370,34 @@ def estimate_noise(data, parasitics, libraries):
         if library is None:
             fail(f"no Liberty file holds {net['cell']}, the driver of {name}")
         resistance = holding_resistance(library, net["cell"], net["output"], net["slew"], total) + wires["resistance"]
-        switching = [data["slews"][other] for other, value in wires["coupled"].items()
-                     if value > 0.0 and data["slews"].get(other, 0.0) > 0.0]
-        estimate = {"coupling": coupling, "ground": ground, "resistance": resistance,
-                    "transition": min(switching) if switching else None, "share": 0.0}
+
+        # Fastest edge of each coupled net over every mode
+        switching, held = [], []
+        for other, value in wires["coupled"].items():
+            if value <= 0.0:
+                continue
+            if other not in neighbours:
+                fastest, mode, quiet, doubts = net_edges(runs, other)
+                kind = constant_kind(runs, other, cell_library) if fastest is None and not doubts else None
+                neighbours[other] = {"fastest": fastest, "mode": mode, "quiet": quiet, "doubts": doubts,
+                                     "kind": kind, "victim": name, "coupling": value}
+            neighbour = neighbours[other]
+            if value > neighbour["coupling"]:
+                neighbour["victim"], neighbour["coupling"] = name, value
+            if neighbour["fastest"] is not None:
+                switching.append((neighbour["fastest"], neighbour["mode"]))
+            elif neighbour["kind"] and neighbour["kind"][0] == "case" and neighbour["quiet"]:
+                held.append((neighbour["quiet"], None))
+
+        estimate = {"coupling": coupling, "ground": ground, "resistance": resistance, "transition": None,
+                    "mode": None, "share": 0.0, "share_with_case": 0.0}
         if coupling > 0.0 and switching:
-            tau = resistance * total * 1e-3
-            transition = estimate["transition"]
-            slowing = (tau / transition) * (1.0 - math.exp(-transition / tau)) if tau > 0.0 else 1.0
-            estimate["share"] = coupling / total * slowing
+            estimate["transition"], estimate["mode"] = min(switching)
+            estimate["share"] = coupled_share(coupling, total, resistance, estimate["transition"])
+        if coupling > 0.0 and switching + held:
+            estimate["share_with_case"] = coupled_share(coupling, total, resistance, min(switching + held)[0])
         estimates[name] = estimate
-    return estimates
+    return estimates, neighbours
 
 
 def read_stage_figures(path):
@@ -363,14 +443,15 @@ def main():
 
     try:
         slow = arguments.corners[0]
-        runs = {mode: read_data(arguments.data / f"{mode}.{slow}.tsv") for mode in arguments.modes}
-        first = runs[arguments.modes[0]]
+        runs = {corner: [read_data(arguments.data / f"{mode}.{corner}.tsv") for mode in arguments.modes]
+                for corner in arguments.corners}
+        first = runs[slow][0]
         say(f"Reset network of {arguments.layout}")
 
         # Depth
-        depths = {run["depth"] for run in runs.values()}
+        depths = {run["depth"] for corner_runs in runs.values() for run in corner_runs}
         if len(depths) != 1:
-            fail(f"the modes trace different depths {sorted(depths)}")
+            fail(f"the modes and corners trace different depths {sorted(depths)}")
         depth = first["depth"]
         cells, endpoint = first["deepest"]
         verdict = "PASS" if depth <= arguments.depth_limit else "FAIL"
@@ -391,7 +472,8 @@ def main():
         say()
         say(f"Arrival from the port at {slow}, limit {arguments.delay_limit:.2f} ns")
         say(f"  {'mode':<8} {'latest':>8}  {'pins':>5}  worst pin")
-        for mode, run in runs.items():
+        for run in runs[slow]:
+            mode = run["mode"]
             pin, arrival, count = run["arrival"]
             if arrival is None:
                 say(f"  {mode:<8} {'-':>8}  {0:>5}  no reset pin is timed")
@@ -404,37 +486,25 @@ def main():
         say("  The timer does not follow the clear-to-output arcs of the synchronizers, so modes in which they")
         say("  are not bypassed reach only the reset pins ahead of them.")
 
-        # Figures of the layout tool
+        # Own estimate at each corner, with the edges of every mode
         say()
-        say(f"Noise, layout tool's figure per stage, limit {arguments.noise_limit}")
-        floor, stages, errors = read_stage_figures(arguments.stages)
-        for stage, figure, net, count in stages:
-            if figure is None:
-                say(f"  {stage:<20} none printed")
-                continue
-            state = "" if figure <= arguments.noise_limit else "  over"
-            say(f"  {stage:<20} {figure:.2f} on {net}, {count} net{'' if count == 1 else 's'} flagged{state}")
-            if state:
-                misses.append(f"{stage} layout figure {figure:.2f} on {net}")
-        for error in errors:
-            say(f"  {error}")
-            misses.append(error)
-        say(f"  The layout tool printed no figure under {floor:.2f} when a reset net's driver, load and length were")
-        say("  varied, so a stage without a figure does not show that its reset nets stay under the limit. The")
-        say("  estimate below covers them.")
-
-        # Own estimate at each corner
-        say()
-        say(f"Noise, own estimate on every reset net after the pad, limit {arguments.noise_limit}")
-        results = {}
+        say(f"Noise, own estimate on every reset net after the pad, limit {arguments.noise_limit} of the supply")
+        results, neighbours, unnamed = {}, {}, {}
         for corner in arguments.corners:
-            data = runs[arguments.modes[0]] if corner == slow else read_data(
-                arguments.data / f"{arguments.modes[0]}.{corner}.tsv")
+            data = runs[corner][0]
             print(f"  reading {arguments.spef / (corner + '.spef')}", flush=True)
             parasitics = read_spef(arguments.spef / f"{corner}.spef", set(data["nets"]))
             libraries = [Library(path) for path in data["liberty"]]
-            results[corner] = estimate_noise(data, parasitics, libraries)
-        say(f"  {'corner':<16} {'all Cc':>7} {'worst':>6}  {'Cc pF':>7} {'Cg pF':>7} {'R ohm':>7} {'tr ns':>6}  net")
+            results[corner], coupled = estimate_noise(data, runs[corner], parasitics, libraries)
+            for name, neighbour in coupled.items():
+                if neighbour["doubts"] or neighbour["fastest"] is None and neighbour["kind"] is None:
+                    cause = "; ".join(neighbour["doubts"]) or "no tie cell, spare cell or case value holds it"
+                    unnamed.setdefault(name, f"{cause} at {corner}")
+                known = neighbours.setdefault(name, dict(neighbour))
+                if neighbour["coupling"] > known["coupling"]:
+                    known["victim"], known["coupling"] = neighbour["victim"], neighbour["coupling"]
+        say(f"  {'corner':<16} {'all Cc':>7} {'worst':>6}  {'Cc pF':>7} {'Cg pF':>7} {'R ohm':>7} {'tr ns':>6} "
+            f"{'edge in':<8} net")
         coupling = {corner: sum(item["coupling"] for item in estimates.values()) for corner, estimates in results.items()}
         for corner, estimates in results.items():
             ranked = sorted(estimates.items(), key=lambda item: -item[1]["share"])
@@ -443,14 +513,82 @@ def main():
                 transition = f"{estimate['transition']:6.3f}" if estimate["transition"] else f"{'-':>6}"
                 header = f"{corner:<16} {coupling[corner]:7.3f}" if position == 0 else f"{'':<16} {'':>7}"
                 say(f"  {header} {estimate['share']:6.3f}  {estimate['coupling']:7.4f} {estimate['ground']:7.4f} "
-                    f"{estimate['resistance']:7.0f} {transition}  {name}")
+                    f"{estimate['resistance']:7.0f} {transition} {estimate['mode'] or '-':<8} {name}")
             if over:
                 misses.append(f"{corner} own estimate {ranked[0][1]['share']:.2f} on {ranked[0][0]} "
                               f"({len(over)} net{'' if len(over) == 1 else 's'} over)")
         worst_corner = max(coupling, key=coupling.get)
+        outside = sum(1 for item in neighbours.values() if item["mode"] and item["mode"] != arguments.modes[0])
+        constant = {name: item for name, item in neighbours.items() if item["fastest"] is None}
         say(f"  Most coupling at {worst_corner}. Cc is the coupling to other nets, Cg the ground and load pin")
-        say("  capacitance, R the driver's holding resistance plus the wire's, tr the fastest edge among the")
-        say("  drivers of the coupled nets, and every neighbour is taken to switch at once.")
+        say("  capacitance, R the driver's holding resistance plus the wire's, and tr the fastest edge that a")
+        say(f"  coupled net has in any of the modes {', '.join(arguments.modes)} at that corner. Every coupled net")
+        say("  is taken to switch at once with that edge, and Cc includes the nets that never switch.")
+        say(f"  {len(neighbours)} nets couple to the reset nets. {outside} of them "
+            f"{'has its' if outside == 1 else 'have their'} fastest edge outside {arguments.modes[0]}, "
+            f"and {len(constant)} have no")
+        say("  edge in any mode. A net has an edge in a mode when the timer's logic simulation leaves its driver")
+        say("  without a constant value. Where the simulation holds the driver at 0 or 1, from a case value or a")
+        say("  tie cell, the net has no edge in that mode, whatever slew the timer puts on it. A net that switches")
+        say("  without a slew, or has no driver in a mode, fails the check.")
+        worst = max(((corner, name, estimate) for corner, estimates in results.items()
+                     for name, estimate in estimates.items()), key=lambda item: item[2]["share_with_case"])
+        say("  The tester changes scan_en between shift and capture, and test_mode on entering test, but no mode")
+        say("  times those edges. Taken to switch at the slew that the timer still gives them, the nets held by")
+        say(f"  case analysis give a worst estimate of {worst[2]['share_with_case']:.3f} on {worst[1]} at {worst[0]}, "
+            "which does")
+        say("  not bind.")
+        say("  Not computed: when the neighbours switch against the release of the reset, and how short a glitch")
+        say("  a reset pin ignores. The port's net outside the pad is driven from the board and is not estimated.")
+
+        # Neighbours without an edge
+        say()
+        say("Coupled nets without an edge in any mode")
+        groups = {}
+        for name, item in sorted(neighbours.items()):
+            if item["fastest"] is None and item["kind"]:
+                kind, cause = item["kind"]
+                key = (kind, cause if kind == "case" else "")
+                groups.setdefault(key, []).append((name, item, cause))
+        if not groups and not unnamed:
+            say("  none")
+        titles = {"case": "held by case analysis on {} in every mode", "spare": "driven by a spare cell",
+                  "tie": "driven by a tie cell outside the spare groups"}
+        for (kind, ports), members in sorted(groups.items()):
+            largest = max(item["coupling"] for name, item, cause in members)
+            say(f"  {len(members)} {kind} net{'' if len(members) == 1 else 's'}, {titles[kind].format(ports)}, "
+                f"up to {largest:.4f} pF on one reset net:")
+            names = [name if kind == "case" else f"{name} {cause}" for name, item, cause in members]
+            row = "   "
+            for entry in names:
+                if len(row) + len(entry) > 104:
+                    say(row)
+                    row = "   "
+                row += " " + entry
+            say(row)
+        for name, cause in sorted(unnamed.items()):
+            item = neighbours[name]
+            say(f"  {name}, {item['coupling']:.4f} pF on {item['victim']}, of no named kind: {cause}")
+        say("  A case net is found from its port along the arcs whose outputs the simulation holds constant.")
+        if unnamed:
+            misses.append(f"{len(unnamed)} coupled net{'' if len(unnamed) == 1 else 's'} of no named kind without "
+                          f"an edge, such as {min(unnamed)}")
+
+        # Figures of the layout tool, for information
+        say()
+        say("Noise, the layout tool's figure per stage, for information")
+        floor, stages, errors = read_stage_figures(arguments.stages)
+        for stage, figure, net, count in stages:
+            if figure is None:
+                say(f"  {stage:<20} none printed")
+                continue
+            say(f"  {stage:<20} {figure:.2f} on {net}, {count} net{'' if count == 1 else 's'} flagged")
+        for error in errors:
+            say(f"  {error}")
+            misses.append(error)
+        say("  This figure does not bind the check. It barely moved when a reset net's driver or spacing was")
+        say(f"  changed (make noise-probes), and it printed nothing under {floor:.2f}, so it is no estimate of the")
+        say("  glitch on a held net. The own estimate above binds at every corner.")
     except ReadError as error:
         say(f"ERROR: {error}")
         misses.append(f"could not read: {error}")

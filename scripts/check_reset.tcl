@@ -63,6 +63,31 @@ proc slowest_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+# Mark the nets that a case value on a port holds at 0 or 1, following combinational arcs
+# for as long as the simulated value stays constant
+proc hold_net {net port} {
+  set name [get_full_name $net]
+  if {[info exists ::held($name)] && $port in $::held($name)} {
+    return
+  }
+  lappend ::held($name) $port
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach edge [get_timing_edges -from $pin] {
+      if {[$edge role] ne "combinational"} {
+        continue
+      }
+      set output [$edge to_pin]
+      if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+        continue
+      }
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        hold_net $next $port
+      }
+    }
+  }
+}
+
 if {[catch {
   set mode [need MODE]
   set corner [need CORNER]
@@ -166,28 +191,54 @@ if {[catch {
     puts "  no reset pin is timed from $port_name"
   }
 
-  # Note the fastest edge on every driven net, for the noise on its neighbours
-  foreach driver [get_pins -hierarchical * -filter "direction == output"] {
+  # Note the fastest edge and the simulated value of every driven net, for its neighbours.
+  # The timer gives slews to nets that case analysis or a tie cell holds constant, so the
+  # value and not the slew tells whether a net switches.
+  foreach driver [get_pins -hierarchical * -filter "direction == output || direction == tristate"] {
     set net [get_nets -quiet -of_objects $driver]
     if {$net eq "" || $net eq "NULL"} {
       continue
     }
-    set slew [fastest_slew $driver]
     set name [get_full_name $net]
-    if {![info exists fastest($name)] || $slew < $fastest($name)} {
-      set fastest($name) $slew
+    set slew [fastest_slew $driver]
+    set value [sta::pin_sim_logic_value $driver]
+    if {[info exists edges($name)]} {
+      lassign $edges($name) known_slew known_value cell_name cell
+      set slew [expr {min($slew, $known_slew)}]
+      set value [expr {$value eq $known_value ? $value : "X"}]
+    } else {
+      set instance [get_cells -of_objects $driver]
+      set cell_name [get_full_name $instance]
+      set cell [get_property $instance ref_name]
     }
+    set edges($name) [list $slew $value $cell_name $cell]
   }
+  set case_ports {}
   foreach port [all_inputs] {
     set net [get_nets -quiet [get_full_name $port]]
-    if {$net ne ""} {
-      set fastest([get_full_name $net]) [fastest_slew $port]
+    if {$net eq ""} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    set edges([get_full_name $net]) [list [fastest_slew $port] $value [get_full_name $port] port]
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+      lappend case_ports $port
     }
   }
-  foreach name [array names fastest] {
-    lappend lines [format "slew\t%s\t%.5f" $name $fastest($name)]
+  foreach name [array names edges] {
+    lassign $edges($name) slew value cell_name cell
+    lappend lines [format "slew\t%s\t%.5f\t%s\t%s\t%s" $name $slew $value $cell_name $cell]
   }
-  puts "  [array size fastest] driven nets"
+  puts "  [array size edges] driven nets"
+
+  # Follow each case value from its port
+  foreach port $case_ports {
+    hold_net [get_nets [get_full_name $port]] [get_full_name $port]
+  }
+  foreach name [array names ::held] {
+    lappend lines "held\t$name\t[join $::held($name) { }]"
+  }
+  puts "  [array size ::held] nets held by case analysis on [llength $case_ports] ports"
 
   set file [open $data_file.new w]
   puts $file [join $lines \n]

@@ -30,7 +30,7 @@ FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
-  scan-reset-case check-reset check-reset-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+  scan-reset-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
 $(PLACED_DEF): $(STAMPS)/gp.done
@@ -159,28 +159,28 @@ scan-spare-case:
 	$(call expect_failure,scan-shift SCAN_NETLIST=$(SCAN_CASE_DIR)/spare_on_chain.v \
 	  SCAN_DIR=$(SCAN_CASE_DIR)/spare_on_chain,scan_spare_on_chain,spare flops on chain)
 
-# Reset network of the routed layout: depth from the pad, arrival at slow in every mode, noise
-# on its nets by the layout tool's figures and by the extracted parasitics at every corner
+# Reset network of the routed layout: depth from the pad, arrival at slow in every mode, and
+# noise on its nets from the extracted parasitics at every corner, against the edges of every
+# mode. The layout tool's noise figures are reported beside it.
 RESET_DIR ?= $(CHECKS_DIR)/reset
 RESET_REPORT ?= $(CHECKS_DIR)/reset_report.txt
 RESET_PORT = rst_n
 RESET_MODES ?= func shift capture bist
 RESET_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-RESET_RUNS = $(addsuffix :$(firstword $(RESET_CORNERS)),$(RESET_MODES)) \
-  $(addprefix $(firstword $(RESET_MODES)):,$(wordlist 2,$(words $(RESET_CORNERS)),$(RESET_CORNERS)))
+RESET_RUNS = $(foreach corner,$(RESET_CORNERS),$(addsuffix :$(corner),$(RESET_MODES)))
+RESET_JOBS ?= 4
 RESET_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 RESET_LOGS ?= $(LOGS)
 RESET_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report
 check-reset:
 	rm -rf $(RESET_DIR)
 	mkdir -p $(RESET_DIR)
-	@for run in $(RESET_RUNS); do \
-	  mode=$${run%%:*}; corner=$${run#*:}; echo "tracing the reset network in $$mode at $$corner"; \
+	@echo "tracing the reset network in $(words $(RESET_RUNS)) runs, $(RESET_JOBS) at a time"
+	@echo $(RESET_RUNS) | tr ' ' '\n' | xargs -n 1 -P $(RESET_JOBS) sh -c 'mode=$${1%%:*}; corner=$${1#*:}; \
 	  MODE=$$mode CORNER=$$corner RESET_PORT=$(RESET_PORT) RESET_DATA=$(RESET_DIR)/$$mode.$$corner.tsv \
 	    LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(RESET_SPEF_DIR) LEF_FILES="$(LAYOUT_LEFS)" EXTRA_SDC=$(EXTRA_SDC) \
 	    $(OPENROAD_CHECK) scripts/check_reset.tcl > $(RESET_DIR)/$$mode.$$corner.log 2>&1; \
-	  grep -v '^\[' $(RESET_DIR)/$$mode.$$corner.log | tail -6; \
-	done
+	  grep -v "^\[" $(RESET_DIR)/$$mode.$$corner.log | tail -7' sh
 	-$(call stage_noise_figures,$(RESET_LOGS),$(RESET_STAGES),$(RESET_DIR)/stages.tsv)
 	python3 scripts/check_reset.py --layout $(FINAL_DEF) --data $(RESET_DIR) --modes $(RESET_MODES) \
 	  --corners $(RESET_CORNERS) --spef $(RESET_SPEF_DIR) --stages $(RESET_DIR)/stages.tsv --report $(RESET_REPORT)
@@ -190,13 +190,24 @@ check-reset-case:
 	$(call expect_failure,check-reset EXTRA_SDC=tests/cases/reset_late_port.sdc RESET_MODES=func \
 	  RESET_CORNERS=slow_1p08V_125C RESET_DIR=$(CHECKS_FAIL_DIR)/reset RESET_REPORT=$(CHECKS_FAIL_DIR)/reset_report.txt,reset_late_port,func arrival)
 
+# The noise estimate must fail on parasitics in which the worst reset leaf net of layout r13
+# couples four times as much
+RESET_NOISE_DIR = $(CHECKS_FAIL_DIR)/reset_coupled_net
+check-reset-noise-case:
+	mkdir -p $(RESET_NOISE_DIR)/parasitics
+	awk -v net=reset_net_0_0_637 -v scale=4 -f tests/cases/reset_coupled_net.awk \
+	  $(RESET_SPEF_DIR)/slow_1p08V_125C.spef > $(RESET_NOISE_DIR)/parasitics/slow_1p08V_125C.spef
+	! cmp -s $(RESET_SPEF_DIR)/slow_1p08V_125C.spef $(RESET_NOISE_DIR)/parasitics/slow_1p08V_125C.spef
+	$(call expect_failure,check-reset RESET_CORNERS=slow_1p08V_125C RESET_SPEF_DIR=$(RESET_NOISE_DIR)/parasitics \
+	  RESET_DIR=$(RESET_NOISE_DIR)/reset RESET_REPORT=$(RESET_NOISE_DIR)/reset_report.txt,reset_coupled_net,own estimate [0-9.]* on reset_net_0_0_637)
+
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case scan-shift-case scan-reset-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
-  check-reset-case
+  check-reset-case check-reset-noise-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -29,13 +29,15 @@ define netlist_activity
 endef
 
 # Run the testbench with plusargs $(1) on netlist $(2) with the delays of SDF file $(3),
-# taking its $(4) values (min or max), into log $(5). Timing checks are reported to
-# $(5).tchk without notifiers, so that a violation is listed instead of making a register
-# unknown, and the simulator's count of them follows the bench's verdict in the log.
+# taking its $(4) values (min or max), into log $(5), with monitor module $(7) of file $(6)
+# beside the bench. Timing checks are reported to $(5).tchk without notifiers, so that a
+# violation is listed instead of making a register unknown, and the simulator's count of them
+# and the monitor's summary follow the bench's verdict in the log.
 define netlist_bench_sdf
 	@echo "simulating $(2) with $(1) and the $(4) delays of $(3)"
-	@$(NETLIST_SIM) $(KIT_MODELS_4STATE) $(2) $(BENCH_FILES) --top plcrx_tb $(1) +period_ns=$(PERIOD_NS) \
+	@$(NETLIST_SIM) $(KIT_MODELS_4STATE) $(2) $(BENCH_FILES) $(6) --top plcrx_tb --top $(7) $(1) +period_ns=$(PERIOD_NS) \
 	  -sdf $(4):$(NETLIST_SCOPE)=$(3) +neg_tchk +no_notifier -tchk_report $(5).tchk \
 	  > $(5) 2>&1; status=$$?; grep -v 'has no time unit' $(5) | tail -8; echo "simulator exit $$status"; \
-	  test $$status -eq 0 && grep -v '^\s*$$' $(5) | grep -v '^\[tchk\] timing checks' | tail -1 | grep -q '^BENCH PASS$$'
+	  test $$status -eq 0 && grep -v '^\s*$$' $(5) | grep -v '^\[tchk\] timing checks\|^netlist monitor: ' | tail -1 \
+	  | grep -q '^BENCH PASS$$'
 endef

@@ -13,7 +13,8 @@ IR_LIMIT_MV = 24
 CLOCK_IR_LIMIT_MV = 18
 
 .PHONY: virus-activity virus-window virus-ir virus-ir-check virus-ir-case bist-netlist bist-netlist-slow bist-netlist-fast \
-  bist-netlist-sdf
+  bist-netlist-sdf bist-netlist-sdf-case bist-netlist-sdf-case-run \
+  bist-netlist-monitor-case bist-netlist-monitor-case-run
 
 # Record the netlist's content, so that the activity follows the netlist and not its date
 $(VIRUS_DIR)/netlist.sha: FORCE
@@ -85,7 +86,11 @@ bist-netlist:
 	$(call netlist_bench,+test=bist,$(BISTNET_NETLIST),$(BISTNET_DIR)/bist.log)
 
 # Write the delays of one corner, then run the bench with the larger delay of each pair at
-# the slow corner and the smaller one at the fast corner
+# the slow corner and the smaller one at the fast corner, with the netlist monitor beside it,
+# and place every timing check that it reports in a class of $(NETLIST_TIMING_CLASSES). The
+# classes are judged even after a failed bench run, whose verdict they then report.
+NETLIST_TIMING_CLASSES = signoff/netlist_timing_checks.toml
+NETLIST_TIMING = python3 scripts/check_netlist_timing.py
 define bist_with_delays
 	mkdir -p $(BISTNET_DIR)
 	rm -f $(BISTNET_DIR)/$(1).sdf
@@ -93,7 +98,17 @@ define bist_with_delays
 	  RUN_LOG_NAME_STEM=sdf_$(1) WORK_HOME=$(abspath $(BISTNET_DIR))/orfs RESULTS_DIR=$(abspath $(RESULTS)) \
 	  LOG_DIR=$(abspath $(BISTNET_DIR)) REPORTS_DIR=$(abspath $(BISTNET_DIR)) > $(BISTNET_DIR)/sdf_$(1).out 2>&1 \
 	  || { tail -20 $(BISTNET_DIR)/sdf_$(1).out; exit 1; }
-	$(call netlist_bench_sdf,+test=bist,$(BISTNET_NETLIST),$(BISTNET_DIR)/$(1).sdf,$(2),$(BISTNET_DIR)/bist_$(1).log)
+	$(call bist_delays_run,$(1),$(2),$(BISTNET_DIR)/$(1).sdf,$(BISTNET_DIR)/bist_$(1))
+endef
+
+# Monitor, bench run and classes of the checks with the delays of SDF file $(3), taking its
+# $(2) values, into logs named $(4)
+define bist_delays_run
+	$(NETLIST_TIMING) monitor --sdf $(3) --classes $(NETLIST_TIMING_CLASSES) --output $(4).monitor.sv
+	$(call netlist_bench_sdf,+test=bist,$(BISTNET_NETLIST),$(3),$(2),$(4).log,$(4).monitor.sv,netlist_timing_monitor) \
+	  || echo "the bench run failed"
+	$(NETLIST_TIMING) classify --classes $(NETLIST_TIMING_CLASSES) --sdf $(3) --corner $(2) --log $(4).log \
+	  --report $(4).log.tchk --output $(4).classes.txt
 endef
 
 bist-netlist-slow:
@@ -102,4 +117,33 @@ bist-netlist-slow:
 bist-netlist-fast:
 	$(call bist_with_delays,fast,min)
 
-bist-netlist-sdf: bist-netlist-slow bist-netlist-fast
+# Both corners side by side
+bist-netlist-sdf:
+	$(CHECK_MAKE) -j 2 bist-netlist-slow bist-netlist-fast
+
+# Delays in which one register's setup time is raised past the clock period, so that every
+# change on its D pin is a timing check of no class, must fail the check
+BISTNET_CASE = tests/cases/bist_sdf_late_setup.sed
+bist-netlist-sdf-case:
+	test -f $(BISTNET_DIR)/fast.sdf || { echo "run make bist-netlist-fast first"; exit 1; }
+	mkdir -p $(BISTNET_DIR)/cases
+	sed -f $(BISTNET_CASE) $(BISTNET_DIR)/fast.sdf > $(BISTNET_DIR)/cases/late_setup.sdf
+	! cmp -s $(BISTNET_DIR)/fast.sdf $(BISTNET_DIR)/cases/late_setup.sdf
+	$(call expect_failure,bist-netlist-sdf-case-run,bist_sdf_late_setup,timing checks* in no class)
+
+bist-netlist-sdf-case-run:
+	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/cases/late_setup.sdf,$(BISTNET_DIR)/cases/late_setup)
+
+# A netlist whose register behind a lockup latch has its scan enable tied high must fail the
+# monitor
+BISTNET_MONITOR_CASE = tests/cases/bist_scan_enable_high.sed
+bist-netlist-monitor-case:
+	test -f $(BISTNET_DIR)/fast.sdf || { echo "run make bist-netlist-fast first"; exit 1; }
+	mkdir -p $(BISTNET_DIR)/cases
+	sed -f $(BISTNET_MONITOR_CASE) $(BISTNET_NETLIST) > $(BISTNET_DIR)/cases/scan_enable_high.v
+	! cmp -s $(BISTNET_NETLIST) $(BISTNET_DIR)/cases/scan_enable_high.v
+	$(call expect_failure,bist-netlist-monitor-case-run,bist_scan_enable_high,netlist monitor: scan enable 1 at)
+
+bist-netlist-monitor-case-run: BISTNET_NETLIST = $(BISTNET_DIR)/cases/scan_enable_high.v
+bist-netlist-monitor-case-run:
+	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/fast.sdf,$(BISTNET_DIR)/cases/scan_enable_high)

@@ -541,6 +541,11 @@ module plcrx_tb;
     $finish;
   end
 
+  // Every edge of rst_n in the bist run, so that the timing checks of a netlist with delays can
+  // be placed against the resets
+  always @(rst_n)
+    if (test_name == "bist") $display("  rst_n %s at %0.3f ns", rst_n ? "rises" : "falls", $realtime);
+
   // Print STATUS changes while tracing
   initial begin
     bit [31:0] status;

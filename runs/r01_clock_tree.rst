@@ -6,9 +6,8 @@ of 100 um and the router's default of spending skew on purpose. The tree reached
 levels, and the SRAM clock pins were clocked about 1.8 ns ahead of the registers, because
 the tree bought setup on the SRAM read paths and hold on their inputs with skew::
 
-   [INFO CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-   [INFO CTS-0017]     Max level of the clock tree: 36.
-   [INFO CTS-0901]  Latency 2107.4 - 3461.5 ps, skew 1354.2 ps, largest slew at a register 163.1 ps
+   tree builder: buffer distance 151.2 um, 36 levels
+   tree builder: latency 2107.4 to 3461.5 ps, skew 1354.2 ps, largest slew at a register 163.1 ps
       0.92         network latency u_core.gen_lane[2].u_lane.u_sram.u_macro/A_CLK
               3.32 network latency u_core.u_regs.pre_age[2]$_DFFE_PP0P_/CLK
 

@@ -24,7 +24,7 @@ functional ones, and the die is sized for 8% growth.
    Floorplan: cells 650851 um2 (with scan and 1.08 growth), macros 511863 um2
    Floorplan: core 1481.1 um square at 53%, lane column 1198.6 um with 260.82 um channels
    Floorplan: die 2212 um, core 365.28 365.40 1846.56 1843.38
-   [INFO RSZ-0032] Inserted 23 hold buffers.
+   hold repair in capture: 23 hold buffers inserted
 
 ======================== ======== ========
 Figure                   r05      r06

@@ -151,7 +151,7 @@ in each.
      - 0
      - The router's repair left 0 net and 0 pin violations (5 diodes at global route, 58
        jumpers and 4 diodes in detailed routing). Sign-off finds 0 nets.
-     - Met. The 11 pad inputs that both skip (ANT-9312 below) are clean too.
+     - Met. The 11 pad inputs that both skip (pins without antenna data, below) are clean too.
    * - DRC
      - 0
      - The router ended at 0. Sign-off counts 0 markers and leaves out 630 inside the kit's
@@ -165,23 +165,23 @@ in each.
      - 34 nets
      - The check counts the bond pads' TopMetal2 pins as signal wiring.
      - A fault of the check, already listed with its stand-in.
-   * - Clock skew (CTS-0912, CTS-0927, CTS-0928 x3, CTS-0935)
+   * - Tree skew estimates
      - 6
      - Tree skew 684.8 ps estimated, 1,099 ps by the timer with derates (clk), the
        configuration clock gate 1,498 ps ahead of its last register, 37 levels and up to
        19 cells between two registers' clock paths. Sign-off reads 0.97 ns of skew.
      - Real cost, no failure. It is the largest term in both margins, no limit bounds it,
        and the slack includes it. No tree change is proposed here.
-   * - CTS-0917
+   * - Tree slew estimate
      - 1
      - Four tree nets may pass the slew limit by the estimate.
      - Harmless. The branch sizing after the tree (7 drivers) cleared it, and the routed
        worst clock-path slew is 0.210 ns against 0.25 ns.
-   * - CTS-9354
+   * - Clock net ending at a pad
      - 3
      - The nets of clk, adc_clk and spi_sck lead to a pad and get no tree.
      - Harmless. Each tree starts at its pad's core-side pin.
-   * - RSZ-9971
+   * - Reset-net noise estimate
      - 3
      - The repair's estimate of neighbour switching on nets into reset pins. After
        placement ``u_spi_target._087_`` (1.00 of the supply), after the tree and after
@@ -189,7 +189,7 @@ in each.
        core-side net, 361 um from the pad to its first buffer.
      - To fix. A glitch there asserts the reset in every domain, and sign-off has no
        noise check. ``_087_`` did not come back after the tree. Fix 2.
-   * - ANT-9312
+   * - Pins without antenna data
      - 4 (2 stages)
      - 45 inputs without ANTENNAGATEAREA: the 34 bond pads and the 11 core-side inputs of
        the output pads (``c2p`` of nine ``sg13g2_IOPadOut16mA`` and ``c2p``, ``c2p_en``
@@ -198,93 +198,93 @@ in each.
      - Harmless on r10. The kit's antenna deck with every diode credit removed, run on
        r10's GDS with the pad cells' own layout, marks nothing (0 items in Ant.a to
        Ant.i, 31 minutes). The bond pads are no gates.
-   * - STA-9735, STA-9738
+   * - Clock and port delays redefined
      - 2, 6
      - The tree stage reads the capture constraints and then the functional ones again,
        which redefines clk and replaces the port delays.
      - Harmless. Intended, and the final SDC holds the functional delays alone.
-   * - RSZ-0065
+   * - Tree buffer distance
      - 1
      - The tree's wires are buffered at 250 um, below the 1,472 um that the tool suggests.
      - Harmless. Chosen for the clock-path slew.
-   * - DRT-9916
+   * - Spacing not counted by the router
      - 1
      - One TopMetal1 spacing among cells, pad supplies, fill or blockages, not counted.
      - Harmless. Sign-off's DRC counts 0 outside the kit's pad cells.
-   * - GRT-9013
+   * - Upper layers off the tracks
      - 1
      - Upper layers are routed off the tracks at their least legal pitch (the global
        router's Metal4 capacity rose from 686,450 to 792,926), and 23.8% of the wire lies
        off the tracks.
      - Harmless. Detailed routing ended at 0 violations.
-   * - RSZ-0062, EST-0027
+   * - Repair with ideal clocks and no wires
      - 1, 1
      - The floorplan stage repairs setup with ideal clocks and no wires (5,202 endpoints,
        the reset fanout at -60.7 ns).
      - Harmless. The later stages close it (recovery +1.383 ns at sign-off).
-   * - IFP-0028
+   * - Core edge moved to the rows
      - 1
      - The floorplan puts the core's lower edge on the 0.42 um track grid (365.40 um), and
        the rows move it to 366.66 um, the next multiple of 3.78 um.
      - Harmless, the core is 1.26 um shorter. Fix 6.
-   * - PAD-0033
+   * - Supply pad terminals
      - 4
      - The pad placer creates the terminals of IOVDD, IOVSS, VDD and VSS.
      - Harmless.
-   * - ODB-9700, ODB-9709
+   * - LEF without END LIBRARY, pin without direction
      - 2, 1
      - The kit's I/O and bond-pad LEFs end without END LIBRARY, and the bond pad's pin has
        no direction and is taken for an input.
      - Harmless. Every cell is read. The input direction makes the bond pads false
        endpoints, which the constraints already exclude.
-   * - LPN-0003
+   * - Options ignored
      - 2
      - Options of the stock scripts that the router accepts and ignores.
      - Harmless.
-   * - FLW-0010
+   * - SDC update skipped
      - 1
      - The stock global-route step skips its SDC update with more than one clock.
      - Harmless.
-   * - FIN-0010
+   * - Fill skipped on lower layers
      - 16
      - The router's fill skips every layer but Metal5, TopMetal1 and TopMetal2.
      - Harmless. Metal1 to Metal4 are filled in the GDS.
-   * - ORD-2122
+   * - Supply pins of signal type
      - 1
      - VDD, VSS, IOVDD and IOVSS carry pins of signal type, written as constants.
      - Harmless. LVS passes with 38 ports.
-   * - STA-3460
+   * - Clock period guessed
      - 15 (3 in each of 5 reports)
      - The least clock period is a guess where lockup latches are on a path.
      - Harmless. Only report_clock_min_period uses it.
-   * - Uncoded flow warnings
+   * - Other flow warnings
      - 2, 1, 9
      - Floorplan: 1 input and 3 outputs without port delays, which matches ``rst_n`` and
        the three level outputs that set_max_delay bounds instead. Final report: the
        I/O library has no ``sg13g2_IOPadAnalog``, which r10 does not use. GDS merge: 8
        empty SRAM subcells allowed, and the DEF's BLOCKAGE purpose not mapped.
      - Harmless.
-   * - Synthesis SV-265
+   * - Synthesis: test_mode at clock muxes and reset bypasses
      - 14
      - ``test_mode`` reaches both the clock or data mux and the reset bypass of registers
        in ``sync_2ff``, ``adc_if`` and ``spi_target``.
      - Harmless. The tester sets ``test_mode`` before any clock runs and holds it, as the
        crossing waiver says.
-   * - Synthesis SV-276
+   * - Synthesis: index past a vector's end
      - 1
      - ``det_energy.sv`` line 212 reads ``lane_result`` at ``lane_1 * 22``, which a
        3-bit index could take past bit 131.
      - Harmless. ``lane`` counts 0 to 5 from reset and wraps at 5, so 6 and 7 never occur.
-   * - Synthesis OUT-012
+   * - Synthesis: instantiated dont_use cells
      - 8
      - The pads and the configuration clock gate are kit cells marked dont_use, which the
        RTL instantiates.
      - Harmless.
-   * - Synthesis FLOW-090
+   * - Synthesis: fanout over the limit
      - 1
      - ``gen_lane[5].u_lane._port27_`` has 10 pins over the limit of 8.
      - Harmless. The layout's repair left 0 fanout violations.
-   * - Synthesis TCL-001, SDC-002
+   * - Synthesis: unmatched dont_use names, early dont_touch
      - 2, 1
      - The dont_use list names ``sg13g2_Corner`` and ``sg13g2_Filler*``, which the
        libraries do not hold. The dont_touch filter on instantiated muxes and clock gates

@@ -67,20 +67,20 @@ Warnings of r12
 The flow's stage logs of r12 hold the classes of ``r10_warnings.rst`` with these changes:
 
 ============ ====== ====== ===============================================================
-Code         r10    r12    Cause and verdict
+Warning      r10    r12    Cause and verdict
 ============ ====== ====== ===============================================================
-CTS-0935     1      0      paths differed by 19 cells; the tree now has at most 12 levels
-CTS-0912     1      1      skew estimate over all sinks, gates and muxes included; the
+Tree paths   1      0      paths differed by 19 cells; the tree now has at most 12 levels
+Tree skew    1      1      skew estimate over all sinks, gates and muxes included; the
                            clock report measures 0.331 ns over registers and macro pins
-RSZ-9971     3      3      rst_n's pad wire, see above; listed as a weakness
-GRT-1276     0      2      the incremental routes of the repair after routing start from
+Reset noise  3      3      rst_n's pad wire, see above; listed as a weakness
+Reserve used 0      2      the incremental routes of the repair after routing start from
                            global routes that use the reserve of the layer adjustments;
                            the detailed router leaves no violation
-RCX-0952     0      2      the repair after routing counts the output pads' board side
+Pad load     0      2      the repair after routing counts the output pads' board side
                            (9 pF against their 2.1 pF limit), which sign-off does not judge
-ODB-1003     0      7      the reset wire's spacing rule was created without a width;
+Rule width   0      7      the reset wire's spacing rule was created without a width;
                            it now gives the layers' own width (``-width *1``)
-ANT-9312     4      12     pad pins without antenna data, counted again in each round of
+Antenna data 4      12     pad pins without antenna data, counted again in each round of
                            the repair after routing; sign-off's antenna check passes
 ============ ====== ====== ===============================================================
 

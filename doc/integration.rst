@@ -611,10 +611,11 @@ pin through at most nine cells, the synchronizers included, in every mode. In sh
 capture it arrives at all 5,298 reset pins within 2.83 ns at the slow corner, so the
 tester's 40 ns period leaves room for a slow board edge. ``spi_cs_n``, which holds the SPI
 target in reset while it is high, has its own 16x buffer at its pad. ``make check-reset``
-reports the depth, the arrival in each mode and two noise figures for every net that
-carries a reset: the router's own figure from each stage's log, and an estimate from the
-extracted coupling, the driver's holding resistance and the neighbours' fastest edges,
-with every neighbour switching at once. Keep fast-edged board traces away from the
+checks the depth, the arrival in each mode and the noise on every net that carries a
+reset, estimated from the extracted coupling, the driver's holding resistance and the
+neighbours' fastest edges in any mode, with every neighbour switching at once, against
+0.3 of the supply at every corner. It also prints the router's own figure from each
+stage's log, which does not bind. Keep fast-edged board traces away from the
 ``rst_n`` and ``spi_cs_n`` bond wires, since no check covers the wires outside the chip.
 
 Spare cells and metal-only changes

@@ -72,71 +72,81 @@ their paths differ from r08's.
 Sign-off runs
 -------------
 
-====== ======== ======== ========= ======== ============================================
-Run    Layout   Setup    Hold      IR, VDD  Verdict
-====== ======== ======== ========= ======== ============================================
-full1  r03b     +0.264   +0.045    0.23%    FAIL: 23 passed, 7 failed (``full1.rst``)
-full2  r05      -        -0.502    0.22%    stopped after the timing and power checks
-full3  r06      +0.183   +0.031    -        stopped before DRC, when r07 replaced r06
-full4  r07      +0.183   +0.031    0.22%    FAIL on DRC, see ``full4.rst``
-drc5   r07      -        -         -        DRC alone on the snapped fill: 2 markers open
-drc6   r08 grid -        -         -        DRC alone on the new grid: no marker
-tim7   r08 tree +0.129   +0.051    -        timing only, tree aimed at 0.22 ns: slew 0.261 ns
-tim8   r08 tree -0.217   +0.065    -        timing only: rst_n to the MISO bond pin missed
-tim8b  r08 tree +0.299   +0.065    -        timing only, with the bond pin bound: clk pad 0.257 ns
-tim9   r08 tree +0.295   +0.045    -        timing only, rows kept under the lowest lane: 0.265 ns
-tim10  r08      +0.187   +0.049    -        timing only, on the layout that full5 rebuilt
-tim11  r08 tree -0.616   +0.057    -        timing only, tree without buffer distance
-full5  r08      +0.187   +0.049    0.22%    FAIL on record only: ``signoff.csv`` held r07
-full6  r08      +0.187   +0.049    0.22%    recording run; its DRC read a GDS without fill
-full7  r08      +0.187   +0.049    0.22%    OPEN, two listed rows; ``full7.rst``
-tim12  r09      +0.159   +0.064    -        timing, structure, equivalence, crossings, gatesim
-full8  r09      +0.159   +0.064    0.22%    recording run: OPEN, two listed rows; own checks failed
-tim13  r10 tree +0.211   +0.069    -        timing only, clock cells kept: slew 0.258 ns
-tim14  r10 tree +0.206   +0.066    -        timing only, aim 0.20 ns: slew 0.260 ns
-tim15  r10 tree +0.046   +0.048    -        timing only, aim 0.19 ns: slew 0.231 ns
-tim16  r10      +0.198   +0.072    -        timing only: slew 0.210 ns
-tim17  r10 tree +0.184   +0.059    -        timing only, aim 0.22 ns with sizing: slew 0.221 ns
-full9  r09      -        -         -        make signoff, stopped in the fill when full8's own checks failed
-full10 r10      +0.198   +0.072    0.23%    recording run: OPEN, two listed rows
-full11 r10      +0.198   +0.072    0.23%    OPEN, two listed rows, all own checks pass; ``full11.rst``
-tim18  r10      -        -         -        electrical at the 9 pF board load: MISO pad 9.25 pF passes
-tim19  r11 tree +0.197   -0.012    -        timing only, builder's own spacing: a scan input misses hold
-tim20  r11 tree +0.217   +0.168    -        timing only, one round of repair on extracted wires
-tim21  r11 tree +0.350   +0.168    -        timing only, clock pads buffered: clk pad 0.254 ns
-tim22  r11      +0.333   +0.120    -        timing only: clk skew 0.245 ns, clock-path slew 0.212 ns
-full12 r11      +0.333   +0.120    0.23%    recording run: FAIL on crossings, the ADC reset synchronizer
-                                            fed a lockup latch
-tim23  r12 pads +0.393   +0.168    -        timing only, pad buffers beside the lowest lane macro
-tim24  r12 pads +0.382   +0.154    -        timing only, rst_n buffer at the macro's west end:
-                                            recovery in shift -0.252 ns, not kept
-tim26  r12 scan +0.085   +0.162    -        timing only, synchronizer pairs kept together on the
-                                            chains: rst_n recovery in shift -0.261 ns
-tim27  r12 scan +0.085   +0.162    -        timing only, rst_n as a clocked test input: refused by
-                                            the sdc and constrained checks, not kept
-tim28  r12 scan +0.085   +0.162    -        timing only, rst_n bound to one test clock period
-tim29  r12      +0.195   +0.162    -        timing only, repair aims setup at +0.30 ns
-full13 r12      +0.195   +0.162    0.23%    recording run: OPEN, only the routing-layer tool row
-full14 r12      +0.195   +0.162    0.23%    OPEN, only the routing-layer tool row, all own checks pass
-full15 r12      +0.195   +0.162    0.23%    release bars: FAIL on the tool row alone, all own checks
-                                            pass; ``full15.rst``
-tim30  r13 try  +0.415   +0.107    -        timing only, first reset tree: 778 of its nets read
-                                            no parasitics, since each net had its buffer's name
-tim31  r13 try  +0.198   +0.105    -        timing only, nets renamed, 432 spares: SPI frame removal
-                                            0.105 ns at fast
-tim32  r13 try  +0.119   +0.093    -        timing only, synchronizer loads split: clock-pin slew
-                                            0.151 ns at typical, SPI removal 0.093 ns
-tim33  r13 try  +0.432   +0.149    -        timing only, delay gate and leaf clock sizing: a reset
-                                            leaf spans 930 um along a lane gap
-full16 r13 try  +0.432   +0.149    0.22%    whole sign-off on tim33's layout: 28 passed, routing-layer
-                                            tool row open, record FAIL against r12's figures
-tim34  r13      +0.361   +0.162    -        timing only, lane gaps count as macros for the tree
-full17 r13      +0.361   +0.162    0.22%    recording run: OPEN, only the routing-layer tool row; own
-                                            checks: reset check fails on the router's noise figure,
-                                            hand-off read-back failed on the spares' open outputs
-full18 r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; own checks pass
-                                            but the reset check's router figure; ``full18.rst``
-====== ======== ======== ========= ======== ============================================
+=========== ======== ======== ========= ======== ============================================
+Run         Layout   Setup    Hold      IR, VDD  Verdict
+=========== ======== ======== ========= ======== ============================================
+full1       r03b     +0.264   +0.045    0.23%    FAIL: 23 passed, 7 failed (``full1.rst``)
+full2       r05      -        -0.502    0.22%    stopped after the timing and power checks
+full3       r06      +0.183   +0.031    -        stopped before DRC, when r07 replaced r06
+full4       r07      +0.183   +0.031    0.22%    FAIL on DRC, see ``full4.rst``
+drc5        r07      -        -         -        DRC alone on the snapped fill: 2 markers open
+drc6        r08 grid -        -         -        DRC alone on the new grid: no marker
+tim7        r08 tree +0.129   +0.051    -        timing only, tree aimed at 0.22 ns: slew 0.261 ns
+tim8        r08 tree -0.217   +0.065    -        timing only: rst_n to the MISO bond pin missed
+tim8b       r08 tree +0.299   +0.065    -        timing only, with the bond pin bound: clk pad 0.257 ns
+tim9        r08 tree +0.295   +0.045    -        timing only, rows kept under the lowest lane: 0.265 ns
+tim10       r08      +0.187   +0.049    -        timing only, on the layout that full5 rebuilt
+tim11       r08 tree -0.616   +0.057    -        timing only, tree without buffer distance
+full5       r08      +0.187   +0.049    0.22%    FAIL on record only: ``signoff.csv`` held r07
+full6       r08      +0.187   +0.049    0.22%    recording run; its DRC read a GDS without fill
+full7       r08      +0.187   +0.049    0.22%    OPEN, two listed rows; ``full7.rst``
+tim12       r09      +0.159   +0.064    -        timing, structure, equivalence, crossings, gatesim
+full8       r09      +0.159   +0.064    0.22%    recording run: OPEN, two listed rows; own checks failed
+tim13       r10 tree +0.211   +0.069    -        timing only, clock cells kept: slew 0.258 ns
+tim14       r10 tree +0.206   +0.066    -        timing only, aim 0.20 ns: slew 0.260 ns
+tim15       r10 tree +0.046   +0.048    -        timing only, aim 0.19 ns: slew 0.231 ns
+tim16       r10      +0.198   +0.072    -        timing only: slew 0.210 ns
+tim17       r10 tree +0.184   +0.059    -        timing only, aim 0.22 ns with sizing: slew 0.221 ns
+full9       r09      -        -         -        make signoff, stopped in the fill when full8's own checks failed
+full10      r10      +0.198   +0.072    0.23%    recording run: OPEN, two listed rows
+full11      r10      +0.198   +0.072    0.23%    OPEN, two listed rows, all own checks pass; ``full11.rst``
+tim18       r10      -        -         -        electrical at the 9 pF board load: MISO pad 9.25 pF passes
+tim19       r11 tree +0.197   -0.012    -        timing only, builder's own spacing: a scan input misses hold
+tim20       r11 tree +0.217   +0.168    -        timing only, one round of repair on extracted wires
+tim21       r11 tree +0.350   +0.168    -        timing only, clock pads buffered: clk pad 0.254 ns
+tim22       r11      +0.333   +0.120    -        timing only: clk skew 0.245 ns, clock-path slew 0.212 ns
+full12      r11      +0.333   +0.120    0.23%    recording run: FAIL on crossings, the ADC reset synchronizer
+                                                 fed a lockup latch
+tim23       r12 pads +0.393   +0.168    -        timing only, pad buffers beside the lowest lane macro
+tim24       r12 pads +0.382   +0.154    -        timing only, rst_n buffer at the macro's west end:
+                                                 recovery in shift -0.252 ns, not kept
+tim26       r12 scan +0.085   +0.162    -        timing only, synchronizer pairs kept together on the
+                                                 chains: rst_n recovery in shift -0.261 ns
+tim27       r12 scan +0.085   +0.162    -        timing only, rst_n as a clocked test input: refused by
+                                                 the sdc and constrained checks, not kept
+tim28       r12 scan +0.085   +0.162    -        timing only, rst_n bound to one test clock period
+tim29       r12      +0.195   +0.162    -        timing only, repair aims setup at +0.30 ns
+full13      r12      +0.195   +0.162    0.23%    recording run: OPEN, only the routing-layer tool row
+full14      r12      +0.195   +0.162    0.23%    OPEN, only the routing-layer tool row, all own checks pass
+full15      r12      +0.195   +0.162    0.23%    release bars: FAIL on the tool row alone, all own checks
+                                                 pass; ``full15.rst``
+tim30       r13 try  +0.415   +0.107    -        timing only, first reset tree: 778 of its nets read
+                                                 no parasitics, since each net had its buffer's name
+tim31       r13 try  +0.198   +0.105    -        timing only, nets renamed, 432 spares: SPI frame removal
+                                                 0.105 ns at fast
+tim32       r13 try  +0.119   +0.093    -        timing only, synchronizer loads split: clock-pin slew
+                                                 0.151 ns at typical, SPI removal 0.093 ns
+tim33       r13 try  +0.432   +0.149    -        timing only, delay gate and leaf clock sizing: a reset
+                                                 leaf spans 930 um along a lane gap
+full16      r13 try  +0.432   +0.149    0.22%    whole sign-off on tim33's layout: 28 passed, routing-layer
+                                                 tool row open, record FAIL against r12's figures
+tim34       r13      +0.361   +0.162    -        timing only, lane gaps count as macros for the tree
+full17      r13      +0.361   +0.162    0.22%    recording run: OPEN, only the routing-layer tool row; own
+                                                 checks: reset check fails on the router's noise figure,
+                                                 hand-off read-back failed on the spares' open outputs
+full18      r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; own checks pass
+                                                 but the reset check's router figure; ``full18.rst``
+probes1     r13      -        -         -        router noise probes on the clock-tree database: buf_1,
+                                                 buf_4, buf_16 drivers 0.80, 0.78, 0.77 (``tools/README.rst``)
+rcA1        r13      -        -         -        reset check bound on the estimate, edges of every mode:
+                                                 PASS, 0.217 at slow (``r13_reset.rst``)
+bistnet41   r13      -        -         -        MBIST with delays: every timing check in a class at slow
+                                                 and fast (``bist_netlist.rst``)
+bistnet42   r12      -        -         -        the same on r12: five checks at fast in no class, their
+                                                 limit shared by D and SCE
+full19      r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; every own check
+                                                 passes; ``full19.rst``
+=========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
 d6c34c5, which rebuild the layout from the RTL. Full5 stopped after the sign-off command's
@@ -170,6 +180,10 @@ Its own checks ran with the flow's folder named differently from the layout's bu
 sign-off exports them, are byte for byte those that full17 signed off. Run full18 is
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 2ce49ba, the
 commit of release 1.1, and rebuilt the layout byte for byte as full17's.
+Run full19 is the same command from a clean checkout of commit f312992, the commit of
+release 1.2, and rebuilt the layout byte for byte as full17's. Runs probes1, rcA1,
+bistnet41   r13      -        -         -        MBIST with delays: every timing check in a class at slow
+(r12).
 
 Records
 -------
@@ -196,6 +210,7 @@ Records
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.
+- ``full19.rst``: the release run of release 1.2, on layout r13.
 - ``virus_ir.rst``: the power virus and the static drop at 1.25 times its power, with the
   maps ``virus_vdd.png`` and ``virus_vss.png``.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.

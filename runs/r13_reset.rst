@@ -88,19 +88,22 @@ west strip to the east of the column, and carried the worst noise estimate (0.28
 the blocked gaps now count as macros when loads are grouped.
 
 ``make check-reset`` (own check, among those of ``make signoff``) reports three figures on
-the routed layout and fails when one is over its limit. On r13 (tim34, the same layout as
-the recording run full17):
+the routed layout and fails when one is over its limit. On r13 (run rcA1 of the check as it
+stands since release 1.2, on the layout of the recording run full17):
 
 .. code-block:: text
 
    Depth: 9 cells after the pad on the deepest path to a reset pin, limit 10: PASS
      through u_pad_rst_n_driver u_core.u_rst_sync_clk.u_sync.q$_DFF_PN0_ u_core.u_rst_sync_clk.u_mux
-     reset_buf_root_0 reset_buf_0_4_0 reset_buf_0_3_5 ...
+     reset_buf_root_0 reset_buf_0_4_0 reset_buf_0_3_1 ...
    Arrival from the port at slow_1p08V_125C, limit 8.68 ns
      func        2.571     75  u_core.u_spi_target.shift_out[30]$_DFF_PN0_/RESET_B
      shift       2.830   5298  u_core.u_fe_blank.out_blank$_DFFE_PN0P_/RESET_B
-   Noise, own estimate on every reset net after the pad, limit 0.3
-     slow_1p08V_125C    2.526  0.217   0.0161  0.0493    1763  0.029  reset_net_0_0_637
+   Noise, own estimate on every reset net after the pad, limit 0.3 of the supply
+     slow_1p08V_125C    2.526  0.217   0.0161  0.0493    1763  0.029 func     reset_net_0_0_637
+     typ_1p20V_25C      2.255  0.199   0.0144  0.0503    1312  0.019 func     reset_net_0_0_637
+     fast_1p32V_m40C    1.985  0.179   0.0126  0.0517    1034  0.013 func     reset_net_0_0_637
+   reset network: PASS
 
 The timer does not follow the synchronizers' clear-to-output arcs, so in func and bist the
 arrival covers only the 75 reset pins ahead of the synchronizers. The synchronized resets
@@ -109,8 +112,23 @@ are timed by sign-off as recovery and removal against their clocks.
 Noise figures
 -------------
 
-The router's own noise figure stays over the 0.3 limit, so ``make check-reset`` fails
-on r13 and the target is not met:
+The noise limit binds on the project's own estimate from the extracted layout: the share of
+each reset net's capacitance that couples to other nets, slowed by the driver's holding
+resistance against the fastest edge among the coupled nets, at every corner, with every
+neighbour taken to switch at once. Since release 1.2 the check traces all four modes at all
+three corners and takes each neighbour's fastest edge over every mode, where it took the
+func mode's alone. A net has an edge in a mode where the timer's logic simulation leaves its
+driver free; the timer gives slews to nets that case analysis holds, so the slew does not
+tell. Of the 4,390 nets coupled to reset nets on r13, one has its fastest edge outside func,
+and 476 have no edge in any mode; the report names each of these, as 455 nets held by
+``scan_en`` and one by ``test_mode`` in every mode, 17 spare tie nets and 3 other tie nets,
+and the check fails on any other. The worst estimate stays 0.217 at slow. Taken to switch at
+the slew that the timer still gives them, the nets held by ``scan_en`` and ``test_mode``
+leave it at 0.217 as well. ``make check-reset-noise-case`` shows the estimate failing on a
+copy of the slow parasitics with ``reset_net_0_0_637``'s coupling scaled by four
+(``tests/cases/reset_coupled_net.awk``: 0.52).
+
+The router's own noise figure is printed for every stage, for information, and does not bind:
 
 ================== ============================= ==================================
 Stage              r12                           r13
@@ -126,16 +144,16 @@ Detailed route     0.99 on the pad wire, 4 nets  0.73 on the ``rst_n`` port's ow
 
 The router prints only the worst net of a stage, and no figure under 0.62 was seen while
 a reset net's driver, load and length were varied on copies of r12's databases, so a stage
-without the warning does not show its reset nets under 0.3. Probes on a first trial of r13
-showed the figure barely follows the driver: the pad's driven net read 0.82, 0.81 and 0.80
-with buf_1, buf_4 and buf_16, and 0.80 with routing rules of four and six times the
-spacing. A buf_16 driving one reset pin 170 um away read 0.69. The figure follows the
-share of a net's capacitance that couples to neighbours, which is over 0.6 on any wire of
-a few hundred microns in the routed core, so no tree that spans the core keeps every net
-under 0.3 by this figure. The probes ran as scratch scripts and are not kept in the
-repository. The project's own estimate, which counts the driver's holding resistance and
-the neighbours' edges, puts the worst reset net at 0.217 of the supply at slow, with
-every neighbour switching at once. Sign-off has no noise check.
+without the warning does not show its reset nets under 0.3. The probes on r13's clock-tree
+database are kept as ``make noise-probes``, outside ``make signoff``, with their figures of
+run probes1 in ``tools/README.rst``: the pad's driven net reads 0.80, 0.78 and 0.77 with
+buf_1, buf_4 and buf_16 drivers, 0.77 with four and six times the spacing, and 0.73 with
+twice the width and spacing. These reproduce the scratch probes of a first trial of r13 in
+direction but 0.02 to 0.05 lower, and the trial's 0.69 for a buf_16 driving one reset pin
+170 um away does not reproduce: on r13 such a net is not flagged beside the pad's net. The
+figure hardly follows the driver or the spacing, and nothing under 0.62 is printed, so it
+is no estimate of the glitch on a held net, which depends on the holding driver and the
+neighbours' edges. Sign-off has no noise check.
 
 Spare cells
 -----------
@@ -203,7 +221,8 @@ The release run full18, ``make signoff SIGNOFF_FLAGS=--release`` from a clean ch
 commit 2ce49ba, rebuilt the same layout byte for byte and ends in SIGNOFF FAIL on that
 row alone (``full18.rst``); its own checks all pass but the reset check.
 
-Of full17's own checks, two failed. The reset check fails on the router's figure, as above.
+Of full17's own checks, two failed. The reset check failed on the router's figure, which
+bound it until release 1.2.
 The hand-off read-back failed on the 432 spare outputs, which the timer lists as drivers
 without parasitics; it now accepts exactly the pins that the netlist leaves open, passed
 on full17's views after the change, and still fails on a copy of the netlist with one
@@ -214,5 +233,8 @@ Not run
 -------
 
 No ECO on r12's database was tried, since the floorplan moves. The router's figure below
-0.62 cannot be read, and the noise of the wires outside the chip is not judged. The test
+0.62 cannot be read, and the noise of the wires outside the chip is not judged. The estimate
+does not ask when the neighbours switch against the release of the reset, nor how short a
+glitch a reset pin ignores, and the edges of ``scan_en`` between shift and capture are timed
+in no mode. The test
 of ``rst_n`` in test mode on the final netlist (``make scan-shift``) runs without delays.

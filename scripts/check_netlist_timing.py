@@ -12,7 +12,8 @@ TCHK_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "s
 TCHK_SUMMARY = re.compile(r"^\[tchk\] timing checks \(report-only, unit 1ps\): (\d+) violation\(s\) on (\d+) instance\(s\)$")
 RESET_EDGE = re.compile(r"^\s*rst_n (falls|rises) at ([0-9.]+) ns$")
 MONITOR_SUMMARY = re.compile(r"^netlist monitor: (\d+) scan-data edges at (\d+) registers, (\d+) macro edges in "
-                             r"reset windows at (\d+) macros, (\d+) errors$")
+                             r"reset windows at (\d+) macros, (\d+) scan-enable edges after reset at (\d+) "
+                             r"registers, (\d+) reset checks, (\d+) errors$")
 CHECK_KINDS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$removal": "REMOVAL", "$width": "WIDTH"}
 SDF_CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) \((?:posedge |negedge )?([^()\s]+)\)"
                        r"(?: \((?:posedge |negedge )?[^()\s]+\))? \((-?[0-9.]*)::(-?[0-9.]*)\)\)\s*$")
@@ -22,6 +23,9 @@ SDF_CHECK_START = ("(SETUP", "(HOLD", "(RECOVERY", "(REMOVAL", "(WIDTH", "(SETUP
 SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) ")
 LOCKUP = "scan_lockup_*"
 MACRO_PREFIX = "RM_IHPSG13_"
+RTL_REGISTER = "*$_DFF*"
+NETLIST_INSTANCE = re.compile(r"^ \w+ (\\\S+|\w+)\s+\((.*?)\);$", re.M | re.S)
+NETLIST_PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 class CheckError(Exception):
@@ -81,13 +85,42 @@ def read_delays(path):
     return cells, limits, drivers
 
 
+def read_register_nets(path, flops):
+    """Nets on the reset and scan enable pins of the named registers, from a flat netlist."""
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    nets = {}
+    wanted = set(flops)
+    for match in NETLIST_INSTANCE.finditer(path.read_text()):
+        name = match[1].lstrip("\\")
+        if name not in wanted:
+            continue
+        pins = {pin: net.strip() for pin, net in NETLIST_PIN.findall(match[2])}
+        if "RESET_B" not in pins or "SCE" not in pins:
+            raise CheckError(f"{path}: {name} has no reset or scan enable pin")
+        nets[name] = (pins["RESET_B"], pins["SCE"])
+    missing = wanted - set(nets)
+    if missing:
+        raise CheckError(f"{path} lacks {len(missing)} registers of the delay file, {sorted(missing)[0]} first")
+    return nets
+
+
+def net_path(net):
+    """Hierarchical reference to a net of the flat netlist."""
+    if net.startswith("1'b"):
+        return net
+    return f"plcrx_tb.dut.{net} " if net.startswith("\\") else f"plcrx_tb.dut.{net}"
+
+
 def write_monitor(arguments):
     cells, _, drivers = read_delays(arguments.sdf)
     registers = sorted({split_pin(load)[0] for load, driver in drivers.items()
                         if load.endswith("/SCD") and matches(LOCKUP, split_pin(driver)[0])})
     macros = sorted(name for name, celltype in cells.items() if celltype.startswith(MACRO_PREFIX))
-    if not registers or not macros:
-        raise CheckError(f"{arguments.sdf}: {len(registers)} registers behind lockup latches, {len(macros)} macros")
+    flops = sorted(name for name in cells if matches(RTL_REGISTER, name))
+    if not registers or not macros or not flops:
+        raise CheckError(f"{arguments.sdf}: {len(registers)} registers behind lockup latches, {len(macros)} macros, "
+                         f"{len(flops)} registers of the RTL")
     windows = [entry["within_ns"] for entry in read_classes(arguments.classes) if entry["window"] == "reset-fall"]
     if len(windows) != 1:
         raise CheckError(f"{arguments.classes} gives {len(windows)} reset-fall windows, not one")
@@ -100,6 +133,8 @@ def write_monitor(arguments):
         "module netlist_timing_monitor;",
         "  int scan_edges = 0;",
         "  int macro_edges = 0;",
+        "  int enable_edges = 0;",
+        "  int reset_checks = 0;",
         "  int errors = 0;",
         "  bit risen = 0;",
         "  realtime last_fall = -1.0e12;",
@@ -133,13 +168,43 @@ def write_monitor(arguments):
         ]
     lines += [
         "",
+        "  // Scan enable never changes once rst_n has first risen, so no check after that lies on SCE",
+    ]
+    nets = read_register_nets(arguments.netlist, flops)
+    enables = sorted({sce for _, sce in nets.values()})
+    resets = {}
+    for flop, (reset, _) in sorted(nets.items()):
+        resets.setdefault(reset, flop)
+    lines += [f"  always @({net_path(net)}) if (risen) enable_edges++;" for net in enables]
+    lines += [
+        "",
+        f"  // Every register of the RTL is in reset {within} ns after each later fall of rst_n, so that a",
+        "  // value that it takes in that window does not last",
+        "  task automatic not_in_reset(string name);",
+        "    errors++;",
+        f"    $error(\"netlist monitor: %s not in reset {within} ns after rst_n fell\", name);",
+        "  endtask",
+        "  always @(negedge plcrx_tb.rst_n) if (risen) begin",
+        f"    #({within});",
+        "    if (plcrx_tb.rst_n !== 1'b0) begin",
+        "      errors++;",
+        f"      $error(\"netlist monitor: rst_n rose again within {within} ns of its fall\");",
+        "    end else begin",
+        "      reset_checks++;",
+    ]
+    lines += [f"      if ({net_path(net)} !== 1'b0) not_in_reset(\"{flop.replace(chr(92), '')}\");" for net, flop in resets.items()]
+    lines += [
+        "    end",
+        "  end",
+        "",
         "  final",
-        "    $display(\"netlist monitor: %0d scan-data edges at %0d registers, %0d macro edges in reset windows at %0d macros, %0d errors\",",
-        f"             scan_edges, {len(registers)}, macro_edges, {len(macros)}, errors);",
+        "    $display(\"netlist monitor: %0d scan-data edges at %0d registers, %0d macro edges in reset windows at %0d macros, %0d scan-enable edges after reset at %0d registers, %0d reset checks, %0d errors\",",
+        f"             scan_edges, {len(registers)}, macro_edges, {len(macros)}, enable_edges, {len(flops)}, reset_checks, errors);",
         "endmodule",
     ]
     arguments.output.write_text("\n".join(lines) + "\n")
-    print(f"monitor of {len(registers)} registers behind lockup latches and {len(macros)} macros in {arguments.output}")
+    print(f"monitor of {len(registers)} registers behind lockup latches, {len(macros)} macros and {len(flops)} registers "
+          f"of the RTL in {arguments.output}")
     return 0
 
 
@@ -160,8 +225,10 @@ def read_log(path):
     """Edges of rst_n, the verdict, the simulator's count of checks and the monitor's summary."""
     if not path.exists():
         raise CheckError(f"{path} is missing")
-    edges, summary, monitor, verdict = [], None, None, None
+    edges, summary, monitor, verdict, complaints = [], None, None, None, []
     for line in path.read_text(errors="replace").splitlines():
+        if "netlist monitor: " in line and not MONITOR_SUMMARY.match(line):
+            complaints.append(line.split("netlist monitor: ", 1)[1].strip())
         match = RESET_EDGE.match(line)
         if match:
             edges.append((match[1], round(float(match[2]) * 1000.0)))
@@ -176,7 +243,7 @@ def read_log(path):
         raise CheckError(f"{path} gives no rise of rst_n")
     if summary is None:
         raise CheckError(f"{path} has no count of timing checks")
-    return edges, summary, monitor, verdict
+    return edges, summary, monitor, verdict, complaints
 
 
 def read_report(path):
@@ -219,7 +286,7 @@ def in_window(entry, row, first_rise, falls):
 def classify(arguments):
     classes = read_classes(arguments.classes)
     cells, limits, drivers = read_delays(arguments.sdf)
-    edges, summary, monitor, verdict = read_log(arguments.log)
+    edges, summary, monitor, verdict, complaints = read_log(arguments.log)
     rows = read_report(arguments.report)
     first_rise = min(time for edge, time in edges if edge == "rises")
     falls = [time for edge, time in edges if edge == "falls" and time > first_rise]
@@ -240,14 +307,22 @@ def classify(arguments):
         misses.append("the netlist monitor gave no summary")
     else:
         say(f"  netlist monitor: {monitor[0]} scan-data edges at {monitor[1]} registers, {monitor[2]} macro edges "
-            f"in reset windows at {monitor[3]} macros, {monitor[4]} errors")
-        if monitor[4] or not monitor[0] or not monitor[1] or not monitor[3]:
+            f"in reset windows at {monitor[3]} macros, {monitor[4]} scan-enable edges after reset at {monitor[5]} "
+            f"registers, {monitor[6]} reset checks, {monitor[7]} errors")
+        for complaint in complaints[:5]:
+            say(f"    netlist monitor: {complaint}")
+        if monitor[7] or not monitor[0] or not monitor[1] or not monitor[3] or not monitor[5] or len(falls) != monitor[6]:
             misses.append("the netlist monitor failed or checked nothing")
+    still_enable = monitor is not None and monitor[4] == 0
+    if still_enable:
+        say("  Scan enable did not change after rst_n first rose, so no later check lies on SCE.")
     counts = {entry["name"]: 0 for entry in classes}
     spans = {}
     outside = []
     for row in rows:
         pins = check_pins(row, limits, arguments.corner)
+        if still_enable and row["time"] > first_rise and len(pins) > 1:
+            pins = [pin for pin in pins if pin != "SCE"]
         row["pins"] = pins
         found = None
         for entry in classes:
@@ -293,6 +368,7 @@ def main():
     monitor = commands.add_parser("monitor", help="write the netlist monitor")
     monitor.add_argument("--sdf", required=True, type=Path)
     monitor.add_argument("--classes", required=True, type=Path)
+    monitor.add_argument("--netlist", required=True, type=Path)
     monitor.add_argument("--output", required=True, type=Path)
     check = commands.add_parser("classify", help="place every reported check in a class")
     check.add_argument("--classes", required=True, type=Path)

@@ -6,7 +6,9 @@
 #   start-up     from time zero to the first rise of rst_n
 #   reset-fall   from each later fall of rst_n for within_ns
 #   run          the whole run
-# A class with driven_by holds only checks on pins driven by an instance of that pattern.
+# A class with driven_by holds only checks on pins driven by an instance of that pattern. Where
+# the netlist monitor saw no edge of scan enable after rst_n first rose, a later check whose
+# limit SCE shares with another pin is taken to lie on that other pin.
 
 [[class]]
 name = "start-up"
@@ -24,10 +26,11 @@ pins = ["*"]
 window = "reset-fall"
 within_ns = 20.0
 reason = """rst_n asserts at once, so the registers it clears change between clock edges and
-their loads see the change inside a setup window. Every register on rst_n is itself cleared by
-the same fall within the window (2.83 ns at slow on layout r13). The macros are not reset, and a
-netlist monitor fails the run if a macro takes a write outside BIST at a clock edge in the
-window, where the cleared address and data registers could move the write."""
+their loads see the change inside a setup window. Every register of the RTL is cleared by the
+same fall within the window (2.83 ns at slow on layout r13), so what it takes then does not
+last: a netlist monitor fails the run if one is not in reset at the window's end. The macros
+are not reset, and the monitor fails the run if a macro takes a write outside BIST at a clock
+edge in the window, where the cleared address and data registers could move the write."""
 
 [[class]]
 name = "synchronizer first stage"

@@ -14,7 +14,7 @@ CLOCK_IR_LIMIT_MV = 18
 
 .PHONY: virus-activity virus-window virus-ir virus-ir-check virus-ir-case bist-netlist bist-netlist-slow bist-netlist-fast \
   bist-netlist-sdf bist-netlist-sdf-case bist-netlist-sdf-case-run \
-  bist-netlist-monitor-case bist-netlist-monitor-case-run
+  bist-netlist-monitor-case
 
 # Record the netlist's content, so that the activity follows the netlist and not its date
 $(VIRUS_DIR)/netlist.sha: FORCE
@@ -104,7 +104,8 @@ endef
 # Monitor, bench run and classes of the checks with the delays of SDF file $(3), taking its
 # $(2) values, into logs named $(4)
 define bist_delays_run
-	$(NETLIST_TIMING) monitor --sdf $(3) --classes $(NETLIST_TIMING_CLASSES) --output $(4).monitor.sv
+	$(NETLIST_TIMING) monitor --sdf $(3) --classes $(NETLIST_TIMING_CLASSES) --netlist $(BISTNET_NETLIST) \
+	  --output $(4).monitor.sv
 	$(call netlist_bench_sdf,+test=bist,$(BISTNET_NETLIST),$(3),$(2),$(4).log,$(4).monitor.sv,netlist_timing_monitor) \
 	  || echo "the bench run failed"
 	$(NETLIST_TIMING) classify --classes $(NETLIST_TIMING_CLASSES) --sdf $(3) --corner $(2) --log $(4).log \
@@ -134,16 +135,20 @@ bist-netlist-sdf-case:
 bist-netlist-sdf-case-run:
 	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/cases/late_setup.sdf,$(BISTNET_DIR)/cases/late_setup)
 
-# A netlist whose register behind a lockup latch has its scan enable tied high must fail the
-# monitor
-BISTNET_MONITOR_CASE = tests/cases/bist_scan_enable_high.sed
-bist-netlist-monitor-case:
+# Netlists that break what the monitor holds must fail it: a register behind a lockup latch
+# with its scan enable tied high, and a register whose reset pin is tied high. The case's name
+# is the edit's name in tests/cases without its bist_ prefix.
+BISTNET_MONITOR_CASES = scan_enable_high reset_tied_high
+bist_monitor_expect.scan_enable_high = netlist monitor: scan enable 1 at
+bist_monitor_expect.reset_tied_high = netlist monitor: .* not in reset
+bist-netlist-monitor-case: $(addprefix bist-netlist-monitor-case-,$(BISTNET_MONITOR_CASES))
+bist-netlist-monitor-case-%:
 	test -f $(BISTNET_DIR)/fast.sdf || { echo "run make bist-netlist-fast first"; exit 1; }
 	mkdir -p $(BISTNET_DIR)/cases
-	sed -f $(BISTNET_MONITOR_CASE) $(BISTNET_NETLIST) > $(BISTNET_DIR)/cases/scan_enable_high.v
-	! cmp -s $(BISTNET_NETLIST) $(BISTNET_DIR)/cases/scan_enable_high.v
-	$(call expect_failure,bist-netlist-monitor-case-run,bist_scan_enable_high,netlist monitor: scan enable 1 at)
+	sed -f tests/cases/bist_$*.sed $(BISTNET_NETLIST) > $(BISTNET_DIR)/cases/$*.v
+	! cmp -s $(BISTNET_NETLIST) $(BISTNET_DIR)/cases/$*.v
+	$(call expect_failure,bist-netlist-monitor-run-$*,bist_$*,$(bist_monitor_expect.$*))
 
-bist-netlist-monitor-case-run: BISTNET_NETLIST = $(BISTNET_DIR)/cases/scan_enable_high.v
-bist-netlist-monitor-case-run:
-	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/fast.sdf,$(BISTNET_DIR)/cases/scan_enable_high)
+bist-netlist-monitor-run-%: BISTNET_NETLIST = $(BISTNET_DIR)/cases/$*.v
+bist-netlist-monitor-run-%:
+	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/fast.sdf,$(BISTNET_DIR)/cases/$*)

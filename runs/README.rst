@@ -144,8 +144,13 @@ bistnet41   r13      -        -         -        MBIST with delays: every timing
                                                  and fast (``bist_netlist.rst``)
 bistnet42   r12      -        -         -        the same on r12: five checks at fast in no class, their
                                                  limit shared by D and SCE
-full19      r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; every own check
-                                                 passes; ``full19.rst``
+full19      r13      +0.361   +0.162    0.22%    release bars on commit f312992: FAIL on the tool row alone;
+                                                 every own check passes; ``full19.rst``
+bistnet43   r13      -        -         -        monitor also checks the resets and scan enable: every
+                                                 timing check in a class, three cases fail as they must
+bistnet44   r12      -        -         -        the same on r12: every timing check in a class
+full20      r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; every own check
+                                                 passes; ``full20.rst``
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -180,10 +185,10 @@ Its own checks ran with the flow's folder named differently from the layout's bu
 sign-off exports them, are byte for byte those that full17 signed off. Run full18 is
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 2ce49ba, the
 commit of release 1.1, and rebuilt the layout byte for byte as full17's.
-Run full19 is the same command from a clean checkout of commit f312992, the commit of
-release 1.2, and rebuilt the layout byte for byte as full17's. Runs probes1, rcA1,
-bistnet41   r13      -        -         -        MBIST with delays: every timing check in a class at slow
-(r12).
+Runs full19 and full20 are the same command from clean checkouts of commits f312992 and
+ecc59cf, the second the commit of release 1.2, and rebuilt the layout byte for byte as
+full17's. Runs probes1, rcA1 and bistnet41 to bistnet44 ran in the working tree on the
+layouts of full17 (r13) and full13 (r12).
 
 Records
 -------
@@ -210,7 +215,8 @@ Records
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.
-- ``full19.rst``: the release run of release 1.2, on layout r13.
+- ``full19.rst``: a release run of commit f312992, on layout r13.
+- ``full20.rst``: the release run of release 1.2, on layout r13.
 - ``virus_ir.rst``: the power virus and the static drop at 1.25 times its power, with the
   maps ``virus_vdd.png`` and ``virus_vss.png``.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.

@@ -55,41 +55,47 @@ Each class carries its reason in that file. The pin of a reported check is the p
 limit in the delay file equals the reported limit to 1 ps; where two pins share the limit,
 a class that names pins holds the check only if both are among them. The testbench prints
 every edge of ``rst_n`` in the bist run, which gives the windows. Beside the bench runs a
-monitor that the script writes from the delay file, which fails the run where a class's
-reason does not hold: scan enable not low at a clock edge of a register behind a lockup
-latch outside test mode, or a macro write outside BIST at a clock edge while ``rst_n`` is
-low or within 20 ns of its fall. Two cases fail the check as they must
-(``make bist-netlist-sdf-case``, ``make bist-netlist-monitor-case``, run on bistnet41):
-a delay file in which ``u_det_sync.host_trail[1]`` needs 9 ns of setup on D
-(``tests/cases/bist_sdf_late_setup.sed``: 78 checks in no class), and a netlist with that
-register's scan enable tied high (``tests/cases/bist_scan_enable_high.sed``: the monitor
-errs at every clock edge, and the bench fails with 77 errors).
+monitor that the script writes from the delay file and the netlist, which fails the run
+where a class's reason does not hold: scan enable not low at a clock edge of a register
+behind a lockup latch outside test mode; a register of the RTL (5,298 of them) whose reset
+pin is not low 20 ns after a later fall of ``rst_n``; or a macro write outside BIST at a
+clock edge while ``rst_n`` is low or within 20 ns of its fall. It also counts the edges on
+the 909 nets that drive the registers' scan enable pins after ``rst_n`` first rises; where
+there are none, a later check whose limit SCE shares with another pin is placed on that
+pin. Three cases fail the check as they must (``make bist-netlist-sdf-case``, ``make
+bist-netlist-monitor-case``, run on bistnet43): a delay file in which
+``u_det_sync.host_trail[1]`` needs 9 ns of setup on D (``tests/cases/bist_sdf_late_setup.sed``:
+78 checks in no class), a netlist with ``u_det_sync.host_trail[0]``'s scan enable tied high
+(``tests/cases/bist_scan_enable_high.sed``: the monitor errs at every clock edge, and the
+bench fails with 77 errors), and a netlist with ``u_det_sync.addr_q[0]``'s reset pin tied
+high (``tests/cases/bist_reset_tied_high.sed``: not in reset at both falls).
 
-Runs bistnet41 (r13, the working tree's layout, byte for byte that of full17 and full18)
-and bistnet42 (r12, on release 1.0's layout and delay files from runs bist5 and bist6, with
+Runs bistnet43 (r13, the working tree's layout, byte for byte that of full17 and full18)
+and bistnet44 (r12, on release 1.0's layout and delay files from runs bist5 and bist6, with
 this testbench and monitor) place the checks so:
 
-============================== ======= ======= ======= =========
+============================== ======= ======= ======= =======
 Class                          r13     r13     r12     r12
                                slow    fast    slow    fast
-============================== ======= ======= ======= =========
+============================== ======= ======= ======= =======
 start-up                       448     0       51      88
 reset fall                     0       0       3       11
-synchronizer first stage       22      10      23      4 + 5
+synchronizer first stage       22      10      23      9
 scan data behind a lockup      1       1       0       0
 latch
-left in no class by the check  0       0       0       5
-============================== ======= ======= ======= =========
-
-The five r12 checks that the check leaves in no class are the ADC flag synchronizer's, by
-the dump below.
+in no class                    0       0       0       0
+============================== ======= ======= ======= =======
 
 Every BIST outcome check passes at both corners on both layouts, with runs of 5,140 cycles
-from ``bist_en`` and 5,142 from ``rst_n``. The monitor saw 398,892 clock edges at the four
-registers behind lockup latches and 270 macro clock edges in reset windows, with no error,
-in all four runs. ``rst_n`` first rises at 152 ns, and falls again at 770.981 and 822.545 us
-at slow and at 770.972 and 822.536 us at fast: the bench waits on the chip's outputs, so its
-times follow the delays.
+from ``bist_en`` and 5,142 from ``rst_n``. In all four runs the monitor saw 398,892 clock
+edges at the four registers behind lockup latches, 270 macro clock edges in reset windows,
+both later falls of ``rst_n`` with every register in reset 20 ns on, no edge of scan enable
+after the reset, and no error. ``rst_n`` first rises at 152 ns, and falls again at 770.981
+and 822.545 us at slow and at 770.972 and 822.536 us at fast: the bench waits on the chip's
+outputs, so its times follow the delays. An earlier form of the check (runs bistnet41 and
+bistnet42, and the release candidate run full19), without the reset and scan enable parts
+of the monitor, placed the same checks but left five r12 checks at fast in no class, as
+below.
 
 Where the checks come from
 --------------------------
@@ -129,11 +135,11 @@ disabled (``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` low). Sign-off finds no pa
 of recovery at fast. The class "reset fall". r12's three at slow, at 770.991 us, follow the
 first fall in the same way.
 
-The five r12 checks in no class at fast lie on ``u_fe_cdc.u_sync_flag.stage1``, whose
-limit there (8 and 28 ps short) is shared by D and SCE. The dump at 142.896 us shows D
-changing, from ``u_adc_if.sample_flag`` on an adc_clk edge, and scan enable still: they are
-the ADC flag synchronizer's first stage. The check leaves them in no class, since it
-cannot tell the two pins apart, so it would fail on r12; release 1.0 is not checked again.
+Five r12 checks at fast lie on ``u_fe_cdc.u_sync_flag.stage1`` with a limit (8 and 28 ps
+short) that D and SCE share. The dump at 142.896 us shows D changing, from
+``u_adc_if.sample_flag`` on an adc_clk edge, and scan enable still: they are the ADC flag
+synchronizer's first stage. The check now places them there because scan enable has no
+edge after the reset in the run.
 
 Start-up checks fire in the first 9.1 ns (r13, slow) and 7.9 ns (r12), while ``rst_n`` is
 held low for 150 ns: the chip settles from unknown. The synchronizer checks lie on
@@ -145,7 +151,7 @@ Not checked
 
 The delays rest on the flow's one extraction, at both corners. The BIST ran with the
 testbench's clock at 8.68 ns only. A check whose limit two pins share, one outside the
-class, stays in no class. The bist run drops ``rst_n`` twice, both times with no macro
+class and neither of them SCE, stays in no class. The bist run drops ``rst_n`` twice, both times with no macro
 write in flight: that a fall of ``rst_n`` during a functional write leaves the other
 macro words alone, as the interface specification says, is not shown by any run, and the
 cleared address register could move such a write.

@@ -1,8 +1,11 @@
-full19: the release run of release 1.2
-======================================
+full19: a release run of commit f312992
+=======================================
 
 Run full19 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
-f312992 with an empty build folder. It synthesized the RTL, built layout r13 to a filled
+f312992 with an empty build folder. That commit was first named release 1.2; the release
+is now commit ecc59cf, whose netlist monitor also checks that every register is in reset
+after a fall of ``rst_n`` and settles checks whose limit scan enable shares with D, and whose
+release run is full20 (``full20.rst``). It synthesized the RTL, built layout r13 to a filled
 and sealed GDS, ran the whole sign-off with the release bars in the four modes at the slow,
 typical and fast corners, and then every one of the project's own checks. Its rebuilt
 ``6_final.def`` and ``6_final.v`` are byte for byte those of release 1.1 (full18) and the

@@ -13,50 +13,50 @@ covers all nine SRAM macros. The chip is flat, about 41,500 standard cells after
 
 ## Release 1.2
 
-Release 1.2 is commit f312992, on layout r13 of release 1.1 (`runs/r13_reset.rst`),
+Release 1.2 is commit ecc59cf, on layout r13 of release 1.1 (`runs/r13_reset.rst`),
 unchanged. It makes the reset check bind on the project's noise estimate from the extracted
 layout, keeps the probes of the router's noise figure as a script, explains and classifies
 every timing check of the final netlist run with the layout's delays, and makes those runs
 at slow and fast an own check of `make signoff` (`runs/bist_netlist.rst`). The locked
 limits now give clk's 40 ns period to capture as well as shift. Its figures come from run
-`full19`, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
+`full20`, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
 which rebuilt the layout from the RTL, byte for byte that of release 1.1, ran the whole
 sign-off with the release bars and then every one of the project's own checks
-(`runs/full19.rst`). The chip is **not signed off**: sign-off ends in SIGNOFF FAIL under
+(`runs/full20.rst`). The chip is **not signed off**: sign-off ends in SIGNOFF FAIL under
 the release bars on one open item, the routing-layer check's fault below, and every own
 check passes.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.361 ns worst slack (func and bist) | full19 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full19 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full19 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full19 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full19 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full19 |
-| Reset arrival at slow, every mode | 8.68 ns | 2.83 ns in shift and capture (all 5,298 reset pins), 2.57 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full19 |
-| Noise on every reset net | 0.3 of the supply | 0.217 worst (slow), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.69 to 0.77, is reported and does not bind | reset check in full19 |
-| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain | floorplan and scan checks in full19 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.66 mV), VSS 0.20% (2.39 mV) at 50.4 mW | full19 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.00 mV worst over 1,246 tree cells | clock-buffer IR script in full19 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.26 mV, VSS 3.34 mV, clock buffers 6.19 mV | virus IR report in full19 |
-| Clock-path slew | 0.250 ns | 0.213 ns worst at slow, every mode | clock slew script in full19 |
-| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.337 ns over 5,152 registers and 27 macro clock pins, 1.988 to 2.325 ns | clock report script in full19 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.038 ns, 0.035 ns | clock report script in full19 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full19 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full19 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full19 |
-| Core utilization | 53% | 54.3% routed | floorplan check in full19 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full19 |
-| Signal layers | Metal1 to Metal5 | 695,633 wire segments, patches and vias of 41,542 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full19 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full19 |
-| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full19 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full19 |
-| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full19 |
-| Test-mode reset on the final netlist | every register behind `rst_n` resets | 5,298 of 5,298 scan flops reset, 0 mismatches | scan shift simulation in full19 |
-| DRC | no marker | none | full19 |
-| LVS | clean | clean (27 of 27) | full19 |
-| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full19 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.361 ns worst slack (func and bist) | full20 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full20 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full20 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full20 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full20 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full20 |
+| Reset arrival at slow, every mode | 8.68 ns | 2.83 ns in shift and capture (all 5,298 reset pins), 2.57 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full20 |
+| Noise on every reset net | 0.3 of the supply | 0.217 worst (slow), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.69 to 0.77, is reported and does not bind | reset check in full20 |
+| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain | floorplan and scan checks in full20 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.22% (2.66 mV), VSS 0.20% (2.39 mV) at 50.4 mW | full20 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 5.00 mV worst over 1,246 tree cells | clock-buffer IR script in full20 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.26 mV, VSS 3.34 mV, clock buffers 6.19 mV | virus IR report in full20 |
+| Clock-path slew | 0.250 ns | 0.213 ns worst at slow, every mode | clock slew script in full20 |
+| clk skew and insertion at slow | 0.35 ns, 3.0 ns | 0.337 ns over 5,152 registers and 27 macro clock pins, 1.988 to 2.325 ns | clock report script in full20 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.038 ns, 0.035 ns | clock report script in full20 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full20 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full20 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square) | full20 |
+| Core utilization | 53% | 54.3% routed | floorplan check in full20 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full20 |
+| Signal layers | Metal1 to Metal5 | 695,633 wire segments, patches and vias of 41,542 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full20 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full20 |
+| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full20 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.9% branches, 27 of 30 and 19 of 20, every survivor proved to change no pin | full20 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full20 |
+| Test-mode reset on the final netlist | every register behind `rst_n` resets | 5,298 of 5,298 scan flops reset, 0 mismatches | scan shift simulation in full20 |
+| DRC | no marker | none | full20 |
+| LVS | clean | clean (27 of 27) | full20 |
+| Scan chains | 2 chains, balanced | 2,649 flops each, 4 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full20 |
 
 Release 1.1 is commit 2ce49ba, layout r13, signed off to the same verdict but the reset
 check in run full18 (`runs/full18.rst`). Release 1.0 is commit d76406b, layout r12, signed
@@ -87,7 +87,7 @@ Open:
 
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
   fault of the check for a padded chip, with its row in `signoff/pending`, tried again with
-  sign-off 1.6d on r12 and r13, last in full19. Its 34 items are exactly the 34 signal
+  sign-off 1.6d on r12 and r13, last in full20. Its 34 items are exactly the 34 signal
   ports, whose pins lie on the bond pads, and no routed signal wire lies above Metal5. The
   floorplan check's routing-layer test stands in and passes.
 
@@ -111,10 +111,10 @@ placement on, does not bind, since it hardly follows driver or spacing (`make
 noise-probes`, `tools/README.rst`); the project's estimate does not ask when neighbours
 switch against the release of the reset, and no mode times the edges of `scan_en`. The
 netlist timing-check classes find a check's pin from its limit, so a check whose limit two
-pins share, one of them outside its class, stays in no class (five on r12 at fast). No run
-shows that a fall of `rst_n` during a functional macro write leaves the other macro words
-alone, as the interface specification says; the cleared address register could move such a
-write, and the netlist monitor fails a run in which it happens. The host-port arbitration
+pins share, one of them outside its class and neither of them scan enable, stays in no
+class. No run shows that a fall of `rst_n` during a functional macro write leaves the other
+macro words alone, as the interface specification says; the cleared address register could
+move such a write, and the netlist monitor fails a run in which it happens. The host-port arbitration
 logic is written three times, in `comb`, `det_sync` and `det_energy`. Sign-off's match of
 the RTL with the synthesized netlist is not a full proof: 411 of 18,036 compare points (the
 first are `u_det_energy.high_high[10]` to `[12]`) rest on random runs with no difference,

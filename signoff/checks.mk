@@ -203,11 +203,11 @@ check-reset-noise-case:
 
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
-  xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf mutant-proofs check-reset
+  xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case scan-shift-case scan-reset-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
-  check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case
+  check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan

@@ -71,10 +71,15 @@ module plcrx_tb;
     if (errors <= 60) $display("ERROR %0.1f ns: %s", $realtime, message);
   endfunction
 
-  // Core clock
+  // Core clock. clk_hold keeps it low, for a reset_write probe without edges.
+  bit clk_hold = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_hold) clk = ~clk;
+    end
   end
 
   // ADC clock schedule, one entry per rising edge
@@ -532,6 +537,7 @@ module plcrx_tb;
       "virus": watchdog_us = 5000.0;
       "resets": watchdog_us = 13000.0;
       "sync_timeout": watchdog_us = 16000.0;
+      "reset_write": watchdog_us = 12000.0;
       default: watchdog_us = 8000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -585,6 +591,7 @@ module plcrx_tb;
       end
       "virus": test_virus();
       "sync_timeout": test_sync_timeout();
+      "reset_write": test_reset_write();
       default: fail({"unknown test ", test_name});
     endcase
     $display("Run %s: %0d checks (%0d STATUS reads after decisions), %0d errors", test_name, checks,
@@ -2161,5 +2168,565 @@ module plcrx_tb;
     checks++;
     if (sts_lock !== 1'b1) fail("sts_lock low while the model is in data");
   endtask
+
+  // Macro ports for the reset_write test. The routed netlist keeps the RTL's instance names
+  // as escaped identifiers, so the netlist runs compile with PLCRX_NETLIST.
+`ifdef PLCRX_NETLIST
+  `define RW_PORT0(member) dut.\u_core.gen_lane[0].u_lane.u_sram.u_macro .member
+  `define RW_PORT1(member) dut.\u_core.gen_lane[1].u_lane.u_sram.u_macro .member
+  `define RW_PORT2(member) dut.\u_core.gen_lane[2].u_lane.u_sram.u_macro .member
+  `define RW_PORT3(member) dut.\u_core.gen_lane[3].u_lane.u_sram.u_macro .member
+  `define RW_PORT4(member) dut.\u_core.gen_lane[4].u_lane.u_sram.u_macro .member
+  `define RW_PORT5(member) dut.\u_core.gen_lane[5].u_lane.u_sram.u_macro .member
+  `define RW_PORT6(member) dut.\u_core.u_det_energy.u_mask_sram.u_macro .member
+  `define RW_PORT7(member) dut.\u_core.u_det_sync.u_pre_sram.u_macro .member
+  `define RW_PORT8(member) dut.\u_core.u_comb.u_comb_sram.u_macro .member
+`else
+  `define RW_PORT0(member) dut.u_core.gen_lane[0].u_lane.u_sram.u_macro.member
+  `define RW_PORT1(member) dut.u_core.gen_lane[1].u_lane.u_sram.u_macro.member
+  `define RW_PORT2(member) dut.u_core.gen_lane[2].u_lane.u_sram.u_macro.member
+  `define RW_PORT3(member) dut.u_core.gen_lane[3].u_lane.u_sram.u_macro.member
+  `define RW_PORT4(member) dut.u_core.gen_lane[4].u_lane.u_sram.u_macro.member
+  `define RW_PORT5(member) dut.u_core.gen_lane[5].u_lane.u_sram.u_macro.member
+  `define RW_PORT6(member) dut.u_core.u_det_energy.u_mask_sram.u_macro.member
+  `define RW_PORT7(member) dut.u_core.u_det_sync.u_pre_sram.u_macro.member
+  `define RW_PORT8(member) dut.u_core.u_comb.u_comb_sram.u_macro.member
+`endif
+
+  localparam int RW_MACROS = 9;
+  localparam int RW_MEN = 0;
+  localparam int RW_WEN = 1;
+  localparam int RW_ADDR = 2;
+  localparam int RW_DIN = 11;
+  localparam int RW_BM = 43;
+  localparam int RW_PINS = 75;
+  localparam int RW_KINDS = 4;
+  localparam int RW_LANE = 0;
+  localparam int RW_MASK = 1;
+  localparam int RW_PREAMBLE = 2;
+  localparam int RW_COMBINER = 3;
+  localparam int RW_GROUPS = 4;
+  localparam real RW_STEP_MAX = 0.020;
+
+  // Pins of each macro's functional port: BM, DIN, ADDR (zero-extended to 9 bits), WEN, MEN
+  wire [RW_MACROS-1:0] rw_clk;
+  wire [RW_PINS-1:0] rw_pins [RW_MACROS];
+  assign rw_clk = {`RW_PORT8(A_CLK), `RW_PORT7(A_CLK), `RW_PORT6(A_CLK), `RW_PORT5(A_CLK), `RW_PORT4(A_CLK),
+                   `RW_PORT3(A_CLK), `RW_PORT2(A_CLK), `RW_PORT1(A_CLK), `RW_PORT0(A_CLK)};
+  assign rw_pins[0] = {`RW_PORT0(A_BM[31:0]), `RW_PORT0(A_DIN[31:0]), 3'b000, `RW_PORT0(A_ADDR), `RW_PORT0(A_WEN), `RW_PORT0(A_MEN)};
+  assign rw_pins[1] = {`RW_PORT1(A_BM[31:0]), `RW_PORT1(A_DIN[31:0]), 3'b000, `RW_PORT1(A_ADDR), `RW_PORT1(A_WEN), `RW_PORT1(A_MEN)};
+  assign rw_pins[2] = {`RW_PORT2(A_BM[31:0]), `RW_PORT2(A_DIN[31:0]), 3'b000, `RW_PORT2(A_ADDR), `RW_PORT2(A_WEN), `RW_PORT2(A_MEN)};
+  assign rw_pins[3] = {`RW_PORT3(A_BM[31:0]), `RW_PORT3(A_DIN[31:0]), 3'b000, `RW_PORT3(A_ADDR), `RW_PORT3(A_WEN), `RW_PORT3(A_MEN)};
+  assign rw_pins[4] = {`RW_PORT4(A_BM[31:0]), `RW_PORT4(A_DIN[31:0]), 3'b000, `RW_PORT4(A_ADDR), `RW_PORT4(A_WEN), `RW_PORT4(A_MEN)};
+  assign rw_pins[5] = {`RW_PORT5(A_BM[31:0]), `RW_PORT5(A_DIN[31:0]), 3'b000, `RW_PORT5(A_ADDR), `RW_PORT5(A_WEN), `RW_PORT5(A_MEN)};
+  assign rw_pins[6] = {`RW_PORT6(A_BM), `RW_PORT6(A_DIN), 1'b0, `RW_PORT6(A_ADDR), `RW_PORT6(A_WEN), `RW_PORT6(A_MEN)};
+  assign rw_pins[7] = {`RW_PORT7(A_BM), `RW_PORT7(A_DIN), `RW_PORT7(A_ADDR), `RW_PORT7(A_WEN), `RW_PORT7(A_MEN)};
+  assign rw_pins[8] = {`RW_PORT8(A_BM), `RW_PORT8(A_DIN), `RW_PORT8(A_ADDR), `RW_PORT8(A_WEN), `RW_PORT8(A_MEN)};
+
+  // Macro arrays, read and written by reference
+  function automatic logic [63:0] rw_word(int macro, int word);
+    case (macro)
+      0: return `RW_PORT0(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      1: return `RW_PORT1(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      2: return `RW_PORT2(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      3: return `RW_PORT3(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      4: return `RW_PORT4(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      5: return `RW_PORT5(i_SRAM_1P_behavioral_bm_bist.memory[word]);
+      6: return {32'd0, `RW_PORT6(i_SRAM_1P_behavioral_bm_bist.memory[word])};
+      7: return {32'd0, `RW_PORT7(i_SRAM_1P_behavioral_bm_bist.memory[word])};
+      default: return {32'd0, `RW_PORT8(i_SRAM_1P_behavioral_bm_bist.memory[word])};
+    endcase
+  endfunction
+
+  function automatic void rw_set_word(int macro, int word, logic [63:0] value);
+    case (macro)
+      0: `RW_PORT0(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      1: `RW_PORT1(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      2: `RW_PORT2(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      3: `RW_PORT3(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      4: `RW_PORT4(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      5: `RW_PORT5(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
+      6: `RW_PORT6(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
+      7: `RW_PORT7(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
+      default: `RW_PORT8(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
+    endcase
+  endfunction
+
+  function automatic int rw_words(int macro);
+    return (macro < 6) ? 64 : (macro == 6) ? 256 : 512;
+  endfunction
+
+  function automatic string rw_macro_name(int macro);
+    case (macro)
+      6: return "mask";
+      7: return "preamble";
+      8: return "combiner";
+      default: return $sformatf("lane %0d", macro);
+    endcase
+  endfunction
+
+  function automatic string rw_kind_name(int kind);
+    case (kind)
+      RW_LANE: return "lane";
+      RW_MASK: return "mask";
+      RW_PREAMBLE: return "preamble";
+      default: return "combiner";
+    endcase
+  endfunction
+
+  function automatic int rw_kind_of(int macro);
+    return (macro < 6) ? RW_LANE : macro - 5;
+  endfunction
+
+  // Pin group of a bit of rw_pins: address, data, mask, enable
+  function automatic int rw_group(int pin);
+    if (pin < RW_ADDR) return 3;
+    if (pin < RW_DIN) return 0;
+    if (pin < RW_BM) return 1;
+    return 2;
+  endfunction
+
+  function automatic string rw_group_name(int group);
+    case (group)
+      0: return "A_ADDR";
+      1: return "A_DIN";
+      2: return "A_BM";
+      default: return "A_MEN/A_WEN";
+    endcase
+  endfunction
+
+  // Time of the last change of every pin and of the last A_CLK rise, and the pins at the last
+  // A_CLK fall, which show the command that the next rise takes before any clear reaches them
+  realtime rw_change [RW_MACROS][RW_PINS];
+  realtime rw_clock_rise [RW_MACROS];
+  logic [RW_PINS-1:0] rw_middle [RW_MACROS];
+  bit rw_watch = 0;
+  bit rw_collect = 0;
+  int rw_allowed [RW_MACROS][$];
+
+  for (genvar m = 0; m < RW_MACROS; m++) begin : g_rw_watch
+    logic [RW_PINS-1:0] previous = '0;
+    always @(rw_pins[m]) begin
+      if (rw_watch)
+        for (int b = 0; b < RW_PINS; b++) if (rw_pins[m][b] !== previous[b]) rw_change[m][b] = $realtime;
+      previous = rw_pins[m];
+    end
+    always @(negedge rw_clk[m]) rw_middle[m] = rw_pins[m];
+    always @(posedge rw_clk[m]) begin
+      rw_clock_rise[m] = $realtime;
+      if (rw_collect && rw_middle[m][RW_MEN] === 1'b1 && rw_middle[m][RW_WEN] === 1'b1)
+        rw_allowed[m].push_back(int'(rw_middle[m][RW_DIN-1:RW_ADDR]));
+    end
+  end
+
+  // Results per kind: arrivals of the clears at each pin group, relative to the fall of rst_n,
+  // and the earliest and latest arrival against the kind's reference A_CLK edge
+  string rw_corner = "rtl";
+  real rw_window [RW_KINDS];
+  real rw_enable_setup [RW_MACROS][2];
+  real rw_address_hold [RW_MACROS][9];
+  real rw_clock_offset [RW_MACROS];
+  real rw_arrival_min [RW_KINDS][RW_GROUPS];
+  real rw_arrival_max [RW_KINDS][RW_GROUPS];
+  real rw_effective_min [RW_KINDS];
+  real rw_effective_max [RW_KINDS];
+  real rw_macro_first [RW_MACROS][RW_GROUPS];
+  int rw_edge_offset [RW_KINDS];
+  int rw_changed_lines = 0;
+  logic [63:0] rw_saved [RW_MACROS][512];
+
+  function automatic void rw_clear_arrivals();
+    for (int k = 0; k < RW_KINDS; k++) begin
+      rw_effective_min[k] = 1.0e9;
+      rw_effective_max[k] = -1.0e9;
+      rw_edge_offset[k] = -1;
+      for (int m = 0; m < RW_MACROS; m++)
+        if (rw_kind_of(m) == k)
+          for (int g = 0; g < RW_GROUPS; g++) rw_macro_first[m][g] = 1.0e9;
+      for (int g = 0; g < RW_GROUPS; g++) begin
+        rw_arrival_min[k][g] = 1.0e9;
+        rw_arrival_max[k][g] = -1.0e9;
+      end
+    end
+  endfunction
+
+  function automatic string rw_time_text(real value);
+    return (value > 1.0e8) ? "none" : $sformatf("%0.3f", value);
+  endfunction
+
+  // Clock offset of every macro against its kind's reference, lane 0 for the lanes
+  task automatic rw_measure_clocks();
+    @(posedge rw_clk[0]);
+    #(period_ns / 2.0);
+    for (int m = 0; m < RW_MACROS; m++) begin
+      int reference = (m < 6) ? 0 : m;
+      real offset = rw_clock_rise[m] - rw_clock_rise[reference];
+      while (offset > period_ns / 2.0) offset -= period_ns;
+      while (offset <= -period_ns / 2.0) offset += period_ns;
+      rw_clock_offset[m] = offset;
+    end
+  endtask
+
+  // The write that a step waits for: a sample write in a lane (byte mask bits 31:13 low), or a
+  // host write of all ones to the trigger word
+  function automatic bit rw_awaited(logic [RW_PINS-1:0] pins, int word);
+    if (pins[RW_MEN] !== 1'b1 || pins[RW_WEN] !== 1'b1) return 0;
+    if (word < 0) return pins[RW_BM + 13] === 1'b0;
+    return pins[RW_DIN-1:RW_ADDR] === 9'(word) && pins[RW_BM-1:RW_DIN] === 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic void rw_save_words();
+    for (int m = 0; m < RW_MACROS; m++)
+      for (int w = 0; w < rw_words(m); w++) rw_saved[m][w] = rw_word(m, w);
+  endfunction
+
+  // Start the traffic of a step and return the reference A_CLK rise from which its write edge
+  // is counted: the first command of a lane pass, or the edge before a host frame that starts
+  // 1 ns after a clk edge, so that the frame crosses into clk with the same latency each time
+  task automatic rw_start(int reference, int trigger, int trigger_address, output realtime start, output bit started);
+    realtime give_up;
+    bit men_before;
+    started = 0;
+    start = 0.0;
+    if (trigger_address < 0) begin
+      host::write(REG_CTRL, 32'h1);
+      give_up = $realtime + 5000.0;
+      men_before = 1'b1;
+      while ($realtime < give_up) begin
+        @(rw_pins[reference] or posedge clk);
+        if (!men_before && rw_pins[reference][RW_MEN] === 1'b1 && rw_pins[reference][RW_WEN] === 1'b0) begin
+          started = 1;
+          start = rw_clock_rise[reference];
+          break;
+        end
+        men_before = rw_pins[reference][RW_MEN] === 1'b1;
+      end
+    end else begin
+      @(posedge clk);
+      #1.0;
+      start = rw_clock_rise[reference];
+      started = 1;
+      fork
+        host::write(trigger_address, 32'hFFFF_FFFF);
+      join_none
+    end
+  endtask
+
+  // Compare every macro word with its content before the fall, allowing each word that a macro
+  // took a write command for after it, then restore the words and end the reset
+  task automatic rw_finish(int kind, real lead, realtime fall_time, output int changed);
+    changed = 0;
+    if ($realtime < fall_time + 120.0) #(fall_time + 120.0 - $realtime);
+    rw_collect = 0;
+    for (int m = 0; m < RW_MACROS; m++) begin
+      for (int w = 0; w < rw_words(m); w++) begin
+        logic [63:0] now = rw_word(m, w);
+        checks++;
+        if (now !== rw_saved[m][w]) begin
+          bit allowed = 0;
+          foreach (rw_allowed[m][i]) if (rw_allowed[m][i] == w) allowed = 1;
+          if (!allowed) begin
+            changed++;
+            errors++;
+            rw_changed_lines++;
+            if (rw_changed_lines <= 2000)
+              $display("ERROR %0.1f ns: reset_write %s %s lead %0.3f ns: %s word %0d changed from 0x%0h to 0x%0h", $realtime,
+                       rw_corner, rw_kind_name(kind), lead, rw_macro_name(m), w, rw_saved[m][w], now);
+          end
+          rw_set_word(m, w, rw_saved[m][w]);
+        end
+      end
+      rw_allowed[m].delete();
+    end
+    wait (!spi_busy && spi_requests.size() == 0);
+    rst_n = 1;
+    #55.0;
+  endtask
+
+  // Probe fall with clk held low after the awaited write reached the pins, so that no edge
+  // follows and every pin change after the fall is a clear. It also counts the edges from the
+  // start of the traffic to the write.
+  task automatic rw_probe(int kind, int reference, int trigger, int trigger_address, output bit found);
+    realtime start;
+    realtime give_up;
+    realtime fall_time;
+    logic [RW_PINS-1:0] pins_before [RW_MACROS];
+    bit started;
+    int changed;
+    int offset;
+
+    found = 0;
+    rw_start(reference, trigger, trigger_address, start, started);
+    give_up = $realtime + 5000.0;
+    while (started && !rw_awaited(rw_pins[reference], trigger) && $realtime < give_up) @(rw_pins[reference] or posedge clk);
+    if (started && rw_awaited(rw_pins[reference], trigger)) begin
+      clk_hold = 1;
+      found = 1;
+      offset = $rtoi((rw_clock_rise[reference] + period_ns - start) / period_ns + 0.5);
+      if (kind != RW_LANE || trigger == -1) begin
+        if (rw_edge_offset[kind] >= 0 && rw_edge_offset[kind] != offset)
+          fail($sformatf("reset_write %s: the write came %0d edges after its start, before %0d", rw_kind_name(kind),
+                         offset, rw_edge_offset[kind]));
+        rw_edge_offset[kind] = offset;
+      end
+      #(2.0 * period_ns);
+    end
+    rw_save_words();
+    for (int m = 0; m < RW_MACROS; m++) pins_before[m] = rw_pins[m];
+    rw_collect = 1;
+    rw_watch = 1;
+    rst_n = 0;
+    fall_time = $realtime;
+    #40.0;
+    rw_watch = 0;
+    clk_hold = 0;
+
+    // Arrivals at the pins that changed
+    for (int m = 0; m < RW_MACROS; m++) begin
+      int k = rw_kind_of(m);
+      for (int b = 0; b < RW_PINS; b++) begin
+        if (found && rw_pins[m][b] !== pins_before[m][b]) begin
+          real arrival = rw_change[m][b] - fall_time;
+          real effective = arrival - rw_clock_offset[m];
+          int g = rw_group(b);
+          if (arrival < rw_arrival_min[k][g]) rw_arrival_min[k][g] = arrival;
+          if (arrival > rw_arrival_max[k][g]) rw_arrival_max[k][g] = arrival;
+          if (effective < rw_effective_min[k]) rw_effective_min[k] = effective;
+          if (effective > rw_effective_max[k]) rw_effective_max[k] = effective;
+          if (arrival < rw_macro_first[m][g]) rw_macro_first[m][g] = arrival;
+        end
+      end
+    end
+    rw_finish(kind, 0.0, fall_time, changed);
+  endtask
+
+  // One fall of rst_n, lead ns before the reference A_CLK edge that takes the awaited write. The
+  // edge is counted from the start of the traffic with the probe's count, so the fall can also
+  // come before the write reaches the pins.
+  task automatic rw_step(int kind, int reference, int trigger, int trigger_address, real lead, output int changed,
+                         output bit missed, output int window_hits);
+    realtime start;
+    realtime clock_edge;
+    realtime fall_time;
+    logic [RW_PINS-1:0] registered [RW_MACROS];
+    bit started;
+
+    missed = 1;
+    changed = 0;
+    window_hits = 0;
+    rw_start(reference, trigger, trigger_address, start, started);
+    clock_edge = start + rw_edge_offset[kind] * period_ns;
+    if (!started || clock_edge - lead <= $realtime) begin
+      rw_save_words();
+      rst_n = 0;
+      fall_time = $realtime;
+      rw_finish(kind, lead, fall_time, changed);
+      return;
+    end
+    #(clock_edge - lead - $realtime);
+    rw_save_words();
+    rw_collect = 1;
+    rw_watch = 1;
+    rst_n = 0;
+    fall_time = $realtime;
+
+    // The command at the A_CLK fall before the edge must be the awaited write. The fall at the
+    // macro pin comes later than half a period after the rise, since the tree's rise and fall
+    // delays differ, so the command is read just before the edge.
+    if ($realtime < clock_edge - 0.5) #(clock_edge - 0.5 - $realtime);
+    missed = !rw_awaited(rw_middle[reference], trigger);
+    for (int m = 0; m < RW_MACROS; m++) registered[m] = rw_middle[m];
+    if ($realtime < clock_edge + 0.001) #(clock_edge + 0.001 - $realtime);
+    checks++;
+    if (rw_clock_rise[reference] < clock_edge - 0.001 || rw_clock_rise[reference] > clock_edge + 0.001 + period_ns)
+      fail($sformatf("reset_write %s: the A_CLK edge of %s came at %0.3f ns, expected %0.3f ns", rw_kind_name(kind),
+                     rw_macro_name(reference), rw_clock_rise[reference], clock_edge));
+    if (trace) $display("reset_write step: %s lead %0.3f ns, fall at %0.3f ns, edge at %0.3f ns, missed %b",
+                        rw_kind_name(kind), lead, fall_time, clock_edge, missed);
+
+    // The macro model takes its pins at the edge itself. Against the delay file's limits an
+    // address clear before the end of its hold time, at an edge that the enables' clears
+    // reach only after their setup time, leaves the written word undefined.
+    if ($realtime < clock_edge + 20.0) #(clock_edge + 20.0 - $realtime);
+    rw_watch = 0;
+    for (int m = 0; m < RW_MACROS; m++) begin
+      realtime macro_edge = clock_edge + rw_clock_offset[m];
+      realtime enable_clear = 1.0e12;
+      realtime address_clear = 1.0e12;
+      bit enabled = 1;
+      int address_pin = -1;
+      if (rw_kind_of(m) != kind || registered[m][RW_MEN] !== 1'b1 || registered[m][RW_WEN] !== 1'b1) continue;
+      for (int b = RW_MEN; b <= RW_WEN; b++)
+        if (rw_pins[m][b] !== 1'b1 && rw_change[m][b] >= fall_time) begin
+          if (rw_change[m][b] <= macro_edge - rw_enable_setup[m][b]) enabled = 0;
+          if (rw_change[m][b] < enable_clear) enable_clear = rw_change[m][b];
+        end
+      for (int b = RW_ADDR; b < RW_DIN; b++)
+        if (rw_pins[m][b] !== registered[m][b] && rw_change[m][b] >= fall_time &&
+            rw_change[m][b] < macro_edge + rw_address_hold[m][b - RW_ADDR] && rw_change[m][b] < address_clear) begin
+          address_clear = rw_change[m][b];
+          address_pin = b - RW_ADDR;
+        end
+      checks++;
+      if (enabled && address_pin >= 0) begin
+        window_hits++;
+        errors++;
+        rw_changed_lines++;
+        if (rw_changed_lines <= 2000)
+          $display("ERROR %0.1f ns: reset_write %s %s lead %0.3f ns: %s A_ADDR[%0d] clears at %+0.3f ns from the edge and the first enable %s, so the write to word %0d may land on another word",
+                   $realtime, rw_corner, rw_kind_name(kind), lead, rw_macro_name(m), address_pin, address_clear - macro_edge,
+                   (enable_clear > 1.0e11) ? "never" : $sformatf("at %+0.3f ns", enable_clear - macro_edge),
+                   int'(registered[m][RW_DIN-1:RW_ADDR]));
+      end
+    end
+    rw_finish(kind, lead, fall_time, changed);
+  endtask
+
+  // Fall of rst_n swept across every write edge of each kind of macro port
+  task automatic test_reset_write();
+    int steps [RW_KINDS];
+    int missed_steps [RW_KINDS];
+    int changed_steps [RW_KINDS];
+    int changed_words [RW_KINDS];
+    int window_steps [RW_KINDS];
+    real window_low [RW_KINDS];
+    real window_high [RW_KINDS];
+    int window_hits;
+    real span_low [RW_KINDS];
+    real span_high [RW_KINDS];
+    int changed;
+    bit missed;
+    bit found;
+
+    void'($value$plusargs("corner=%s", rw_corner));
+    for (int k = 0; k < RW_KINDS; k++) begin
+      if (!$value$plusargs({"window_", rw_kind_name(k), "=%f"}, rw_window[k])) begin
+        fail($sformatf("no setup and hold window given for the %s port (+window_%s)", rw_kind_name(k), rw_kind_name(k)));
+        return;
+      end
+    end
+    for (int m = 0; m < RW_MACROS; m++) begin
+      int bits = (m < 6) ? 6 : (m == 6) ? 8 : 9;
+      bit given = $value$plusargs($sformatf("enable_setup_%0d_men=%%f", m), rw_enable_setup[m][0]) &&
+                  $value$plusargs($sformatf("enable_setup_%0d_wen=%%f", m), rw_enable_setup[m][1]);
+      for (int b = 0; b < 9; b++) begin
+        rw_address_hold[m][b] = 0.0;
+        if (b < bits && !$value$plusargs($sformatf("address_hold_%0d_%0d=%%f", m, b), rw_address_hold[m][b])) given = 0;
+      end
+      if (!given) begin
+        fail($sformatf("no enable setup or address hold limits given for %s (+enable_setup_%0d_men, +address_hold_%0d_0 and on)",
+                       rw_macro_name(m), m, m));
+        return;
+      end
+    end
+
+    // Load taps and masks over SPI, and give every other word a value of its own
+    power_up();
+    $display("  reset_write %s: loading taps and masks", rw_corner);
+    load_taps(0);
+    for (int node = 0; node < 256; node += 15) load_mask(node, 32'h8421_0000 ^ (32'h0001_0203 * node));
+    for (int m = 0; m < RW_MACROS; m++)
+      for (int w = 0; w < rw_words(m); w++)
+        if (m > 6 || (m < 6 && w >= 32) || (m == 6 && w % 15 != 0))
+          rw_set_word(m, w, {32'h0F1E_2D3C ^ (32'h0101_0101 * w), 32'h3C00_0000 ^ (32'h0010_0001 * w) ^ (32'h0111_0000 * m)});
+    rw_measure_clocks();
+    for (int m = 0; m < RW_MACROS; m++) $display("  reset_write %s: %s A_CLK %0.3f ns from its reference", rw_corner,
+                                                   rw_macro_name(m), rw_clock_offset[m]);
+
+    // Probe falls with clk held low, one for each kind and one for a host write to each lane
+    rw_clear_arrivals();
+    rw_probe(RW_LANE, 0, -1, -1, found);
+    if (!found) fail("reset_write: the probe found no lane sample write");
+    for (int lane = 0; lane < model.num_lanes; lane++) begin
+      rw_probe(RW_LANE, lane, 63, LANE_BASE + 64 * lane + 63, found);
+      if (!found) fail($sformatf("reset_write: the probe found no host write to lane %0d", lane));
+    end
+    rw_probe(RW_MASK, 6, 255, MASK_BASE + 255, found);
+    if (!found) fail("reset_write: the probe found no mask write");
+    rw_probe(RW_PREAMBLE, 7, 511, PREAMBLE_BASE + 511, found);
+    if (!found) fail("reset_write: the probe found no preamble write");
+    rw_probe(RW_COMBINER, 8, 511, COMBINER_BASE + 511, found);
+    if (!found) fail("reset_write: the probe found no combiner write");
+    for (int m = 0; m < RW_MACROS; m++) begin
+      real data_first = rw_macro_first[m][0];
+      if (rw_macro_first[m][1] < data_first) data_first = rw_macro_first[m][1];
+      if (rw_macro_first[m][2] < data_first) data_first = rw_macro_first[m][2];
+      $display("  reset_write %s %s: first clear at A_ADDR %s, A_DIN %s, A_BM %s, A_MEN/A_WEN %s ns, %s", rw_corner,
+               rw_macro_name(m), rw_time_text(rw_macro_first[m][0]), rw_time_text(rw_macro_first[m][1]),
+               rw_time_text(rw_macro_first[m][2]), rw_time_text(rw_macro_first[m][3]),
+               (data_first > 1.0e8 || rw_macro_first[m][3] > 1.0e8) ? "no order to hold" :
+               $sformatf("data pins %0.3f ns after the enables", data_first - rw_macro_first[m][3]));
+    end
+    for (int k = 0; k < RW_KINDS; k++) begin
+      for (int g = 0; g < RW_GROUPS; g++)
+        if (rw_arrival_min[k][g] < 1.0e8)
+          $display("  reset_write %s %s: clear at %s %0.3f to %0.3f ns after rst_n falls", rw_corner, rw_kind_name(k),
+                   rw_group_name(g), rw_arrival_min[k][g], rw_arrival_max[k][g]);
+      if (rw_effective_min[k] > 1.0e8 || rw_edge_offset[k] < 0) begin
+        fail($sformatf("reset_write: no clear of a %s pin or no write edge was seen", rw_kind_name(k)));
+        return;
+      end
+      span_low[k] = rw_effective_min[k] - rw_window[k];
+      span_high[k] = rw_effective_max[k] + rw_window[k];
+      $display("  reset_write %s %s: write %0d edges after its start, clears %0.3f to %0.3f ns after the fall against the reference A_CLK, window %0.3f ns, lead %0.3f to %0.3f ns",
+               rw_corner, rw_kind_name(k), rw_edge_offset[k], rw_effective_min[k], rw_effective_max[k], rw_window[k],
+               span_low[k], span_high[k]);
+    end
+
+    // Sweep each kind's span in equal steps of at most 20 ps
+    for (int k = 0; k < RW_KINDS; k++) begin
+      int reference = (k == RW_LANE) ? 0 : k + 5;
+      int trigger = (k == RW_LANE) ? -1 : (k == RW_MASK) ? 255 : 511;
+      int trigger_address = (k == RW_LANE) ? -1 : (k == RW_MASK) ? MASK_BASE + 255 :
+                            (k == RW_PREAMBLE) ? PREAMBLE_BASE + 511 : COMBINER_BASE + 511;
+      int count = $rtoi($ceil((span_high[k] - span_low[k]) / RW_STEP_MAX - 1.0e-6)) + 1;
+      real step = (span_high[k] - span_low[k]) / real'(count - 1);
+      steps[k] = 0;
+      missed_steps[k] = 0;
+      changed_steps[k] = 0;
+      changed_words[k] = 0;
+      window_steps[k] = 0;
+      window_low[k] = 1.0e9;
+      window_high[k] = -1.0e9;
+      $display("  reset_write %s %s: %0d steps of %0.4f ns", rw_corner, rw_kind_name(k), count, step);
+      for (int i = 0; i < count; i++) begin
+        real lead = span_high[k] - step * i;
+        rw_step(k, reference, trigger, trigger_address, lead, changed, missed, window_hits);
+        steps[k]++;
+        if (window_hits > 0) begin
+          window_steps[k]++;
+          if (lead < window_low[k]) window_low[k] = lead;
+          if (lead > window_high[k]) window_high[k] = lead;
+        end
+        if (missed) begin
+          missed_steps[k]++;
+          fail($sformatf("reset_write %s: no write in flight at the edge for lead %0.3f ns", rw_kind_name(k), lead));
+        end
+        if (changed > 0) begin
+          changed_steps[k]++;
+          changed_words[k] += changed;
+        end
+        if (i % 25 == 24) $display("  reset_write %s %s: %0d of %0d steps, %0d changed words, %0d steps with the address in its hold time",
+                                   rw_corner, rw_kind_name(k), i + 1, count, changed_words[k], window_steps[k]);
+      end
+    end
+
+    // One line per kind
+    for (int k = 0; k < RW_KINDS; k++)
+      $display("RESET_WRITE %s %s: %0d steps, lead %0.3f to %0.3f ns, %0d missed, %0d steps with %0d changed words, %0d steps with the address in its hold time%s",
+               rw_corner, rw_kind_name(k), steps[k], span_high[k], span_low[k], missed_steps[k], changed_steps[k],
+               changed_words[k], window_steps[k],
+               (window_steps[k] > 0) ? $sformatf(" (lead %0.3f to %0.3f ns)", window_high[k], window_low[k]) : "");
+  endtask
+
+`undef RW_PORT0
+`undef RW_PORT1
+`undef RW_PORT2
+`undef RW_PORT3
+`undef RW_PORT4
+`undef RW_PORT5
+`undef RW_PORT6
+`undef RW_PORT7
+`undef RW_PORT8
 
 endmodule

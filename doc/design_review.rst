@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements and the plan, and
 again later on the plan alone. Each row is a failing case that they showed,
-with the fix that the plan now carries and the test or run that covers it. Bench runs are
-named by their plusargs.
+with the fix that the plan now carries and the test or run that covers it. Rows R and S
+come from those reviews, and row V1 from a netlist test after the RTL freeze. Bench runs
+are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +126,20 @@ named by their plusargs.
      - Held word reset by ``rst_n`` only; the soft reset reaches the ADC domain through a
        synchronizer and only stops captures.
      - ``+test=resets``
+   * - V1
+     - ``rst_n`` falls during a functional macro write. The clears of a port's address and
+       of its enables reach the macro within 0.2 ns of each other, in either order, where
+       the macro needs the enables to clear 1.15 to 1.21 ns ahead at slow (0.49 to 0.52 ns
+       at fast), so an address pin changes inside its hold time at an edge that still
+       writes. The write may then land on another word, word 0 once every address bit has
+       cleared, and a tap or mask word that the host loaded is lost.
+     - serious
+     - The address, data and mask registers of the nine macro ports have no reset, and
+       only their enables are cleared by ``rst_n``. Layout r13 takes this by a metal-only
+       ECO that ties the reset pins of those 356 flops high.
+     - The reset-during-write test with the layout's delays (runs record, falls of
+       ``rst_n`` during macro writes). The scan reset test and the netlist monitor take the registers
+       that ``rst_n`` resets from the RTL.
 
 Found in verification
 ---------------------

@@ -158,10 +158,12 @@ Resets
      - Leaves alone
    * - ``rst_n`` low
      - 100 ns, with ``clk`` running or not
-     - Every register. Asserted at once, released through a two-stage synchronizer in
-       the ``clk`` and ``adc_clk`` domains. The SPI domain is released by the next
-       falling edge of ``spi_cs_n``.
-     - Macro contents
+     - Every register but those of the macro ports named in the next column. Asserted at
+       once, released through a two-stage synchronizer in the ``clk`` and ``adc_clk``
+       domains. The SPI domain is released by the next falling edge of ``spi_cs_n``.
+     - Macro contents, and the address, data and mask registers of the nine macro ports
+       (``addr_q``, ``din_q`` and, in each lane, ``wr_sample_q``), whose values are
+       undefined after power-up until the first access
    * - Core soft reset, ``SRESET.CORE``
      - self-timed, 4 ``clk`` cycles
      - DC tracker, blanker, lane sequencer and result registers, detector, preamble
@@ -174,6 +176,14 @@ Resets
      - self-timed, 256 ``clk`` cycles (2.2 us)
      - Capture in the ADC domain: no sample is taken while it lasts
      - ``afe_gain``, the held sample word and the sample flag (reset by ``rst_n`` only)
+
+A fall of ``rst_n`` can meet a functional macro write in flight. No word other than the
+one being written changes, and that word holds its old value or its new value or is
+undefined. Taps and masks that the host loaded therefore survive a reset. The enables of
+each macro port (``men_q``, ``wen_q``, ``ren_q``) are cleared by ``rst_n``, so no access
+starts while it is low. The registers that choose the word and the bits of a write are
+not, because an address that cleared close to the enables could move the write to
+another word.
 
 After ``rst_n`` rises the host keeps ``spi_cs_n`` high for at least one SCK period
 (50 ns) before it starts a frame. A frame that starts while ``rst_n`` is low is ignored

@@ -390,5 +390,16 @@ Commit     Change after the freeze, and its reason
 c6b9e97    A drop of ``bist_en`` during the March ends the run without ``DONE``, so that
            the request starts a whole new run. The abort checks of the ``bist`` run failed without it:
            after a 20 ns drop, ``DONE`` rose 6 cycles later on a partial March.
+reset ECO  The address, data and mask registers of the nine macro ports (``addr_q`` and
+           ``din_q`` in the six lanes, the mask, preamble and combiner ports, and
+           ``wr_sample_q`` in each lane) lose their asynchronous reset, and the enables
+           keep it. The clears of a port's address and enables reach the macro within
+           0.2 ns of each other, in either order, so a fall of ``rst_n`` can change an
+           address pin inside its hold time at an edge that still writes, and the write can
+           land on another word and damage a tap or mask word. The reset-during-write test
+           with the layout's delays (runs record, falls of rst_n during macro writes) fails
+           on layout r13 at both corners on every port. Synthesis of the changed RTL keeps
+           every register under its name, 356 of the 5,298 without a reset, so layout r13
+           takes the change by a metal-only ECO that ties those flops' reset pins high.
 =========  ===========================================================================
 

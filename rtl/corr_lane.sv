@@ -66,17 +66,19 @@ module corr_lane (
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      addr_q <= '0;
-      din_q <= '0;
-      wr_sample_q <= 1'b0;
     end else begin
       men_q <= men;
       wen_q <= wen;
       ren_q <= ren;
-      addr_q <= addr;
-      din_q <= wr_sample ? {19'd0, chain_in} : wdata;
-      wr_sample_q <= wr_sample;
     end
+  end
+
+  // Keep the word and bits of a write out of the reset. A cleared address or mask that
+  // reached the macro ahead of the cleared enables would move a write in flight.
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    din_q <= wr_sample ? {19'd0, chain_in} : wdata;
+    wr_sample_q <= wr_sample;
   end
 
   // Sample writes touch only the sample and flag bits, host writes bits 31:0.

@@ -117,15 +117,18 @@ module det_energy #(
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      addr_q <= '0;
-      din_q <= '0;
     end else begin
       men_q <= mask_read | host_issue;
       wen_q <= host_issue & host_we;
       ren_q <= mask_read | (host_issue & ~host_we);
-      addr_q <= mask_read ? node : host_addr;
-      din_q <= host_wdata;
     end
+  end
+
+  // Keep the word and bits of a write out of the reset. A cleared address or mask that
+  // reached the macro ahead of the cleared enables would move a write in flight.
+  always_ff @(posedge clk) begin
+    addr_q <= mask_read ? node : host_addr;
+    din_q <= host_wdata;
   end
 
   sram_256x32 u_mask_sram (

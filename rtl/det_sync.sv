@@ -135,19 +135,22 @@ module det_sync #(
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      addr_q <= '0;
-      din_q <= '0;
     end else begin
       men_q <= pass_read | pass_write | host_issue;
       wen_q <= pass_write | (host_issue & host_we);
       ren_q <= pass_read | (host_issue & ~host_we);
-      if (pass_read || pass_write) begin
-        addr_q <= offset;
-        din_q <= new_value;
-      end else begin
-        addr_q <= host_addr;
-        din_q <= host_wdata;
-      end
+    end
+  end
+
+  // Keep the word and bits of a write out of the reset. A cleared address or mask that
+  // reached the macro ahead of the cleared enables would move a write in flight.
+  always_ff @(posedge clk) begin
+    if (pass_read || pass_write) begin
+      addr_q <= offset;
+      din_q <= new_value;
+    end else begin
+      addr_q <= host_addr;
+      din_q <= host_wdata;
     end
   end
 

@@ -24,6 +24,7 @@ SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) ")
 LOCKUP = "scan_lockup_*"
 MACRO_PREFIX = "RM_IHPSG13_"
 RTL_REGISTER = "*$_DFF*"
+REGISTER_SUFFIX = re.compile(r"\$_DFF\w*$")
 NETLIST_INSTANCE = re.compile(r"^ \w+ (\\\S+|\w+)\s+\((.*?)\);$", re.M | re.S)
 NETLIST_PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -83,6 +84,29 @@ def read_delays(path):
     if not cells or not drivers:
         raise CheckError(f"{path} holds no cells or no wires")
     return cells, limits, drivers
+
+
+def read_rtl_resets(path, flops):
+    """The registers of the netlist that the RTL resets, from the list of the RTL's registers."""
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    resets = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[1] not in ("async", "none"):
+            raise CheckError(f"{path} line {number}: cannot read '{line}'")
+        resets[fields[0]] = fields[1] == "async"
+    found = {flop: REGISTER_SUFFIX.sub("", flop) for flop in flops}
+    unknown = sorted(flop for flop, register in found.items() if register not in resets)
+    if unknown:
+        raise CheckError(f"{len(unknown)} registers of the netlist are not in {path}, {unknown[0]} first")
+    removed = len(set(resets) - set(found.values()))
+    reset = sorted(flop for flop, register in found.items() if resets[register])
+    print(f"{len(reset)} of {len(flops)} registers reset by the RTL, as {path} lists; {removed} register bits of "
+          f"the RTL are not in the netlist")
+    return reset
 
 
 def read_register_nets(path, flops):
@@ -172,14 +196,19 @@ def write_monitor(arguments):
     ]
     nets = read_register_nets(arguments.netlist, flops)
     enables = sorted({sce for _, sce in nets.values()})
+    reset_flops = read_rtl_resets(arguments.registers, flops)
+    kept = sorted(set(flops) - set(reset_flops))
+    constant = sum(nets[flop][0].startswith("1'b") for flop in kept)
+    print(f"{len(kept)} registers without a reset in the RTL are not checked, {constant} of them with a constant "
+          f"reset pin")
     resets = {}
-    for flop, (reset, _) in sorted(nets.items()):
-        resets.setdefault(reset, flop)
+    for flop in reset_flops:
+        resets.setdefault(nets[flop][0], flop)
     lines += [f"  always @({net_path(net)}) if (risen) enable_edges++;" for net in enables]
     lines += [
         "",
-        f"  // Every register of the RTL is in reset {within} ns after each later fall of rst_n, so that a",
-        "  // value that it takes in that window does not last",
+        f"  // Every register that the RTL resets is in reset {within} ns after each later fall of rst_n,",
+        "  // so that a value that it takes in that window does not last. A constant reset pin fails.",
         "  task automatic not_in_reset(string name);",
         "    errors++;",
         f"    $error(\"netlist monitor: %s not in reset {within} ns after rst_n fell\", name);",
@@ -369,6 +398,7 @@ def main():
     monitor.add_argument("--sdf", required=True, type=Path)
     monitor.add_argument("--classes", required=True, type=Path)
     monitor.add_argument("--netlist", required=True, type=Path)
+    monitor.add_argument("--registers", required=True, type=Path)
     monitor.add_argument("--output", required=True, type=Path)
     check = commands.add_parser("classify", help="place every reported check in a class")
     check.add_argument("--classes", required=True, type=Path)

@@ -15,6 +15,7 @@ OUTPUT_GATE = re.compile(r"sg13g2_and2_\w+")
 TIE = re.compile(r"sg13g2_tie\w+")
 CONSTANT = re.compile(r"1'[bh][01]")
 SPARE_PREFIX = "spare_"
+REGISTER_SUFFIX = re.compile(r"\$_DFF\w*$")
 
 
 def read_netlist(path):
@@ -64,6 +65,33 @@ def reset_source(net, cells, pins, drivers):
 
 def plain_name(name):
     return name.lstrip("\\")
+
+
+def read_rtl_registers(path):
+    """Reset of each register bit of the RTL: async or none."""
+    if not Path(path).exists():
+        raise SystemExit(f"ERROR: {path} is missing")
+    resets = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[1] not in ("async", "none"):
+            raise SystemExit(f"ERROR: {path} line {number}: cannot read '{line}'")
+        resets[fields[0]] = fields[1]
+    if not resets:
+        raise SystemExit(f"ERROR: {path} lists no register")
+    print(f"  {len(resets)} register bits of the RTL in {path}, "
+          f"{sum(reset == 'async' for reset in resets.values())} with a reset")
+    return resets
+
+
+def rtl_reset(name, resets):
+    """Whether the RTL resets the register that a netlist flop implements."""
+    register = REGISTER_SUFFIX.sub("", plain_name(name).rstrip())
+    if register == plain_name(name).rstrip() or register not in resets:
+        raise SystemExit(f"ERROR: {plain_name(name)} on a chain is no register of the RTL")
+    return resets[register] == "async"
 
 
 def is_spare(name):
@@ -135,35 +163,48 @@ def trace(netlist, chain):
     return flops, lockups, parity, to_output
 
 
-def write_reset_bits(path, flops, parity, to_output, netlist):
-    """Per flop from scan_out: the scan_in bit that sets Q, and the reset value at scan_out."""
+def write_reset_bits(path, flops, parity, to_output, netlist, resets):
+    """Per flop from scan_out: the scan_in bit that sets Q, and the reset value at scan_out,
+    which the test checks where the RTL resets the register."""
     cells, pins, drivers = netlist
-    sources = {}
+    counts = {"checked": 0, "constant": 0, "kept": 0, "kept_constant": 0}
     lines = []
     for name, inverted in zip(reversed(flops), reversed(to_output)):
         source = reset_source(pins[name]["RESET_B"], cells, pins, drivers)
-        sources[source] = sources.get(source, 0) + 1
+        checked = rtl_reset(name, resets)
+
+        # The test still checks a flop that the RTL resets when its reset pin is constant,
+        # so that such a netlist fails in simulation.
+        if checked:
+            counts["checked"] += 1
+            if source is None:
+                counts["constant"] += 1
+                print(f"  WARNING: the RTL resets {plain_name(name)}, whose reset pin is constant")
+        else:
+            counts["kept"] += 1
+            counts["kept_constant"] += source is None
 
         # Load ones at Q, since every RESET_B flop of the kit clears Q
         load = int(not (parity ^ inverted))
-        expected = "x" if source is None else str(int(inverted))
+        expected = str(int(inverted)) if checked else "x"
         lines.append(f"{load} {expected} {plain_name(name)}")
     path.write_text("\n".join(lines) + "\n")
-    return sources
+    return counts
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: scan_chains.py NETLIST OUTPUT_DIR")
-    netlist, output = sys.argv[1], Path(sys.argv[2])
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: scan_chains.py NETLIST RTL_REGISTERS OUTPUT_DIR")
+    netlist, output = sys.argv[1], Path(sys.argv[3])
     output.mkdir(parents=True, exist_ok=True)
 
     # trace each chain from its scan_out pad
+    resets = read_rtl_registers(sys.argv[2])
     cells, pins, drivers = read_netlist(netlist)
     pads = {p.get("pad") for p in pins.values()}
     args = []
     chained = set()
-    tied = 0
+    totals = {}
     chain = 0
     while f"scan_in[{chain}]" in pads:
         print(f"chain {chain}")
@@ -179,10 +220,13 @@ def main():
 
         # write the bits of the reset test
         reset_file = output / f"scan_reset_{chain}.txt"
-        sources = write_reset_bits(reset_file, flops, parity, to_output, (cells, pins, drivers))
-        tied += sources.get(None, 0)
-        for source, count in sorted(sources.items(), key=lambda item: -item[1]):
-            print(f"  {count} flops reset by {source or 'a constant, not checked'}")
+        counts = write_reset_bits(reset_file, flops, parity, to_output, (cells, pins, drivers), resets)
+        for key, count in counts.items():
+            totals[key] = totals.get(key, 0) + count
+        print(f"  {counts['checked']} flops reset by the RTL and checked, {counts['constant']} of them with a "
+              f"constant reset pin")
+        print(f"  {counts['kept']} flops without a reset in the RTL and not checked, {counts['kept_constant']} of "
+              f"them with a constant reset pin")
         args += [f"+scan_length_{chain}={len(flops)}", f"+scan_invert_{chain}={int(parity)}",
                  f"+scan_lockups_{chain}={len(lockups)}", f"+scan_reset_{chain}={reset_file.absolute()}"]
         chain += 1
@@ -193,7 +237,10 @@ def main():
     scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.fullmatch(cell)}
     spares = {name for name in scan_flops if is_spare(name)}
     print(f"{len(chained)} of {len(scan_flops) - len(spares)} scan flops on {chain} chains,"
-          f" {len(spares)} spare scan flops left out, {tied} flops with a constant reset")
+          f" {len(spares)} spare scan flops left out")
+    print(f"{totals['checked']} flops reset by the RTL ({totals['constant']} with a constant reset pin),"
+          f" {totals['kept']} without a reset in the RTL ({totals['kept_constant']} with a constant reset pin,"
+          f" {totals['kept'] - totals['kept_constant']} reset by the netlist)")
     missing = scan_flops - spares - chained
     if missing:
         raise SystemExit(f"ERROR: {len(missing)} scan flops are on no chain, first {min(missing)}")

@@ -30,7 +30,7 @@ FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
-  scan-reset-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
+  scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
 $(PLACED_DEF): $(STAMPS)/gp.done
@@ -122,14 +122,24 @@ check-clock-report-skew-case:
 	$(call expect_failure,check-clock-report CLOCK_SKEW_LIMIT=0.010 CLOCK_MODES=func \
 	  CLOCK_CORNERS=slow_1p08V_125C,clock_report_skew_limit,over the limit of 0.010 ns)
 
+# Register bits of the RTL by their names in the netlist, each with its reset (async or none).
+# The scan reset test and the netlist monitor take from it the registers that rst_n resets.
+RTL_REGISTERS ?= $(BUILD)/rtl/registers.tsv
+$(RTL_REGISTERS): $(RTL_FILES) scripts/rtl_registers.py
+	mkdir -p $(dir $@)
+	yosys -q -l $(basename $@).log -p "$(foreach lib,$(CELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS),read_liberty -lib $(lib);) \
+	  read_slang -D SYNTHESIS --ignore-assertions --top $(TOP) $(RTL_FILES); hierarchy -top $(TOP); proc; flatten; \
+	  write_json $(basename $@).json"
+	python3 scripts/rtl_registers.py $(basename $@).json $(TOP) $@
+
 # Scan shift through every chain of the routed netlist at 25 MHz. The chains are traced in
 # SCAN_NETLIST, and SCAN_SIM_NETLIST, the same netlist unless given, is simulated.
 SCAN_DIR = build/dft/scan
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_SIM_NETLIST ?= $(SCAN_NETLIST)
-scan-shift:
+scan-shift: $(RTL_REGISTERS)
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(RTL_REGISTERS) $(SCAN_DIR)
 	$(call run_scan_shift,$(SCAN_SIM_NETLIST),$(SCAN_DIR)/scan_chains.f,$(SCAN_DIR)/$(basename $(notdir $(SCAN_SIM_NETLIST))).log)
 
 # The shift must fail on a copy of the netlist whose first lockup latch takes a constant
@@ -149,6 +159,16 @@ scan-reset-case:
 	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/tied_adc_mux.v
 	$(call expect_failure,scan-shift SCAN_SIM_NETLIST=$(SCAN_CASE_DIR)/tied_adc_mux.v \
 	  SCAN_DIR=$(SCAN_CASE_DIR)/tied_adc_mux,scan_reset_tied_adc_mux,did not reset from rst_n)
+
+# The reset test must fail on a copy in which a register that the RTL resets has its reset pin
+# tied high
+scan-reset-tied-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
+scan-reset-tied-case:
+	mkdir -p $(SCAN_CASE_DIR)
+	sed -f tests/cases/scan_reset_tied_flop.sed $(SCAN_NETLIST) > $(SCAN_CASE_DIR)/tied_flop.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_CASE_DIR)/tied_flop.v
+	$(call expect_failure,scan-shift SCAN_NETLIST=$(SCAN_CASE_DIR)/tied_flop.v \
+	  SCAN_DIR=$(SCAN_CASE_DIR)/tied_flop,scan_reset_tied_flop,u_det_sync.wen_q.* gave .* after rst_n)
 
 # The chain trace must fail on a copy in which a flop on a chain is named as a spare cell
 scan-spare-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
@@ -206,7 +226,7 @@ own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case scan-reset-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
+  check-clock-report-skew-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan

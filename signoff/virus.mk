@@ -105,17 +105,17 @@ endef
 # $(2) values, into logs named $(4)
 define bist_delays_run
 	$(NETLIST_TIMING) monitor --sdf $(3) --classes $(NETLIST_TIMING_CLASSES) --netlist $(BISTNET_NETLIST) \
-	  --output $(4).monitor.sv
+	  --registers $(RTL_REGISTERS) --output $(4).monitor.sv
 	$(call netlist_bench_sdf,+test=bist,$(BISTNET_NETLIST),$(3),$(2),$(4).log,$(4).monitor.sv,netlist_timing_monitor) \
 	  || echo "the bench run failed"
 	$(NETLIST_TIMING) classify --classes $(NETLIST_TIMING_CLASSES) --sdf $(3) --corner $(2) --log $(4).log \
 	  --report $(4).log.tchk --output $(4).classes.txt
 endef
 
-bist-netlist-slow:
+bist-netlist-slow: $(RTL_REGISTERS)
 	$(call bist_with_delays,slow,max)
 
-bist-netlist-fast:
+bist-netlist-fast: $(RTL_REGISTERS)
 	$(call bist_with_delays,fast,min)
 
 # Both corners side by side
@@ -132,15 +132,15 @@ bist-netlist-sdf-case:
 	! cmp -s $(BISTNET_DIR)/fast.sdf $(BISTNET_DIR)/cases/late_setup.sdf
 	$(call expect_failure,bist-netlist-sdf-case-run,bist_sdf_late_setup,timing checks* in no class)
 
-bist-netlist-sdf-case-run:
+bist-netlist-sdf-case-run: $(RTL_REGISTERS)
 	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/cases/late_setup.sdf,$(BISTNET_DIR)/cases/late_setup)
 
 # Netlists that break what the monitor holds must fail it: a register behind a lockup latch
-# with its scan enable tied high, and a register whose reset pin is tied high. The case's name
-# is the edit's name in tests/cases without its bist_ prefix.
-BISTNET_MONITOR_CASES = scan_enable_high reset_tied_high
+# with its scan enable tied high, and a register that the RTL resets with its reset pin tied
+# high. The case's name is the edit's name in tests/cases without its bist_ prefix.
+BISTNET_MONITOR_CASES = scan_enable_high reset_tied_enable
 bist_monitor_expect.scan_enable_high = netlist monitor: scan enable 1 at
-bist_monitor_expect.reset_tied_high = netlist monitor: .* not in reset
+bist_monitor_expect.reset_tied_enable = netlist monitor: u_core.u_det_sync.men_q.* not in reset
 bist-netlist-monitor-case: $(addprefix bist-netlist-monitor-case-,$(BISTNET_MONITOR_CASES))
 bist-netlist-monitor-case-%:
 	test -f $(BISTNET_DIR)/fast.sdf || { echo "run make bist-netlist-fast first"; exit 1; }
@@ -150,5 +150,5 @@ bist-netlist-monitor-case-%:
 	$(call expect_failure,bist-netlist-monitor-run-$*,bist_$*,$(bist_monitor_expect.$*))
 
 bist-netlist-monitor-run-%: BISTNET_NETLIST = $(BISTNET_DIR)/cases/$*.v
-bist-netlist-monitor-run-%:
+bist-netlist-monitor-run-%: $(RTL_REGISTERS)
 	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/fast.sdf,$(BISTNET_DIR)/cases/$*)

@@ -160,9 +160,9 @@ module plcrx_scan_tb;
         $display("%0d of %0d unload shifts, %0d mismatches", shift + 1, longest, reset_errors.sum());
     end
 
-    // Every flop with a reset from rst_n must show its reset value
+    // Every flop that the RTL resets must show its reset value
     for (int c = 0; c < chains; c++) begin
-      $display("chain %0d: %0d flops checked after rst_n, %0d with a constant reset not checked, %0d mismatches",
+      $display("chain %0d: %0d flops checked after rst_n, %0d without a reset in the RTL not checked, %0d mismatches",
                c, reset_checked[c], length[c] - reset_checked[c], reset_errors[c]);
       checked_total += reset_checked[c];
       errors_total += reset_errors[c];

@@ -1,0 +1,2 @@
+# Tie high the reset pin of the enable register of u_det_sync's macro port, which the RTL resets
+/^ sg13g2_sdfrbpq_[0-9]* \\u_core\.u_det_sync\.men_q\$_DFF_PN0_  (/,/);$/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/

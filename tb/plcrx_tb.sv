@@ -537,7 +537,9 @@ module plcrx_tb;
       "virus": watchdog_us = 5000.0;
       "resets": watchdog_us = 13000.0;
       "sync_timeout": watchdog_us = 16000.0;
+`ifdef PLCRX_NETLIST
       "reset_write": watchdog_us = 12000.0;
+`endif
       default: watchdog_us = 8000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -591,7 +593,9 @@ module plcrx_tb;
       end
       "virus": test_virus();
       "sync_timeout": test_sync_timeout();
+`ifdef PLCRX_NETLIST
       "reset_write": test_reset_write();
+`endif
       default: fail({"unknown test ", test_name});
     endcase
     $display("Run %s: %0d checks (%0d STATUS reads after decisions), %0d errors", test_name, checks,
@@ -2169,8 +2173,9 @@ module plcrx_tb;
     if (sts_lock !== 1'b1) fail("sts_lock low while the model is in data");
   endtask
 
-  // Macro ports for the reset_write test. The routed netlist keeps the RTL's instance names
-  // as escaped identifiers, so the netlist runs compile with PLCRX_NETLIST.
+  // Macro ports for the reset_write test, which reaches the macros' pins and arrays. It is
+  // built only for runs on the routed netlist (PLCRX_NETLIST), which keeps the RTL's instance
+  // names as escaped identifiers; the bench of the RTL and of sign-off's runs stays outside dut.
 `ifdef PLCRX_NETLIST
   `define RW_PORT0(member) dut.\u_core.gen_lane[0].u_lane.u_sram.u_macro .member
   `define RW_PORT1(member) dut.\u_core.gen_lane[1].u_lane.u_sram.u_macro .member
@@ -2181,17 +2186,6 @@ module plcrx_tb;
   `define RW_PORT6(member) dut.\u_core.u_det_energy.u_mask_sram.u_macro .member
   `define RW_PORT7(member) dut.\u_core.u_det_sync.u_pre_sram.u_macro .member
   `define RW_PORT8(member) dut.\u_core.u_comb.u_comb_sram.u_macro .member
-`else
-  `define RW_PORT0(member) dut.u_core.gen_lane[0].u_lane.u_sram.u_macro.member
-  `define RW_PORT1(member) dut.u_core.gen_lane[1].u_lane.u_sram.u_macro.member
-  `define RW_PORT2(member) dut.u_core.gen_lane[2].u_lane.u_sram.u_macro.member
-  `define RW_PORT3(member) dut.u_core.gen_lane[3].u_lane.u_sram.u_macro.member
-  `define RW_PORT4(member) dut.u_core.gen_lane[4].u_lane.u_sram.u_macro.member
-  `define RW_PORT5(member) dut.u_core.gen_lane[5].u_lane.u_sram.u_macro.member
-  `define RW_PORT6(member) dut.u_core.u_det_energy.u_mask_sram.u_macro.member
-  `define RW_PORT7(member) dut.u_core.u_det_sync.u_pre_sram.u_macro.member
-  `define RW_PORT8(member) dut.u_core.u_comb.u_comb_sram.u_macro.member
-`endif
 
   localparam int RW_MACROS = 9;
   localparam int RW_MEN = 0;
@@ -2728,5 +2722,6 @@ module plcrx_tb;
 `undef RW_PORT6
 `undef RW_PORT7
 `undef RW_PORT8
+`endif
 
 endmodule

@@ -93,6 +93,25 @@ foreach {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# A reset tree net left with its driver alone goes, and its buffer's output stays open, as a
+# spare cell's does
+set emptied {}
+foreach {name net} $touched {
+  if {[string match reset_net* $name] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    lappend emptied "[plain_name $inst]/[[$driver getMTerm] getName]"
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $driver disconnect
+    $inst setDoNotTouch $held
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: [llength $emptied] reset tree nets left without loads are removed, their drivers' outputs open: [join $emptied {, }]"
 puts [format "ECO: %d reset pins moved to %d constant-high nets (%d new), %d nets to route again" \
         $moved [expr {[llength [dict keys $touched]] - [llength [lsearch -all -glob [dict keys $touched] reset_net*]]}] \
         $new_nets [dict size $touched]]

@@ -247,6 +247,10 @@ def read_classes(path):
             raise CheckError(f"{path}: class {entry['name']} has an unknown window {entry['window']}")
         if entry["window"] == "reset-fall" and "within_ns" not in entry:
             raise CheckError(f"{path}: class {entry['name']} has no within_ns")
+        unknown = set(entry) - {"name", "instances", "pins", "window", "within_ns", "driven_by",
+                                "scan_enable_still", "reason"}
+        if unknown:
+            raise CheckError(f"{path}: class {entry['name']} has unknown keys {', '.join(sorted(unknown))}")
     return classes
 
 
@@ -347,13 +351,10 @@ def classify(arguments):
         say("  Scan enable did not change after rst_n first rose, so no later check lies on SCE.")
     counts = {entry["name"]: 0 for entry in classes}
     spans = {}
-    outside = []
-    for row in rows:
-        pins = check_pins(row, limits, arguments.corner)
-        if still_enable and row["time"] > first_rise and len(pins) > 1:
-            pins = [pin for pin in pins if pin != "SCE"]
-        row["pins"] = pins
-        found = None
+    outside, split = [], []
+
+    def holder(row, pins):
+        """The first class that holds a check on any of the pins, or None."""
         for entry in classes:
             if not any(matches(pattern, row["instance"]) for pattern in entry["instances"]):
                 continue
@@ -363,10 +364,26 @@ def classify(arguments):
                     matches(entry["driven_by"], split_pin(drivers.get(f"{row['instance']}/{pin}", "-/-"))[0])
                     for pin in pins):
                 continue
+            if entry.get("scan_enable_still") and not (still_enable and row["time"] > first_rise):
+                continue
             if not in_window(entry, row, first_rise, falls):
                 continue
-            found = entry["name"]
-            break
+            return entry["name"]
+        return None
+
+    for row in rows:
+        pins = check_pins(row, limits, arguments.corner)
+        if still_enable and row["time"] > first_rise and len(pins) > 1:
+            pins = [pin for pin in pins if pin != "SCE"]
+        row["pins"] = pins
+        found = holder(row, pins)
+        if found is None and len(pins) > 1:
+            # A limit that several pins share: placed if a class holds it on each of them
+            each = [holder(row, [pin]) for pin in pins]
+            if all(each):
+                row["classes"] = each
+                split.append(row)
+                continue
         if found is None:
             outside.append(row)
             continue
@@ -379,6 +396,10 @@ def classify(arguments):
         span = spans.get(entry["name"])
         times = f"{span[0] / 1000.0:.3f} to {span[1] / 1000.0:.3f}" if span else "-"
         say(f"  {entry['name']:<34} {counts[entry['name']]:>6}  {times}")
+    say(f"  {'a class on each pin it may be on':<34} {len(split):>6}")
+    for row in split[:20]:
+        say(f"    {row['time'] / 1000.0:.3f} ns {row['check']} on {row['instance']}: "
+            + ", ".join(f"{pin} in '{name}'" for pin, name in zip(row["pins"], row["classes"])))
     say(f"  {'in no class':<34} {len(outside):>6}")
     for row in outside[:20]:
         say(f"    {row['time'] / 1000.0:.3f} ns {row['check']} on {row['instance']} pin "

@@ -6,9 +6,11 @@
 #   start-up     from time zero to the first rise of rst_n
 #   reset-fall   from each later fall of rst_n for within_ns
 #   run          the whole run
-# A class with driven_by holds only checks on pins driven by an instance of that pattern. Where
-# the netlist monitor saw no edge of scan enable after rst_n first rose, a later check whose
-# limit SCE shares with another pin is taken to lie on that other pin.
+# A class with driven_by holds only checks on pins driven by an instance of that pattern, and
+# one with scan_enable_still only checks after rst_n first rose in a run in which the netlist
+# monitor saw no edge of scan enable from then on. Where the monitor saw none, a later check
+# whose limit SCE shares with another pin is taken to lie on that other pin. A check whose
+# limit other pins share is placed if a class holds it on each of them.
 
 [[class]]
 name = "start-up"
@@ -26,11 +28,12 @@ pins = ["*"]
 window = "reset-fall"
 within_ns = 20.0
 reason = """rst_n asserts at once, so the registers it clears change between clock edges and
-their loads see the change inside a setup window. Every register of the RTL is cleared by the
-same fall within the window (2.83 ns at slow on layout r13), so what it takes then does not
-last: a netlist monitor fails the run if one is not in reset at the window's end. The macros
-are not reset, and the monitor fails the run if a macro takes a write outside BIST at a clock
-edge in the window, where the cleared address and data registers could move the write."""
+their loads see the change inside a setup window. Every register that the RTL resets is
+cleared by the same fall within the window (2.83 ns at slow on layouts r13 and r14), so what
+it takes then does not last: a netlist monitor fails the run if one is not in reset at the
+window's end. The macros and the address, data and mask registers of their ports are not
+reset, and the monitor fails the run if a macro takes a write outside BIST at a clock edge in
+the window."""
 
 [[class]]
 name = "synchronizer first stage"
@@ -53,3 +56,16 @@ open on the low phase of the previous chain segment's clock (spi_sck or adc_clk 
 bist), so it changes at any time against clk. Sign-off bounds that crossing to one core period
 and no more. Outside test mode scan_en is low and the register takes D, never its scan input: a
 netlist monitor fails the run if scan enable is not low at such a register's clock edge."""
+
+[[class]]
+name = "scan data with scan enable low"
+instances = ["*"]
+pins = ["SCD"]
+window = "run"
+scan_enable_still = true
+reason = """From the first rise of rst_n on, scan_en stays low for the whole run: the netlist
+monitor counts the edges of every register's scan enable pin and finds none, and the class
+holds no check of a run in which it found one. A register with scan enable low takes D, so a
+change of its scan input inside the setup or hold window is not captured. Outside test mode
+the chain neighbour that drives a scan input may be on another clock, and sign-off times that
+path in shift and capture alone."""

@@ -566,10 +566,12 @@ if {[catch {
     }
   }
 
-  # Spare cells: inputs tied low through their own tie cells, outputs open
+  # Spare cells: inputs tied low through their own tie cells, outputs open, but for inverters,
+  # NANDs and NORs, whose output is then high, that tie register reset pins high (an ECO's use)
   puts "Spare cells"
   set spares [dict create]
   set loose {}
+  set used 0
   foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
     if {![string match spare_* $name]} {
@@ -587,7 +589,18 @@ if {[catch {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} {
-          lappend loose "$name/[[$iterm getMTerm] getName] drives [plain [$net getName]]"
+          set resets_only [expr {[llength [$net getBTerms]] == 0}]
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ([[$load getMTerm] getName] ne "RESET_B"
+                                    || ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]])} {
+              set resets_only 0
+            }
+          }
+          if {[regexp {^sg13g2_(inv|nand2|nor2)_} $master] && $resets_only} {
+            incr used
+          } else {
+            lappend loose "$name/[[$iterm getMTerm] getName] drives [plain [$net getName]]"
+          }
         }
         continue
       }
@@ -604,7 +617,7 @@ if {[catch {
     fail "[llength $loose] spare cell pins are not as placed, such as [join [lrange $loose 0 2] {, }]"
   } else {
     set total [tcl::mathop::+ {*}[dict values $spares]]
-    pass "$total spare cells, inputs tied and outputs open: [join [lmap {kind count} $spares {string cat $count { } [string map {sg13g2_ {}} $kind]}] {, }]"
+    pass "$total spare cells, inputs tied and outputs open but $used that tie register reset pins high: [join [lmap {kind count} $spares {string cat $count { } [string map {sg13g2_ {}} $kind]}] {, }]"
   }
 
   # Check every segment and via of the signal wiring against the layer range

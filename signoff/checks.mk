@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -63,6 +63,14 @@ check-floorplan-final-case:
 	sed -f tests/cases/floorplan_ungated_scan_out.sed $(FINAL_DEF) > $(CHECKS_FAIL_DIR)/ungated_scan_out.def
 	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/ungated_scan_out.def
 	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/ungated_scan_out.def,floorplan_ungated_scan_out,chain 0 branches or stops)
+
+# The spare cell check must fail on a routed layout whose ECO takes a reset pin's constant
+# from a spare buffer
+check-floorplan-spare-case:
+	mkdir -p $(CHECKS_FAIL_DIR)
+	sed -f tests/cases/floorplan_spare_buffer_used.sed $(FINAL_DEF) > $(CHECKS_FAIL_DIR)/spare_buffer_used.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/spare_buffer_used.def
+	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/spare_buffer_used.def,floorplan_spare_buffer_used,spare_7_buf/X drives eco_reset_high_0)
 
 # TopMetal2 spacing of wide lines on the GDS
 TM2_GDS ?= $(FINAL_GDS)
@@ -225,7 +233,7 @@ check-reset-noise-case:
 own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
 
-checks-cases: check-floorplan-case check-floorplan-final-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
+checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case \
   eco-plan-case eco-start-case

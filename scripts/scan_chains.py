@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfr\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
+GATE = re.compile(r"sg13g2_(nand|nor)2_\d")
 OUTPUT_GATE = re.compile(r"sg13g2_and2_\w+")
 TIE = re.compile(r"sg13g2_tie\w+")
 CONSTANT = re.compile(r"1'[bh][01]")
@@ -57,6 +58,11 @@ def reset_source(net, cells, pins, drivers):
         cell = cells[name]
         if TIE.fullmatch(cell):
             return None
+        if GATE.fullmatch(cell):
+            # a spare NAND or NOR whose inputs are all constant, as the reset ECO uses
+            if all(reset_source(pins[name][pin], cells, pins, drivers) is None for pin in ("A", "B")):
+                return None
+            return name
         if not (PASS_THROUGH.fullmatch(cell) or INVERTER.fullmatch(cell)):
             return name
         net = pins[name]["A"]

@@ -16,23 +16,13 @@ reset-write:
 reset-write-slow reset-write-fast reset-write-case-run: SIM_THREADS = 3
 
 reset-write-slow:
-	$(call reset_write_sdf,slow)
+	$(call write_layout_sdf,slow,$(RESETWR_DIR),$(RESETWR_RESULTS))
 	$(call reset_write_run,slow,max,$(RESETWR_DIR)/slow.sdf,$(RESETWR_DIR)/reset_write_slow)
 
 reset-write-fast:
-	$(call reset_write_sdf,fast)
+	$(call write_layout_sdf,fast,$(RESETWR_DIR),$(RESETWR_RESULTS))
 	$(call reset_write_run,fast,min,$(RESETWR_DIR)/fast.sdf,$(RESETWR_DIR)/reset_write_fast)
 
-# Write the delays of corner $(1) from the routed database
-define reset_write_sdf
-	mkdir -p $(RESETWR_DIR)
-	rm -f $(RESETWR_DIR)/$(1).sdf
-	SDF_CORNER=$(1) SDF_FILE=$(abspath $(RESETWR_DIR))/$(1).sdf $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_sdf.tcl) \
-	  RUN_LOG_NAME_STEM=sdf_$(1) WORK_HOME=$(abspath $(RESETWR_DIR))/orfs RESULTS_DIR=$(abspath $(RESETWR_RESULTS)) \
-	  LOG_DIR=$(abspath $(RESETWR_DIR)) REPORTS_DIR=$(abspath $(RESETWR_DIR)) > $(RESETWR_DIR)/sdf_$(1).out 2>&1 \
-	  || { tail -20 $(RESETWR_DIR)/sdf_$(1).out; exit 1; }
-	test -s $(RESETWR_DIR)/$(1).sdf
-endef
 
 # Macro windows from delay file $(3), the bench run at corner $(1) with its $(2) values into
 # $(4).log, then one summary line for every kind of port. The bench's verdict counts only

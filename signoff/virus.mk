@@ -92,13 +92,19 @@ bist-netlist:
 NETLIST_TIMING_CLASSES = signoff/netlist_timing_checks.toml
 NETLIST_TIMING = python3 scripts/check_netlist_timing.py
 define bist_with_delays
-	mkdir -p $(BISTNET_DIR)
-	rm -f $(BISTNET_DIR)/$(1).sdf
-	SDF_CORNER=$(1) SDF_FILE=$(abspath $(BISTNET_DIR))/$(1).sdf $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_sdf.tcl) \
-	  RUN_LOG_NAME_STEM=sdf_$(1) WORK_HOME=$(abspath $(BISTNET_DIR))/orfs RESULTS_DIR=$(abspath $(RESULTS)) \
-	  LOG_DIR=$(abspath $(BISTNET_DIR)) REPORTS_DIR=$(abspath $(BISTNET_DIR)) > $(BISTNET_DIR)/sdf_$(1).out 2>&1 \
-	  || { tail -20 $(BISTNET_DIR)/sdf_$(1).out; exit 1; }
+	$(call write_layout_sdf,$(1),$(BISTNET_DIR),$(RESULTS))
 	$(call bist_delays_run,$(1),$(2),$(BISTNET_DIR)/$(1).sdf,$(BISTNET_DIR)/bist_$(1))
+endef
+
+# Write the delays of corner $(1) of the routed database in results folder $(3) to $(2)/$(1).sdf
+define write_layout_sdf
+	mkdir -p $(2)
+	rm -f $(2)/$(1).sdf
+	SDF_CORNER=$(1) SDF_FILE=$(abspath $(2))/$(1).sdf $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_sdf.tcl) \
+	  RUN_LOG_NAME_STEM=sdf_$(1) WORK_HOME=$(abspath $(2))/orfs RESULTS_DIR=$(abspath $(3)) \
+	  LOG_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2)) > $(2)/sdf_$(1).out 2>&1 \
+	  || { tail -20 $(2)/sdf_$(1).out; exit 1; }
+	test -s $(2)/$(1).sdf
 endef
 
 # Monitor, bench run and classes of the checks with the delays of SDF file $(3), taking its

@@ -606,9 +606,11 @@ only adds delay, which the constraints do not cover.
 Reset network
 -------------
 
-``rst_n`` is buffered right at its pad by a 16x buffer and reaches every register's reset
-pin through at most nine cells, the synchronizers included, in every mode. In shift and
-capture it arrives at all 5,298 reset pins within 2.83 ns at the slow corner, so the
+``rst_n`` is buffered right at its pad by a 16x buffer and reaches the reset pin of every
+register that it resets through at most nine cells, the synchronizers included, in every
+mode. The address, data and mask registers of the nine macro ports are not reset, and their
+reset pins are tied high (interface specification, Resets). In shift and capture it
+arrives at all 4,942 reset pins within 2.83 ns at the slow corner, so the
 tester's 40 ns period leaves room for a slow board edge. ``spi_cs_n``, which holds the SPI
 target in reset while it is high, has its own 16x buffer at its pad. ``make check-reset``
 checks the depth, the arrival in each mode and the noise on every net that carries a

@@ -267,7 +267,7 @@ reset on by query, from the ``rst_n`` and ``spi_cs_n`` pads:
 At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift and
 capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
 within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynchronous
-input. The tree is kept from repair, and the wires above the leaves have double spacing.
+input; after the reset ECO of layout r14 it reaches 4,942, in the same time. The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
 behind buffers of their own. A delay gate follows the SPI select gate, because the strong
 tree left only 0.09 ns of removal margin on the SPI frame registers at the fast corner.
@@ -390,7 +390,7 @@ Commit     Change after the freeze, and its reason
 c6b9e97    A drop of ``bist_en`` during the March ends the run without ``DONE``, so that
            the request starts a whole new run. The abort checks of the ``bist`` run failed without it:
            after a 20 ns drop, ``DONE`` rose 6 cycles later on a partial March.
-reset ECO  The address, data and mask registers of the nine macro ports (``addr_q`` and
+bf62e96    The address, data and mask registers of the nine macro ports (``addr_q`` and
            ``din_q`` in the six lanes, the mask, preamble and combiner ports, and
            ``wr_sample_q`` in each lane) lose their asynchronous reset, and the enables
            keep it. The clears of a port's address and enables reach the macro within

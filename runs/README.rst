@@ -27,6 +27,7 @@ r10  2000514  GDS, filled   +0.12    0         +0.09   -        0     661,068
 r11  ae7f8b5  GDS, filled   +0.355   0         +0.163  -        0     656,107
 r12  0bf2874  GDS, filled   +0.324   0         +0.167  -        0     666,453
 r13  0798dc7  GDS, filled   +0.376   0         +0.168  -        0     673,578
+r14  c401fe0  ECO, filled   +0.368   0         +0.168  -        0     673,578
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -56,6 +57,12 @@ the commit of sign-off run full7.
 Run r13 (``r13_reset.rst``) raises the macros 15 um off the south core edge, builds the
 reset network by script with buffers at the reset pads, and places 432 spare cells. Its
 area includes the spares and their 162 tie cells.
+
+Run r14 (``r14_reset_eco.rst``) is a metal-only ECO on r13's routed database, rebuilt from
+release 1.2's commit: the reset pins of the 356 address, data and mask registers of the
+macro ports move to constant-high nets, and only the nets whose pins changed are routed
+again, so its cells and area are r13's. Its WNS and hold are the finishing report's on the
+flow's extraction.
 
 Runs r11 and r12 (``r11_clock_tree.rst``, ``r12_closure.rst``) build the clk tree from
 the tree builder's own spacing and repair once more on extracted wires after detailed
@@ -151,6 +158,14 @@ bistnet43   r13      -        -         -        monitor also checks the resets 
 bistnet44   r12      -        -         -        the same on r12: every timing check in a class
 full20      r13      +0.361   +0.162    0.22%    release bars: FAIL on the tool row alone; every own check
                                                  passes; ``full20.rst``
+resetwr6    r13      -        -         -        reset-during-write test: FAIL at slow and fast on every
+                                                 port, address pins in their hold time (``reset_write.rst``)
+eco1        r14      +0.235   +0.162    -        frozen, structure, equiv, slack, electrical, clocks: all
+                                                 pass, 0 cells changed, 260 nets rerouted
+eco2        r14      -        -         -        rtl, DRC, LVS, grid, antenna and more: pass; routing open
+                                                 on the tool row; power and IR could not build the bench
+resetwr10   r14      -        -         -        reset-during-write test: PASS at slow and fast, no pin
+                                                 but the enables clears; the case fails as it must
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -188,7 +203,9 @@ commit of release 1.1, and rebuilt the layout byte for byte as full17's.
 Runs full19 and full20 are the same command from clean checkouts of commits f312992 and
 ecc59cf, the second the commit of release 1.2, and rebuilt the layout byte for byte as
 full17's. Runs probes1, rcA1 and bistnet41 to bistnet44 ran in the working tree on the
-layouts of full17 (r13) and full13 (r12).
+layouts of full17 (r13) and full13 (r12). Runs resetwr5 to resetwr11 (the table shows
+resetwr6 and resetwr10, ``reset_write.rst`` all of them), eco1 and eco2 ran in the working
+tree, on r13 rebuilt as full17's and on r14 as built by ``make``.
 
 Records
 -------
@@ -212,6 +229,9 @@ Records
 - ``r12_closure.rst``: crossings, the test-mode reset bound and the last margins of r12.
 - ``r13_reset.rst``: the reset network of r12 traced to its cause, the designed reset
   tree and the spare cells of r13.
+- ``reset_write.rst``: falls of ``rst_n`` during macro writes with the layout's delays, on
+  r13, where the test fails, and on r14, where it passes.
+- ``r14_reset_eco.rst``: the metal-only reset ECO of r14, its plan, route and margins.
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.

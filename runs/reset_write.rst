@@ -1,5 +1,5 @@
-Falls of rst_n during macro writes on layout r13
-================================================
+Falls of rst_n during macro writes on layouts r13 and r14
+=========================================================
 
 Each of the nine macro ports registers its command next to the macro: the six lane ports
 (64 x 64), the mask port (256 x 32), the preamble port and the combiner port (512 x 32 each).
@@ -164,6 +164,40 @@ word 32. The simulator's report of the macros' own timing checks, which does not
 the model's state, lists 3,400 violations on the nine macros at slow (3,372 setup, 28
 hold) and 2,856 at fast (1,889 setup, 967 hold) in the same runs.
 
+Results on r14
+--------------
+
+Layout r14 (``r14_reset_eco.rst``) is r13 with the reset pins of the 356 address, data and
+mask registers tied high by a metal-only ECO. Run resetwr10 (``make reset-write
+reset-write-case RESETWR_DIR=build/resetwr10`` in the working tree on r14, 2 min 14 s for
+both corners) passes at both corners; run resetwr9, the same target before the bench's
+``reset_write`` code was built for netlist runs alone, gave the same lines. The probe falls
+see no address, data or mask pin clear on any macro. Only the enables clear, and the sweep
+covers their span:
+
+=========== ======= ==================== ===== ====== ======= ==================
+Port        Corner  A_MEN/A_WEN, ns      Steps Missed Changed Steps with the
+                    against the                       words   address in its
+                    reference A_CLK                           hold time
+=========== ======= ==================== ===== ====== ======= ==================
+lanes       slow    7.237 - 7.924        145   0      0       0
+mask        slow    6.893 - 7.124        106   0      0       0
+preamble    slow    7.047 - 7.236        104   0      0       0
+combiner    slow    7.200 - 7.530        112   0      0       0
+lanes       fast    2.928 - 3.253        60    0      0       0
+mask        fast    2.800 - 2.913        44    0      0       0
+preamble    fast    2.888 - 2.958        42    0      0       0
+combiner    fast    2.960 - 3.090        45    0      0       0
+=========== ======= ==================== ===== ====== ======= ==================
+
+The swept leads run from 9.014 to 6.147 ns for the lanes at slow and from 3.676 to
+2.505 ns at fast. Both corners end in ``BENCH PASS``, and the case still fails as it must
+(word 127 of the mask macro changed), since its edit drives an address pin from the
+``rst_n`` pad's net. Run resetwr11 ran the same bench on r13 again (``make reset-write
+BUILD=build/flow37 RESETWR_DIR=build/resetwr11``) and gave resetwr6's lines, failing at both
+corners. In ``make signoff`` the target runs on the layout being signed off, and the
+release run of r14 is full21 (``full21.rst``).
+
 Cause and fix
 -------------
 
@@ -215,8 +249,7 @@ run wrote is byte for byte that of run bistnet43.
 Not checked
 -----------
 
-The new layout with the RTL change has not been run, so this record does not yet show the
-test passing. The receiver's own preamble and combiner writes and sample writes at other
+The receiver's own preamble and combiner writes and sample writes at other
 pointers were not swept. The bench's judgement uses the delay file's limits of the macro
 pins, read per pin for the falling edges, and the kit's functional model, so which word a
 write in its window reaches is not known. The arrival times were not

@@ -6,13 +6,13 @@ plcrx,bench_virus_start_ns,1.05286e+06
 plcrx,cell_area_um2,673578
 plcrx,core_area_um2,2.18229e+06
 plcrx,die_area_um2,4.88852e+06
-plcrx,excepted_endpoints,22500
+plcrx,excepted_endpoints,21100
 plcrx,exceptions,20
-plcrx,hold_slack_ns,0.161866
+plcrx,hold_slack_ns,0.161719
 plcrx,max_delays_ns,191.04
 plcrx,period_ns,8.68
-plcrx,power_mw,50.4355
-plcrx,setup_slack_ns,0.360829
-plcrx,synth_cells,34056
-plcrx,timed_endpoints,67876
-plcrx,wire_length_um,2.41996e+06
+plcrx,power_mw,50.4417
+plcrx,setup_slack_ns,0.234826
+plcrx,synth_cells,34123
+plcrx,timed_endpoints,66464
+plcrx,wire_length_um,2.42283e+06

@@ -35,7 +35,7 @@ proc trace_net {net} {
       }
       set output [$edge to_pin]
       set next [get_nets -quiet -of_objects $output]
-      if {$next eq ""} {
+      if {$next eq "" || $next eq "NULL"} {
         continue
       }
       set below [trace_net $next]

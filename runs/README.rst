@@ -166,6 +166,17 @@ eco2        r14      -        -         -        rtl, DRC, LVS, grid, antenna an
                                                  on the tool row; power and IR could not build the bench
 resetwr10   r14      -        -         -        reset-during-write test: PASS at slow and fast, no pin
                                                  but the enables clears; the case fails as it must
+full21      r14 try  +0.235   +0.162    0.22%    release bars on commit 4a9edef: FAIL on the tool row and
+                                                 the record; three own checks failed; ``full21.rst``
+full22      r14      +0.235   +0.162    0.22%    recording run: OPEN, only the routing-layer tool row; own
+                                                 checks pass but the reset check, which stopped at an open
+                                                 reset buffer output
+full23      r14      -        -         -        release bars on commit e26f2e3, stopped after 16 minutes
+                                                 when full22's reset check failed
+full24      r14      +0.235   +0.162    0.22%    release bars: FAIL on the tool row alone; every own check
+                                                 passes; ``full24.rst``
+cases16     r14      -        -         -        checks-cases in full24's checkout: 28 of 28 cases fail as they must
+ci7         r14      -        -         -        CI in a fresh clone of 5102d4d: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -205,7 +216,11 @@ ecc59cf, the second the commit of release 1.2, and rebuilt the layout byte for b
 full17's. Runs probes1, rcA1 and bistnet41 to bistnet44 ran in the working tree on the
 layouts of full17 (r13) and full13 (r12). Runs resetwr5 to resetwr11 (the table shows
 resetwr6 and resetwr10, ``reset_write.rst`` all of them), eco1 and eco2 ran in the working
-tree, on r13 rebuilt as full17's and on r14 as built by ``make``.
+tree, on r13 rebuilt as full17's and on r14 as built by ``make``. Runs full21, full23 and full24
+are ``make signoff SIGNOFF_FLAGS=--release`` from clean checkouts of commits 4a9edef,
+e26f2e3 and 5102d4d, the last the commit of release 1.3; each rebuilt r13 from release
+1.2's commit, byte for byte as full20's, and made the ECO of r14 on it. Run full22 is the
+recording run of r14 in the working tree (``signoff run --record``, then the own checks).
 
 Records
 -------
@@ -232,6 +247,8 @@ Records
 - ``reset_write.rst``: falls of ``rst_n`` during macro writes with the layout's delays, on
   r13, where the test fails, and on r14, where it passes.
 - ``r14_reset_eco.rst``: the metal-only reset ECO of r14, its plan, route and margins.
+- ``full21.rst``: a release run of the first reset ECO, and the fixes that it called for.
+- ``full24.rst``: the release run of release 1.3, on layout r14.
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.

@@ -154,4 +154,16 @@ netlist: its new ``reset_write`` test reached inside the design, which the commi
 r14's fixed. Equivalence with the new RTL's synthesis passed in eco1 (5,298 of 5,298
 registers with their clocks and resets, 2,134 macro inputs). The reset-during-write test
 passes on r14 at both corners (``reset_write.rst``, runs resetwr9 and resetwr10). The whole
-sign-off with the release bars is run full21 (``full21.rst``).
+sign-off with the release bars was first run full21 (``full21.rst``).
+
+The final layout
+----------------
+
+Since full21 the ECO removes the six emptied reset nets. Run full22, the recording run in
+the working tree, signed off this final r14 to OPEN on the routing-layer 'tool:' row alone:
+``[frozen]`` 11 of 11 with 0 cells added, removed, resized or moved and 260 nets rerouted,
+setup +0.235 ns and hold +0.162 ns as in eco1, 50.44 mW, IR drop 0.222% on VDD, DRC and LVS
+clean, and it wrote r14's figures into ``signoff.csv``. Its own checks found the floorplan
+check, the hand-off read-back and the netlist timing checks passing after full21's fixes,
+and the reset check stopping at the six buffers' open outputs, mended in commit 5102d4d. The
+release run of that commit is full24 (``full24.rst``).

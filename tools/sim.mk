@@ -87,6 +87,18 @@ bench-poppy:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Run the testbench with plusargs $(1) on the RTL, four-state as bench-poppy runs it, into
+# log $(2), with monitor module $(4) of file $(3) beside the bench if one is given. The
+# monitor reports after $finish, so its lines, those that match $(5), are left out where the
+# verdict is read.
+define rtl_bench_monitor
+	@echo "simulating the RTL with $(1)$(if $(4), and monitor $(4))"
+	@poppy sim -DFUNCTIONAL $(KIT_MODELS_4STATE) $(RTL_FILES) $(BENCH_FILES) $(3) --top plcrx_tb $(if $(4),--top $(4)) \
+	  --threads $(SIM_THREADS) $(1) +period_ns=$(PERIOD_NS) > $(2) 2>&1; status=$$?; \
+	  grep -v 'has no time unit' $(2) $(if $(5),| grep -v '$(5)') | tail -8; echo "simulator exit $$status"; \
+	  test $$status -eq 0 && grep -v '^\s*$$' $(2) $(if $(5),| grep -v '$(5)') | tail -1 | grep -q '^BENCH PASS$$'
+endef
+
 # Four-state check that no control output is unknown after reset
 xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck

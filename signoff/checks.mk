@@ -236,7 +236,7 @@ own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check
 checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case \
-  eco-plan-case eco-start-case
+  eco-plan-case eco-start-case power-table-case enable-duty-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan. CI takes
 # the flow's own layout of the RTL, not the release's ECO, which rebuilds release 1.2 first.

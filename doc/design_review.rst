@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements and the plan, and
 again later on the plan alone. Each row is a failing case that they showed,
 with the fix that the plan now carries and the test or run that covers it. Rows R and S
-come from those reviews, and row V1 from a netlist test after the RTL freeze. Bench runs
+come from those reviews, and row V1 from a netlist test after the RTL freeze. Rows G
+come from the review of the clock-gating change, held on the requirements and the
+changed plan alone by a reviewer with no part in the plan. Bench runs
 are named by their plusargs.
 
 .. list-table::
@@ -140,6 +142,94 @@ are named by their plusargs.
      - The reset-during-write test with the layout's delays (runs record, falls of
        ``rst_n`` during macro writes). The scan reset test and the netlist monitor take the registers
        that ``rst_n`` resets from the RTL.
+   * - G1
+     - The virus window holds no chirp pass of the combiner, so its six gated banks and its
+       macro stand idle there. The power and the static drop of the release rest on that
+       window, which the requirements ask to run every lane and macro at its highest rate.
+     - serious
+     - None in this release. The testbench, and with it the virus window, is locked for
+       the clock-gating change. In reception the combiner takes one edge a bank and two
+       macro accesses a chirp (192 samples), so its missing share of the power is small,
+       and it is listed as a weakness.
+     - Open. The runs record, power by unit and enable duty, shows the combiner idle in
+       the window (run duty14)
+   * - G2
+     - The configuration gate's enable reads as a raw ``rst_n`` from the pad, an
+       asynchronous input that no check can time into a gate.
+     - moderate
+     - The plan names the source: the clk domain's reset, the output of its reset
+       synchronizer, and ``rst_n`` only in test mode, where ``scan_en`` or the capture
+       constraints time it.
+     - Sign-off's gating checks at ``u_config_gate`` in every mode and corner, and its
+       crossing check, in the release run of release 1.4
+   * - G3
+     - A bank that loads only in part (configuration by address, the queue by entry, the
+       search state) would take every register at each passed edge if it had no select
+       inside the gate, so one write or push would overwrite the rest.
+     - moderate
+     - The plan says which banks keep their select inside the gate, and the RTL keeps it.
+     - ``+test=access`` writes and reads back each register in turn, and the other runs
+       set several registers and depend on them, on the RTL and both netlists. No run
+       reads a register again after writes to the others.
+   * - G4
+     - The peak bank's gate takes neither ``clear`` nor ``pkt_done``, so a restarted
+       search would compare against a stale peak.
+     - minor
+     - The plan states that the peak registers have no clear: they hold the last lock for
+       the host through soft resets and packets, the search compares against its own
+       maximum, and a new lock loads them.
+     - ``+test=rx_frame`` and ``+test=sync_timeout`` (repeated locks)
+   * - G5
+     - The clock-buffer drop limit might take buffers alone and leave out the gates'
+       clones, which sit in the hottest lane channels.
+     - moderate
+     - ``scripts/check_clock_ir.py`` takes every buffer, inverter, clock gate, mux and
+       delay cell on a clock net, and the clones' outputs are marked as clock nets.
+     - ``make check-clock-ir`` on layout r15
+   * - G6
+     - Paths between banks under different gates (product into accumulator) share their
+       clock only above both gates, so the derate costs more of the margin.
+     - moderate
+     - The plan says so. The clones of one lane's banks sit among its registers and the
+       tree balances them.
+     - Sign-off slack at slow and fast with the 5% derate, in the release run of release
+       1.4
+   * - G7
+     - The plan said that the enable's later source clock costs hold at the gate, where
+       it adds margin.
+     - minor
+     - Corrected.
+     - Sign-off's gating hold at fast
+   * - G8
+     - The detector, preamble search and combiner hold 952 gated registers by the table,
+       not 953.
+     - minor
+     - Corrected.
+     - The table
+   * - G9
+     - The plan's layout figures and tree paragraph describe the ungated layouts.
+     - minor
+     - The figures table takes a column for layout r15, and the clock gating section
+       describes its tree.
+     - Layout r15's run record
+   * - G10
+     - The change after the RTL freeze has no recorded reason.
+     - minor
+     - A row under RTL freeze gives the measured power of release 1.3 as the reason.
+     - The runs record, power by unit and enable duty
+   * - G11
+     - Where ``pipe_clear`` comes from, and whether a self-clearing bit lies behind the
+       configuration gate, is not stated.
+     - minor
+     - The plan states that ``pipe_clear`` is a free-clock register of ``regs``, high for
+       four cycles after a soft reset or while reception is off.
+     - ``+test=resets``
+   * - G12
+     - How the accumulators restart for the next segment is not stated. A restart by a
+       clear at the segment close would need ``close_en_q`` in the accumulator's gate.
+     - minor
+     - The plan states the ``mac_first_q`` select inside the gate.
+     - ``+test=rx_frame`` and ``+test=full_scale`` against the reference model
 
 Found in verification
 ---------------------

@@ -247,6 +247,129 @@ first rising SCK edge. The address and data holding registers are not cleared by
 within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
 first frame.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most registers of the receiver take a new value once a sample (every 96 cycles), once a
+segment or chirp, or only in the steps of the lane pass that load them. Their banks sit
+behind clock gates, one gate for each bank, in the unit that owns the bank. Each gate is a
+``clk_gate`` (the kit's latch-based ``sg13g2_slgcp_1`` with a test enable). Where every
+register of a bank loads at every edge that its gate passes, the register has no enable
+multiplexer. Banks that load only in part keep their select inside the gate: the
+configuration registers by address, the queue by its write pointer, the search state by
+its decision, the detector's sums by direction and the peak registers by the lock
+condition. Where a bank has a synchronous clear (``pipe_clear``, or ``clear`` in the
+preamble search), the clear is part of the gate's enable. ``pipe_clear`` is a register of
+``regs`` on the free clock, high for four cycles after a core soft reset or while
+reception is switched off.
+
+The banks, their enables and their measured duty are in the table. Duty is the share of
+core cycles in the virus window in which the enable is high, measured on the RTL of
+release 1.3 (runs record, power by unit and enable duty). Each lane has the same gates,
+so the lane rows count one lane.
+
+==========  ================  =========  ==============================================  ======  ==========================
+Unit        Bank              Registers  Enable                                          Duty %  Gate
+==========  ================  =========  ==============================================  ======  ==========================
+each lane   ``chain_out``            13  ``load_oldest_q | pipe_clear``                    1.05  ``u_oldest_gate``
+each lane   taps                     24  ``load_tap_q | pipe_clear``                      33.36  ``u_tap_gate``
+each lane   ``sample``               12  ``load_sample_q | pipe_clear``                   33.36  ``u_sample_gate``
+each lane   ``product``              72  ``mul_en_q | pipe_clear``                        33.34  ``u_product_gate``
+each lane   ``acc``                  88  ``mac_en_q | pipe_clear``                        33.34  ``u_acc_gate``
+each lane   ``segment[0:3]``         88  ``close_en_q & ~close_seg_q | pipe_clear``        1.03  ``u_segment_low_gate``
+each lane   ``segment[4:7]``         88  ``close_en_q & close_seg_q | pipe_clear``         1.05  ``u_segment_high_gate``
+each lane   ``rdata``                32  ``host_rd_qq | host_rd_last``                     0.03  ``u_rdata_gate``
+det_energy  ``sum_up``               48  ``pipe_clear | result_start``, an up square      25.94  ``u_sum_up_gate``
+det_energy  ``sum_down``             48  ``pipe_clear | result_start``, a down square     25.94  ``u_sum_down_gate``
+det_energy  energies                 65  ``pipe_clear | finish``                           1.05  ``u_energy_gate``
+det_energy  ``mask``                 32  ``mask_trail[1]``                                 1.03  ``u_mask_gate``
+det_energy  ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
+det_sync    ``up``, ``down``         64  ``clear | energy_valid``                          1.05  ``u_up_down_gate``
+det_sync    ``old_value``            32  ``clear | trail[1]``                              1.05  ``u_old_value_gate``
+det_sync    ``aged``                 32  ``clear | trail[2]``                              1.05  ``u_aged_gate``
+det_sync    ``new_value``            32  ``clear | trail[3]``                              1.05  ``u_new_value_gate``
+det_sync    search state             77  ``clear | trail[4] | pkt_done``                   1.05  ``u_search_gate``
+det_sync    peak                     41  ``trail[4]``                                      1.05  ``u_peak_gate``
+det_sync    ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
+comb        ``metric``               32  ``pipe_clear | chirp_valid``                      0.00  ``u_metric_gate``
+comb        ``old_value``            32  ``pipe_clear | trail[1]``                         0.00  ``u_old_value_gate``
+comb        ``total``                32  ``pipe_clear | trail[2]``                         0.00  ``u_total_gate``
+comb        push word                17  ``pipe_clear | synced & trail[3]``                0.00  ``u_push_gate``
+comb        ``queue``               272  ``push_taken``                                    0.00  ``u_queue_gate``
+comb        ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
+regs        configuration           126  ``config_write`` or the clk domain's reset           -  ``u_config_gate``
+==========  ================  =========  ==============================================  ======  ==========================
+
+The lanes hold 2,502 gated registers and the detector, preamble search and combiner 952.
+The combiner does no chirp pass in the virus window, so its duty there is 0. In reception
+its banks take one edge a chirp. The ``rdata`` gate stays open in the cycle after a read,
+because ``rdata`` returns to zero then. The accumulators restart each segment by the
+``mac_first_q`` select inside their gate, so the segment close needs no clear. The peak
+registers have no clear at all. They hold the offset and energy of the last lock for the
+host (``PEAK``), through soft resets and packets, and a new lock loads them again. The
+configuration gate also opens while the clk domain's reset (the output of its reset
+synchronizer, or ``rst_n`` itself in test mode) is low. That reset clears the bank
+without an edge, and the open gate keeps the bank's clock defined in four-state
+simulation. In ``det_energy`` the sums keep their up or down
+select inside the gate, and the peak bank of ``det_sync`` keeps its lock condition, so that
+the gate's enable stays a register output and a few gates.
+
+These registers stay on the free clock:
+
+- the macro port registers (``men_q``, ``wen_q``, ``ren_q``, ``addr_q``, ``din_q``,
+  ``wr_sample_q``), whose timing against a fall of ``rst_n`` the interface specification
+  states,
+- each lane's ``result`` (22), which follows ``result_sel`` in every cycle of the
+  detector's read, and the detector's square pipeline (89), whose enable would be high in
+  half the cycles,
+- the sequencer's step, pointer and command registers (147), which change in 72 of the 96
+  cycles of a sample,
+- trails, pulses, busy and idle flags and counters, which change in most cycles or are
+  single bits,
+- the front end, SPI bridge, status counters and MBIST (about 1,000 registers), whose
+  enables are once a sample or once a host access but which take 3.9 mW of release 1.3's
+  50.4 mW, and
+- every synchronizer, whose stages must see every edge.
+
+In shift mode ``scan_en`` drives each gate's test enable, so every chain register sees
+every edge. In capture mode and in ``bist`` the gates follow their functional enables.
+The enables come from scan registers (the lane's step registers, the trails), so a capture
+pattern sets them like any other register. In ``bist`` the pipeline is held by
+``bist_hold`` and its gates stay closed, while the MBIST controller and the macros' BIST
+ports are on the free clock. A closed gate does not delay a reset: ``rst_n`` clears the
+registers asynchronously, with or without an edge, and after its release every gated
+register holds its reset value until its gate opens, exactly as a register with an enable
+multiplexer would. The macro port registers and the enables of the host read path are
+not gated. A host read meets a closed gate only at its read data register, whose gate
+opens in the cycle in which the macro's data is valid (``host_trail[1]``) or the request is
+dropped.
+
+The layout puts each gate beside its registers. ``flow/clock_tree.tcl`` splits a gate
+into clones that drive at most eight registers each, places each clone at the middle of
+its registers, and builds the tree behind each clone and each test clock mux first. The
+trees from the clock pads are built after that, so that they balance the gates, with the
+delay behind each gate known, against the free registers and the macro clock pins. A
+gated register is then reached through the pad buffer, the tree's buffers down to its
+clone, the clone and at most two buffers behind it. The tree is made of buffers alone,
+since the flow clones a tree's inverters next to their loads after the tree is built.
+The scan chains, stitched by place before the clones exist, take a lockup latch where
+they pass from one gate's registers to another's.
+
+Paths between banks under different gates, such as a product into its accumulator, share
+their clock only above the two gates' clones, so the 5% derate of sign-off counts on the
+clones and the buffers behind them as well. Sign-off times these paths like any other at
+slow and fast.
+
+A gate's enable must be stable from the gate's setup time before the rising edge at its
+``CLK`` pin to its hold time after it, as the kit's Liberty gives them for
+``sg13g2_slgcp_1``. Sign-off times both in every mode at slow and fast. The gate is
+clocked earlier than its registers by its own delay and the buffers behind it (about
+0.3 ns at slow), so its enable has that much less than a period. Each enable is a register
+output and at most two gates, well inside that. For hold the offset helps: the enable's
+source register is clocked about as late as other registers, after the gate, so its new
+value reaches the gate that much after the gate's edge, and only the gate's hold time is
+left to meet.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 

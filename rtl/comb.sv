@@ -3,6 +3,7 @@
 module comb (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic pipe_clear,
   input  logic bist_hold,
 
@@ -104,26 +105,98 @@ module comb (
     end
   end
 
+  // gate each stage of the sum by its step
+  logic metric_clk;
+  logic old_value_clk;
+  logic total_clk;
+  logic push_clk;
+
+  clk_gate u_metric_gate (
+    .clk       (clk),
+    .enable    (pipe_clear | chirp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (metric_clk)
+  );
+
+  clk_gate u_old_value_gate (
+    .clk       (clk),
+    .enable    (pipe_clear | trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (old_value_clk)
+  );
+
+  clk_gate u_total_gate (
+    .clk       (clk),
+    .enable    (pipe_clear | trail[2]),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  clk_gate u_push_gate (
+    .clk       (clk),
+    .enable    (pipe_clear | (synced & trail[3])),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric <= '0;
+    end else if (pipe_clear) begin
+      metric <= '0;
+    end else begin
+      metric <= weighted;
+    end
+  end
+
+  always_ff @(posedge old_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_value <= '0;
+    end else if (pipe_clear) begin
+      old_value <= '0;
+    end else begin
+      old_value <= first_round ? 32'sd0 : $signed(mem_dout);
+    end
+  end
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else if (pipe_clear) begin
+      total <= '0;
+    end else if (total_wide > 33'sh0_7FFF_FFFF) begin
+      total <= 32'sh7FFF_FFFF;
+    end else if (total_wide < -33'sh0_8000_0000) begin
+      total <= -32'sh8000_0000;
+    end else begin
+      total <= total_wide[31:0];
+    end
+  end
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_value <= '0;
+      push_symbol <= '0;
+    end else if (pipe_clear) begin
+      push_value <= '0;
+      push_symbol <= '0;
+    end else begin
+      push_value <= soft_next;
+      push_symbol <= symbol;
+    end
+  end
+
+  // count symbols and rounds, push on the last round
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trail <= '0;
-      metric <= '0;
-      old_value <= '0;
-      total <= '0;
       push <= 1'b0;
-      push_value <= '0;
-      push_symbol <= '0;
       symbol <= '0;
       round <= '0;
       pkt_done_pulse <= 1'b0;
     end else if (pipe_clear) begin
       trail <= '0;
-      metric <= '0;
-      old_value <= '0;
-      total <= '0;
       push <= 1'b0;
-      push_value <= '0;
-      push_symbol <= '0;
       symbol <= '0;
       round <= '0;
       pkt_done_pulse <= 1'b0;
@@ -131,30 +204,12 @@ module comb (
       trail <= {trail[3:0], chirp_valid};
       push <= 1'b0;
       pkt_done_pulse <= 1'b0;
-      if (chirp_valid) begin
-        metric <= weighted;
-      end
-      if (trail[1]) begin
-        old_value <= first_round ? 32'sd0 : $signed(mem_dout);
-      end
-      if (trail[2]) begin
-        if (total_wide > 33'sh0_7FFF_FFFF) begin
-          total <= 32'sh7FFF_FFFF;
-        end else if (total_wide < -33'sh0_8000_0000) begin
-          total <= -32'sh8000_0000;
-        end else begin
-          total <= total_wide[31:0];
-        end
-      end
 
-      // queue the soft value in the last round, then advance
       if (!synced) begin
         symbol <= '0;
         round <= '0;
       end else if (trail[3]) begin
         push <= last_round;
-        push_value <= soft_next;
-        push_symbol <= symbol;
         if (last_symbol) begin
           symbol <= '0;
           if (last_round) begin
@@ -169,7 +224,6 @@ module comb (
     end
   end
 
-  // macro port, the chirp first and the host in any other cycle
   logic pass_read;
   logic pass_write;
   logic host_busy;
@@ -237,7 +291,6 @@ module comb (
       host_trail <= '0;
       host_busy <= 1'b0;
       host_ack <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_trail <= {host_trail[0], host_issue};
       host_ack <= host_drop | host_trail[1];
@@ -246,15 +299,27 @@ module comb (
       end else if (host_trail[1]) begin
         host_busy <= 1'b0;
       end
-      if (host_drop) begin
-        host_rdata <= '0;
-      end else if (host_trail[1]) begin
-        host_rdata <= mem_dout;
-      end
     end
   end
 
-  // soft-value queue, a push and a pop in one cycle both take effect
+  // take the read data off the macro
+  logic host_rdata_clk;
+
+  clk_gate u_host_rdata_gate (
+    .clk       (clk),
+    .enable    (host_drop | host_trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (host_rdata_clk)
+  );
+
+  always_ff @(posedge host_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
+      host_rdata <= host_drop ? 32'd0 : mem_dout;
+    end
+  end
+
   logic [16:0] queue [16];
   logic [3:0] write_ptr;
   logic [3:0] read_ptr;
@@ -271,9 +336,6 @@ module comb (
       read_ptr <= '0;
       count <= '0;
       soft_overflow_pulse <= 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        queue[i] <= '0;
-      end
     end else if (pipe_clear) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -282,13 +344,32 @@ module comb (
     end else begin
       soft_overflow_pulse <= push & ~push_taken;
       if (push_taken) begin
-        queue[write_ptr] <= {push_symbol, push_value};
         write_ptr <= write_ptr + 4'd1;
       end
       if (pop) begin
         read_ptr <= read_ptr + 4'd1;
       end
       count <= count + 5'(push_taken) - 5'(pop);
+    end
+  end
+
+  // The queue words are not cleared by pipe_clear, so their gate opens only on a push.
+  logic queue_clk;
+
+  clk_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (push_taken),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      queue[write_ptr] <= {push_symbol, push_value};
     end
   end
 

@@ -3,6 +3,7 @@
 module corr_lane (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic pipe_clear,
 
   // macro command from the sequencer
@@ -109,15 +110,33 @@ module corr_lane (
   // capture host read data two cycles after the command
   logic host_rd_q;
   logic host_rd_qq;
+  logic host_rd_last;
+  logic rdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rd_q <= 1'b0;
       host_rd_qq <= 1'b0;
-      rdata <= '0;
+      host_rd_last <= 1'b0;
     end else begin
       host_rd_q <= men & host_rd;
       host_rd_qq <= host_rd_q;
+      host_rd_last <= host_rd_qq;
+    end
+  end
+
+  // The read data is cleared in the cycle after it was driven, so its gate stays open then too.
+  clk_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (host_rd_qq | host_rd_last),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
       rdata <= host_rd_qq ? mem_dout[31:0] : 32'd0;
     end
   end
@@ -154,48 +173,114 @@ module corr_lane (
     end
   end
 
-  // register taps, sample and the oldest sample off the macro
+  // gate the clock of each bank by its step
+  logic oldest_clk;
+  logic tap_clk;
+  logic sample_clk;
+  logic product_clk;
+  logic acc_clk;
+  logic segment_low_clk;
+  logic segment_high_clk;
+
+  clk_gate u_oldest_gate (
+    .clk       (clk),
+    .enable    (load_oldest_q | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (oldest_clk)
+  );
+
+  clk_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (load_tap_q | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  clk_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (load_sample_q | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  clk_gate u_product_gate (
+    .clk       (clk),
+    .enable    (mul_en_q | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  clk_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (mac_en_q | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  clk_gate u_segment_low_gate (
+    .clk       (clk),
+    .enable    ((close_en_q & ~close_seg_q) | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (segment_low_clk)
+  );
+
+  clk_gate u_segment_high_gate (
+    .clk       (clk),
+    .enable    ((close_en_q & close_seg_q) | pipe_clear),
+    .scan_en   (scan_en),
+    .gated_clk (segment_high_clk)
+  );
+
+  // register the oldest sample, taps and sample off the macro
   logic signed [5:0] tap_up_i;
   logic signed [5:0] tap_up_q;
   logic signed [5:0] tap_down_i;
   logic signed [5:0] tap_down_q;
   logic signed [11:0] sample;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge oldest_clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_out <= '0;
-      tap_up_i <= '0;
-      tap_up_q <= '0;
-      tap_down_i <= '0;
-      tap_down_q <= '0;
-      sample <= '0;
     end else if (pipe_clear) begin
       chain_out <= '0;
+    end else begin
+      chain_out <= mem_dout[12:0];
+    end
+  end
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tap_up_i <= '0;
       tap_up_q <= '0;
       tap_down_i <= '0;
       tap_down_q <= '0;
+    end else if (pipe_clear) begin
+      tap_up_i <= '0;
+      tap_up_q <= '0;
+      tap_down_i <= '0;
+      tap_down_q <= '0;
+    end else begin
+      tap_up_i <= mem_dout[5:0];
+      tap_up_q <= mem_dout[13:8];
+      tap_down_i <= mem_dout[21:16];
+      tap_down_q <= mem_dout[29:24];
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else if (pipe_clear) begin
       sample <= '0;
     end else begin
-      if (load_oldest_q) begin
-        chain_out <= mem_dout[12:0];
-      end
-      if (load_tap_q) begin
-        tap_up_i <= mem_dout[5:0];
-        tap_up_q <= mem_dout[13:8];
-        tap_down_i <= mem_dout[21:16];
-        tap_down_q <= mem_dout[29:24];
-      end
-      if (load_sample_q) begin
-        sample <= mem_dout[11:0];
-      end
+      sample <= mem_dout[11:0];
     end
   end
 
   // multiply into 18-bit products
   logic signed [17:0] product [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         product[i] <= '0;
@@ -204,7 +289,7 @@ module corr_lane (
       for (int i = 0; i < 4; i++) begin
         product[i] <= '0;
       end
-    end else if (mul_en_q) begin
+    end else begin
       product[0] <= tap_up_i * sample;
       product[1] <= tap_up_q * sample;
       product[2] <= tap_down_i * sample;
@@ -215,7 +300,7 @@ module corr_lane (
   // accumulate 16 products of a segment
   logic signed [21:0] acc [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         acc[i] <= '0;
@@ -224,7 +309,7 @@ module corr_lane (
       for (int i = 0; i < 4; i++) begin
         acc[i] <= '0;
       end
-    end else if (mac_en_q) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
         acc[i] <= (mac_first_q ? 22'sd0 : acc[i]) + 22'(product[i]);
       end
@@ -234,18 +319,34 @@ module corr_lane (
   // hold each segment until it closes again in the next pass
   logic signed [21:0] segment [8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge segment_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 4; i++) begin
         segment[i] <= '0;
       end
     end else if (pipe_clear) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 4; i++) begin
         segment[i] <= '0;
       end
-    end else if (close_en_q) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
-        segment[{close_seg_q, 2'(i)}] <= acc[i];
+        segment[i] <= acc[i];
+      end
+    end
+  end
+
+  always_ff @(posedge segment_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 4; i < 8; i++) begin
+        segment[i] <= '0;
+      end
+    end else if (pipe_clear) begin
+      for (int i = 4; i < 8; i++) begin
+        segment[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        segment[i + 4] <= acc[i];
       end
     end
   end

@@ -5,6 +5,7 @@ module det_energy #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic pipe_clear,
   input  logic bist_hold,
 
@@ -158,8 +159,6 @@ module det_energy #(
       host_trail <= '0;
       host_busy <= 1'b0;
       host_ack <= 1'b0;
-      host_rdata <= '0;
-      mask <= '0;
     end else begin
       mask_trail <= {mask_trail[0], mask_read};
       host_trail <= {host_trail[0], host_issue};
@@ -169,18 +168,43 @@ module det_energy #(
       end else if (host_trail[1]) begin
         host_busy <= 1'b0;
       end
-      if (host_drop) begin
-        host_rdata <= '0;
-      end else if (host_trail[1]) begin
-        host_rdata <= mem_dout;
-      end
-      if (mask_trail[1]) begin
-        mask <= mem_dout;
-      end
     end
   end
 
-  // select the lane and find the subband of the value
+  // take the read data and the mask word off the macro
+  logic host_rdata_clk;
+  logic mask_clk;
+
+  clk_gate u_host_rdata_gate (
+    .clk       (clk),
+    .enable    (host_drop | host_trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (host_rdata_clk)
+  );
+
+  clk_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (mask_trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge host_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
+      host_rdata <= host_drop ? 32'd0 : mem_dout;
+    end
+  end
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask <= '0;
+    end else begin
+      mask <= mem_dout;
+    end
+  end
+
   logic valid_1;
   logic segment_1;
   logic down_1;
@@ -265,30 +289,60 @@ module det_energy #(
 
   assign square = (48'(high_high) << 22) + (48'(high_low) << 12) + 48'(low_low);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // accumulate the squares of each direction
+  logic sum_start;
+  logic sum_up_clk;
+  logic sum_down_clk;
+
+  assign sum_start = pipe_clear | result_start;
+
+  clk_gate u_sum_up_gate (
+    .clk       (clk),
+    .enable    (sum_start | (valid_3 & used_3 & ~down_3)),
+    .scan_en   (scan_en),
+    .gated_clk (sum_up_clk)
+  );
+
+  clk_gate u_sum_down_gate (
+    .clk       (clk),
+    .enable    (sum_start | (valid_3 & used_3 & down_3)),
+    .scan_en   (scan_en),
+    .gated_clk (sum_down_clk)
+  );
+
+  always_ff @(posedge sum_up_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_up <= '0;
+    end else if (sum_start) begin
+      sum_up <= '0;
+    end else begin
+      sum_up <= sum_up + square;
+    end
+  end
+
+  always_ff @(posedge sum_down_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_down <= '0;
+    end else if (sum_start) begin
+      sum_down <= '0;
+    end else begin
+      sum_down <= sum_down + square;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_3 <= 1'b0;
       finish <= 1'b0;
-    end else if (pipe_clear || result_start) begin
-      sum_up <= '0;
-      sum_down <= '0;
+    end else if (sum_start) begin
       last_3 <= 1'b0;
       finish <= 1'b0;
     end else begin
-      if (valid_3 && used_3 && !down_3) begin
-        sum_up <= sum_up + square;
-      end
-      if (valid_3 && used_3 && down_3) begin
-        sum_down <= sum_down + square;
-      end
       last_3 <= valid_2 & ~valid_1;
       finish <= last_3;
     end
   end
 
-  // scale and saturate to 32 bits
   logic [47:0] shifted_up;
   logic [47:0] shifted_down;
   logic blanked;
@@ -300,29 +354,43 @@ module det_energy #(
     if (!rst_n) begin
       blanked <= 1'b0;
       energy_valid <= 1'b0;
-      energy_up <= '0;
-      energy_down <= '0;
-      energy_blanked <= 1'b0;
     end else if (pipe_clear) begin
       blanked <= 1'b0;
       energy_valid <= 1'b0;
-      energy_up <= '0;
-      energy_down <= '0;
-      energy_blanked <= 1'b0;
     end else begin
       if (result_start) begin
         blanked <= window_blanked;
       end
       energy_valid <= finish;
-      if (finish) begin
-        energy_up <= (|shifted_up[47:32]) ? 32'hFFFF_FFFF : shifted_up[31:0];
-        energy_down <= (|shifted_down[47:32]) ? 32'hFFFF_FFFF : shifted_down[31:0];
-        energy_blanked <= blanked;
-      end
     end
   end
 
-  // report the stage busy and idle
+  // hold the energies of the window
+  logic energy_clk;
+
+  clk_gate u_energy_gate (
+    .clk       (clk),
+    .enable    (pipe_clear | finish),
+    .scan_en   (scan_en),
+    .gated_clk (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_up <= '0;
+      energy_down <= '0;
+      energy_blanked <= 1'b0;
+    end else if (pipe_clear) begin
+      energy_up <= '0;
+      energy_down <= '0;
+      energy_blanked <= 1'b0;
+    end else begin
+      energy_up <= (|shifted_up[47:32]) ? 32'hFFFF_FFFF : shifted_up[31:0];
+      energy_down <= (|shifted_down[47:32]) ? 32'hFFFF_FFFF : shifted_down[31:0];
+      energy_blanked <= blanked;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_busy <= 1'b0;

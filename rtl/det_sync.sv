@@ -5,6 +5,7 @@ module det_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic pipe_clear,
   input  logic rx_en,
   input  logic bist_hold,
@@ -79,40 +80,93 @@ module det_sync #(
 
   assign sum = {1'b0, aged} + {1'b0, up};
 
+  // gate each stage of the sum by its step
+  logic up_down_clk;
+  logic old_value_clk;
+  logic aged_clk;
+  logic new_value_clk;
+
+  clk_gate u_up_down_gate (
+    .clk       (clk),
+    .enable    (clear | energy_valid),
+    .scan_en   (scan_en),
+    .gated_clk (up_down_clk)
+  );
+
+  clk_gate u_old_value_gate (
+    .clk       (clk),
+    .enable    (clear | trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (old_value_clk)
+  );
+
+  clk_gate u_aged_gate (
+    .clk       (clk),
+    .enable    (clear | trail[2]),
+    .scan_en   (scan_en),
+    .gated_clk (aged_clk)
+  );
+
+  clk_gate u_new_value_gate (
+    .clk       (clk),
+    .enable    (clear | trail[3]),
+    .scan_en   (scan_en),
+    .gated_clk (new_value_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trail <= '0;
-      up <= '0;
-      down <= '0;
-      old_value <= '0;
-      aged <= '0;
-      new_value <= '0;
     end else if (clear) begin
       trail <= '0;
-      up <= '0;
-      down <= '0;
-      old_value <= '0;
-      aged <= '0;
-      new_value <= '0;
     end else begin
       trail <= {trail[4:0], energy_valid};
-      if (energy_valid) begin
-        up <= energy_up;
-        down <= energy_down;
-      end
-      if (trail[1]) begin
-        old_value <= (32'(fresh_count) < CHIRP) ? 32'd0 : mem_dout;
-      end
-      if (trail[2]) begin
-        aged <= old_value - (old_value >> pre_age);
-      end
-      if (trail[3]) begin
-        new_value <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-      end
     end
   end
 
-  // macro port, the pass first and the host in any other cycle
+  always_ff @(posedge up_down_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up <= '0;
+      down <= '0;
+    end else if (clear) begin
+      up <= '0;
+      down <= '0;
+    end else begin
+      up <= energy_up;
+      down <= energy_down;
+    end
+  end
+
+  always_ff @(posedge old_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_value <= '0;
+    end else if (clear) begin
+      old_value <= '0;
+    end else begin
+      old_value <= (32'(fresh_count) < CHIRP) ? 32'd0 : mem_dout;
+    end
+  end
+
+  always_ff @(posedge aged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged <= '0;
+    end else if (clear) begin
+      aged <= '0;
+    end else begin
+      aged <= old_value - (old_value >> pre_age);
+    end
+  end
+
+  always_ff @(posedge new_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_value <= '0;
+    end else if (clear) begin
+      new_value <= '0;
+    end else begin
+      new_value <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    end
+  end
+
   logic pass_read;
   logic pass_write;
   logic host_busy;
@@ -180,7 +234,6 @@ module det_sync #(
       host_trail <= '0;
       host_busy <= 1'b0;
       host_ack <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_trail <= {host_trail[0], host_issue};
       host_ack <= host_drop | host_trail[1];
@@ -189,15 +242,27 @@ module det_sync #(
       end else if (host_trail[1]) begin
         host_busy <= 1'b0;
       end
-      if (host_drop) begin
-        host_rdata <= '0;
-      end else if (host_trail[1]) begin
-        host_rdata <= mem_dout;
-      end
     end
   end
 
-  // search, lock and sync, decided once the new word is known
+  // take the read data off the macro
+  logic host_rdata_clk;
+
+  clk_gate u_host_rdata_gate (
+    .clk       (clk),
+    .enable    (host_drop | host_trail[1]),
+    .scan_en   (scan_en),
+    .gated_clk (host_rdata_clk)
+  );
+
+  always_ff @(posedge host_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
+      host_rdata <= host_drop ? 32'd0 : mem_dout;
+    end
+  end
+
   state_t state;
   logic [3:0] period;
   logic [3:0] period_next;
@@ -213,6 +278,7 @@ module det_sync #(
   logic chirp_down;
   logic at_peak;
   logic restart;
+  logic lock_found;
 
   assign decide = trail[4];
   assign period_end = 32'(offset) == CHIRP - 1;
@@ -224,7 +290,27 @@ module det_sync #(
   assign down_target = (sync_chirps == 4'd0) ? 5'd1 : {1'b0, sync_chirps};
   assign restart = pkt_done | (decide & (state == LOCKED) & at_peak & ~(chirp_down & (down_count + 5'd1 >= down_target)) & (lock_count == 5'd15));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lock_found = (period_next >= pre_min) & (max_next > lock_th);
+
+  // gate the search state by its decisions
+  logic search_clk;
+  logic peak_clk;
+
+  clk_gate u_search_gate (
+    .clk       (clk),
+    .enable    (clear | decide | pkt_done),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  clk_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (decide),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       offset <= '0;
@@ -236,8 +322,6 @@ module det_sync #(
       lock_count <= '0;
       locked <= 1'b0;
       synced <= 1'b0;
-      lock_pulse <= 1'b0;
-      chirp_valid <= 1'b0;
     end else if (clear) begin
       state <= SEARCH;
       offset <= '0;
@@ -249,12 +333,7 @@ module det_sync #(
       lock_count <= '0;
       locked <= 1'b0;
       synced <= 1'b0;
-      lock_pulse <= 1'b0;
-      chirp_valid <= 1'b0;
     end else begin
-      lock_pulse <= 1'b0;
-      chirp_valid <= 1'b0;
-
       if (decide) begin
         offset <= period_end ? 9'd0 : offset + 9'd1;
         if (32'(fresh_count) < CHIRP) begin
@@ -275,10 +354,9 @@ module det_sync #(
             if (period_end) begin
               period <= period_next;
               max_value <= '0;
-              if (period_next >= pre_min && max_next > lock_th) begin
+              if (lock_found) begin
                 state <= LOCKED;
                 locked <= 1'b1;
-                lock_pulse <= 1'b1;
                 down_count <= '0;
                 lock_count <= '0;
               end
@@ -300,22 +378,29 @@ module det_sync #(
               end
             end
           end
-          default: begin
-            if (at_peak) begin
-              chirp_valid <= 1'b1;
-            end
-          end
+          default: ;
         endcase
       end
     end
   end
 
-  // keep the offset and energy of the last lock
+  // pulse on a lock and on each chirp of the data
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_pulse <= 1'b0;
+      chirp_valid <= 1'b0;
+    end else begin
+      lock_pulse <= ~clear & ~restart & decide & (state == SEARCH) & period_end & lock_found;
+      chirp_valid <= ~clear & ~restart & decide & (state != SEARCH) & (state != LOCKED) & at_peak;
+    end
+  end
+
+  // keep the offset and energy of the last lock
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_offset <= '0;
       peak_energy <= '0;
-    end else if (decide && !clear && state == SEARCH && period_end && period_next >= pre_min && max_next > lock_th && !pkt_done) begin
+    end else if (!clear && state == SEARCH && period_end && lock_found && !pkt_done) begin
       peak_offset <= max_offset_next;
       peak_energy <= max_next;
     end

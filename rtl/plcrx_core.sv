@@ -341,6 +341,7 @@ module plcrx_core #(
     corr_lane u_lane (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .pipe_clear  (pipe_clear),
       .men         (lane_men[l]),
       .wen         (lane_wen),
@@ -379,6 +380,7 @@ module plcrx_core #(
     .NUM_LANES (NUM_LANES)
   ) u_det_energy (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (core_rst_n),
     .pipe_clear     (pipe_clear),
     .bist_hold      (bist_hold),
@@ -415,6 +417,7 @@ module plcrx_core #(
     .NUM_LANES (NUM_LANES)
   ) u_det_sync (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .pipe_clear   (pipe_clear),
     .rx_en        (rx_en),
@@ -454,6 +457,7 @@ module plcrx_core #(
 
   comb u_comb (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .pipe_clear          (pipe_clear),
     .bist_hold           (bist_hold),

@@ -1,10 +1,7 @@
 # Receiver chip: synthesis, layout and sign-off
 
 TOP = plcrx_chip
-# The release's layout: a metal-only ECO on layout r13 of release 1.2 (eco), or the flow's own
-# layout of the RTL (flow), which CI takes to global placement
-LAYOUT ?= eco
-BUILD ?= $(if $(filter eco,$(LAYOUT)),build/flow,build/rtl-flow)
+BUILD ?= build/flow
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_SDC ?= constraints/plcrx_func.sdc
 FLOW_SDC ?= flow/flow.sdc
@@ -22,7 +19,7 @@ space = $(subst x,,x x)
 include $(wildcard tools/*.mk signoff/*.mk)
 
 .DEFAULT_GOAL := all
-.PHONY: eco-start-sums all synth floorplan gp place cts route gds picture equiv ir figures handoff signoff clean FORCE
+.PHONY: all synth floorplan gp place cts route gds picture equiv ir figures handoff signoff clean FORCE
 all: gds picture
 
 # Record the content of a stage's inputs, and touch the record only when it changes. Each
@@ -44,72 +41,6 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
 	$(run_synthesis)
 	cat $(SYNTH_DIR)/synth_units.txt
 
-# The reset ECO of release 1.3: its start, and a plan of the reset pins that it moves
-ECO_START_COMMIT = ecc59cf9f4a74891d1f46356bb8332c6f2dc62d6
-ECO_START_DIR = $(BUILD)/eco_start
-ECO_START_RESULTS = $(ECO_START_DIR)/src/build/flow/orfs/results/ihp-sg13g2/plcrx/base
-ECO_START_LOGS = $(ECO_START_DIR)/src/build/flow/orfs/logs/ihp-sg13g2/plcrx/base
-ECO_DIR = $(BUILD)/eco
-ECO_FANOUT = 8
-
-# Plan of the ECO from the synthesis $(1) into folder $(2)
-define run_eco_plan
-	mkdir -p $(2)
-	python3 scripts/eco_reset_plan.py --synth $(1) --def $(ECO_START_RESULTS)/6_final.def \
-	  --fanout $(ECO_FANOUT) --output $(2)/plan.txt --report $(2)/plan_report.txt
-endef
-
-# The start's DEF and netlist in folder $(1) against release 1.2's checksums
-define check_eco_start
-	cd $(1) && sha256sum --strict -c $(abspath flow/eco_start.sha256)
-endef
-
-ifeq ($(LAYOUT),eco)
-# The ECO's start: layout r13, rebuilt from the release 1.2 commit by its own make, in a
-# folder of its own. Its DEF and netlist must be byte for byte those of release 1.2's sign-off
-# run, whose checksums flow/eco_start.sha256 holds (written by make eco-start-sums from that
-# run's layout).
-$(STAMPS)/eco_start.sha: FORCE
-	$(call stamp,$@,flow/eco_start.sha256,$(ECO_START_COMMIT))
-$(STAMPS)/eco_start.done: $(STAMPS)/eco_start.sha
-	rm -rf $(ECO_START_DIR) && mkdir -p $(ECO_START_DIR)/src
-	git cat-file -e $(ECO_START_COMMIT)^{commit} || { echo "this checkout lacks commit $(ECO_START_COMMIT) of release 1.2"; exit 1; }
-	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory -C $(ECO_START_DIR)/src gds \
-	  TOOL_THREADS=$(TOOL_THREADS) > $(ECO_START_DIR)/build.log 2>&1 || { tail -20 $(ECO_START_DIR)/build.log; exit 1; }
-	$(call check_eco_start,$(ECO_START_RESULTS))
-	touch $@
-ECO_SUMS_RESULTS ?= $(ECO_START_RESULTS)
-eco-start-sums:
-	cd $(ECO_SUMS_RESULTS) && sha256sum 6_final.def 6_final.v > $(abspath flow/eco_start.sha256)
-
-# The start's stages stand for this layout's up to routing
-$(STAMPS)/floorplan.done $(STAMPS)/gp.done $(STAMPS)/place.done $(STAMPS)/cts.done &: $(STAMPS)/eco_start.done
-	mkdir -p $(RESULTS)
-	cd $(ECO_START_RESULTS) && cp die_size_um.txt 1_2_yosys.v 1_2_yosys.sdc [1-4]_*.odb [1-4]_*.sdc $(abspath $(RESULTS))/
-	mkdir -p $(LOGS) && cp $(ECO_START_LOGS)/[1-5]_*.log $(LOGS)/
-	touch $(STAMPS)/floorplan.done $(STAMPS)/gp.done $(STAMPS)/place.done $(STAMPS)/cts.done
-floorplan: $(STAMPS)/floorplan.done
-gp: $(STAMPS)/gp.done
-place: $(STAMPS)/place.done
-cts: $(STAMPS)/cts.done
-
-# Reset ECO: the registers that the RTL no longer resets leave the reset tree for
-# constant-high nets, and only the nets whose pins changed are routed again
-route: $(STAMPS)/route.done
-$(STAMPS)/route.sha: $(SYNTH_DIR)/synth.v FORCE | $(STAMPS)/cts.done
-	$(call stamp,$@,$(STAMPS)/eco_start.sha $(SYNTH_DIR)/synth.v $(FLOW_SCRIPTS) scripts/eco_reset_plan.py flow/eco_reset.tcl,$(ECO_FANOUT))
-$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
-	mkdir -p $(ECO_DIR)
-	cp $(ECO_START_RESULTS)/5_route.odb $(RESULTS)/eco_start.odb
-	cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/eco_start.sdc
-	$(call run_eco_plan,$(SYNTH_DIR)/synth.v,$(ECO_DIR))
-	ECO_START_ODB=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_PLAN=$(abspath $(ECO_DIR)/plan.txt) \
-	  ECO_NETS=$(abspath $(ECO_DIR)/nets.txt) $(call run_layout_script,flow/eco_reset.tcl,5_4_eco)
-	cp $(RESULTS)/eco_start.sdc $(RESULTS)/5_route.sdc
-	touch $@
-
-else
 # Floorplan: die, pad ring, scan flops, macros, power grid
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v FORCE
@@ -143,7 +74,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/gp.done
 # Clock tree and timing repair
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.sha: FORCE | $(STAMPS)/place.done
-	$(call stamp,$@,$(STAMPS)/place.sha $(FLOW_SCRIPTS) flow/post_cts.tcl scripts/report_clock_tree.tcl,)
+	$(call stamp,$@,$(STAMPS)/place.sha $(FLOW_SCRIPTS) flow/clock_tree.tcl flow/post_cts.tcl scripts/report_clock_tree.tcl,)
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 	$(FLOW_MAKE) do-cts
 	touch $@
@@ -155,8 +86,6 @@ $(STAMPS)/route.sha: FORCE | $(STAMPS)/cts.done
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(FLOW_MAKE) do-route
 	touch $@
-
-endif
 
 # Seal ring from the kit's generator, as large as the die
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2

@@ -33,6 +33,13 @@ export CORNERS = slow fast
 export CORE_UTILIZATION_TARGET = 53
 export CELL_GROWTH = 1.08
 export CORE_MARGIN_UM = 365
+
+# Release 1.3's die and macro channels, which the clock-gated RTL keeps although it needs
+# fewer cells: its clock tree, power grid and IR figures can then be read beside release 1.3's
+export DIE_SIZE_UM = 2211
+export LANE_CHANNEL_UM = 257.04
+export COMB_CHANNEL_UM = 287.28
+export MASK_CHANNEL_UM = 173.88
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -96,8 +103,17 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CLOCK_BRANCH_SLEW = 0.16
 export CLOCK_LEAF_SLEW = 0.18
 # Spend no skew on purpose, so that the SRAM clock pins are balanced with the registers
-# instead of clocked 1.8 ns early.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -root_buf $(CTS_ROOT_BUFFER)
+# instead of clocked 1.8 ns early. The tree is built by flow/clock_tree.tcl, without regard
+# to the data paths (0.35 ns of skew at placement against 0.26 with them), and of buffers
+# alone: the flow clones the tree's inverters next to their loads after the hook, which left
+# a root with 21 loads where the limit is 8.
+export CLOCK_TREE_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -max_slew $(CTS_MAX_SLEW) -root_buf $(CTS_ROOT_BUFFER) -no_timing -no_inverters
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Registers that one clone of a clock gate drives. Clones of 8 doubled the gates' and the
+# tree's power (8.8 mW against 4.5 mW), and at 24 the tree builder puts one level of
+# buffers behind each clone.
+export GATE_CLUSTER_SIZE = 24
+export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The SRAMs need 1 ns of hold on their inputs at the slow corner.

@@ -26,6 +26,12 @@ set core_side [expr {max($core_side, $column + 2 * $row_height)}]
 
 # Put the core on the cell grid, the die on whole microns
 set die [expr {int(ceil($core_side + 2 * $margin))}]
+if {[info exists ::env(DIE_SIZE_UM)]} {
+  if {$die > $::env(DIE_SIZE_UM)} {
+    utl::error FLW 43 "The cells need a die of $die um, more than the kept $::env(DIE_SIZE_UM) um."
+  }
+  set die $::env(DIE_SIZE_UM)
+}
 set x0 [expr {ceil($margin / $site_width) * $site_width}]
 set y0 [expr {ceil($margin / $track_y) * $track_y}]
 set x1 [expr {$x0 + floor(($die - $margin - $x0) / $site_width) * $site_width}]

@@ -42,6 +42,18 @@ set macro [[lindex $lanes 0 1] getMaster]
 set lane_width [expr {double([$macro getWidth]) / $::dbu}]
 set lane_height [expr {double([$macro getHeight]) / $::dbu}]
 set channel [channel_height $sizes $lane_width $::row_height]
+
+# Keep a given floorplan's channels where the cells fit in them
+proc kept_channel {name need} {
+  if {![info exists ::env($name)]} {
+    return $need
+  }
+  if {$need > $::env($name)} {
+    utl::error FLW 44 [format "%s of %.2f um is less than the %.2f um that the cells need." $name $::env($name) $need]
+  }
+  return $::env($name)
+}
+set channel [kept_channel LANE_CHANNEL_UM $channel]
 set single [expr {ceil($channel / 2.0 / $::row_height) * $::row_height}]
 set column_x0 [on_sites [expr {$::core_x0 + $::env(WEST_STRIP_UM)}]]
 set column_x1 [expr {$column_x0 + $lane_width}]
@@ -105,6 +117,8 @@ proc logic_channel {area width} {
 set east_span [expr {$::core_x1 - $column_x1}]
 set comb_channel [logic_channel [expr {[unit_area $sizes u_comb*] + [unit_area $sizes u_det_sync*]}] $east_span]
 set mask_channel [logic_channel [unit_area $sizes u_det_energy*] $east_span]
+set comb_channel [kept_channel COMB_CHANNEL_UM $comb_channel]
+set mask_channel [kept_channel MASK_CHANNEL_UM $mask_channel]
 puts [format "Macro: east channels %.2f um for the combiner and preamble search, %.2f um for the detector" \
         $comb_channel $mask_channel]
 

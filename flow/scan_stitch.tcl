@@ -125,14 +125,6 @@ proc core_ends {members group_clock core_clock} {
   return $result
 }
 
-# Tie the lockup latches' resets high
-set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
-set tie_net [odb::dbNet_create $block scan_lockup_reset]
-[$tie findITerm L_HI] connect $tie_net
-set first [lindex $flops 0]
-$tie setLocation [lindex [$first getLocation] 0] [lindex [$first getLocation] 1]
-$tie setPlacementStatus PLACED
-
 # Return the net on an output pin, making one if it has none
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -191,7 +183,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_${chain}_$lockups"]
         [$latch findITerm D] connect $data
         [$latch findITerm GATE_N] connect $from_clock
+        # Tie each latch's reset high from a tie cell of its own beside it. The gated banks
+        # of layout r15 took 69 latches over the die, and one shared tie cell split by
+        # repair left reset nets of up to 480 um.
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_${chain}_${lockups}_tie"]
+        set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_reset"]
+        [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
+        $tie setLocation {*}[$inst getLocation]
+        $tie setPlacementStatus PLACED
         set data [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
         [$latch findITerm Q] connect $data
         $latch setLocation {*}[$inst getLocation]

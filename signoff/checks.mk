@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-final check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -64,13 +64,24 @@ check-floorplan-final-case:
 	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/ungated_scan_out.def
 	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/ungated_scan_out.def,floorplan_ungated_scan_out,chain 0 branches or stops)
 
-# The spare cell check must fail on a routed layout whose ECO takes a reset pin's constant
-# from a spare buffer
+# The spare cell check must fail on a routed layout whose spare buffer drives a reset pin's
+# constant
 check-floorplan-spare-case:
 	mkdir -p $(CHECKS_FAIL_DIR)
 	sed -f tests/cases/floorplan_spare_buffer_used.sed $(FINAL_DEF) > $(CHECKS_FAIL_DIR)/spare_buffer_used.def
 	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/spare_buffer_used.def
-	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/spare_buffer_used.def,floorplan_spare_buffer_used,spare_7_buf/X drives eco_reset_high_0)
+	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/spare_buffer_used.def,floorplan_spare_buffer_used,spare_7_buf/X drives)
+
+# Routed length of the tie nets at the reset pins of registers that the RTL does not reset
+tie-nets:
+	python3 scripts/tie_nets.py $(FINAL_DEF) 5
+
+# The report must fail on a layout whose reset pins take no tie cell
+tie-nets-case:
+	mkdir -p $(CHECKS_FAIL_DIR)
+	sed -f tests/cases/tie_nets_no_tie.sed $(FINAL_DEF) > $(CHECKS_FAIL_DIR)/no_tie.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_FAIL_DIR)/no_tie.def
+	$(call expect_failure,tie-nets FINAL_DEF=$(CHECKS_FAIL_DIR)/no_tie.def,tie_nets_no_tie,has no tie-high net at a reset pin)
 
 # TopMetal2 spacing of wide lines on the GDS
 TM2_GDS ?= $(FINAL_GDS)
@@ -230,18 +241,16 @@ check-reset-noise-case:
 	  RESET_DIR=$(RESET_NOISE_DIR)/reset RESET_REPORT=$(RESET_NOISE_DIR)/reset_report.txt,reset_coupled_net,own estimate [0-9.]* on reset_net_0_0_637)
 
 # Every own check on the final layout, after a whole sign-off run
-own-checks: check-floorplan check-floorplan-final check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
+own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case \
-  eco-plan-case eco-start-case power-table-case enable-duty-case
+  power-table-case enable-duty-case tie-nets-case
 
-# CI: bench, flow through global placement, equivalence, early sign-off, floorplan. CI takes
-# the flow's own layout of the RTL, not the release's ECO, which rebuilds release 1.2 first.
+# CI: bench, flow through global placement, equivalence, early sign-off, floorplan
 CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan
-ci: export LAYOUT := flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

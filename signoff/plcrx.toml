@@ -240,12 +240,3 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree branch to another"
-
-# Release 1.3 is a metal-only ECO on layout r13 of release 1.2, rebuilt by make from that
-# commit: the same cells in the same places, the same clock tree, pins and outline, and the top
-# metals with their vias (grid, ring and bond pads) untouched
-[frozen]
-start = "build/flow/eco_start/src/build/flow/orfs/results/ihp-sg13g2/plcrx/base/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the reset ECO moves the reset pins of the macro ports' address, data and mask registers to constant-high nets on spare and tie-high outputs and routes only the nets whose pins changed"

@@ -1,3 +1,3 @@
-# The first constant-high net of the reset ECO taken from a spare buffer instead of a spare
-# NAND: a buffer with its input tied low drives its reset pins low
-s/^\( *- eco_reset_high_0 ( \)spare_7_nand2 Y )/\1spare_7_buf X )/
+# The first tie-high net of a reset pin driven by a spare buffer instead of its tie cell: a
+# buffer with its input tied low drives the reset pins low
+0,/( [^ ]* L_HI ) ( [^ ]* RESET_B )/s/( [^ ]* L_HI ) ( \([^ ]*\) RESET_B )/( spare_7_buf X ) ( \1 RESET_B )/

@@ -1,0 +1,123 @@
+# Clock gate clones and the clock tree
+
+# The tree builder hangs a clock gate where it hangs a register cluster and builds a tree of
+# its own behind it, so a bank spread over a lane ended 0.3 to 0.5 ns after the free
+# registers (layout r15's first try: 0.488 ns of skew at slow). Each gate is therefore split
+# into clones of at most GATE_CLUSTER_SIZE registers, placed at the middle of their
+# registers, so that the tree behind each clone is short and alike.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cluster_size $::env(GATE_CLUSTER_SIZE)
+
+# Return the location of a pin's instance in microns
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split pins into groups of at most size pins: columns by x, then runs by y in each column
+proc cluster_pins {pins size} {
+  set count [llength $pins]
+  set groups [expr {int(ceil(double($count) / $size))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double($count) / $columns / $size)) * $size}]
+  set located {}
+  foreach pin $pins {
+    lappend located [list $pin {*}[pin_location $pin]]
+  }
+  set clusters {}
+  set sorted [lsort -real -index 1 $located]
+  for {set start 0} {$start < $count} {incr start $per_column} {
+    set column [lsort -real -index 2 [lrange $sorted $start [expr {$start + $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $size} {
+      lappend clusters [lrange $column $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $clusters
+}
+
+# Place an instance at the middle of a cluster of located pins
+proc place_at_middle {inst cluster} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach entry $cluster {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  set x [expr {$x / [llength $cluster]}]
+  set y [expr {$y / [llength $cluster]}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Split every gate with more loads than a cluster
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $cluster_size} {
+    continue
+  }
+  set clusters [cluster_pins $loads $cluster_size]
+  place_at_middle $gate [lindex $clusters 0]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set name "[$gate getName]_clone$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach entry $cluster {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_middle $clone $cluster
+    incr clones
+  }
+  puts [format "Clock gate %s: %d loads in %d clusters" [$gate getName] [llength $loads] [llength $clusters]]
+}
+puts "Clock gates: [llength $gates] gates, $clones clones added"
+
+# Join the clones to the supplies and make their places legal
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Build the tree behind each gate and test clock mux first, then the trees from the clock
+# pads, which balance the registers against the gates with the delay behind each gate known.
+# Built in one step, the gated registers ended 0.46 ns after the free ones at placement.
+set inner_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp_* $master]} {
+    lappend inner_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[string match u_core.u_clk_mux_*.u_mux [$inst getName]]} {
+    lappend inner_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+set pad_nets {}
+foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
+  lappend pad_nets [[[[$block findInst $pad.u_cell] findITerm p2c] getNet] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets [get_nets $inner_nets]
+clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets [get_nets $pad_nets]
+puts "Clock tree: [llength $inner_nets] nets behind gates and muxes, then [llength $pad_nets] pad nets"

@@ -1,12 +1,14 @@
 # Equivalence proofs of the surviving mutants
 
 MUTANT_DIR = build/mut
-MUTANT_RTL = rtl/sync_2ff.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv
+MUTANT_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv
 MUTANT_PROOFS = mul_step preamble_bist_read bist_abort_element search_offset
 
 # For each proof: the file that the mutant edits, the top that both designs are seen
 # through, the registers that the mutant may change, and the engine. Every other register
 # of the two designs must hold the same value in every cycle, which keeps the induction short.
+# Proofs through the preamble search, whose banks sit behind clock gates, model each gate's
+# latch (multiclock), where induction at depth 12 did not close.
 mul_step.file = rtl/corr_seq.sv
 mul_step.top = corr_seq
 mul_step.free =
@@ -15,7 +17,8 @@ mul_step.engine = abc pdr
 preamble_bist_read.file = rtl/det_sync.sv
 preamble_bist_read.top = det_sync_seen
 preamble_bist_read.free = u_sync.u_pre_sram.u_macro.dout u_sync.host_rdata
-preamble_bist_read.engine = smtbmc z3
+preamble_bist_read.engine = abc pdr
+preamble_bist_read.multiclock = on
 
 bist_abort_element.file = rtl/mbist.sv
 bist_abort_element.top = mbist_seen
@@ -25,7 +28,8 @@ bist_abort_element.engine = abc pdr
 search_offset.file = rtl/det_sync.sv
 search_offset.top = det_sync_seen
 search_offset.free = u_sync.max_offset
-search_offset.engine = smtbmc z3
+search_offset.engine = abc pdr
+search_offset.multiclock = on
 
 MUTANT_EDIT = tests/cases/mutant_$*.sed
 MUTANT_OUT = $(MUTANT_DIR)/$*
@@ -37,7 +41,7 @@ MUTANT_TIMEOUT = 1200
 # read without assertions.
 define mutant_design
 read_slang tests/cases/mutant_models.sv --top RM_IHPSG13_1P_512x32_c2_bm_bist --top mutant_host_rules \
-  --top mutant_bist_rules; \
+  --top mutant_bist_rules --top sg13g2_slgcp_1; \
 read_slang --ignore-assertions --top $($(3).top) $(1) tests/cases/mutant_harness.sv; \
 hierarchy -top $($(3).top); proc; flatten; \
 expose -input w:*read_word; expose w:*seen_*; expose -dff w:* $(foreach r,$($(3).free),w:$(r) %d); \
@@ -55,8 +59,8 @@ mutant-proof-%:
 	  design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
 	  miter -equiv -flatten -make_assert -make_outcmp gold gate miter; hierarchy -top miter; \
 	  setundef -zero -init; write_rtlil $(MUTANT_OUT)/miter.il"
-	printf '[options]\nmode prove\ndepth %s\ntimeout %s\n\n[engines]\n%s\n\n[script]\nread_rtlil miter.il\n\n[files]\nmiter.il\n' \
-	  $(MUTANT_DEPTH) $(MUTANT_TIMEOUT) "$($*.engine)" > $(MUTANT_OUT)/proof.sby
+	printf '[options]\nmode prove\ndepth %s\ntimeout %s\nmulticlock %s\n\n[engines]\n%s\n\n[script]\nread_rtlil miter.il\n\n[files]\nmiter.il\n' \
+	  $(MUTANT_DEPTH) $(MUTANT_TIMEOUT) $(or $($*.multiclock),off) "$($*.engine)" > $(MUTANT_OUT)/proof.sby
 	@cd $(MUTANT_OUT) && sby -f proof.sby > proof.log 2>&1; status=$$?; \
 	grep -E 'summary: (engine|successful|counterexample|  failed)|DONE' proof.log | sed 's/^SBY *[0-9:]* //'; \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' proof.log; then echo "PROOF PASS $*: $(MUTANT_EDIT)"; \

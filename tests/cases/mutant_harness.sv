@@ -22,7 +22,7 @@ module det_sync_seen (
   logic preamble_bist_data, preamble_bist_check, preamble_bist_expect, preamble_bist_error;
 
   det_sync u_sync (
-    .clk, .rst_n, .pipe_clear, .rx_en, .bist_hold, .pre_age, .pre_min, .sync_chirps, .lock_th,
+    .clk, .rst_n, .scan_en (1'b0), .pipe_clear, .rx_en, .bist_hold, .pre_age, .pre_min, .sync_chirps, .lock_th,
     .energy_valid, .energy_up, .energy_down, .chirp_valid, .pkt_done, .locked, .synced, .lock_pulse,
     .peak_offset, .peak_energy, .sync_busy, .sync_idle, .host_req, .host_we, .host_addr, .host_wdata,
     .host_ack, .host_rdata,

@@ -104,3 +104,19 @@ module mutant_bist_rules (
   end
 
 endmodule
+
+// Clock gate for the proofs, as the kit's cell: the enable is latched while the clock is low
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -58,12 +58,12 @@ def fail(message):
     raise SystemExit(f"ERROR: {message}")
 
 
-def number(text, where):
+def number(text, where, signed=False):
     try:
         value = float(text)
     except ValueError:
         fail(f"{where}: '{text}' is not a number")
-    if not math.isfinite(value) or value < 0:
+    if not math.isfinite(value) or (value < 0 and not signed):
         fail(f"{where}: '{text}' is not a power")
     return value
 
@@ -111,7 +111,10 @@ def read_instances(path):
             instance, cell = fields[0], fields[1]
             if not instance or not cell:
                 fail(f"{where}: no instance or cell name")
-            powers = [number(text, where) for text in fields[2:]]
+            # Liberty's internal power tables can go below zero, as on an antenna diode
+            internal, switching, leakage, total = fields[2:]
+            powers = [number(internal, where, True), number(switching, where), number(leakage, where),
+                      number(total, where, True)]
             if instance in seen:
                 fail(f"{where}: instance {instance} is listed twice")
             seen.add(instance)

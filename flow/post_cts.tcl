@@ -72,6 +72,51 @@ set tree [dict create]
 foreach inst $clock_cells {
   dict set tree [get_full_name $inst] 1
 }
+
+# A tree net whose driver and a load lie above and below a macro is routed round the
+# macro's end, since no vertical layer crosses it. In layout r15 such a branch took 1.3 mm
+# of wire round a lane macro and 0.270 ns of slew at its far leaves at slow, where the
+# estimate saw a straight wire, so its driver takes the strongest buffer.
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc crosses_macro {driver load boxes} {
+  set from [$driver getBBox]
+  set to [$load getBBox]
+  set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+  set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+  set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+  set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+  foreach box $boxes {
+    set inside [expr {($x0 > [$box xMin] && $x0 < [$box xMax]) || ($x1 > [$box xMin] && $x1 < [$box xMax])}]
+    set across [expr {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]}]
+    if {$inside && $across} {
+      return 1
+    }
+  }
+  return 0
+}
+set across_macros 0
+foreach inst $clock_cells {
+  set master [get_property $inst ref_name]
+  if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} {
+    continue
+  }
+  set driver [[ord::get_db_block] findInst [get_full_name $inst]]
+  set net [[$driver findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [crosses_macro $driver [$iterm getInst] $macro_boxes]} {
+      replace_cell $inst sg13g2_buf_16
+      incr across_macros
+      break
+    }
+  }
+}
+puts "Clock network: $across_macros drivers of nets across a macro sized to sg13g2_buf_16"
+estimate_parasitics -placement
 set upsized 0
 foreach inst $clock_cells {
   set master [get_property $inst ref_name]

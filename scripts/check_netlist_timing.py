@@ -15,7 +15,9 @@ MONITOR_SUMMARY = re.compile(r"^netlist monitor: (\d+) scan-data edges at (\d+) 
                              r"reset windows at (\d+) macros, (\d+) scan-enable edges after reset at (\d+) "
                              r"registers, (\d+) reset checks, (\d+) errors$")
 CHECK_KINDS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$removal": "REMOVAL", "$width": "WIDTH"}
-SDF_CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) \((?:posedge |negedge )?([^()\s]+)\)"
+# A check's first port has an edge in parentheses, or stands bare where both edges share the
+# limit, as the writer gave one scan enable setup check of layout r15
+SDF_CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) (?:\((?:posedge |negedge )?([^()\s]+)\)|([^()\s]+))"
                        r"(?: \((?:posedge |negedge )?[^()\s]+\))? \((-?[0-9.]*)::(-?[0-9.]*)\)\)\s*$")
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*([^()\s]*)\)\s*$")
 SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)\s*$')
@@ -61,7 +63,8 @@ def read_delays(path):
             if match:
                 if instance is None:
                     raise CheckError(f"{path}: a check outside any cell: {line.strip()}")
-                kind, pin, low, high = match.groups()
+                kind, edge_pin, bare_pin, low, high = match.groups()
+                pin = edge_pin or bare_pin
                 values = [float(value) * 1000.0 for value in (low, high) if value]
                 if not values:
                     continue
@@ -165,12 +168,14 @@ def write_monitor(arguments):
         "  always @(posedge plcrx_tb.rst_n) risen = 1;",
         "  always @(negedge plcrx_tb.rst_n) if (risen) last_fall = $realtime;",
         "",
-        "  // Outside test mode a register behind a lockup latch takes D, not its scan input",
+        "  // Outside test mode a register behind a lockup latch takes D, not its scan input, once",
+        "  // rst_n has first risen. In the first reset the gated clocks pass an edge while scan enable",
+        "  // is still unknown at the far registers, which the reset holds.",
     ]
     for register in registers:
         path = f"plcrx_tb.dut.\\{register} "
         lines += [
-            f"  always @(posedge {path}.CLK) if (plcrx_tb.test_mode === 1'b0) begin",
+            f"  always @(posedge {path}.CLK) if (plcrx_tb.test_mode === 1'b0 && risen) begin",
             "    scan_edges++;",
             f"    if ({path}.SCE !== 1'b0) begin",
             "      errors++;",

@@ -1,4 +1,4 @@
-# det_sync.sv:283, max_value updated in every cycle of the search, so that it is cleared
-# before the decision at the end of each period
-/^      if (restart) begin/i\
-      if (!restart && state == SEARCH) max_value <= period_end ? '0 : max_next;
+# det_sync.sv, search state: max_offset takes the offset of every decision instead of the
+# offset of the period's maximum. The earlier bad mutant, max_value updated in every cycle of
+# the search, changes nothing once the search state's gate opens only at its decisions.
+s/^            max_offset <= max_offset_next;/            max_offset <= offset;/

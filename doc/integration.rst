@@ -129,8 +129,9 @@ Bonding, supplies and bring-up
 Bond every one of the 50 pads. Each bond pad is 70 x 70 um on TopMetal2, with its centre
 given in the pinout below, and the seal ring lies 70 um inside the die edge. Supply 1.2 V
 to every VDD pad and 3.3 V to every IOVDD pad, with the grounds VSS and IOVSS at 0 V. The
-core draws about 50 mW in the power-virus workload at the typical corner (sign-off's
-power check), and the chip has no on-chip regulator or power-on reset.
+core draws about 40 mW in the power-virus workload at the typical corner (39.6 mW by
+sign-off's power check of release 1.4), and the chip has no on-chip regulator or power-on
+reset.
 
 Bring the chip up in this order:
 

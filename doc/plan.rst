@@ -345,13 +345,17 @@ opens in the cycle in which the macro's data is valid (``host_trail[1]``) or the
 dropped.
 
 The layout puts each gate beside its registers. ``flow/clock_tree.tcl`` splits a gate
-into clones that drive at most eight registers each, places each clone at the middle of
-its registers, and builds the tree behind each clone and each test clock mux first. The
-trees from the clock pads are built after that, so that they balance the gates, with the
-delay behind each gate known, against the free registers and the macro clock pins. A
-gated register is then reached through the pad buffer, the tree's buffers down to its
-clone, the clone and at most two buffers behind it. The tree is made of buffers alone,
-since the flow clones a tree's inverters next to their loads after the tree is built.
+into clones that drive at most 24 registers each (``GATE_CLUSTER_SIZE``), places each clone
+at the middle of its registers, and builds the tree behind each clone and each test clock
+mux first. The trees from the clock pads are built after that, so that they balance the
+gates, with the delay behind each gate known, against the free registers and the macro
+clock pins. A gated register is then reached through the pad buffer, the tree's buffers
+down to its clone, the clone and one level of buffers behind it. The 67 gates of the RTL
+make 188 gates and clones in r15. Clones of 8 registers each took a buffer behind them
+and doubled the power of the gates and the tree, and a single gate for a bank spread over
+a lane ended 0.3 to 0.5 ns after the free registers (runs record, layout of the
+clock-gated RTL). The tree is made of buffers alone, since the flow clones a tree's
+inverters next to their loads after the tree is built.
 The scan chains, stitched by place before the clones exist, take a lockup latch where
 they pass from one gate's registers to another's.
 
@@ -390,7 +394,8 @@ reset on by query, from the ``rst_n`` and ``spi_cs_n`` pads:
 At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift and
 capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
 within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynchronous
-input; after the reset ECO of layout r14 it reaches 4,942, in the same time. The tree is kept from repair, and the wires above the leaves have double spacing.
+input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
+in r14), and r15 reaches its 4,948 within 3.05 ns (run full27). The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
 behind buffers of their own. A delay gate follows the SPI select gate, because the strong
 tree left only 0.09 ns of removal margin on the SPI frame registers at the fast corner.
@@ -425,36 +430,41 @@ Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The routed layout r13 of release 1.1 has these sizes and margins, beside r12 of release
-1.0 (sign-off runs full17 and full15 and their own checks, and the flow's figures of the
-same layouts for the cell count, at the slow corner unless given):
+The routed layout r15 of release 1.4 has these sizes and margins, beside r13 of releases
+1.1 and 1.2 (sign-off runs full27 and full17 and their own checks, and the flow's figures of
+the same layouts for the cell count, at the slow corner unless given). Layout r14 of
+release 1.3 is r13 with a metal-only ECO of its reset pins.
 
 ====================================== ========================== ==========================
-Figure                                 Layout r12                 Layout r13
+Figure                                 Layout r13                 Layout r15
 ====================================== ========================== ==========================
 Die, core                              2,211 um square (4.89      the same
                                        mm2), core 2.18 mm2
-Standard cells, area                   41,835 cells,              41,485 cells, 432 spares
-                                       666,453 um2 without fill   among them, 673,578 um2
-Macros                                 9, 511,863 um2             the same
-Core utilization                       54.0%                      54.3%
-Signal wire                            2.38 m on Metal1 to        2.42 m on Metal1 to
+Standard cells, area                   41,485 cells, 432 spares   39,195 cells, 432 spares
+                                       among them, 673,578 um2    among them, 689,499 um2
+Macros                                 9, 511,863 um2             the same, in the same
+                                                                  places
+Core utilization                       54.3%                      55.1%
+Signal wire                            2.42 m on Metal1 to        2.50 m on Metal1 to
                                        Metal5                     Metal5
-Clock tree, clk                        1,354 buffers, insertion   1,234 buffers, insertion
-                                       1.92 to 2.25 ns, skew      1.99 to 2.33 ns, skew
-                                       0.331 ns                   0.337 ns
-Reset to the last reset pin, shift     58 cells, 10.26 ns         9 cells, 2.83 ns
-Setup, hold                            +0.195 ns, +0.162 ns       +0.361 ns, +0.162 ns
-Power, virus window at typical         50.6 mW                    50.4 mW
-Static drop, VDD and VSS               2.79 mV and 2.37 mV        2.66 mV and 2.39 mV
+Clock tree, clk                        1,234 buffers, insertion   1,889 buffers and 188
+                                       1.99 to 2.33 ns, skew      clock gates, insertion
+                                       0.337 ns                   2.36 to 2.59 ns, skew
+                                                                  0.227 ns
+Reset to the last reset pin, shift     9 cells, 2.83 ns           9 cells, 3.05 ns
+Setup, hold                            +0.361 ns, +0.162 ns       +0.377 ns, +0.162 ns
+Power, virus window at typical         50.4 mW                    39.6 mW
+Static drop, VDD and VSS               2.66 mV and 2.39 mV        2.22 mV and 1.96 mV
 ====================================== ========================== ==========================
 
-The clock tree is built by the tree builder from a 16x root buffer beside the clk pad,
-with its own spacing of buffers, and balances the registers, the macro clock pins, the
-clock gate and the test clock muxes in one tree. Each lane macro's clock pin arrives inside
-the span of its lane's registers. The clock pads and ``test_mode`` get a buffer at their
-pads, and a clock driver whose estimated slew exceeds 0.16 ns on a branch or 0.18 ns at
-the registers is sized up one step.
+In r15 the clock tree is built by ``flow/clock_tree.tcl`` in two steps (section Clock
+gating): the trees behind the 188 gates and clones and the two test clock muxes, then the
+trees from the clock pads, from a 16x root buffer beside the clk pad, which balance the
+free registers, the macro clock pins and the gates. Each lane macro's clock pin arrives
+inside the span of its lane's registers. The clock pads and ``test_mode`` get a buffer at
+their pads, a clock driver whose estimated slew exceeds 0.16 ns on a branch or 0.18 ns at
+the registers is sized up one step, and a driver whose net has pins above and below a
+macro, which the router takes round the macro's end, gets a 16x buffer.
 
 Spare cells
 ~~~~~~~~~~~
@@ -524,5 +534,10 @@ bf62e96    The address, data and mask registers of the nine macro ports (``addr_
            on layout r13 at both corners on every port. Synthesis of the changed RTL keeps
            every register under its name, 356 of the 5,298 without a reset, so layout r13
            takes the change by a metal-only ECO that ties those flops' reset pins high.
+a0b0d68    Clock gates on 66 more register banks (section Clock gating). Sign-off's power run
+           on layout r14 of release 1.3 gave 50.44 mW in the virus window, of which the
+           registers took 23.76 mW and the clock tree 7.62 mW, and the enables of the
+           planned banks were high on 22% of their edges (runs record, power by unit and
+           enable duty). The change needs a new layout, r15, on release 1.3's floorplan.
 =========  ===========================================================================
 

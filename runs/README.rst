@@ -28,6 +28,11 @@ r11  ae7f8b5  GDS, filled   +0.355   0         +0.163  -        0     656,107
 r12  0bf2874  GDS, filled   +0.324   0         +0.167  -        0     666,453
 r13  0798dc7  GDS, filled   +0.376   0         +0.168  -        0     673,578
 r14  c401fe0  ECO, filled   +0.368   0         +0.168  -        0     673,578
+r15a a0b0d68  GDS, filled   +0.280   0         +0.169  -        0     651,776
+r15b a0b0d68  GDS, filled   +0.334   0         +0.168  -        0     -
+r15c a0b0d68  GDS, filled   +0.353   0         +0.161  -        0     724,064
+r15e 8f9c292  GDS, filled   +0.334   0         +0.168  -        0     688,358
+r15  59c541a  GDS, filled   +0.377   0         +0.167  -        0     689,499
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -57,6 +62,13 @@ the commit of sign-off run full7.
 Run r13 (``r13_reset.rst``) raises the macros 15 um off the south core edge, builds the
 reset network by script with buffers at the reset pads, and places 432 spare cells. Its
 area includes the spares and their 162 tie cells.
+
+Runs r15a to r15e and r15 (``r15_clock_gating.rst``) lay out the clock-gated RTL of
+commit a0b0d68 on release 1.3's floorplan and differ in the clock tree: one step (r15a),
+gates split into clones of 8 and trees behind them built first (r15b, r15c) or clones of 24
+(r15e), and r15 with the tree drivers of nets across a macro sized up. The flow of r15a to
+r15c was not yet committed. Area is the standard-cell area by sign-off; r15b was not
+measured.
 
 Run r14 (``r14_reset_eco.rst``) is a metal-only ECO on r13's routed database, rebuilt from
 release 1.2's commit: the reset pins of the 356 address, data and mask registers of the
@@ -177,6 +189,23 @@ full24      r14      +0.235   +0.162    0.22%    release bars: FAIL on the tool 
                                                  passes; ``full24.rst``
 cases16     r14      -        -         -        checks-cases in full24's checkout: 28 of 28 cases fail as they must
 ci7         r14      -        -         -        CI in a fresh clone of 5102d4d: 5 of 5 steps pass
+pw14        r14      -        -         -        power alone: 50.44 mW, the table by unit (``r14_power.rst``)
+duty14      -        -        -         -        enable duty of the planned banks on the RTL of 035642e
+so_r15a     r15a     +0.269   +0.156    -        slack, clocks, electrical, power: 36.70 mW; own clock
+                                                 report: clk skew 0.488 ns at slow, over 0.35
+so_r15b     r15b     +0.328   +0.121    -        the same: electrical fails, a tree root of 21 loads
+so_r15c     r15c     +0.328   +0.108    -        the same: 42.70 mW, clk skew 0.385 ns
+so_r15e     r15e     +0.314   +0.147    -        the same: 39.49 mW, clk skew 0.276 ns
+full25      r15e     +0.314   +0.147    0.18%    recording run: OPEN on the tool row and mutants; own
+                                                 checks fail on clock slew (0.270 ns) and MBIST with delays
+so_r15f     r15      +0.377   +0.162    -        the same partial run: 39.58 mW, clock slew 0.221 ns,
+                                                 clk skew 0.227 ns
+rec27       r15      +0.377   +0.162    0.18%    recording run with the checks of the main figures
+full27      r15      +0.377   +0.162    0.18%    release bars: FAIL on the tool row and mutants; own checks
+                                                 pass but the routed utilization, 55.1%; ``full27.rst``
+cases17     r15      -        -         -        checks-cases in the working tree: 25 of 29 fail as they
+                                                 must, the other four after commit 2ac1fdc
+ci9         r15      -        -         -        CI in a fresh clone of 2ac1fdc: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -222,6 +251,13 @@ e26f2e3 and 5102d4d, the last the commit of release 1.3; each rebuilt r13 from r
 1.2's commit, byte for byte as full20's, and made the ECO of r14 on it. Run full22 is the
 recording run of r14 in the working tree (``signoff run --record``, then the own checks).
 
+Runs so_r15a to so_r15f are ``signoff run --only slack,clocks,electrical,power`` on the
+r15 layouts in the working tree, each with its own folder. Run full25 is ``make signoff
+SIGNOFF_FLAGS=--record`` in the working tree on r15e, and rec27 ``signoff run --record``
+with the checks that give the main figures on r15, after the fix of the clock drivers. Run
+full27 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 9de473d,
+the commit of release 1.4, and rebuilt r15 byte for byte as rec27's.
+
 Records
 -------
 
@@ -249,6 +285,11 @@ Records
 - ``r14_reset_eco.rst``: the metal-only reset ECO of r14, its plan, route and margins.
 - ``full21.rst``: a release run of the first reset ECO, and the fixes that it called for.
 - ``full24.rst``: the release run of release 1.3, on layout r14.
+- ``r14_power.rst``: the power of layout r14 by unit and class, and the enable duty of
+  the register banks in the virus run.
+- ``r15_clock_gating.rst``: layout r15 of the clock-gated RTL and its clock tree.
+- ``r15_power.rst``: the power of r15 beside r14, by class and unit.
+- ``full27.rst``: the release run of release 1.4, on layout r15.
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.

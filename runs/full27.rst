@@ -90,6 +90,29 @@ Every other own check passed:
    0 of 4 proofs failed               (the mutant proofs)
    reset network: PASS                (depth 9, 3.049 ns in shift at slow, noise estimate 0.266)
 
+Worst paths
+-----------
+
+The worst setup path of func at slow is a read of the preamble macro into its BIST error
+register, and the worst hold path at fast ends at a scan lockup latch:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_det_sync.u_pre_sram.u_macro
+   Endpoint: u_core.u_det_sync.u_pre_sram.bist_error$_DFF_PN0_
+                                10.0910   data arrival time
+                                10.4684   data required time
+                                 0.3774   slack (MET)          func, slow_1p08V_125C
+
+   Startpoint: u_core.u_det_energy.energy_down[22]$_DFF_PN0_
+   Endpoint: scan_lockup_1_38 (negative level-sensitive latch clocked by clk)
+                                 0.1616   slack (MET)          func, fast_1p32V_m40C
+
+The paths from a lane's products into its accumulators cross two gates' trees (design
+review row G6). They meet sign-off's setup with the rest; the project's own read of the
+layout (``scripts/read_layout.tcl``, with sign-off's parasitics and without the 5%
+derate) puts the worst of them at +1.124 ns, lane 5's ``product[3][0]`` to ``acc[3][21]``.
+
 Against release 1.3's run full24
 --------------------------------
 

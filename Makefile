@@ -82,7 +82,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 # Global and detailed routing, antenna repair, fill cells
 route: $(STAMPS)/route.done
 $(STAMPS)/route.sha: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$@,$(STAMPS)/cts.sha $(FLOW_SCRIPTS) flow/global_route.tcl flow/antenna.tcl flow/route_eco.tcl,)
+	$(call stamp,$@,$(STAMPS)/cts.sha $(FLOW_SCRIPTS) flow/global_route.tcl flow/antenna.tcl flow/route_eco.tcl flow/tie_groups.tcl,)
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(FLOW_MAKE) do-route
 	touch $@

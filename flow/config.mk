@@ -131,6 +131,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+# Constant macro pins share a tie cell after the repair on extracted wires, up to 8 pins
+# within 25 um along the pin edge (flow/tie_groups.tcl): the lane macros' bit mask pins stand
+# 11.4 um apart and a bit's two mask pins 1 um apart, so a group takes two to three bits
+export TIE_GROUP_PINS = 8
+export TIE_GROUP_SPAN_UM = 25
 # Sign-off reads the slow corner at 1.12 times the extracted capacitance and the fast one at
 # 0.88 times: a lane macro's read path that met setup by 0.239 ns here read 0.085 ns there
 # (run tim28), and a scan input that met hold by 0.1 ns missed by 0.012 ns (tim19).

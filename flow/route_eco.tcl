@@ -20,3 +20,16 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Tie cells at macro pins in groups, and the nets whose pins changed routed again. Grouped
+# after the first repair on the global placement, the ties moved the detailed placement and
+# the tree: three layouts so built (r16, r16c, r16d) ended with 0.350 to 0.365 ns of clk skew
+# at slow, against 0.227 ns for the same flow without them (r15). On the routed layout no
+# other cell moves: each group's tie cell takes the place of its first pin's, and the others
+# leave room for fill.
+source $::env(FLOW_DIR)/queries.tcl
+global_route -start_incremental
+source $::env(FLOW_DIR)/tie_groups.tcl
+global_route -end_incremental
+detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/tie_route_drc.rpt -verbose 1
+puts "Ties: [check_antennas -report_file $::env(REPORTS_DIR)/tie_antennas.log] antenna violations, [check_wiring] wiring faults after routing"

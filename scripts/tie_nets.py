@@ -1,4 +1,4 @@
-# Routed length of the tie nets at register reset pins
+# Routed length of the tie nets at register reset pins, and of those at macro pins
 
 import re
 import sys
@@ -45,8 +45,10 @@ def main():
     dbu = int(units[1])
     masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components[1], re.M))
 
-    # Take each net whose driver is a tie-high cell and whose loads are reset pins
+    # Take each net whose driver is a tie-high cell and whose loads are reset pins, and each
+    # net whose driver is a tie cell and whose loads are macro pins
     found = []
+    macro_nets = []
     for entry in nets[1].split(";"):
         head = re.match(r"\s*-\s+(\S+)", entry)
         if not head:
@@ -58,12 +60,22 @@ def main():
             if "ROUTED" not in entry and "FIXED" not in entry:
                 fail(f"tie net {head[1]} has no routed wire")
             found.append((routed_length(entry, head[1], dbu), head[1], len(resets)))
+        ties = [inst for inst, pin in pins if pin in ("L_HI", "L_LO") and masters.get(inst, "").startswith("sg13g2_tie")]
+        macro_pins = [inst for inst, pin in pins if masters.get(inst, "").startswith("RM_IHPSG13_")]
+        if ties and macro_pins:
+            if "ROUTED" not in entry and "FIXED" not in entry:
+                fail(f"tie net {head[1]} has no routed wire")
+            macro_nets.append((routed_length(entry, head[1], dbu), head[1], len(macro_pins)))
     if not found:
         fail(f"{def_path} has no tie-high net at a reset pin")
     found.sort(reverse=True)
     print(f"{len(found)} tie-high nets reach {sum(loads for _, _, loads in found)} reset pins in {def_path}")
     for length, net, loads in found[:count]:
         print(f"  {length:8.1f} um  {loads} reset pins  {net}")
+    macro_nets.sort(reverse=True)
+    print(f"{len(macro_nets)} tie nets reach {sum(loads for _, _, loads in macro_nets)} macro pins")
+    for length, net, loads in macro_nets[:count]:
+        print(f"  {length:8.1f} um  {loads} macro pins  {net}")
 
 
 if __name__ == "__main__":

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 
 # Tie cells at macro pins in groups, and the nets whose pins changed routed again. Grouped
 # after the first repair on the global placement, the ties moved the detailed placement and
-# the tree: three layouts so built (r16, r16c, r16d) ended with 0.350 to 0.365 ns of clk skew
+# the tree: three layouts so built (r16a, r16c, r16d) ended with 0.350 to 0.365 ns of clk skew
 # at slow, against 0.227 ns for the same flow without them (r15). On the routed layout no
 # other cell moves: each group's tie cell takes the place of its first pin's, and the others
 # leave room for fill.

@@ -33,6 +33,10 @@ r15b a0b0d68  GDS, filled   +0.334   0         +0.168  -        0     -
 r15c a0b0d68  GDS, filled   +0.353   0         +0.161  -        0     724,064
 r15e 8f9c292  GDS, filled   +0.334   0         +0.168  -        0     688,358
 r15  59c541a  GDS, filled   +0.377   0         +0.167  -        0     689,499
+r16a 7258e87  GDS, filled   +0.318   0         +0.155  -        0     685,740
+r16c 7258e87  GDS, filled   +0.216   0         +0.153  -        0     688,861
+r16d 7258e87  GDS, filled   +0.255   0         +0.162  -        0     690,762
+r16  7258e87  GDS, filled   +0.380   0         +0.162  -        0     683,729
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -69,6 +73,15 @@ gates split into clones of 8 and trees behind them built first (r15b, r15c) or c
 (r15e), and r15 with the tree drivers of nets across a macro sized up. The flow of r15a to
 r15c was not yet committed. Area is the standard-cell area by sign-off; r15b was not
 measured.
+
+Runs r16a, r16c, r16d and r16 (``r16_ties.rst``) group the tie cells at macro pins, one tie
+cell for up to 8 pins within 25 um. r16a groups them after the first repair on the global
+placement, r16c and r16d move the root buffers behind clock gates beside their gates after
+or before the trees from the pads; these three miss the clock report's skew limit and are
+not kept. r16 is r15 to global routing and groups the ties on the routed layout. Their flow
+was committed as 7258e87 for r16 only: r16a, r16c and r16d ran on the working tree before
+it, with the grouping in the placement stage and the moves in the tree scripts, which that
+commit does not hold. WNS and hold are sign-off's (slack, electrical and clocks runs).
 
 Run r14 (``r14_reset_eco.rst``) is a metal-only ECO on r13's routed database, rebuilt from
 release 1.2's commit: the reset pins of the 356 address, data and mask registers of the
@@ -206,6 +219,14 @@ full27      r15      +0.377   +0.162    0.18%    release bars: FAIL on the tool 
 cases17     r15      -        -         -        checks-cases in the working tree: 25 of 29 fail as they
                                                  must, the other four after commit 2ac1fdc
 ci9         r15      -        -         -        CI in a fresh clone of 2ac1fdc: 5 of 5 steps pass
+so_r16a     r16a     +0.318   +0.155    -        slack, electrical, clocks; own clock scripts: clk skew
+                                                 0.365 ns, clock slew 0.259 ns, both over their limits
+so_r16c     r16c     +0.216   +0.153    -        the same: clock slew 0.205 ns, clk skew 0.350 ns, over
+so_r16d     r16d     +0.255   +0.162    -        the same: clk skew 0.356 ns; electrical fails on a lane
+                                                 macro output at 66.1 fF
+so_r16g     r16      +0.380   +0.162    -        the same: clk skew 0.227 ns, clock slew 0.221 ns, 54.8%
+rec28       r16      +0.380   +0.162    0.18%    recording run with the checks of the main figures: OPEN on
+                                                 the routing-layer tool row alone; 39.58 mW
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

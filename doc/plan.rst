@@ -395,7 +395,7 @@ At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift
 capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
 within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynchronous
 input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
-in r14), and r15 reaches its 4,948 within 3.05 ns (run full27). The tree is kept from repair, and the wires above the leaves have double spacing.
+in r14), and r15 and r16 reach their 4,948 within 3.05 ns (runs full27 and full28). The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
 behind buffers of their own. A delay gate follows the SPI select gate, because the strong
 tree left only 0.09 ns of removal margin on the SPI frame registers at the fast corner.
@@ -430,21 +430,22 @@ Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The routed layout r15 of release 1.4 has these sizes and margins, beside r13 of releases
-1.1 and 1.2 (sign-off runs full27 and full17 and their own checks, and the flow's figures of
+The routed layout r16 of release 1.4 has these sizes and margins, beside r13 of releases
+1.1 and 1.2 (sign-off runs rec28 and full17 and their own checks, and the flow's figures of
 the same layouts for the cell count, at the slow corner unless given). Layout r14 of
-release 1.3 is r13 with a metal-only ECO of its reset pins.
+release 1.3 is r13 with a metal-only ECO of its reset pins, and r16 is r15, the first layout
+of the clock-gated RTL, with the tie cells at macro pins grouped after routing.
 
 ====================================== ========================== ==========================
-Figure                                 Layout r13                 Layout r15
+Figure                                 Layout r13                 Layout r16
 ====================================== ========================== ==========================
 Die, core                              2,211 um square (4.89      the same
                                        mm2), core 2.18 mm2
-Standard cells, area                   41,485 cells, 432 spares   39,195 cells, 432 spares
-                                       among them, 673,578 um2    among them, 689,499 um2
+Standard cells, area                   41,485 cells, 432 spares   38,400 cells, 432 spares
+                                       among them, 673,578 um2    among them, 683,729 um2
 Macros                                 9, 511,863 um2             the same, in the same
                                                                   places
-Core utilization                       54.3%                      55.1%
+Core utilization                       54.3%                      54.8%
 Signal wire                            2.42 m on Metal1 to        2.50 m on Metal1 to
                                        Metal5                     Metal5
 Clock tree, clk                        1,234 buffers, insertion   1,889 buffers and 188
@@ -452,12 +453,12 @@ Clock tree, clk                        1,234 buffers, insertion   1,889 buffers 
                                        0.337 ns                   2.36 to 2.59 ns, skew
                                                                   0.227 ns
 Reset to the last reset pin, shift     9 cells, 2.83 ns           9 cells, 3.05 ns
-Setup, hold                            +0.361 ns, +0.162 ns       +0.377 ns, +0.162 ns
+Setup, hold                            +0.361 ns, +0.162 ns       +0.380 ns, +0.162 ns
 Power, virus window at typical         50.4 mW                    39.6 mW
 Static drop, VDD and VSS               2.66 mV and 2.39 mV        2.22 mV and 1.96 mV
 ====================================== ========================== ==========================
 
-In r15 the clock tree is built by ``flow/clock_tree.tcl`` in two steps (section Clock
+In r15 and r16 the clock tree is built by ``flow/clock_tree.tcl`` in two steps (section Clock
 gating): the trees behind the 188 gates and clones and the two test clock muxes, then the
 trees from the clock pads, from a 16x root buffer beside the clk pad, which balance the
 free registers, the macro clock pins and the gates. Each lane macro's clock pin arrives
@@ -465,6 +466,14 @@ inside the span of its lane's registers. The clock pads and ``test_mode`` get a 
 their pads, a clock driver whose estimated slew exceeds 0.16 ns on a branch or 0.18 ns at
 the registers is sized up one step, and a driver whose net has pins above and below a
 macro, which the router takes round the macro's end, gets a 16x buffer.
+
+The constant pins of the macros (the lanes' bit masks and unused data bits, the BIST bit
+masks and ``A_DLY``) take one tie cell for each run of at most 8 pins of one macro and one
+polarity within 25 um along the pin edge: 252 tie cells for 1,047 pins, where the layout
+tool's repairs give each pin its own. ``flow/tie_groups.tcl`` groups them on the routed
+layout, so that no other cell moves, and the nets whose pins changed are routed again
+(``runs/r16_ties.rst``). ``make tie-nets`` reports the routed length of these nets, 49 um at
+most, beside those of the tie nets at register reset pins.
 
 Spare cells
 ~~~~~~~~~~~

@@ -227,6 +227,10 @@ so_r16d     r16d     +0.255   +0.162    -        the same: clk skew 0.356 ns; el
 so_r16g     r16      +0.380   +0.162    -        the same: clk skew 0.227 ns, clock slew 0.221 ns, 54.8%
 rec28       r16      +0.380   +0.162    0.18%    recording run with the checks of the main figures: OPEN on
                                                  the routing-layer tool row alone; 39.58 mW
+full28      r16      +0.380   +0.162    0.18%    release bars on commit 174cd8e: FAIL on the tool row and
+                                                 mutants; every own check passes; ``full28.rst``
+cases18     r16      -        -         -        checks-cases in full28's checkout: 29 of 29 fail as they must
+ci10        r16      -        -         -        CI in a fresh clone of 174cd8e: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -28,7 +28,7 @@ behind it, so the gated banks ended late:
 
 .. code-block:: text
 
-   [WARNING CTS-0912] The tree of clk has a skew of 783.8 ps, and routing may add 123.4 ps.
+   tree builder's log: the tree of clk has a skew of 783.8 ps, and routing may add 123.4 ps
    func   slow_1p08V_125C  clk  5158 registers and 27 macro pins, insertion 1.945 to 2.433 ns, skew 0.488 ns
    shift  slow_1p08V_125C  clk  5304 registers and 27 macro pins, insertion 1.945 to 2.487 ns, skew 0.541 ns
 

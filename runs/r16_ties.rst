@@ -27,16 +27,15 @@ Macro and pins                         Tie cells  Polarity
 
 The pins stand along each macro's pin edge, 11.4 um apart from bit to bit on the lanes,
 and a bit's two mask pins 1 um apart. Synthesis ties them through buffers, and the layout
-tool's first repair gives every pin a tie cell of its own (``RSZ-9912 Tie cells held too many
-pins or too much wire: added 1028``). A tie cell beside a run of a few such pins is the
+tool's first repair gives every pin a tie cell of its own (its log counts 1,028 tie cells
+added there). A tie cell beside a run of a few such pins is the
 usual practice and costs nothing in timing.
 
 ``flow/tie_groups.tcl`` gives each run of pins of one macro and one polarity along the pin
 edge one tie cell: at most 8 pins (``TIE_GROUP_PINS``) within 25 um (``TIE_GROUP_SPAN_UM``)
 of the run's first pin, two to three bits of a lane. The group's tie cell takes the place
 of its first pin's, and its net is kept from later repairs, which would split it again
-(the tool then reports ``RSZ-9918 ... 246 constant output(s) ... hold too many pins or too
-much wire and were left so``). It found 1,047 pins on 1,047 tie cells and left them on 252.
+(the later repairs of r16a report 246 such tie outputs left as they are). It found 1,047 pins on 1,047 tie cells and left them on 252.
 
 The tries
 ---------
@@ -71,8 +70,8 @@ but the gated trees then came earlier, and the skew stayed at 0.350 to 0.356 ns.
 left a lane macro output at 66.1 fF against its 64 fF limit (electrical check), and its
 cells grew back to 55.1% of the core. A try with a smaller skew limit for the tree builder
 did not reach the builder and gave r16a again, and a try of the stock flow's power
-recovery after global routing stopped in its own power report (``STA-0103 there are several
-scenes``); neither is counted above. None of these moves was kept.
+recovery after global routing stopped in its own power report, which asks for one scene
+where the flow loads several corners; neither is counted above. None of these moves was kept.
 
 Layout r16 keeps r15 to the byte up to global routing (the stage logs' database checksums
 agree) and groups the ties after the repair on extracted wires (``flow/route_eco.tcl``):

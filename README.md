@@ -7,31 +7,35 @@ impulse noise, correlates the last 192 samples against an up-chirp and a down-ch
 identical lanes, finds the preamble timing from masked subband energies and combines
 repeated data chirps into 8-bit soft values that the host reads over SPI. Memory BIST
 covers all nine SRAM macros, and 67 register banks sit behind clock gates. The chip is flat,
-about 39,200 standard cells after layout, 432 spare cells among them, in a 50-pad ring on a
+about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pad ring on a
 2,211 um square die.
 
 ![Layout of the chip](runs/plcrx_layout.png)
 
 ## Release 1.4
 
-Release 1.4 is commit 9de473d, on layout r15, the flow's layout of the clock-gated RTL on
+Release 1.4 is commit 174cd8e, on layout r16, the flow's layout of the clock-gated RTL on
 release 1.3's die, pad ring, macro places, power grid, reset tree and spare cell groups.
 Sign-off's power run on release 1.3's layout r14 showed the registers taking 23.8 of its
 50.4 mW and the clock tree 7.6 mW, while the enables of most register banks were high on a
 fifth of their edges (`runs/r14_power.rst`). The RTL now puts 66 more register banks behind
 clock gates, one in the unit that owns each bank (`doc/plan.rst`, Clock gating), and the
 layout splits each gate into clones of at most 24 registers beside them and builds the
-trees behind the gates first (`runs/r15_clock_gating.rst`). The power on the virus
+trees behind the gates first (`runs/r15_clock_gating.rst`). After routing, the constant
+macro pins take one tie cell for each run of up to 8 pins, 252 tie cells where there were
+1,047, which brings the routed layout to 54.8% of the core (`runs/r16_ties.rst`). The power on the virus
 workload falls from 50.44 to **39.58 mW**, under the 40.0 mW target (`runs/r15_power.rst`).
-Its figures come from run `full27`, `make signoff SIGNOFF_FLAGS=--release` from a clean
+Its figures come from run `full28`, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit, which rebuilt the layout, ran the whole sign-off with the release
-bars and then every one of the project's own checks (`runs/full27.rst`). The chip is **not
+bars and then every one of the project's own checks (`runs/full28.rst`). The chip is **not
 signed off**: sign-off ends in SIGNOFF FAIL under the release bars on two open items, the
-routing-layer check's fault and the mutation score that the locked testbench leaves, and
-one own check fails, the floorplan check's utilization band on the routed layout, all three
-below. Every other own check passes.
+routing-layer check's fault and the mutation score that the locked testbench leaves, both
+below. Every own check passes. Release 1.4 was first cut at commit 9de473d on layout r15,
+whose release run full27 failed the floorplan check's utilization band on the routed layout
+(55.1%, `runs/full27.rst`). r16 is r15 with the ties grouped; its clock tree is r15's, its
+worst slacks lie within 0.003 ns of r15's and its power within 0.001 mW.
 
-| Power, virus workload, typical corner | Release 1.3 (r14, run pw14) | Release 1.4 (r15, full27) |
+| Power, virus workload, typical corner | Release 1.3 (r14, run pw14) | Release 1.4 (r15 in rec27; r16 in rec28 within 0.001 mW) |
 |---|---|---|
 | Total | 50.44 mW | 39.58 mW |
 | Internal, switching, leakage | 40.05, 10.38, 0.01 mW | 31.40, 8.17, 0.01 mW |
@@ -44,46 +48,45 @@ below. Every other own check passes.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Power on the virus workload | 40.0 mW | 39.58 mW | full27 |
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.377 ns worst slack (func and bist) | full27 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full27 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full27 |
-| Clock gates' setup and hold | as the kit's Liberty gives them | met in every mode and corner, among sign-off's timing checks | full27 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full27 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full27 |
-| Fall of `rst_n` during a macro write | no word but the one written changes | no changed word and no address pin inside its hold time, at slow and fast, lane, mask, preamble and combiner ports | reset-during-write test in full27 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full27 |
-| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns in shift and capture (all 4,948 reset pins), 2.42 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full27 |
-| Noise on every reset net | 0.3 of the supply | 0.266 worst (slow, reset_net_0_0_408), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.72 to 0.77, is reported and does not bind | reset check in full27 |
-| Tie nets at register reset pins | beside their registers | 106 tie-high nets to 425 reset pins (356 port registers, 69 lockup latches), longest 131 um | `make tie-nets` in full27 |
-| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain, none used | floorplan and scan checks in full27 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.18% (2.22 mV), VSS 0.16% (1.96 mV) at 39.6 mW | full27 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.16 mV worst over 2,082 tree cells, the 188 clock gates among them | clock-buffer IR script in full27 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock buffers and gates 7.22 mV | virus IR report in full27 |
-| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns worst at slow, every mode | clock slew script in full27 |
-| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns over 5,158 registers and 27 macro clock pins (5,304 in shift), 2.362 to 2.588 ns | clock report script in full27 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report script in full27 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full27 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full27 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square, as release 1.3) | full27 |
-| Core utilization | 53% | 55.1% routed (cells 689,499 um2, macros 511,863 um2), 0.05 points over the floorplan check's band of 53% +/- 2: **fails** | clock report and floorplan check on the routed layout in full27 |
-| Cells | - | 30,138 at synthesis (34,123 for release 1.3), 27,971 logic cells and 39,195 placed after layout | full27 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full27 |
-| Signal layers | Metal1 to Metal5 | 661,413 wire segments, patches and vias of 39,250 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full27 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full27 |
-| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full27 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass with the locked testbench, 99.0% lines, 97.8% branches, 25 of 30 (open) and 19 of 20 | full27 |
-| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full27 |
-| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops reset, 0 mismatches; the 356 registers that the RTL does not reset are not checked | scan shift simulation in full27 |
-| DRC | no marker | none | full27 |
-| LVS | clean | clean (27 of 27) | full27 |
-| Scan chains | 2 chains, balanced | 2,652 flops each, 69 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full27 |
+| Power on the virus workload | 40.0 mW | 39.58 mW | full28 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns worst slack (func and bist) | full28 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full28 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full28 |
+| Clock gates' setup and hold | as the kit's Liberty gives them | met in every mode and corner, among sign-off's timing checks | full28 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full28 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full28 |
+| Fall of `rst_n` during a macro write | no word but the one written changes | no changed word and no address pin inside its hold time, at slow and fast, lane, mask, preamble and combiner ports | reset-during-write test in full28 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full28 |
+| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns in shift and capture (all 4,948 reset pins), 2.42 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full28 |
+| Noise on every reset net | 0.3 of the supply | 0.266 worst (slow, reset_net_0_0_408), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.72 to 0.77, is reported and does not bind | reset check in full28 |
+| Tie nets at register reset pins | beside their registers | 106 tie-high nets to 425 reset pins (356 port registers, 69 lockup latches), longest 131 um | `make tie-nets` in full28 |
+| Tie nets at macro pins | - | 252 tie cells to 1,047 constant macro pins, up to 8 pins within 25 um, longest net 49 um | `make tie-nets` in full28 |
+| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain, none used | floorplan and scan checks in full28 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.18% (2.22 mV), VSS 0.16% (1.96 mV) at 39.6 mW | full28 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.16 mV worst over 2,082 tree cells, the 188 clock gates among them | clock-buffer IR script in full28 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock buffers and gates 7.22 mV | virus IR report in full28 |
+| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns worst at slow, every mode | clock slew script in full28 |
+| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns over 5,158 registers and 27 macro clock pins (5,304 in shift), 2.362 to 2.588 ns | clock report script in full28 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report script in full28 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full28 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full28 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square, as release 1.3) | full28 |
+| Core utilization | 53% | 54.8% routed (cells 683,729 um2, macros 511,863 um2), within the floorplan check's band of 53% +/- 2; 52.7% on the placed layout with the growth of 1.08 | clock report and floorplan check on the routed layout in full28 |
+| Cells | - | 30,138 at synthesis (34,123 for release 1.3), 27,971 logic cells and 38,400 placed after layout | full28 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full28 |
+| Signal layers | Metal1 to Metal5 | 661,422 wire segments, patches and vias of 38,455 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full28 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full28 |
+| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full28 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass with the locked testbench, 99.0% lines, 97.8% branches, 25 of 30 (open) and 19 of 20 | full28 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full28 |
+| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops reset, 0 mismatches; the 356 registers that the RTL does not reset are not checked | scan shift simulation in full28 |
+| DRC | no marker | none | full28 |
+| LVS | clean | clean (27 of 27) | full28 |
+| Scan chains | 2 chains, balanced | 2,652 flops each, 69 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full28 |
 
-In the working tree, on the same layout, `make checks-cases` (run cases17) showed 25 of its
-29 cases failing as it must. The other four failed to run or passed on r15 because their
-inputs named r14's cells and nets or needed the hand-off views first; commit 2ac1fdc gave
-them r15's, and each then failed as it must. CI (`.ci/run` in a fresh clone of 2ac1fdc with
-an empty home folder, run ci9) passed its 5 steps.
+In full28's checkout, after the release run, `make checks-cases` (run cases18) showed all 29
+of its cases failing as they must, and CI (`.ci/run` in a fresh clone of 174cd8e with an
+empty home folder, run ci10) passed its 5 steps.
 
 Release 1.3 is commit 5102d4d, on layout r14, a metal-only ECO on layout r13, signed off to
 the same verdict on one open item in run full24 (`runs/full24.rst`); its `make` rebuilds
@@ -100,9 +103,10 @@ the clock gates' own checks among them, clocks, crossings, constraints, the 9 pF
 load, power under the 40.0 mW target, IR drop, placement, grid, macros, antennas, DRC, LVS,
 equivalence, the RTL match, structure, the testbench on the RTL and on both netlists from
 random starts, coverage, the mutants of control logic, goals and the record of the main
-figures (the recording run rec27 wrote r15's into `runs/signoff.csv`). Every own check
-but one passes: the floorplan and scan targets on the placed layout and, but for the
-utilization, on the routed layout (the spare cells among them), the tie nets at reset pins, the TopMetal2 spacing, the clock-path slew, the
+figures (the recording run rec28 wrote r16's into `runs/signoff.csv`). Every own check
+passes: the floorplan and scan targets on the placed layout and on the routed layout (the
+utilization and the spare cells among them), the tie nets at reset and macro pins, the
+TopMetal2 spacing, the clock-path slew, the
 clock-buffer drop, the clock report with its skew and insertion limits, the scan shift
 simulation with the test-mode reset test, the four-state check on the RTL and on the final
 netlist, the hand-off views read back, the pinout against the interface specification, the
@@ -113,15 +117,9 @@ reset check.
 
 Open:
 
-- The routed layout fills 55.1% of the core, where the floorplan check's band is 53% +/- 2
-  (`make check-floorplan-final`, failing in full27 by 0.05 points). Release 1.3's die and
-  macro channels were kept for this layout, while the clock gates' 121 clones and the
-  trees behind them added cells: r14 filled 54.3%, r15e 55.0%, and r15's nine 16x buffers
-  for the branches round macros took it over the band. A smaller die, sized for 53% again,
-  is the fix, and it was not made in this release.
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
   fault of the check for a padded chip, with its row in `signoff/pending`, tried again with
-  sign-off 1.6d on r12 to r15, last in full27. Its 34 items are exactly the 34 signal
+  sign-off 1.6d on r12 to r16, last in full28. Its 34 items are exactly the 34 signal
   ports, whose pins lie on the bond pads, and no routed signal wire lies above Metal5. The
   floorplan check's routing-layer test stands in and passes.
 - Mutants over all modules: 25 of 30 caught, where 85% asks for 26, with its row in
@@ -206,7 +204,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make checks-cases` | Every own check on a bad input, which it must fail |
 | `make power-table POWER_RUN=DIR` | Power of a sign-off run by unit and class, from its `power/instances.tsv` |
 | `make enable-duty` | Share of the virus window's cycles in which each register bank's enable is high, on the RTL |
-| `make tie-nets` | Routed length of the tie nets at register reset pins |
+| `make tie-nets` | Routed length of the tie nets at register reset pins and at macro pins |
 | `make reset-write` | Falls of `rst_n` swept over macro writes on the final netlist with the layout's delays, at slow and fast |
 | `make noise-probes` | The router's reset noise figure under changed drivers, spacing and loads, outside `make signoff` |
 

@@ -124,13 +124,19 @@ Open:
   floorplan check's routing-layer test stands in and passes.
 - Mutants over all modules: 25 of 30 caught, where 85% asks for 26, with its row in
   `signoff/pending`. The testbench is locked for the clock-gating change, so no run could
-  be added. The new RTL moved the draw, and two new survivors change no pin by their
-  reading, though neither is proved: bit 31 of the combiner's `old_value` clear constant,
-  since `pipe_clear` clears the trail too and `old_value` is loaded again before its one
-  read; and `scan_en` inverted at the test enable of the preamble search's peak gate, since
-  the peak registers keep their lock condition inside the gate. A proof of the second
-  through the gate's latch ran out of its 20 minutes undecided, and the combiner has no
-  proof harness. Three survivors over all modules and one in control logic are proved to
+  be added. The new RTL moved the draw, and two new survivors are not proved. Bit 31 of the
+  combiner's `old_value` clear constant changes no pin by its reading, since `pipe_clear`
+  clears the trail too and `old_value` is loaded again before its one read; the combiner
+  has no proof harness. `scan_en` inverted at the test enable of the preamble search's peak
+  gate **does change a pin**, by a reading of `det_sync.sv` made after the release run:
+  the gate then opens at every edge, and the peak registers' own condition (search state,
+  last offset, lock found) lacks the decision that is the gate's enable. Once the period's
+  maximum passes the lock threshold at the last offset, the mutant loads a peak up to one
+  search pass before the decision that locks, and keeps it if a clear comes first, so a
+  host read of `ADDR_PEAK` in that window differs. The locked testbench
+  makes no such read; the earlier reading, that the mutant changes no pin, was wrong, and a
+  proof of it through the gate's latch had run out of its 20 minutes undecided. Three
+  survivors over all modules and one in control logic are proved to
   change no pin, as before: `make mutant-proofs` builds a miter of the RTL against a copy
   with the mutant applied (`tests/cases/mutant_*.sed`) and proves that every output of the
   harness, and every register but those that the mutant touches, stay equal in every

@@ -231,6 +231,7 @@ full28      r16      +0.380   +0.162    0.18%    release bars on commit 174cd8e:
                                                  mutants; every own check passes; ``full28.rst``
 cases18     r16      -        -         -        checks-cases in full28's checkout: 29 of 29 fail as they must
 ci10        r16      -        -         -        CI in a fresh clone of 174cd8e: 5 of 5 steps pass
+ci11        r16      -        -         -        CI in a fresh clone of 7f45625: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -152,7 +152,9 @@ gates' enables in sign-off's netlist activity to 0.01 points. The registers left
 free clock (the sequencer, front end, SPI bridge, status registers, MBIST and each lane's
 result and port registers) take about 5.7 mW, and the tree 6.9 mW. The clock tree is built
 in two steps by `flow/clock_tree.tcl`, and routing added up to 0.17 ns to its skew in the
-trials; the script that sizes tree drivers whose nets cross a macro looks for vertical
+trials; it is sensitive to the placement, since three layouts whose placement the tie cells
+moved (r16a, r16c, r16d) missed the 0.35 ns limit by up to 0.015 ns, which is why r16 groups
+the ties after routing; the script that sizes tree drivers whose nets cross a macro looks for vertical
 crossings only. The scan chains take 69 lockup latches where they pass from one gate's
 registers to another's. The router's own noise figure on reset nets does not bind, since it
 hardly follows driver or spacing (`make noise-probes`, `tools/README.rst`); the project's

@@ -427,7 +427,12 @@ Receive processing
 
 One sample period is one pass of the whole pipeline, and every register below changes
 once per pass. n counts passes from the first pass after ``RX_EN`` is set or a core
-soft reset ends, starting at 0.
+soft reset ends, starting at 0. A pass starts when its sample has crossed into the ``clk``
+domain, and what it decides in the detector, the preamble search and the combiner
+(``STATUS``, ``PEAK``, ``ZC``, ``sts_lock``, the soft-value queue and the preamble and
+combiner words) takes effect between one and two sample periods after the rising
+``adc_clk`` edge that brought the sample. A register read takes the register's value
+within 100 ns of rising edge 16 of its frame.
 
 Crossing
 ~~~~~~~~
@@ -515,7 +520,8 @@ started) and the first offset O at which it was written are kept. In a pass with
 o = L - 1, after the counter has advanced, the receiver locks if the counter has
 reached ``PRE_MIN`` and the largest value is above ``LOCK_TH``: ``STATUS.LOCKED`` is set,
 ``PEAK`` takes O and the value, and ``ZC`` takes the value of ``ZC_COUNT`` after the lock
-pass has been counted. The largest value is
+pass has been counted. ``PEAK`` changes in no other pass, so until the locking pass takes
+effect it holds the previous lock's offset and value (0 after ``rst_n``). The largest value is
 cleared after every pass with o = L - 1.
 
 Locked. In each pass with o = O, a chirp is counted as a down-chirp when D > U. After

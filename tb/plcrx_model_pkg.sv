@@ -119,6 +119,10 @@ package plcrx_model_pkg;
     int round;
     bit search_restart;
 
+    // Running counts of memory work, never cleared
+    int preamble_updates;
+    int combiner_passes;
+
     // Memories and outputs
     longint preamble[PREAMBLE_WORDS];
     longint preamble_before[PREAMBLE_WORDS];
@@ -390,6 +394,7 @@ package plcrx_model_pkg;
       preamble_before[offset] = preamble[offset];
       preamble[offset] = written;
       preamble_written[offset] = 1;
+      preamble_updates++;
       search_passes++;
 
       case (state)
@@ -442,6 +447,7 @@ package plcrx_model_pkg;
             sum = sat_signed(old + metric, 32);
             combiner[symbol] = sum;
             combiner_written[symbol] = 1;
+            combiner_passes++;
             repeats_used = (repeats == 0) ? 1 : repeats;
             if (round == repeats_used - 1) push_soft(int'(sat_signed(sum >>> soft_shift, 8)), symbol);
             symbol++;

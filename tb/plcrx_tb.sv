@@ -311,6 +311,16 @@ module plcrx_tb;
       if (trace) $display("timed write 0x%0h done at %0.1f", address, $realtime);
     endtask
 
+    // Rising edge 16 of a read at a set time after an ADC edge
+    static task read_at(int address, output bit [31:0] data, input int edge_index, input real offset);
+      real start;
+      while (spi_busy || spi_requests.size() > 0) #10;
+      start = edge_time(edge_index) + offset - (30.0 + 15.0 * 50.0 + SCK_HALF);
+      if (start < $realtime) fail($sformatf("timed read of 0x%0h is late by %0.1f ns (edge %0d, now at edge %0d)", address, $realtime - start, edge_index, adc_edges));
+      else #(start - $realtime);
+      read(address, data);
+    endtask
+
     static task read_slots(int lane, output bit [31:0] slots[32]);
       for (int i = 0; i < 32; i++) read(LANE_BASE + 64 * lane + 32 + i, slots[i]);
     endtask
@@ -2098,14 +2108,74 @@ module plcrx_tb;
   endtask
 
   // Power workload: everything at its highest rate
+  bit virus_done = 0;
+  bit virus_reads_paused = 0;
+
+  // Read every macro kind in turn, back to back, until the workload ends
+  task automatic virus_reads();
+    bit [31:0] data;
+    int i = 0;
+    while (!virus_done) begin
+      wait (!virus_reads_paused);
+      case (i % 4)
+        0: host::read(LANE_BASE + 64 * ((i / 4) % model.num_lanes) + (i / 4) % 64, data);
+        1: host::read(PREAMBLE_BASE + ((i / 4) * 37) % 256, data);
+        2: host::read(COMBINER_BASE + (i / 4) % 16, data);
+        default: host::read(MASK_BASE + (i / 4) % 4, data);
+      endcase
+      i++;
+    end
+  endtask
+
+  // Counts of one phase of the workload against the least that the phase must hold
+  typedef struct {
+    int passes;
+    int preamble_updates;
+    int combiner_passes;
+  } virus_counts_t;
+
+  function automatic virus_counts_t virus_counts();
+    virus_counts_t counts;
+    counts.passes = model.pass_count;
+    counts.preamble_updates = model.preamble_updates;
+    counts.combiner_passes = model.combiner_passes;
+    return counts;
+  endfunction
+
+  function automatic void check_virus_phase(string phase, virus_counts_t first, virus_counts_t last, int combiner_least);
+    int passes = last.passes - first.passes;
+    int preamble_updates = last.preamble_updates - first.preamble_updates;
+    int combiner_passes = last.combiner_passes - first.combiner_passes;
+    $display("Virus %s phase: %0d lane passes, %0d preamble word updates, %0d combiner passes", phase, passes,
+             preamble_updates, combiner_passes);
+    checks++;
+    if (passes < model.chirp_len) fail($sformatf("virus %s phase: %0d lane passes, at least %0d expected", phase, passes, model.chirp_len));
+    checks++;
+    if (preamble_updates < model.chirp_len)
+      fail($sformatf("virus %s phase: %0d preamble word updates, at least %0d expected", phase, preamble_updates, model.chirp_len));
+    checks++;
+    if (combiner_passes < combiner_least)
+      fail($sformatf("virus %s phase: %0d combiner passes, at least %0d expected", phase, combiner_passes, combiner_least));
+  endfunction
+
+  // PEAK is read this long after the ADC edge of the locking pass, in the sample period before that pass decides
+  localparam real PEAK_PROBE_NS = 400.0;
+
   task automatic test_virus();
     bit [31:0] data;
+    bit [31:0] peak_before;
     int start_edge;
+    int search_edge;
+    int lock_edge;
     int window_edge;
-    realtime window_start;
-    realtime window_end;
-    int data_passes;
+    int stop_edge;
     int bist_cycles;
+    realtime probe_start;
+    virus_counts_t search_first;
+    virus_counts_t search_last;
+    virus_counts_t data_first;
+    virus_counts_t data_last;
+    int preamble_words[$] = '{0, 1, 63, 64, 127, 128, 190, 191};
 
     // Run the BIST and reset, so that every macro word is known and the window's power counts
     // no unknown read
@@ -2121,11 +2191,16 @@ module plcrx_tb;
     for (int node = 0; node < 4; node++) load_mask(node, 32'hFFFF_FFFF);
     host::write(REG_NODE, 32'h0);
     host::write(REG_LOCK_TH, 32'h0);
-    host::write(REG_FRAME, frame_word(1, 1, 512, 15, 5));
+
+    // Search for two periods, so that the second reads back the preamble words that the first
+    // wrote, and queue a soft value at every data chirp
+    host::write(REG_FRAME, frame_word(2, 1, 512, 1, 5));
     host::write(REG_SCALE, scale_word(14, 20, 3));
+
     // Keep the blanker computing without blanking, because a blanked sample freezes its envelope
     host::write(REG_BLANK, blank_word(15, 3, 15, 4095));
     host::write(REG_IRQ_EN, 32'h3D);
+    irq_enable = 32'h3D;
     host::write(REG_GAIN, 32'h5);
     idle_mode = 1;
     start_edge = write_edge();
@@ -2135,30 +2210,63 @@ module plcrx_tb;
     wait_edge(start_edge + 3);
     if (trace) $display("model blank_en %0d factor %0d floor %0d env_shift %0d holdoff %0d", model.blank_en, model.factor,
                         model.floor_level, model.env_shift, model.holdoff);
+    search_edge = accept_from + model.chirp_len;
+    lock_edge = accept_from + 2 * model.chirp_len - 1;
+    probe_start = edge_time(lock_edge) + PEAK_PROBE_NS - (30.0 + 15.0 * 50.0 + SCK_HALF);
+    $display("FIGURE virus_search_start_ns %0d", int'(edge_time(search_edge)));
+    $display("FIGURE virus_search_end_ns %0d", int'(edge_time(search_edge + model.chirp_len)));
 
-    // Run until the combiner works, then open the window
-    while (model.state != DATA && adc_edges < start_edge + 20 * model.chirp_len) @(adc_rise);
-    checks++;
-    if (model.state != DATA) fail("the model never reached data; the stimulus is wrong");
-    window_edge = adc_edges + 8;
-    wait_edge(window_edge);
-    window_start = $realtime;
-    $display("FIGURE virus_start_ns %0d", int'(window_start));
     fork
+      virus_reads();
+
+      // Search phase: the second search period, which ends in the pass that locks
       begin
-        int i = 0;
-        while ($realtime < window_start + 60000.0) begin
-          host::read(LANE_BASE + 64 * (i % model.num_lanes) + (i % 64), data);
-          host::read(PREAMBLE_BASE + (i * 37) % 256, data);
-          host::read(COMBINER_BASE + i % 16, data);
-          host::read(MASK_BASE + i % 4, data);
-          i++;
-        end
+        wait_edge(search_edge - 1);
+        search_first = virus_counts();
+        checks++;
+        if (model.state != SEARCH || model.periods != 1) fail("the model left the search before the virus's search phase");
+        wait_edge(search_edge + model.chirp_len - 1);
+        search_last = virus_counts();
+        checks++;
+        if (model.state != LOCKED || model.lock_passes.size() != 1)
+          fail("the model did not lock at the end of the virus's search phase; the stimulus is wrong");
+        check_virus_phase("search", search_first, search_last, 0);
+      end
+
+      // PEAK holds the last lock's value until the locking pass decides
+      begin
+        #(probe_start - 8000.0 - $realtime);
+        virus_reads_paused = 1;
+        status_watch = 0;
+        wait_edge(lock_edge - 1);
+        checks++;
+        if (model.state != SEARCH || model.periods + 1 < model.pre_min || model.max_value <= model.lock_threshold)
+          fail("the search will not lock in the pass that the PEAK read is timed against; the stimulus is wrong");
+        peak_before = model.peak();
+        host::read_at(REG_PEAK, data, lock_edge, PEAK_PROBE_NS);
+        host::check("PEAK read before the locking pass decides", data, peak_before);
+        checks++;
+        if (model.peak() == peak_before) fail("the lock leaves PEAK as it was, so the early PEAK read tells nothing");
+        virus_reads_paused = 0;
+        status_watch = 1;
+
+        // Data phase: one whole chirp, which holds one combiner pass
+        while (model.state != DATA && adc_edges < start_edge + 20 * model.chirp_len) @(adc_rise);
+        checks++;
+        if (model.state != DATA) fail("the model never reached data; the stimulus is wrong");
+        window_edge = adc_edges + 8;
+        $display("FIGURE virus_start_ns %0d", int'(edge_time(window_edge)));
+        $display("FIGURE virus_end_ns %0d", int'(edge_time(window_edge + model.chirp_len)));
+        wait_edge(window_edge - 1);
+        data_first = virus_counts();
+        wait_edge(window_edge + model.chirp_len - 1);
+        data_last = virus_counts();
+        checks++;
+        if (model.state != DATA) fail("the model left data in the virus's data phase");
+        check_virus_phase("data", data_first, data_last, 1);
+        virus_done = 1;
       end
     join
-    window_end = $realtime;
-    $display("FIGURE virus_end_ns %0d", int'(window_end));
-    data_passes = model.pass_count;
 
     host::read(REG_SAMPLE_CYCLES, data);
     $display("FIGURE sample_cycles %0d", data[7:0]);
@@ -2171,6 +2279,14 @@ module plcrx_tb;
     host::check("STATUS.LOCKED in the virus run", data[0], 1);
     checks++;
     if (sts_lock !== 1'b1) fail("sts_lock low while the model is in data");
+
+    // Stop and compare the soft values, combiner and preamble words with the model
+    lock_monitor = 0;
+    status_watch = 0;
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h6);
+    wait_edge(stop_edge + 2);
+    check_reception("virus", preamble_words);
   endtask
 
   // Macro ports for the reset_write test, which reaches the macros' pins and arrays. It is

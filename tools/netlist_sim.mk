@@ -13,7 +13,8 @@ define netlist_bench
 endef
 
 # The same run of +test=virus stopped at $(3) ns, with the activity of the chip from $(2) ns
-# written to SAIF $(4) and the log to $(5). The simulator counts time in ps, the testbench's
+# written to SAIF $(4) and the log to $(5), where FIGURE $(6) (virus_start_ns if not given)
+# must name $(2) as the window's start. The simulator counts time in ps, the testbench's
 # precision. A run stopped by -timeout exits 1 and names its last time step in its status
 # file, which must lie within the last ns before the stop.
 define netlist_activity
@@ -24,7 +25,7 @@ define netlist_activity
 	  --status $(4).status --status-ended > $(5) 2>&1; echo "simulator exit $$?"; cat $(4).status
 	@awk '$$1 == "timeout" && $$2 > $(3)000 - 1000 && $$2 <= $(3)000 { found = 1 } END { exit !found }' $(4).status \
 	  || { echo "the run did not stop at $(3) ns"; exit 1; }
-	@grep -qx 'FIGURE virus_start_ns $(2)' $(5) || { echo "the window of this run does not start at $(2) ns"; exit 1; }
+	@grep -qx 'FIGURE $(or $(6),virus_start_ns) $(2)' $(5) || { echo "the window of this run does not start at $(2) ns"; exit 1; }
 	@mv $(4).new $(4)
 endef
 

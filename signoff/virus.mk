@@ -1,6 +1,6 @@
 # Power virus and MBIST on the final netlist
 
-VIRUS_DIR ?= build/virus
+VIRUS_DIR ?= build/virus$(if $(VIRUS_PHASE),_$(VIRUS_PHASE))
 VIRUS_NETLIST ?= $(RESULTS)/6_final.v
 VIRUS_DEF ?= $(RESULTS)/6_final.def
 VIRUS_SCALES = 1.00 1.25
@@ -22,6 +22,10 @@ $(VIRUS_DIR)/netlist.sha: FORCE
 	@sha256sum < $(VIRUS_NETLIST) > $@.new || { rm -f $@.new; exit 1; }
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# The run's phases: sign-off's window in data by default, or VIRUS_PHASE=search
+VIRUS_PHASE ?=
+VIRUS_FIGURE = virus_$(if $(VIRUS_PHASE),$(VIRUS_PHASE)_)
+
 # Run the virus on the final netlist for its window, then again up to the window's end
 virus-activity: $(VIRUS_DIR)/virus_pins.saif
 
@@ -30,13 +34,13 @@ $(VIRUS_DIR)/virus.log: $(VIRUS_DIR)/netlist.sha $(BENCH_FILES)
 	mv $@.new $@
 
 $(VIRUS_DIR)/window.saif: $(VIRUS_DIR)/virus.log
-	start=$$(sed -n 's/^FIGURE virus_start_ns //p' $<) && end=$$(sed -n 's/^FIGURE virus_end_ns //p' $<) && \
+	start=$$(sed -n 's/^FIGURE $(VIRUS_FIGURE)start_ns //p' $<) && end=$$(sed -n 's/^FIGURE $(VIRUS_FIGURE)end_ns //p' $<) && \
 	  test -n "$$start" -a -n "$$end" && \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) virus-window \
 	    VIRUS_START_NS=$$start VIRUS_END_NS=$$end BUILD=$(BUILD) VIRUS_DIR=$(VIRUS_DIR)
 
 virus-window:
-	$(call netlist_activity,$(VIRUS_NETLIST),$(VIRUS_START_NS),$(VIRUS_END_NS),$(VIRUS_DIR)/window.saif,$(VIRUS_DIR)/window.log)
+	$(call netlist_activity,$(VIRUS_NETLIST),$(VIRUS_START_NS),$(VIRUS_END_NS),$(VIRUS_DIR)/window.saif,$(VIRUS_DIR)/window.log,$(VIRUS_FIGURE)start_ns)
 
 # Give every cell pin the activity of its net
 $(VIRUS_DIR)/virus_pins.saif: $(VIRUS_DIR)/window.saif scripts/virus_activity.py

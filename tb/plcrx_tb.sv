@@ -128,9 +128,13 @@ module plcrx_tb;
     return int'($urandom_range(2 * noise_amplitude, 0)) - noise_amplitude;
   endfunction
 
+  // The virus's samples come from the bench's own generator, so that every simulator sends the same
+  int unsigned sample_random = 32'h5EED_0001;
+
   function automatic int idle_sample();
     case (idle_mode)
       1: return int'($urandom_range(4095, 0)) - 2048;
+      2: return int'(next_random(sample_random) >> 20) - 2048;
       default: return clip12(real'(dc_level + noise()));
     endcase
   endfunction
@@ -2202,7 +2206,7 @@ module plcrx_tb;
     host::write(REG_IRQ_EN, 32'h3D);
     irq_enable = 32'h3D;
     host::write(REG_GAIN, 32'h5);
-    idle_mode = 1;
+    idle_mode = 2;
     start_edge = write_edge();
     rx_enable_at(start_edge, 32'h7);
     lock_monitor = 1;

@@ -23,7 +23,7 @@ def read_log(path):
     verdict = False
     for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
         if line.startswith("FIGURE virus_"):
-            match = re.fullmatch(r"FIGURE (virus_(?:start|end)_ns) (\d+)", line.strip())
+            match = re.fullmatch(r"FIGURE (virus_(?:search_)?(?:start|end)_ns) (\d+)", line.strip())
             if not match:
                 fail(f"{path}:{number}: cannot read '{line}'")
             if match.group(1) in figures:

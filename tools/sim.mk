@@ -18,7 +18,7 @@ SIM_THREADS := 4
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --top plcrx_tb \
 	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
 
-.PHONY: bench bench-build bench-lanes9 bench-poppy xcheck xcheck-netlist xcheck-broken
+.PHONY: bench bench-build bench-lanes9 bench-poppy xcheck xcheck-netlist xcheck-broken bench-virus-case bench-virus-case-run
 
 # Run a bench binary once for each plusargs entry: $(1) binary, $(2) runs, $(3) log folder
 define run_bench
@@ -50,6 +50,19 @@ bench-build: $(SIM_BUILD)/obj/plcrx_tb
 
 bench: $(SIM_BUILD)/obj/plcrx_tb
 	$(call run_bench,$(SIM_BUILD)/obj/plcrx_tb,$(BENCH_RUNS),$(SIM_BUILD))
+
+# The virus run must fail when its data phase holds less than a whole chirp
+BENCH_CASE_DIR := $(SIM_BUILD)/cases
+bench-virus-case:
+	mkdir -p $(BENCH_CASE_DIR)
+	sed -f tests/cases/virus_short_window.sed tb/plcrx_tb.sv > $(BENCH_CASE_DIR)/plcrx_tb.sv
+	! cmp -s tb/plcrx_tb.sv $(BENCH_CASE_DIR)/plcrx_tb.sv
+	$(call expect_failure,bench-virus-case-run,virus_short_window,virus data phase: 100 lane passes)
+
+bench-virus-case-run:
+	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_CASE_DIR)/obj -o plcrx_tb $(KIT_MODELS) $(RTL_FILES) tb/plcrx_model_pkg.sv \
+		$(BENCH_CASE_DIR)/plcrx_tb.sv > $(BENCH_CASE_DIR)/verilator_build.log 2>&1 || (tail -30 $(BENCH_CASE_DIR)/verilator_build.log; exit 1)
+	$(call run_bench,$(BENCH_CASE_DIR)/obj/plcrx_tb,+test=virus,$(BENCH_CASE_DIR))
 
 # The reception runs at nine lanes. Verilator's -G reaches only the top module, which is the
 # bench, and the bench may not override the chip's parameters, so this build compiles a copy

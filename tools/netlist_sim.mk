@@ -16,14 +16,15 @@ endef
 # written to SAIF $(4) and the log to $(5), where FIGURE $(6) (virus_start_ns if not given)
 # must name $(2) as the window's start. The simulator counts time in ps, the testbench's
 # precision. A run stopped by -timeout exits 1 and names its last time step in its status
-# file, which must lie within the last ns before the stop.
+# file, which must lie within the last half clk period before the stop, the longest time
+# without an event while clk runs.
 define netlist_activity
 	@echo "recording the activity of $(1) from $(2) to $(3) ns"
 	@rm -f $(4) $(4).new $(4).status
 	@$(NETLIST_SIM) -nospecify $(KIT_MODELS_4STATE) $(1) $(BENCH_FILES) --top plcrx_tb +test=virus +period_ns=$(PERIOD_NS) \
 	  --activity $(4).new --activity-scope $(NETLIST_SCOPE) --activity-from $$(($(2) * 1000)) -timeout $$(($(3) * 1000)) \
 	  --status $(4).status --status-ended > $(5) 2>&1; echo "simulator exit $$?"; cat $(4).status
-	@awk '$$1 == "timeout" && $$2 > $(3)000 - 1000 && $$2 <= $(3)000 { found = 1 } END { exit !found }' $(4).status \
+	@awk -v quiet=$$(echo "$(PERIOD_NS) * 500" | bc) '$$1 == "timeout" && $$2 > $(3)000 - quiet && $$2 <= $(3)000 { found = 1 } END { exit !found }' $(4).status \
 	  || { echo "the run did not stop at $(3) ns"; exit 1; }
 	@grep -qx 'FIGURE $(or $(6),virus_start_ns) $(2)' $(5) || { echo "the window of this run does not start at $(2) ns"; exit 1; }
 	@mv $(4).new $(4)

@@ -1,8 +1,9 @@
 # Equivalence proofs of the surviving mutants
 
 MUTANT_DIR = build/mut
-MUTANT_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv
-MUTANT_PROOFS = mul_step preamble_bist_read bist_abort_element search_offset
+MUTANT_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv \
+  rtl/comb.sv
+MUTANT_PROOFS = mul_step preamble_bist_read bist_abort_element search_offset comb_old_value
 
 # For each proof: the file that the mutant edits, the top that both designs are seen
 # through, the registers that the mutant may change, and the engine. Every other register
@@ -30,6 +31,12 @@ search_offset.top = det_sync_seen
 search_offset.free = u_sync.max_offset
 search_offset.engine = abc pdr
 search_offset.multiclock = on
+
+comb_old_value.file = rtl/comb.sv
+comb_old_value.top = comb_seen
+comb_old_value.free = u_comb.old_value
+comb_old_value.engine = abc pdr
+comb_old_value.multiclock = on
 
 MUTANT_EDIT = tests/cases/mutant_$*.sed
 MUTANT_OUT = $(MUTANT_DIR)/$*
@@ -83,5 +90,7 @@ mutant-proofs-case:
 	  MUTANT_OUT=$(MUTANT_DIR)/cases/bist_abort_element,mutant_bist_abort_element_bad,PROOF FAIL bist_abort_element)
 	$(call expect_failure,mutant-proof-search_offset MUTANT_EDIT=tests/cases/mutant_search_offset_bad.sed \
 	  MUTANT_OUT=$(MUTANT_DIR)/cases/search_offset,mutant_search_offset_bad,PROOF FAIL search_offset)
+	$(call expect_failure,mutant-proof-comb_old_value MUTANT_EDIT=tests/cases/mutant_comb_old_value_bad.sed \
+	  MUTANT_OUT=$(MUTANT_DIR)/cases/comb_old_value,mutant_comb_old_value_bad,PROOF FAIL comb_old_value)
 
 .PHONY: mutant-proofs mutant-proofs-case

@@ -98,3 +98,38 @@ module mbist_seen (
   assign macro_expect = macro_check & expect_value;
 
 endmodule
+
+// Soft combiner with its macro's BIST port left free, since the macro model already holds
+// that port to the macro's rules. Host read data counts only when a read is acknowledged.
+module comb_seen (
+  input  logic        clk, rst_n, pipe_clear, bist_hold, chirp_valid, synced, energy_blanked, soft_pop,
+  input  logic [2:0]  blank_weight,
+  input  logic [4:0]  soft_shift,
+  input  logic [8:0]  symbols_m1,
+  input  logic [3:0]  repeats,
+  input  logic [31:0] energy_up, energy_down, host_wdata,
+  input  logic        host_req, host_we,
+  input  logic [8:0]  host_addr, bist_addr,
+  input  logic        bist_en, bist_men, bist_wen, bist_ren, bist_data, bist_check, bist_expect,
+  output logic        pkt_done_pulse, soft_valid, soft_overflow_pulse, comb_busy, comb_idle, host_ack, bist_error,
+  output logic [7:0]  soft_value,
+  output logic [8:0]  soft_symbol,
+  output logic [4:0]  soft_level,
+  output logic [31:0] host_read_data
+);
+
+  logic [31:0] host_rdata;
+
+  comb u_comb (
+    .clk, .rst_n, .scan_en (1'b0), .pipe_clear, .bist_hold, .blank_weight, .soft_shift, .symbols_m1, .repeats,
+    .chirp_valid, .synced, .energy_up, .energy_down, .energy_blanked, .pkt_done_pulse, .soft_pop, .soft_valid,
+    .soft_value, .soft_symbol, .soft_level, .soft_overflow_pulse, .comb_busy, .comb_idle, .host_req, .host_we,
+    .host_addr, .host_wdata, .host_ack, .host_rdata, .bist_en, .bist_men, .bist_wen, .bist_ren, .bist_addr,
+    .bist_data, .bist_check, .bist_expect, .bist_error
+  );
+
+  assign host_read_data = (host_ack && !host_we) ? host_rdata : 32'd0;
+
+  mutant_host_rules u_rules (.clk, .rst_n, .host_req, .host_we, .host_ack);
+
+endmodule

@@ -6,7 +6,7 @@ again later on the plan alone. Each row is a failing case that they showed,
 with the fix that the plan now carries and the test or run that covers it. Rows R and S
 come from those reviews, and row V1 from a netlist test after the RTL freeze. Rows G
 come from the review of the clock-gating change, held on the requirements and the
-changed plan alone by a reviewer with no part in the plan. Bench runs
+changed plan alone. Bench runs
 are named by their plusargs.
 
 .. list-table::
@@ -147,12 +147,15 @@ are named by their plusargs.
        macro stand idle there. The power and the static drop of the release rest on that
        window, which the requirements ask to run every lane and macro at its highest rate.
      - serious
-     - None in this release. The testbench, and with it the virus window, is locked for
-       the clock-gating change. In reception the combiner takes one edge a bank and two
-       macro accesses a chirp (192 samples), so its missing share of the power is small,
-       and it is listed as a weakness.
-     - Open. The runs record, power by unit and enable duty, shows the combiner idle in
-       the window (run duty14)
+     - Release 1.5. The window is one whole data chirp of 192 passes, which holds one
+       combiner pass with its two macro accesses and a soft value for the queue, and a
+       search phase of one period is recorded beside it (plan, section Power virus). The
+       testbench fails a phase with fewer than 192 lane passes or preamble word updates,
+       or a data window without a combiner pass.
+     - Closed. ``+test=virus`` with the runs record of the virus with the combiner's
+       pass: each combiner bank opens once in the window (run duty29), sign-off's power
+       on layout r16 is 39.57 mW (run pw29), and the drop of each phase at 1.25 times its
+       own power is recorded (runs virus29 and virus29s)
    * - G2
      - The configuration gate's enable reads as a raw ``rst_n`` from the pad, an
        asynchronous input that no check can time into a gate.

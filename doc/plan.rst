@@ -264,45 +264,46 @@ preamble search), the clear is part of the gate's enable. ``pipe_clear`` is a re
 reception is switched off.
 
 The banks, their enables and their measured duty are in the table. Duty is the share of
-core cycles in the virus window in which the enable is high, measured on the RTL of
-release 1.3 (runs record, power by unit and enable duty). Each lane has the same gates,
-so the lane rows count one lane.
+core cycles in sign-off's virus window (one whole data chirp, 18,432 cycles, section Power
+virus) in which the enable is high, measured on the RTL by ``make enable-duty`` (runs
+record, the virus with the combiner's pass). Each lane has the same gates, so the lane
+rows count one lane.
 
 ==========  ================  =========  ==============================================  ======  ==========================
 Unit        Bank              Registers  Enable                                          Duty %  Gate
 ==========  ================  =========  ==============================================  ======  ==========================
-each lane   ``chain_out``            13  ``load_oldest_q | pipe_clear``                    1.05  ``u_oldest_gate``
-each lane   taps                     24  ``load_tap_q | pipe_clear``                      33.36  ``u_tap_gate``
-each lane   ``sample``               12  ``load_sample_q | pipe_clear``                   33.36  ``u_sample_gate``
-each lane   ``product``              72  ``mul_en_q | pipe_clear``                        33.34  ``u_product_gate``
-each lane   ``acc``                  88  ``mac_en_q | pipe_clear``                        33.34  ``u_acc_gate``
-each lane   ``segment[0:3]``         88  ``close_en_q & ~close_seg_q | pipe_clear``        1.03  ``u_segment_low_gate``
-each lane   ``segment[4:7]``         88  ``close_en_q & close_seg_q | pipe_clear``         1.05  ``u_segment_high_gate``
-each lane   ``rdata``                32  ``host_rd_qq | host_rd_last``                     0.03  ``u_rdata_gate``
-det_energy  ``sum_up``               48  ``pipe_clear | result_start``, an up square      25.94  ``u_sum_up_gate``
-det_energy  ``sum_down``             48  ``pipe_clear | result_start``, a down square     25.94  ``u_sum_down_gate``
-det_energy  energies                 65  ``pipe_clear | finish``                           1.05  ``u_energy_gate``
-det_energy  ``mask``                 32  ``mask_trail[1]``                                 1.03  ``u_mask_gate``
+each lane   ``chain_out``            13  ``load_oldest_q | pipe_clear``                    1.04  ``u_oldest_gate``
+each lane   taps                     24  ``load_tap_q | pipe_clear``                      33.33  ``u_tap_gate``
+each lane   ``sample``               12  ``load_sample_q | pipe_clear``                   33.33  ``u_sample_gate``
+each lane   ``product``              72  ``mul_en_q | pipe_clear``                        33.33  ``u_product_gate``
+each lane   ``acc``                  88  ``mac_en_q | pipe_clear``                        33.33  ``u_acc_gate``
+each lane   ``segment[0:3]``         88  ``close_en_q & ~close_seg_q | pipe_clear``        1.04  ``u_segment_low_gate``
+each lane   ``segment[4:7]``         88  ``close_en_q & close_seg_q | pipe_clear``         1.04  ``u_segment_high_gate``
+each lane   ``rdata``                32  ``host_rd_qq | host_rd_last``                     0.02  ``u_rdata_gate``
+det_energy  ``sum_up``               48  ``pipe_clear | result_start``, an up square      26.04  ``u_sum_up_gate``
+det_energy  ``sum_down``             48  ``pipe_clear | result_start``, a down square     26.04  ``u_sum_down_gate``
+det_energy  energies                 65  ``pipe_clear | finish``                           1.04  ``u_energy_gate``
+det_energy  ``mask``                 32  ``mask_trail[1]``                                 1.04  ``u_mask_gate``
 det_energy  ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
-det_sync    ``up``, ``down``         64  ``clear | energy_valid``                          1.05  ``u_up_down_gate``
-det_sync    ``old_value``            32  ``clear | trail[1]``                              1.05  ``u_old_value_gate``
-det_sync    ``aged``                 32  ``clear | trail[2]``                              1.05  ``u_aged_gate``
-det_sync    ``new_value``            32  ``clear | trail[3]``                              1.05  ``u_new_value_gate``
-det_sync    search state             77  ``clear | trail[4] | pkt_done``                   1.05  ``u_search_gate``
-det_sync    peak                     41  ``trail[4]``                                      1.05  ``u_peak_gate``
+det_sync    ``up``, ``down``         64  ``clear | energy_valid``                          1.04  ``u_up_down_gate``
+det_sync    ``old_value``            32  ``clear | trail[1]``                              1.04  ``u_old_value_gate``
+det_sync    ``aged``                 32  ``clear | trail[2]``                              1.04  ``u_aged_gate``
+det_sync    ``new_value``            32  ``clear | trail[3]``                              1.04  ``u_new_value_gate``
+det_sync    search state             77  ``clear | trail[4] | pkt_done``                   1.04  ``u_search_gate``
+det_sync    peak                     41  ``trail[4]``                                      1.04  ``u_peak_gate``
 det_sync    ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
-comb        ``metric``               32  ``pipe_clear | chirp_valid``                      0.00  ``u_metric_gate``
-comb        ``old_value``            32  ``pipe_clear | trail[1]``                         0.00  ``u_old_value_gate``
-comb        ``total``                32  ``pipe_clear | trail[2]``                         0.00  ``u_total_gate``
-comb        push word                17  ``pipe_clear | synced & trail[3]``                0.00  ``u_push_gate``
-comb        ``queue``               272  ``push_taken``                                    0.00  ``u_queue_gate``
+comb        ``metric``               32  ``pipe_clear | chirp_valid``                      0.01  ``u_metric_gate``
+comb        ``old_value``            32  ``pipe_clear | trail[1]``                         0.01  ``u_old_value_gate``
+comb        ``total``                32  ``pipe_clear | trail[2]``                         0.01  ``u_total_gate``
+comb        push word                17  ``pipe_clear | synced & trail[3]``                0.01  ``u_push_gate``
+comb        ``queue``               272  ``push_taken``                                    0.01  ``u_queue_gate``
 comb        ``host_rdata``           32  ``host_drop | host_trail[1]``                     0.07  ``u_host_rdata_gate``
 regs        configuration           126  ``config_write`` or the clk domain's reset           -  ``u_config_gate``
 ==========  ================  =========  ==============================================  ======  ==========================
 
 The lanes hold 2,502 gated registers and the detector, preamble search and combiner 952.
-The combiner does no chirp pass in the virus window, so its duty there is 0. In reception
-its banks take one edge a chirp. The ``rdata`` gate stays open in the cycle after a read,
+The combiner's banks take one edge a chirp, which is one edge in the window (0.005%). The
+``rdata`` gate stays open in the cycle after a read,
 because ``rdata`` returns to zero then. The accumulators restart each segment by the
 ``mac_first_q`` select inside their gate, so the segment close needs no clear. The peak
 registers have no clear at all. They hold the offset and energy of the last lock for the
@@ -517,6 +518,55 @@ Only Metal5 and the top metals cross the macros, so the lane channels get their 
 from Metal5 straps that run over the macros to the TopMetal1 straps above. The west edge
 has no core supply pad and the keep-out takes grid from the north-east corner, so both are
 fed from the straps of the other three edges.
+
+Power virus
+~~~~~~~~~~~
+
+The power-virus run (``+test=virus``) is the workload of sign-off's power figure and of
+the static drop. It loads taps that alternate for full toggle, sends full-scale
+pseudo-random samples from the testbench's own generator, keeps the blanker computing
+without blanking, sets ``LOCK_TH`` to 0 so that the search locks as soon as it may, queues
+a soft value at every data chirp (``REPEATS`` 1) and reads every macro kind over SPI back
+to back. The table gives the highest rate of each macro and register bank in reception,
+the state in which it occurs, and what one phase of the run (192 passes, one chirp) holds.
+
+==================================  ===========================  ==========  ===============
+Macro or bank                       Highest rate                 State       In 192 passes
+==================================  ===========================  ==========  ===============
+Lane macros (6)                     66 accesses a sample         every       12,672 each
+Lane step banks (taps, ``sample``,  32 loads a sample            every       6,144 each
+``product``, ``acc``)
+Lane ``chain_out`` and segments     1 load a sample              every       192
+Mask macro                          1 read a sample              every       192
+Detector sums                       25 loads a sample            every       4,800
+Detector energies and ``mask``      1 load a sample              every       192
+Preamble macro                      2 accesses a sample          every       384
+Preamble search banks               1 load a sample              every       192
+Maximum and its offset              1 load a sample              search      up to 192
+Combiner macro                      2 accesses a chirp           data        2
+Combiner banks (``metric``,         1 load a chirp               data        1
+``old_value``, ``total``, push)
+Soft-value queue                    1 push a chirp (``REPEATS``  data        1
+                                    0 or 1)
+Host read data (each unit)          1 load a host read           every       as read
+==================================  ===========================  ==========  ===============
+
+The three states of the receiver exclude each other. The combiner works only in data,
+and the search's maximum and its offset change only in search. Every other rate is the
+same in every state, because each pass reads and writes its preamble word and each gate
+of the preamble search opens once a pass whatever the state. The run therefore has two
+phases of one whole period each. The search phase is the second search period
+(``PRE_MIN`` 2), passes 192 to 383, whose preamble reads return what the first period
+wrote and whose last pass locks. The data phase starts 8 passes into data and holds
+exactly one combiner pass. Sign-off's window (FIGURE ``virus_start_ns`` to
+``virus_end_ns``) is the data phase, since it holds every macro at its highest rate. The
+search phase (FIGURE ``virus_search_start_ns`` to ``virus_search_end_ns``) is recorded by
+``make virus-ir VIRUS_PHASE=search`` to show where it stands against the data phase. The
+testbench fails a phase that holds fewer than 192 lane passes or preamble word updates, or
+a data phase without a combiner pass, and compares the soft values, combiner words and
+preamble words with its model after the run. A window runs from one ADC edge to another,
+and a pass takes effect about 1 us after its edge, so the window holds the chip's work of
+192 consecutive passes, one pass later than the model's.
 
 RTL freeze
 ----------

@@ -232,6 +232,15 @@ full28      r16      +0.380   +0.162    0.18%    release bars on commit 174cd8e:
 cases18     r16      -        -         -        checks-cases in full28's checkout: 29 of 29 fail as they must
 ci10        r16      -        -         -        CI in a fresh clone of 174cd8e: 5 of 5 steps pass
 ci11        r16      -        -         -        CI in a fresh clone of 7f45625: 5 of 5 steps pass
+fn29        -        -        -         -        bench, coverage, mutants, gatesim on the bench of 5b959c0:
+                                                 26 of 30 and 19 of 20 mutants; ``r16_virus.rst``
+pw29        r16      -        -         0.19%    power and drop on the virus window of one data chirp:
+                                                 39.57 mW; ``r16_virus.rst``
+duty29      -        -        -         -        enable duty in sign-off's window: every combiner bank
+                                                 opens once
+virus29     r16      -        -         -        virus drop, data phase: 5.09 mV VDD at 1.25 times, clock
+                                                 cells 7.22 mV
+virus29s    r16      -        -         -        the same for the search phase: 5.09 mV, 7.21 mV
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -323,6 +332,8 @@ Records
 - ``full20.rst``: the release run of release 1.2, on layout r13.
 - ``virus_ir.rst``: the power virus and the static drop at 1.25 times its power, with the
   maps ``virus_vdd.png`` and ``virus_vss.png``.
+- ``r16_virus.rst``: the virus window of one whole data chirp with the combiner's pass, its
+  search phase, their power, duty and drops on r16, and the mutants it catches.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's
   recording run (``signoff run --record``) for later runs to be compared with.

@@ -143,7 +143,9 @@ recording run full17 repeated ``make virus-ir`` on its final netlist:
    Clock buffer supply drop: passed, worst 6.19 mV of 18.0 mV over 1246 tree cells
 
 The worst VDD point is again a clk tree buffer between the lane column and the east
-macros. The maps ``virus_vdd.png`` and ``virus_vss.png`` are those of r13 (full17).
+macros. The maps ``virus_vdd.png`` and ``virus_vss.png`` were those of r13 (full17), and
+are now those of r16 at 1.25 times the data phase of the virus with the combiner's pass
+(run virus29, ``r16_virus.rst``).
 Sign-off's own analysis of r13 in full17 found 2.66 mV on VDD and 2.39 mV on VSS at
 50.44 mW.
 

@@ -1,8 +1,10 @@
 name,figure,value
 plcrx,bench_lost_samples,0
 plcrx,bench_sample_cycles,72
-plcrx,bench_virus_end_ns,1.11914e+06
-plcrx,bench_virus_start_ns,1.05286e+06
+plcrx,bench_virus_end_ns,1.18702e+06
+plcrx,bench_virus_search_end_ns,886198
+plcrx,bench_virus_search_start_ns,726204
+plcrx,bench_virus_start_ns,1.02703e+06
 plcrx,cell_area_um2,683729
 plcrx,core_area_um2,2.18229e+06
 plcrx,die_area_um2,4.88852e+06
@@ -11,7 +13,7 @@ plcrx,exceptions,20
 plcrx,hold_slack_ns,0.161591
 plcrx,max_delays_ns,191.04
 plcrx,period_ns,8.68
-plcrx,power_mw,39.5804
+plcrx,power_mw,39.5728
 plcrx,setup_slack_ns,0.380473
 plcrx,synth_cells,30138
 plcrx,timed_endpoints,67532

@@ -123,6 +123,20 @@ without parasitics, and timed func as follows.
      - +3.676 ns
      - +0.072 ns
 
+Power-virus stimulus
+~~~~~~~~~~~~~~~~~~~~
+
+The power-virus stimulus is the testbench run ``+test=virus``. It loads taps that
+alternate for full toggle, sends full-scale pseudo-random samples, keeps the blanker
+computing, reads every macro kind over SPI back to back, and takes the receiver through
+search into data. Its window (FIGURE ``virus_start_ns`` to ``virus_end_ns``) is one whole
+data chirp of 192 samples, in which every lane, the mask and preamble macros and the
+combiner work at their highest rates (plan, section Power virus). Sign-off's power and
+static drop use the activity of the final netlist in that window. ``make virus-ir``
+records the same window on the final netlist and reports the static drop of each rail at
+the virus's power and at 1.25 times it, with the clock cells' drop, and
+``make virus-ir VIRUS_PHASE=search`` does so for the run's search phase.
+
 Bonding, supplies and bring-up
 ------------------------------
 
@@ -130,7 +144,7 @@ Bond every one of the 50 pads. Each bond pad is 70 x 70 um on TopMetal2, with it
 given in the pinout below, and the seal ring lies 70 um inside the die edge. Supply 1.2 V
 to every VDD pad and 3.3 V to every IOVDD pad, with the grounds VSS and IOVSS at 0 V. The
 core draws about 40 mW in the power-virus workload at the typical corner (39.6 mW by
-sign-off's power check of release 1.4), and the chip has no on-chip regulator or power-on
+sign-off's power check of release 1.5), and the chip has no on-chip regulator or power-on
 reset.
 
 Bring the chip up in this order:

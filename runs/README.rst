@@ -242,8 +242,9 @@ virus29     r16      -        -         -        virus drop, data phase: 5.09 mV
                                                  cells 7.22 mV
 virus29s    r16      -        -         -        the same for the search phase: 5.09 mV, 7.21 mV
 ci12        r16      -        -         -        CI in a fresh clone of 932643c: 5 of 5 steps pass
-full29      r16      -        -         -        release bars on commit 932643c, stopped in its layout's fill
-                                                 step, since its record check would fail on the new window
+full29      r16      -        -         -        release bars on commit 932643c, stopped in the sign-off run
+                                                 (15 checks passed), since its record check would fail on
+                                                 the new window
 rec29       r16      -        -         -        recording run of the bench and power figures: the new
                                                  window, 39.57 mW
 ci13        r16      -        -         -        CI in a fresh clone of b8aac68: 5 of 5 steps pass

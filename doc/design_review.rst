@@ -155,7 +155,8 @@ are named by their plusargs.
      - Closed. ``+test=virus`` with the runs record of the virus with the combiner's
        pass: each combiner bank opens once in the window (run duty29), sign-off's power
        on layout r16 is 39.57 mW (run pw29), and the drop of each phase at 1.25 times its
-       own power is recorded (runs virus29 and virus29s)
+       own power is recorded (runs virus29 and virus29s). The release run full30 of
+       release 1.5 repeats the power and the data phase's drop
    * - G2
      - The configuration gate's enable reads as a raw ``rst_n`` from the pad, an
        asynchronous input that no check can time into a gate.

@@ -331,7 +331,11 @@ Records
   the register banks in the virus run.
 - ``r15_clock_gating.rst``: layout r15 of the clock-gated RTL and its clock tree.
 - ``r15_power.rst``: the power of r15 beside r14, by class and unit.
-- ``full27.rst``: the release run of release 1.4, on layout r15.
+- ``full27.rst``: the first release run of release 1.4, on layout r15.
+- ``r16_ties.rst``: the tie cells at macro pins grouped on the routed layout, r16.
+- ``full28.rst``: the release run of release 1.4, on layout r16.
+- ``full30.rst``: the release run of release 1.5, on layout r16 with the virus window of
+  one data chirp.
 - ``full15.rst``: the release run, ``make signoff`` with the release bars from a clean
   checkout of release 1.0, and plain ``make signoff`` (full14) beside it.
 - ``full18.rst``: the release run of release 1.1, on layout r13.

@@ -248,6 +248,9 @@ full29      r16      -        -         -        release bars on commit 932643c,
 rec29       r16      -        -         -        recording run of the bench and power figures: the new
                                                  window, 39.57 mW
 ci13        r16      -        -         -        CI in a fresh clone of b8aac68: 5 of 5 steps pass
+full30      r16      +0.380   +0.162    0.19%    release bars on commit b8aac68: FAIL on the tool row alone;
+                                                 every own check passes; ``full30.rst``
+cases19     r16      -        -         -        checks-cases in full30's checkout: 32 of 32 fail as they must
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -103,7 +103,8 @@ What did not run
 ----------------
 
 ``make checks-cases`` is not part of ``make signoff`` and ran afterwards in full30's
-checkout (run cases19); CI ran in a fresh clone of the same commit (run ci13). The kit's
-extra DRC rules were not run, as sign-off leaves them out at this size. Glitch power is not
-counted. Sign-off's power and drop cover the data phase of the virus run alone; its search
-phase was recorded by ``make virus-ir VIRUS_PHASE=search`` outside this run (run virus29s).
+checkout (run cases19, 32 of 32 cases fail as they must); CI ran in a fresh clone of the
+same commit (run ci13, 5 of 5 steps pass). The kit's extra DRC rules were not run, as
+sign-off leaves them out at this size. Glitch power is not counted. Sign-off's power and
+drop cover the data phase of the virus run alone; its search phase was recorded by ``make
+virus-ir VIRUS_PHASE=search`` outside this run (run virus29s).

@@ -12,82 +12,96 @@ about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pa
 
 ![Layout of the chip](runs/plcrx_layout.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 174cd8e, on layout r16, the flow's layout of the clock-gated RTL on
-release 1.3's die, pad ring, macro places, power grid, reset tree and spare cell groups.
-Sign-off's power run on release 1.3's layout r14 showed the registers taking 23.8 of its
-50.4 mW and the clock tree 7.6 mW, while the enables of most register banks were high on a
-fifth of their edges (`runs/r14_power.rst`). The RTL now puts 66 more register banks behind
-clock gates, one in the unit that owns each bank (`doc/plan.rst`, Clock gating), and the
-layout splits each gate into clones of at most 24 registers beside them and builds the
-trees behind the gates first (`runs/r15_clock_gating.rst`). After routing, the constant
-macro pins take one tie cell for each run of up to 8 pins, 252 tie cells where there were
-1,047, which brings the routed layout to 54.8% of the core (`runs/r16_ties.rst`). The power on the virus
-workload falls from 50.44 to **39.58 mW**, under the 40.0 mW target (`runs/r15_power.rst`).
-Its figures come from run `full28`, `make signoff SIGNOFF_FLAGS=--release` from a clean
+Release 1.5 is commit b8aac68, on layout r16 of release 1.4, unchanged. Its power-virus
+run (`+test=virus`), the hand-off's power-virus stimulus, now holds every macro at its
+highest rate in one window. It loads taps that alternate for full toggle, sends
+full-scale pseudo-random samples from the testbench's own generator, keeps the blanker
+computing without blanking, reads every macro kind over SPI back to back, and takes the
+receiver through two search periods into data. Sign-off's window is one whole data chirp
+of 192 samples, with the combiner's pass and its two macro accesses beside the six lanes'
+66 accesses a sample, the mask read and the preamble search's read and write back. A
+search phase of one period is recorded beside it, since search and data exclude each
+other (`doc/plan.rst`, Power virus). The testbench fails a phase that holds fewer than 192
+lane passes or preamble word updates, or a data phase without a combiner pass, and
+compares the soft values, combiner and preamble words with its model afterwards. Release
+1.4's window held no chirp pass of the combiner (design review, row G1, now closed). On
+the corrected workload the power is **39.57 mW**, against 39.58 mW on release 1.4's
+window, since the combiner adds one edge to each of its banks and two macro accesses a
+chirp, and the drops are unchanged (`runs/r16_virus.rst`).
+
+The same run reads `PEAK` in the sample period before the locking pass takes effect,
+where the interface specification now says that it still holds the previous lock's value.
+That read catches the mutant with `scan_en` inverted at the preamble search's peak gate,
+and the mutants reach 26 of 30 over all modules. A fifth proof shows that the combiner's
+`old_value` clear constant with bit 31 inverted changes no output (`make mutant-proofs`).
+
+Its figures come from run `full30`, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit, which rebuilt the layout, ran the whole sign-off with the release
-bars and then every one of the project's own checks (`runs/full28.rst`). The chip is **not
-signed off**: sign-off ends in SIGNOFF FAIL under the release bars on two open items, the
-routing-layer check's fault and the mutation score that the locked testbench leaves, both
-below. Every own check passes. Release 1.4 was first cut at commit 9de473d on layout r15,
-whose release run full27 failed the floorplan check's utilization band on the routed layout
-(55.1%, `runs/full27.rst`). r16 is r15 with the ties grouped; its clock tree is r15's, its
-worst slacks lie within 0.003 ns of r15's and its power within 0.001 mW.
+bars and then every one of the project's own checks (`runs/full30.rst`). The chip is **not
+signed off**: sign-off ends in SIGNOFF FAIL under the release bars on one open item, the
+routing-layer check's fault, below. Every own check passes.
 
-| Power, virus workload, typical corner | Release 1.3 (r14, run pw14) | Release 1.4 (r15 in rec27; r16 in rec28 within 0.001 mW) |
+| Virus workload, typical corner | Release 1.4 (full28) | Release 1.5 (full30) |
 |---|---|---|
-| Total | 50.44 mW | 39.58 mW |
-| Internal, switching, leakage | 40.05, 10.38, 0.01 mW | 31.40, 8.17, 0.01 mW |
-| Sequential (registers) | 23.76 mW | 13.44 mW |
-| Clock (tree, gates, test muxes) | 7.63 mW | 7.54 mW |
-| Combinational | 5.83 mW | 5.37 mW |
-| Macros | 13.07 mW | 13.08 mW |
-| Pads | 0.16 mW | 0.16 mW |
-| Six lanes, detector, preamble search, combiner | 30.12, 2.09, 1.56, 2.44 mW | 24.34, 1.42, 0.36, 0.45 mW |
+| Window | 66,280 ns in data, no combiner pass | 159,993 ns, one data chirp with its combiner pass |
+| Total power | 39.58 mW | 39.57 mW |
+| Clock, sequential, combinational | 7.54, 13.44, 5.37 mW | 7.54, 13.46, 5.39 mW |
+| Macros, pads | 13.08, 0.16 mW | 13.05, 0.14 mW |
+| Detector, preamble search, combiner | 1.420, 0.360, 0.450 mW | 1.415, 0.357, 0.447 mW |
+| Combiner banks' enable duty | 0 | one edge each in 18,432 cycles |
+| Static drop at the virus's power, VDD and VSS | 2.22 mV, 1.96 mV | 2.22 mV, 1.96 mV |
+| Drop at 1.25 times, VDD, VSS, clock cells | 5.09, 3.18, 7.22 mV | data phase 5.09, 3.18, 7.22 mV; search phase 5.09, 3.18, 7.21 mV |
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Power on the virus workload | 40.0 mW | 39.58 mW | full28 |
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns worst slack (func and bist) | full28 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full28 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full28 |
-| Clock gates' setup and hold | as the kit's Liberty gives them | met in every mode and corner, among sign-off's timing checks | full28 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full28 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full28 |
-| Fall of `rst_n` during a macro write | no word but the one written changes | no changed word and no address pin inside its hold time, at slow and fast, lane, mask, preamble and combiner ports | reset-during-write test in full28 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full28 |
-| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns in shift and capture (all 4,948 reset pins), 2.42 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full28 |
-| Noise on every reset net | 0.3 of the supply | 0.266 worst (slow, reset_net_0_0_408), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.72 to 0.77, is reported and does not bind | reset check in full28 |
-| Tie nets at register reset pins | beside their registers | 106 tie-high nets to 425 reset pins (356 port registers, 69 lockup latches), longest 131 um | `make tie-nets` in full28 |
-| Tie nets at macro pins | - | 252 tie cells to 1,047 constant macro pins, up to 8 pins within 25 um, longest net 49 um | `make tie-nets` in full28 |
-| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain, none used | floorplan and scan checks in full28 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.18% (2.22 mV), VSS 0.16% (1.96 mV) at 39.6 mW | full28 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.16 mV worst over 2,082 tree cells, the 188 clock gates among them | clock-buffer IR script in full28 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock buffers and gates 7.22 mV | virus IR report in full28 |
-| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns worst at slow, every mode | clock slew script in full28 |
-| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns over 5,158 registers and 27 macro clock pins (5,304 in shift), 2.362 to 2.588 ns | clock report script in full28 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report script in full28 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full28 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full28 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square, as release 1.3) | full28 |
-| Core utilization | 53% | 54.8% routed (cells 683,729 um2, macros 511,863 um2), within the floorplan check's band of 53% +/- 2; 52.7% on the placed layout with the growth of 1.08 | clock report and floorplan check on the routed layout in full28 |
-| Cells | - | 30,138 at synthesis (34,123 for release 1.3), 27,971 logic cells and 38,400 placed after layout | full28 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full28 |
-| Signal layers | Metal1 to Metal5 | 661,422 wire segments, patches and vias of 38,455 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full28 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full28 |
-| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full28 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass with the locked testbench, 99.0% lines, 97.8% branches, 25 of 30 (open) and 19 of 20 | full28 |
-| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full28 |
-| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops reset, 0 mismatches; the 356 registers that the RTL does not reset are not checked | scan shift simulation in full28 |
-| DRC | no marker | none | full28 |
-| LVS | clean | clean (27 of 27) | full28 |
-| Scan chains | 2 chains, balanced | 2,652 flops each, 69 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full28 |
+| Power on the virus workload, one data chirp | 40.0 mW | 39.57 mW | full30 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns worst slack (func and bist) | full30 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns worst slack at fast, every mode | full30 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full30 |
+| Clock gates' setup and hold | as the kit's Liberty gives them | met in every mode and corner, among sign-off's timing checks | full30 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met against the clock pin, every mode and corner | full30 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, within the kit's 10 pF | full30 |
+| Fall of `rst_n` during a macro write | no word but the one written changes | no changed word and no address pin inside its hold time, at slow and fast, lane, mask, preamble and combiner ports | reset-during-write test in full30 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check in full30 |
+| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns in shift and capture (all 4,948 reset pins), 2.42 ns in func and bist (75 pins ahead of the synchronizers) | reset check in full30 |
+| Noise on every reset net | 0.3 of the supply | 0.266 worst (slow, reset_net_0_0_408), by the estimate from the extracted coupling, holding drivers and neighbours' edges in every mode; the router's own figure, 0.72 to 0.77, is reported and does not bind | reset check in full30 |
+| Tie nets at register reset pins | beside their registers | 106 tie-high nets to 425 reset pins (356 port registers, 69 lockup latches), longest 131 um | `make tie-nets` in full30 |
+| Tie nets at macro pins | - | 252 tie cells to 1,047 constant macro pins, up to 8 pins within 25 um, longest net 49 um | `make tie-nets` in full30 |
+| Spare cells | about 1% of the cells | 432 in 54 groups of 8 kinds, 162 tie cells, none on a scan chain, none used | floorplan and scan checks in full30 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.19% (2.22 mV), VSS 0.16% (1.96 mV) at 39.6 mW | full30 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.17 mV worst over 2,082 tree cells, the 188 clock gates among them | clock-buffer IR script in full30 |
+| Virus drop at 1.25 times its power, each phase | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock buffers and gates 7.22 mV in the data phase; 5.09, 3.18 and 7.21 mV in the search phase (run virus29s) | virus IR report in full30 |
+| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns worst at slow, every mode | clock slew script in full30 |
+| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns over 5,158 registers and 27 macro clock pins (5,304 in shift), 2.362 to 2.588 ns | clock report script in full30 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report script in full30 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus` in full30 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus` in full30 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 (2,211 um square, as release 1.3) | full30 |
+| Core utilization | 53% | 54.8% routed (cells 683,729 um2, macros 511,863 um2), within the floorplan check's band of 53% +/- 2; 52.7% on the placed layout with the growth of 1.08 | clock report and floorplan check on the routed layout in full30 |
+| Cells | - | 30,138 at synthesis (34,123 for release 1.3), 27,971 logic cells and 38,400 placed after layout | full30 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check in full30 |
+| Signal layers | Metal1 to Metal5 | 661,422 wire segments, patches and vias of 38,455 signal nets on Metal1 to Metal5; the 34 bond pads on TopMetal2 | floorplan check on the routed layout in full30 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script in full30 |
+| MBIST | passes on every macro | passes on the RTL, on the synthesized and final netlists, and on the final netlist with the layout's delays at slow and fast, every timing check in a class with its reason | bench `+test=bist`, gatesim, and the final-netlist runs without and with delays in full30 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.8% branches, 26 of 30 and 19 of 20; the four survivors proved to change no output | full30, `make mutant-proofs` in full30 |
+| Control outputs after reset, four-state | none unknown | none unknown on the RTL and on the final netlist | four-state check in full30 |
+| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops reset, 0 mismatches; the 356 registers that the RTL does not reset are not checked | scan shift simulation in full30 |
+| DRC | no marker | none | full30 |
+| LVS | clean | clean (27 of 27) | full30 |
+| Scan chains | 2 chains, balanced | 2,652 flops each, 69 lockup latches, every bit shifted through with no mismatch | scan shift simulation in full30 |
 
-In full28's checkout, after the release run, `make checks-cases` (run cases18) showed all 29
-of its cases failing as they must, and CI (`.ci/run` in a fresh clone of 174cd8e with an
-empty home folder, run ci10) passed its 5 steps.
+In full30's checkout, after the release run, `make checks-cases` (run cases19) showed all 32
+of its cases failing as they must, and CI (`.ci/run` in a fresh clone of b8aac68 with an
+empty home folder, run ci13) passed its 5 steps.
 
+Release 1.4 is commit 174cd8e, on the same layout r16, the flow's layout of the clock-gated
+RTL on release 1.3's die with the constant macro pins' tie cells grouped after routing
+(`runs/r15_clock_gating.rst`, `runs/r16_ties.rst`). Its release run full28 ended in the
+same verdict with one more open item, 25 of 30 mutants, since its testbench was locked
+for the clock-gating change (`runs/full28.rst`); it was first cut at commit 9de473d on
+layout r15, whose release run full27 failed the routed utilization (55.1%).
 Release 1.3 is commit 5102d4d, on layout r14, a metal-only ECO on layout r13, signed off to
 the same verdict on one open item in run full24 (`runs/full24.rst`); its `make` rebuilds
 release 1.2's layout from that commit first, so its checkout must hold the history.
@@ -100,10 +114,12 @@ follows from the committed files.
 
 Closed: setup and hold in all four modes (func, shift, bist and capture) at every corner,
 the clock gates' own checks among them, clocks, crossings, constraints, the 9 pF board
-load, power under the 40.0 mW target, IR drop, placement, grid, macros, antennas, DRC, LVS,
-equivalence, the RTL match, structure, the testbench on the RTL and on both netlists from
-random starts, coverage, the mutants of control logic, goals and the record of the main
-figures (the recording run rec28 wrote r16's into `runs/signoff.csv`). Every own check
+load, power under the 40.0 mW target on the virus window of one data chirp, IR drop,
+placement, grid, macros, antennas, DRC, LVS, equivalence, the RTL match, structure, the
+testbench on the RTL and on both netlists from random starts, coverage, the mutants over
+all modules and of control logic, goals and the record of the main figures (the recording
+run rec28 wrote r16's into `runs/signoff.csv`, and rec29 renewed its bench and power
+figures for the new virus window). Every own check
 passes: the floorplan and scan targets on the placed layout and on the routed layout (the
 utilization and the spare cells among them), the tie nets at reset and macro pins, the
 TopMetal2 spacing, the clock-path slew, the
@@ -119,36 +135,15 @@ Open:
 
 - The routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This is a
   fault of the check for a padded chip, with its row in `signoff/pending`, tried again with
-  sign-off 1.6d on r12 to r16, last in full28. Its 34 items are exactly the 34 signal
+  sign-off 1.6d on r12 to r16, last in full30. Its 34 items are exactly the 34 signal
   ports, whose pins lie on the bond pads, and no routed signal wire lies above Metal5. The
   floorplan check's routing-layer test stands in and passes.
-- Mutants over all modules: 25 of 30 caught, where 85% asks for 26, with its row in
-  `signoff/pending`. The testbench is locked for the clock-gating change, so no run could
-  be added. The new RTL moved the draw, and two new survivors are not proved. Bit 31 of the
-  combiner's `old_value` clear constant changes no pin by its reading, since `pipe_clear`
-  clears the trail too and `old_value` is loaded again before its one read; the combiner
-  has no proof harness. `scan_en` inverted at the test enable of the preamble search's peak
-  gate **does change a pin**, by a reading of `det_sync.sv` made after the release run:
-  the gate then opens at every edge, and the peak registers' own condition (search state,
-  last offset, lock found) lacks the decision that is the gate's enable. Once the period's
-  maximum passes the lock threshold at the last offset, the mutant loads a peak up to one
-  search pass before the decision that locks, and keeps it if a clear comes first, so a
-  host read of `ADDR_PEAK` in that window differs. The locked testbench
-  makes no such read; the earlier reading, that the mutant changes no pin, was wrong, and a
-  proof of it through the gate's latch had run out of its 20 minutes undecided. Three
-  survivors over all modules and one in control logic are proved to
-  change no pin, as before: `make mutant-proofs` builds a miter of the RTL against a copy
-  with the mutant applied (`tests/cases/mutant_*.sed`) and proves that every output of the
-  harness, and every register but those that the mutant touches, stay equal in every
-  cycle, now with each clock gate's latch modelled where the preamble search is in the
-  harness. `make mutant-proofs-case` shows each proof failing on a nearby mutant that
-  changes the outputs.
 
-Weaknesses that pass their checks: the virus window holds no chirp pass of the combiner,
-so its gated banks and macro stand idle in the power and drop figures (design review row
-G1); in reception they take one edge a chirp. The duty of the banks was measured on the RTL
-in the simulator's own virus run, whose window differs from sign-off's, and agrees with the
-gates' enables in sign-off's netlist activity to 0.01 points. The registers left on the
+Weaknesses that pass their checks: the virus run's search phase has only the layout
+tool's own power and drop, since sign-off's window is the data phase. The `PEAK` read
+that catches the peak gate's mutant rests on the timing that the interface specification
+gives a pass (its decisions take effect one to two sample periods after its ADC edge). The
+registers left on the
 free clock (the sequencer, front end, SPI bridge, status registers, MBIST and each lane's
 result and port registers) take about 5.7 mW, and the tree 6.9 mW. The clock tree is built
 in two steps by `flow/clock_tree.tcl`, and routing added up to 0.17 ns to its skew in the
@@ -211,7 +206,9 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | The whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make checks-cases` | Every own check on a bad input, which it must fail |
 | `make power-table POWER_RUN=DIR` | Power of a sign-off run by unit and class, from its `power/instances.tsv` |
-| `make enable-duty` | Share of the virus window's cycles in which each register bank's enable is high, on the RTL |
+| `make enable-duty` | Share of sign-off's virus window's cycles in which each register bank's enable is high, on the RTL |
+| `make virus-ir`, `make virus-ir VIRUS_PHASE=search` | The virus run's activity on the final netlist in sign-off's data window, or in the search phase, and the static drop of each rail at its power and at 1.25 times it |
+| `make mutant-proofs` | Proofs that the surviving mutants change no output, each beside a nearby mutant that must fail (`make mutant-proofs-case`) |
 | `make tie-nets` | Routed length of the tie nets at register reset pins and at macro pins |
 | `make reset-write` | Falls of `rst_n` swept over macro writes on the final netlist with the layout's delays, at slow and fast |
 | `make noise-probes` | The router's reset noise figure under changed drivers, spacing and loads, outside `make signoff` |

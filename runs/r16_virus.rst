@@ -93,7 +93,9 @@ repair           1.835     1.851
 ============  ========  ========
 
 The power stays within the 40.0 mW target. Sign-off's static drop in pw29 is 2.22 mV
-(0.185%) on VDD, as in full28.
+(0.185%) on VDD, as in full28. The power check took 262 s on the longer window (492 s in
+the release run full30, beside the other checks), within its time-out, so the project's
+sign-off configuration keeps its default patience.
 
 Enable duty in sign-off's window
 --------------------------------

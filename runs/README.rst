@@ -251,6 +251,7 @@ ci13        r16      -        -         -        CI in a fresh clone of b8aac68:
 full30      r16      +0.380   +0.162    0.19%    release bars on commit b8aac68: FAIL on the tool row alone;
                                                  every own check passes; ``full30.rst``
 cases19     r16      -        -         -        checks-cases in full30's checkout: 32 of 32 fail as they must
+ci14        r16      -        -         -        CI in a fresh clone of 9302e52: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

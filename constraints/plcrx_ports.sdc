@@ -31,7 +31,12 @@ if {$plcrx_mode in {shift capture}} {
   set_output_delay -clock clk -max $core_share [get_ports {scan_out[*]}]
   set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 }
-if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
+# core clock: scan enable
+# The tester moves scan_en within the quarter after a clk edge, as the other test inputs.
+# Shift holds it at 1 and capture times both of its edges. The layout flow leaves it free in
+# func too (SDC_SCAN_EN_FREE).
+if {$plcrx_mode in {shift capture} ||
+    ([info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE))} {
   set_input_delay -clock clk -max $core_share [get_ports scan_en]
   set_input_delay -clock clk -min 0.0 [get_ports scan_en]
 }

@@ -146,8 +146,11 @@ set_dont_touch $clock_cells
 repair_timing_helper
 
 # Repair hold in scan capture too, where the ADC and SPI registers run on clk and their
-# input pins are timed against it, then return to the functional constraints.
+# input pins are timed against it, then return to the functional constraints. Hold scan_en
+# low here, since its own paths carry the layout constraints' multicycle and the scan paths
+# are repaired in the functional constraints, where scan_en is free.
 read_sdc [file join [file dirname $::env(FLOW_SDC)] .. constraints plcrx_capture.sdc]
+set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 repair_timing_helper -hold
 

@@ -13,6 +13,7 @@ repair_routed_timing -rounds 1 -skip_design -setup_margin $::env(ROUTE_SETUP_MAR
 # tree. Capture's constraints are read on top of the functional ones, whose output limits then
 # misstate setup by up to 3.2 ns, so setup gets a margin that asks for no repair.
 read_sdc [file join $::env(FLOW_DIR) .. constraints plcrx_capture.sdc]
+set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 1 -skip_design -setup_margin -10.0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args $extract_args

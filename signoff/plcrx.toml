@@ -75,6 +75,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "scan_in*"
 input_pct = [0.0, 25.0]
 
+# scan_en moves in the quarter after a clk edge: low after the last shift edge, high after
+# the capture edge. It is held at 1 in shift and timed at every pin it reaches in capture.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_pct = [0.0, 25.0]
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift", "capture"]
@@ -226,8 +233,14 @@ reason = "the mains zero-cross and the BIST request are synchronized to clk"
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "test_mode and scan_en are set by the tester before any clock runs and held for the whole test"
+from = ["test_mode"]
+reason = "test_mode is set by the tester before any clock runs and held for the whole test, scan and BIST alike, and is low in normal reception"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "bist"]
+reason = "scan_en acts only in test mode and is held low in normal reception and during the BIST; in shift and capture it is a clk input, timed by its input delay"
 
 # Scan is added by the layout
 [[inserted]]

@@ -29,7 +29,7 @@ FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 .PHONY: check-floorplan check-floorplan-final tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
-  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case scan-shift scan-shift-case scan-spare-case \
+  check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case report-scan-enable report-scan-enable-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
 # Placed layout as DEF, for the checks that read it
@@ -108,6 +108,7 @@ define each_mode_and_corner
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  MODE=$$mode CORNER=$$corner LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(LAYOUT_LEFS)" \
 	    EXTRA_SDC=$(EXTRA_SDC) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    SCAN_ENABLE_SLACK_LIMIT=$(SCAN_ENABLE_SLACK_LIMIT) \
 	    REPORT=$(2) $(OPENROAD_CHECK) $(1) > $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log 2>&1; \
 	  status=$$?; grep -v '^\[' $(CHECKS_DIR)/$$mode.$$corner.$(notdir $(1)).log | tail -12; \
 	  test $$status -eq 0 || failed=1; \
@@ -140,6 +141,21 @@ check-clock-report-case:
 check-clock-report-skew-case:
 	$(call expect_failure,check-clock-report CLOCK_SKEW_LIMIT=0.010 CLOCK_MODES=func \
 	  CLOCK_CORNERS=slow_1p08V_125C,clock_report_skew_limit,over the limit of 0.010 ns)
+
+# Setup and hold of scan_en at every pin it reaches, in capture, where it is free
+SCAN_ENABLE_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SCAN_ENABLE_REPORT ?= $(CHECKS_DIR)/scan_enable.txt
+SCAN_ENABLE_SLACK_LIMIT ?= 0.10
+report-scan-enable: CLOCK_MODES = capture
+report-scan-enable: CLOCK_CORNERS = $(SCAN_ENABLE_CORNERS)
+report-scan-enable:
+	mkdir -p $(CHECKS_DIR)
+	$(call each_mode_and_corner,scripts/report_scan_enable.tcl,$(SCAN_ENABLE_REPORT))
+
+# The report must fail when scan_en may change 3 ns before the clock edge
+report-scan-enable-case:
+	$(call expect_failure,report-scan-enable EXTRA_SDC=tests/cases/scan_enable_early.sdc SCAN_ENABLE_CORNERS=fast_1p32V_m40C \
+	  SCAN_ENABLE_REPORT=$(CHECKS_FAIL_DIR)/scan_enable.txt,scan_enable_early,hold slack .* under 0.100 ns)
 
 # Register bits of the RTL by their names in the netlist, each with its reset (async or none).
 # The scan reset test and the netlist monitor take from it the registers that rst_n resets.
@@ -241,11 +257,11 @@ check-reset-noise-case:
 	  RESET_DIR=$(RESET_NOISE_DIR)/reset RESET_REPORT=$(RESET_NOISE_DIR)/reset_report.txt,reset_coupled_net,own estimate [0-9.]* on reset_net_0_0_408)
 
 # Every own check on the final layout, after a whole sign-off run
-own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report scan-shift xcheck \
+own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report report-scan-enable scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
-  check-clock-report-skew-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
+  check-clock-report-skew-case report-scan-enable-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case \
   power-table-case enable-duty-case tie-nets-case bench-virus-case
 

@@ -674,3 +674,32 @@ shift and low to capture. In test mode ``rst_n`` reaches the reset pins directly
 without its synchronizers, so the tester must change it at least one clock period (40 ns)
 before the capturing edge. Memory BIST runs at the functional clock when ``bist_en`` is
 raised with ``test_mode`` low, and shows done on ``sts_irq`` and fail on ``sts_lock``.
+
+Set ``test_mode`` before ``clk`` starts and keep it for the whole test. Drive
+``scan_en``, ``scan_in[1:0]`` and the other inputs of a pattern against the rising edge of
+``clk`` at its pad, as the table gives, and strobe the outputs in the last quarter of the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Window after a rising ``clk`` edge
+     - Notes
+   * - ``scan_en``
+     - 0 to 10 ns
+     - Falls after the last shift edge of a load, rises after the capture edge
+   * - ``scan_in[1:0]``, ``adc_data[11:0]``, ``spi_mosi``, ``spi_cs_n``
+     - 0 to 10 ns
+     - Taken at the next edge
+   * - ``scan_out[1:0]``, ``afe_en``, ``afe_gain[3:0]``, ``spi_miso``, ``sts_irq``, ``sts_lock``
+     - Settled from 30 ns to the next edge
+     - Change after each edge, into the 9 pF board load
+
+A pattern goes straight from shift to capture and back without a dead cycle. After the
+last shift edge of a load, ``scan_en`` falls, so that the next rising edge captures. It
+rises again after that edge, and the following edges shift the captured values out while
+the next load shifts in. Because ``scan_en`` may change at the clock edge itself, its
+buffer tree must reach the 5,304 scan enables and the 188 clock gates' test enables later
+than the clock tree reaches them. The capture constraints time both of its edges at those
+pins, and ``make report-scan-enable`` reports the arrival and the slack by pin kind.

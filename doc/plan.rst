@@ -247,6 +247,18 @@ first rising SCK edge. The address and data holding registers are not cleared by
 within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
 first frame.
 
+Scan test timing
+~~~~~~~~~~~~~~~~
+
+In shift and capture the tester drives ``scan_en`` like the other test inputs, from 0 to
+10 ns after a rising edge of ``clk`` at the pad, a quarter of the 40 ns period. It falls
+after the last shift edge of a load and rises after the capture edge, with no dead cycle.
+The latest change leaves 30 ns to the next edge. The earliest must reach the 5,304 scan
+enables and the 188 clock gates' test enables after the clock edge that it follows, so
+the delay from the pad to each of them must exceed the clock's insertion there plus the
+hold time, about 1.2 ns at the fast corner. The capture constraints leave ``scan_en``
+free to time both edges, and the shift constraints hold it at 1.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -5,8 +5,8 @@ set ::env(SDC_SCAN_EN_FREE) 1
 source [file join [file dirname [file normalize [info script]]] .. constraints plcrx_func.sdc]
 
 # scan_en changes only in test mode, within the first 10 ns of a 40 ns scan cycle, so its
-# paths have four core periods here. Sign-off times them in capture at the scan period, with
-# the tester's window as input delay.
+# setup has four core periods here and its hold stays at the launching edge. Sign-off times
+# it in capture at the scan period, with the tester's window as input delay.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 

@@ -307,6 +307,7 @@ the commit of release 1.4, and rebuilt r15 byte for byte as rec27's.
 Records
 -------
 
+- ``releases.rst``: every release with its commit, layout, release run and changes.
 - ``r01_clock_tree.rst``: the tree spent skew on the SRAMs, now balanced.
 - ``r02_scan_paths.rst``: scan enable timing and the ends of the scan chains.
 - ``r03_pad_straps.rst``: the core supply pads joined to the grid.

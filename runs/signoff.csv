@@ -9,12 +9,12 @@ plcrx,cell_area_um2,683729
 plcrx,core_area_um2,2.18229e+06
 plcrx,die_area_um2,4.88852e+06
 plcrx,excepted_endpoints,21120
-plcrx,exceptions,20
+plcrx,exceptions,19
 plcrx,hold_slack_ns,0.161591
 plcrx,max_delays_ns,191.04
 plcrx,period_ns,8.68
 plcrx,power_mw,39.5728
 plcrx,setup_slack_ns,0.380473
 plcrx,synth_cells,30138
-plcrx,timed_endpoints,67532
+plcrx,timed_endpoints,73024
 plcrx,wire_length_um,2.50067e+06

@@ -37,6 +37,8 @@ r16a 7258e87  GDS, filled   +0.318   0         +0.155  -        0     685,740
 r16c 7258e87  GDS, filled   +0.216   0         +0.153  -        0     688,861
 r16d 7258e87  GDS, filled   +0.255   0         +0.162  -        0     690,762
 r16  7258e87  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r17  f13d7cc  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r18  9904b4b  GDS, filled   +0.380   0         +0.162  -        0     683,729
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -252,6 +254,19 @@ full30      r16      +0.380   +0.162    0.19%    release bars on commit b8aac68:
                                                  every own check passes; ``full30.rst``
 cases19     r16      -        -         -        checks-cases in full30's checkout: 32 of 32 fail as they must
 ci14        r16      -        -         -        CI in a fresh clone of 9302e52: 5 of 5 steps pass
+scancap2    r16      -        -         -        scan capture with delays: FAIL at slow, 89 bits behind two
+                                                 macros whose BIST enable moved at the last load edge
+scancap3    r16      -        -         -        the same after the fix: PASS, but the testbench strobed
+                                                 each unload's first bit before the capture edge
+scancap3c   r16      -        -         -        its two cases fail as they must
+tim35       r16      +0.380   +0.162    -        timing checks with scan_en free in capture: PASS, scan_en
+                                                 hold +0.384 ns at fast; ``r16_scan_enable.rst``
+rec30       r17      +0.380   +0.162    -        recording run of the timing figures: 73,024 endpoints,
+                                                 19 exceptions
+scancap4    r18      -        -         -        scan capture with delays, scan_en and scan_in at 10 and
+                                                 0 ns, strobe at 30 ns: PASS at slow and fast, 10,608
+                                                 bits, no timing check (``scan_capture.rst``)
+scancap4c   r18      -        -         -        its two cases fail as they must
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -304,6 +319,12 @@ with the checks that give the main figures on r15, after the fix of the clock dr
 full27 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 9de473d,
 the commit of release 1.4, and rebuilt r15 byte for byte as rec27's.
 
+Runs r17 and r18 are ``make all`` in the working tree at commits f13d7cc and 9904b4b,
+after the capture constraints left ``scan_en`` free. Both rebuilt r16's DEF and netlist
+byte for byte, since the layout flow holds ``scan_en`` low in its capture repair, so their
+figures are r16's. Runs tim35, rec30, scancap2 to scancap4c ran in the working tree on
+r16's layout as r16, r17 or r18.
+
 Records
 -------
 
@@ -351,6 +372,8 @@ Records
 - ``r16_virus.rst``: the virus window of one whole data chirp with the combiner's pass, its
   search phase, their power, duty and drops on r16, and the mutants it catches.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.
+- ``scan_capture.rst``: a scan load, capture and unload on the final netlist with the
+  layout's delays, ``scan_en`` at the latest and earliest times that the tester may use.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's
   recording run (``signoff run --record``) for later runs to be compared with.
 

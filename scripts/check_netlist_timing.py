@@ -259,7 +259,7 @@ def read_classes(path):
     return classes
 
 
-def read_log(path):
+def read_log(path, verdict_word="BENCH"):
     """Edges of rst_n, the verdict, the simulator's count of checks and the monitor's summary."""
     if not path.exists():
         raise CheckError(f"{path} is missing")
@@ -274,7 +274,7 @@ def read_log(path):
             summary = int(TCHK_SUMMARY.match(line)[1])
         elif MONITOR_SUMMARY.match(line):
             monitor = [int(value) for value in MONITOR_SUMMARY.match(line).groups()]
-        elif line.startswith("BENCH "):
+        elif line.startswith(f"{verdict_word} "):
             verdict = line.strip()
     rises = [time for edge, time in edges if edge == "rises"]
     if not rises:
@@ -284,7 +284,7 @@ def read_log(path):
     return edges, summary, monitor, verdict, complaints
 
 
-def read_report(path):
+def read_report(path, scope=SCOPE):
     if not path.exists():
         raise CheckError(f"{path} is missing")
     rows = []
@@ -294,13 +294,13 @@ def read_report(path):
             if fields != TCHK_HEADER:
                 raise CheckError(f"{path}: unexpected header {fields}")
             continue
-        if len(fields) != len(TCHK_HEADER) or fields[3] not in CHECK_KINDS or not fields[1].startswith(SCOPE):
+        if len(fields) != len(TCHK_HEADER) or fields[3] not in CHECK_KINDS or not fields[1].startswith(scope):
             raise CheckError(f"{path} line {number}: cannot read '{line[:120]}'")
         try:
             time, reference, event, limit, short = (int(fields[index]) for index in (0, 4, 5, 6, 7))
         except ValueError:
             raise CheckError(f"{path} line {number}: cannot read '{line[:120]}'") from None
-        rows.append({"time": time, "instance": fields[1][len(SCOPE):], "cell": fields[2], "check": fields[3],
+        rows.append({"time": time, "instance": fields[1][len(scope):], "cell": fields[2], "check": fields[3],
                      "reference": reference, "event": event, "limit": limit, "short": short})
     return rows
 
@@ -324,8 +324,8 @@ def in_window(entry, row, first_rise, falls):
 def classify(arguments):
     classes = read_classes(arguments.classes)
     cells, limits, drivers = read_delays(arguments.sdf)
-    edges, summary, monitor, verdict, complaints = read_log(arguments.log)
-    rows = read_report(arguments.report)
+    edges, summary, monitor, verdict, complaints = read_log(arguments.log, arguments.verdict.split()[0])
+    rows = read_report(arguments.report, arguments.scope + ".")
     first_rise = min(time for edge, time in edges if edge == "rises")
     falls = [time for edge, time in edges if edge == "falls" and time > first_rise]
     lines, misses = [], []
@@ -339,9 +339,12 @@ def classify(arguments):
         + (", ".join(f"{fall / 1000.0:.3f}" for fall in falls) or "no time") + " ns")
     if summary != len(rows):
         misses.append(f"the simulator counted {summary} checks and the report holds {len(rows)}")
-    if verdict != "BENCH PASS":
+    if verdict != arguments.verdict:
         misses.append(f"bench verdict '{verdict}'")
-    if monitor is None:
+    if arguments.no_monitor:
+        if monitor is not None:
+            misses.append("a netlist monitor ran where none was expected")
+    elif monitor is None:
         misses.append("the netlist monitor gave no summary")
     else:
         say(f"  netlist monitor: {monitor[0]} scan-data edges at {monitor[1]} registers, {monitor[2]} macro edges "
@@ -433,6 +436,9 @@ def main():
     check.add_argument("--log", required=True, type=Path)
     check.add_argument("--report", required=True, type=Path)
     check.add_argument("--output", required=True, type=Path)
+    check.add_argument("--scope", default=SCOPE.rstrip("."), help="the chip's instance in the bench")
+    check.add_argument("--verdict", default="BENCH PASS", help="the bench's last line on a pass")
+    check.add_argument("--no-monitor", action="store_true", help="the run has no netlist monitor")
     arguments = parser.parse_args()
     try:
         return write_monitor(arguments) if arguments.command == "monitor" else classify(arguments)

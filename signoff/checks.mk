@@ -258,11 +258,11 @@ check-reset-noise-case:
 
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report report-scan-enable scan-shift xcheck \
-  xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf reset-write mutant-proofs check-reset
+  xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf scan-capture-sdf reset-write mutant-proofs check-reset
 
 checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case report-scan-enable-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
-  check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case reset-write-case \
+  check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case scan-capture-sdf-case scan-capture-classes-case reset-write-case \
   power-table-case enable-duty-case tie-nets-case bench-virus-case
 
 # CI: bench, flow through global placement, equivalence, early sign-off, floorplan

@@ -533,11 +533,9 @@ def main():
         say("  without a slew, or has no driver in a mode, fails the check.")
         worst = max(((corner, name, estimate) for corner, estimates in results.items()
                      for name, estimate in estimates.items()), key=lambda item: item[2]["share_with_case"])
-        say("  The tester changes scan_en between shift and capture, and test_mode on entering test, but no mode")
-        say("  times those edges. Taken to switch at the slew that the timer still gives them, the nets held by")
-        say(f"  case analysis give a worst estimate of {worst[2]['share_with_case']:.3f} on {worst[1]} at {worst[0]}, "
-            "which does")
-        say("  not bind.")
+        say("  The tester changes test_mode on entering test, but no mode times that edge. Taken to switch at the")
+        say("  slew that the timer still gives them, the nets held by case analysis give a worst estimate of")
+        say(f"  {worst[2]['share_with_case']:.3f} on {worst[1]} at {worst[0]}, which does not bind.")
         say("  Not computed: when the neighbours switch against the release of the reset, and how short a glitch")
         say("  a reset pin ignores. The port's net outside the pad is driven from the board and is not estimated.")
 

@@ -6,7 +6,7 @@ again later on the plan alone. Each row is a failing case that they showed,
 with the fix that the plan now carries and the test or run that covers it. Rows R and S
 come from those reviews, and row V1 from a netlist test after the RTL freeze. Rows G
 come from the review of the clock-gating change, held on the requirements and the
-changed plan alone. Bench runs
+changed plan alone. Row T1 comes from a reading of release 1.5's records. Bench runs
 are named by their plusargs.
 
 .. list-table::
@@ -234,6 +234,20 @@ are named by their plusargs.
      - minor
      - The plan states the ``mac_first_q`` select inside the gate.
      - ``+test=rx_frame`` and ``+test=full_scale`` against the reference model
+   * - T1
+     - Every mode held ``scan_en`` constant and the crossing check took it as static, so
+       neither of its edges was timed at the 5,304 scan-enable and 188 clock-gate SCE
+       pins, although a scan test moves it twice in every pattern. A hold miss there
+       would corrupt the last shift or the capture on the tester.
+     - serious
+     - The integration notes give ``scan_en`` the window of the other test inputs, 0 to
+       10 ns after the clock edge at the pad, with no dead cycle. The capture constraints
+       leave it free, so sign-off times both edges at every pin. Layout r16 meets them by
+       +0.384 ns hold at fast and +21.9 ns setup at slow, with the delay cells that the
+       layout flow's hold repair placed at the tree's root, and needs no change.
+     - Sign-off timing tim35 and release run full32, ``make report-scan-enable``
+       (``runs/r16_scan_enable.rst``), the scan load, capture and unload with the
+       layout's delays at slow and fast (``make scan-capture-sdf``)
 
 Found in verification
 ---------------------

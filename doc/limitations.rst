@@ -82,6 +82,31 @@ check and does not bind, because it hardly follows the driver or the spacing. Th
 that show this run with ``make noise-probes``, outside ``make signoff``, and their results
 are in ``tools/README.rst``.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+The tree of ``scan_en`` is built by the layout tool's repair, not by a script. Its hold
+margin at the earliest time that the tester may move it (+0.384 ns at fast on r16) comes
+from five delay cells that the flow's hold repair put at its root, because the layout
+constraints time its hold at the launching edge with a zero minimum input delay. A new
+layout keeps that margin only as far as sign-off's capture timing and ``make
+report-scan-enable`` show it (``runs/r16_scan_enable.rst``).
+
+Scan capture with delays
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan load, capture and unload with the layout's delays (``runs/scan_capture.rst``)
+runs one seed and two patterns, so it shows that a capture is right at both corners with
+the latest and the earliest timing, not the fault coverage of a pattern set. The 34 macro
+port registers take the same load bits in every pattern, which write through every macro
+at the last load edge. During the shifts the macros' BIST enable follows whatever bit
+passes through ``u_mbist.macro_enable``, against the macro's rule for that pin, and what
+this does in silicon is not shown. The upper 32 bits of each lane macro are never written
+in test mode, and only ``bist_error`` takes them. The outputs are strobed at 30 ns only,
+every input but ``scan_en`` and ``scan_in`` is held, and times between 0 and 10 ns, the
+typical corner and a second extraction are not run. The reference run without delays is
+shown free of races for these patterns on this layout only.
+
 Timing-check classes on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

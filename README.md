@@ -78,6 +78,8 @@ These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their 
 - The scan chains take 69 lockup latches where they pass between clock gates' registers.
 - The router's own noise figure on reset nets does not bind.
 - The reset noise estimate ignores neighbours switching at the reset's release.
+- The `scan_en` tree's hold margin comes from delay cells that the flow's hold repair placed, not from a scripted tree.
+- The scan capture test with delays runs one seed and two patterns, with fixed macro write-through bits.
 - A timing check whose limit two pins share needs a class on each pin.
 - Registers behind lockup latches are judged only after `rst_n` first rises.
 - The reset-during-write test omits the receiver's own preamble and combiner writes.
@@ -108,6 +110,7 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make virus-ir [VIRUS_PHASE=search]` | Virus activity on the final netlist (data window or search phase), drop at its power and 1.25 times it |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output |
 | `make report-scan-enable` | Arrival and worst setup and hold slack of `scan_en` at its pins, by pin kind, in capture |
+| `make scan-capture-sdf` | Scan load, capture and unload on the final netlist with the layout's delays at slow and fast |
 | `make tie-nets` | Routed length of the tie nets at register reset pins and macro pins |
 | `make reset-write` | Falls of `rst_n` swept over macro writes, final netlist with delays at slow and fast |
 | `make noise-probes` | The router's reset noise figure under changed drivers, spacing and loads |

@@ -267,6 +267,10 @@ scancap4    r18      -        -         -        scan capture with delays, scan_
                                                  0 ns, strobe at 30 ns: PASS at slow and fast, 10,608
                                                  bits, no timing check (``scan_capture.rst``)
 scancap4c   r18      -        -         -        its two cases fail as they must
+ci15        r16      -        -         -        CI in a fresh clone of 2717988: 5 of 5 steps pass
+full31      r16      +0.380   +0.162    0.19%    release bars on commit 2717988: FAIL on the tool row alone;
+                                                 every own check passes, the reset report's note stale;
+                                                 ``full31.rst``
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

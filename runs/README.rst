@@ -271,6 +271,10 @@ ci15        r16      -        -         -        CI in a fresh clone of 2717988:
 full31      r16      +0.380   +0.162    0.19%    release bars on commit 2717988: FAIL on the tool row alone;
                                                  every own check passes, the reset report's note stale;
                                                  ``full31.rst``
+ci16        r16      -        -         -        CI in a fresh clone of 849a562: 5 of 5 steps pass
+full32      r16      +0.380   +0.162    0.19%    release bars on commit 849a562, release 1.6: FAIL on the tool
+                                                 row alone; every own check passes; ``full32.rst``
+cases21     r16      -        -         -        checks-cases in full32's checkout: 34 of 34 fail as they must
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -327,7 +331,9 @@ Runs r17 and r18 are ``make all`` in the working tree at commits f13d7cc and 990
 after the capture constraints left ``scan_en`` free. Both rebuilt r16's DEF and netlist
 byte for byte, since the layout flow holds ``scan_en`` low in its capture repair, so their
 figures are r16's. Runs tim35, rec30, scancap2 to scancap4c ran in the working tree on
-r16's layout as r16, r17 or r18.
+r16's layout as r16, r17 or r18. Runs full31 and full32 are ``make signoff
+SIGNOFF_FLAGS=--release`` from clean checkouts of commits 2717988 and 849a562, the second
+the commit of release 1.6, and rebuilt r16 byte for byte.
 
 Records
 -------
@@ -376,6 +382,8 @@ Records
 - ``r16_virus.rst``: the virus window of one whole data chirp with the combiner's pass, its
   search phase, their power, duty and drops on r16, and the mutants it catches.
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.
+- ``full31.rst``, ``full32.rst``: the release runs with ``scan_en`` timed in capture.
+- ``r16_scan_enable.rst``: the timing of ``scan_en``'s edges at its pins on r16.
 - ``scan_capture.rst``: a scan load, capture and unload on the final netlist with the
   layout's delays, ``scan_en`` at the latest and earliest times that the tester may use.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's

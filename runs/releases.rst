@@ -10,6 +10,8 @@ are in ``doc/limitations.rst``. The newest release comes first.
 ======= ======= ====== ================ ==================================================
 Release Commit  Layout Release run      Verdict
 ======= ======= ====== ================ ==================================================
+1.6     849a562 r16    full32           SIGNOFF FAIL on the routing-layer tool row alone,
+                                        every own check passes
 1.5     b8aac68 r16    full30           SIGNOFF FAIL on the routing-layer tool row alone,
                                         every own check passes
 1.4     174cd8e r16    full28           SIGNOFF FAIL on the tool row and the mutants
@@ -28,7 +30,33 @@ Release Commit  Layout Release run      Verdict
 The verdicts of releases 1.0 to 1.2 are those of the runs table (``runs/README.rst``) and
 of each run's record.
 
-.. Release 1.6 is described here, above release 1.5.
+Release 1.6
+-----------
+
+Release 1.6 is commit 849a562, on layout r16 of releases 1.4 and 1.5, unchanged. It times
+both edges of ``scan_en`` in sign-off. The integration notes now give the tester's window
+for it, 0 to 10 ns after the rising ``clk`` edge at the pad as for the other test inputs,
+with no dead cycle between shift and capture. The capture constraints leave it free with
+that input delay, so sign-off times its setup and hold at the 5,304 scan enables and the
+188 clock gates' test enables (design review, row T1). Layout r16 meets them by +0.384 ns
+hold at fast and +21.875 ns setup at slow, with the delay cells that the layout flow's hold
+repair put at the root of its tree, so the layout did not change (``runs/r16_scan_enable.rst``).
+The layout flow holds ``scan_en`` low in its capture repair, which rebuilds r16 byte for
+byte.
+
+Two own checks are new: ``make report-scan-enable`` reports the arrival and slack of
+``scan_en`` by pin kind, and ``make scan-capture-sdf`` loads, captures and unloads two
+patterns on the final netlist with the layout's delays at slow and fast, with ``scan_en``
+and ``scan_in`` at 10 and 0 ns (``runs/scan_capture.rst``). The record of the main figures
+was renewed by run rec30 for the endpoints that capture now times, and the README was
+shortened, with this page and ``doc/limitations.rst`` taking its detail.
+
+Its release run full32 (``runs/full32.rst``) ends in SIGNOFF FAIL under the release bars on the
+routing-layer tool row alone, and every own check passes. In the same checkout, ``make
+checks-cases`` (run cases21) showed all 34 cases failing as they must, and CI in a fresh
+clone of the commit (run ci16) passed its 5 steps. An earlier run of commit 2717988 (full31)
+passed the same checks, but the reset check's report still said that no mode times
+``scan_en``'s edges.
 
 Release 1.5
 -----------

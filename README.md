@@ -16,59 +16,61 @@ about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pa
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Power on the virus workload, one data chirp | 40.0 mW | 39.57 mW | full30 |
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns (func, bist) | full30 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns at fast, every mode | full30 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full30 |
-| `scan_en`, both edges at its 5,304 scan-enable and 188 clock-gate pins, 0 to 10 ns after the edge | +0.10 ns setup and hold, slow and fast | +21.9 ns setup at slow, +0.384 ns hold at fast | tim35, `make report-scan-enable` |
-| Clock gates' setup and hold | as the kit's Liberty gives them | met, every mode and corner | full30 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met at the clock pin, every mode and corner | full30 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, under the kit's 10 pF | full30 |
-| Fall of `rst_n` during a macro write | no word but the one written changes | no word changed, slow and fast | reset-during-write test, full30 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check, full30 |
-| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns (shift, capture), 2.42 ns (func, bist) | reset check, full30 |
-| Noise on every reset net | 0.3 of the supply | 0.266, the project's estimate | reset check, full30 |
-| Tie nets at register reset pins | beside their registers | 131 um longest | `make tie-nets`, full30 |
-| Spare cells | about 1% of the cells | 432 in 54 groups, none used | floorplan and scan checks, full30 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.19% (2.22 mV), VSS 0.16% (1.96 mV) | full30 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.17 mV | clock-buffer IR script, full30 |
-| Virus drop at 1.25 times its power, each phase | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock cells 7.22 mV | virus IR report, full30 |
-| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns at slow, every mode | clock slew script, full30 |
-| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns, 2.362 to 2.588 ns | clock report, full30 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report, full30 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus`, full30 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus`, full30 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 | full30 |
-| Core utilization | 53% | 54.8% routed, 52.7% placed | clock report and floorplan check, full30 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check, full30 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, bond pads on TopMetal2 | floorplan check, full30 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script, full30 |
-| MBIST | passes on every macro | passes on the RTL and both netlists, with delays at slow and fast | bench, gatesim, netlist runs, full30 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.8% branches, 26 of 30 and 19 of 20 | full30, `make mutant-proofs` |
-| Control outputs after reset, four-state | none unknown | none, RTL and final netlist | four-state check, full30 |
-| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops, 0 mismatches | scan shift simulation, full30 |
-| DRC | no marker | none | full30 |
-| LVS | clean | clean (27 of 27) | full30 |
-| Scan chains | 2 chains, balanced | 2,652 flops each, no mismatch | scan shift simulation, full30 |
+| Power on the virus workload, one data chirp | 40.0 mW | 39.57 mW | full32 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns (func, bist) | full32 |
+| Hold at slow and fast | 50 ps uncertainty | +0.162 ns at fast, every mode | full32 |
+| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full32 |
+| `scan_en` at its 5,492 pins, changing 0 to 10 ns after the edge | +0.10 ns setup and hold | +21.9 ns setup (slow), +0.384 ns hold (fast) | `make report-scan-enable`, full32 |
+| Scan capture with the layout's delays, inputs at 10 and 0 ns | every bit right, slow and fast | 10,608 bits, 0 wrong | `make scan-capture-sdf`, full32 |
+| Clock gates' setup and hold | as the kit's Liberty gives them | met, every mode and corner | full32 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met at the clock pin, every mode and corner | full32 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, under the kit's 10 pF | full32 |
+| Fall of `rst_n` during a macro write | no word but the one written changes | no word changed, slow and fast | reset-during-write test, full32 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check, full32 |
+| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns (shift, capture), 2.42 ns (func, bist) | reset check, full32 |
+| Noise on every reset net | 0.3 of the supply | 0.266, the project's estimate | reset check, full32 |
+| Tie nets at register reset pins | beside their registers | 131 um longest | `make tie-nets`, full32 |
+| Spare cells | about 1% of the cells | 432 in 54 groups, none used | floorplan and scan checks, full32 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.19% (2.22 mV), VSS 0.16% (1.96 mV) | full32 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.17 mV | clock-buffer IR script, full32 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock cells 7.22 mV | virus IR report, full32 |
+| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns at slow, every mode | clock slew script, full32 |
+| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns, 2.362 to 2.588 ns | clock report, full32 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report, full32 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus`, full32 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus`, full32 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 | full32 |
+| Core utilization | 53% | 54.8% routed, 52.7% placed | clock report and floorplan check, full32 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check, full32 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, bond pads on TopMetal2 | floorplan check, full32 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script, full32 |
+| MBIST | passes on every macro | passes on the RTL and both netlists, with delays at slow and fast | bench, gatesim, netlist runs, full32 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.8% branches, 26 of 30 and 19 of 20 | full32, `make mutant-proofs` |
+| Control outputs after reset, four-state | none unknown | none, RTL and final netlist | four-state check, full32 |
+| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops, 0 mismatches | scan shift simulation, full32 |
+| DRC | no marker | none | full32 |
+| LVS | clean | clean (27 of 27) | full32 |
+| Scan chains | 2 chains, balanced | 2,652 flops each, no mismatch | scan shift simulation, full32 |
 
 ## Release
 
-The current release is 1.5, commit b8aac68, on layout r16. Its release run full30
-(`runs/full30.rst`) ends in SIGNOFF FAIL under the release bars on the routing-layer tool
+The current release is 1.6, commit 849a562, on layout r16. It times both edges of `scan_en`
+in sign-off and adds the scan capture test with the layout's delays. Its release run full32
+(`runs/full32.rst`) ends in SIGNOFF FAIL under the release bars on the routing-layer tool
 row alone, and every own check passes, so the chip is **not signed off**. In the same
-checkout, `make checks-cases` (run cases19) showed all 32 cases failing as they must, and
-CI in a fresh clone (run ci13) passed its 5 steps. [runs/releases.rst](runs/releases.rst) gives
-every release, its runs and how its checkout rebuilds.
+checkout, `make checks-cases` (run cases21) showed all 34 cases failing as they must, and
+CI in a fresh clone (run ci16) passed its 5 steps. [runs/releases.rst](runs/releases.rst)
+gives every release, its runs and how its checkout rebuilds.
 
 ## What is open
 
 - Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring, a
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
-  again in full30, and the floorplan check's routing-layer test stands in and passes.
+  again in full32, and the floorplan check's routing-layer test stands in and passes.
 
 ## Known limitations
 
-These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their detail and what each figure above covers.
+These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their detail and the scope of each figure.
 
 - The virus run's search phase has only the layout tool's power and drop.
 - The `PEAK` read that catches a mutant rests on the specified pass timing.
@@ -78,8 +80,8 @@ These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their 
 - The scan chains take 69 lockup latches where they pass between clock gates' registers.
 - The router's own noise figure on reset nets does not bind.
 - The reset noise estimate ignores neighbours switching at the reset's release.
-- The `scan_en` tree's hold margin comes from delay cells that the flow's hold repair placed, not from a scripted tree.
-- The scan capture test with delays runs one seed and two patterns, with fixed macro write-through bits.
+- The `scan_en` tree's hold margin rests on the flow's hold repair, not on a scripted tree.
+- The scan capture test with delays runs one seed and two patterns.
 - A timing check whose limit two pins share needs a class on each pin.
 - Registers behind lockup latches are judged only after `rst_n` first rises.
 - The reset-during-write test omits the receiver's own preamble and combiner writes.
@@ -99,20 +101,20 @@ required, and only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make` | Synthesis, layout to a sealed and filled GDS, and the layout picture |
+| `make` | Synthesis, layout to a sealed and filled GDS, layout picture |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `route`, `gds` | One stage each, redone when its inputs' content changes |
 | `make bench` | Every testbench run in the simulator |
 | `make ci` | CI steps: bench, flow to global placement, equivalence, early sign-off, floorplan check |
 | `make signoff` | Whole sign-off and own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks-cases` | Every own check on a bad input, which it must fail |
-| `make power-table POWER_RUN=DIR` | Power by unit and class from a sign-off run's `power/instances.tsv` |
+| `make power-table POWER_RUN=DIR` | Power of a sign-off run by unit and class |
 | `make enable-duty` | Each register bank's enable duty in the virus window, on the RTL |
-| `make virus-ir [VIRUS_PHASE=search]` | Virus activity on the final netlist (data window or search phase), drop at its power and 1.25 times it |
+| `make virus-ir [VIRUS_PHASE=search]` | Static drop at the virus's power (data or search phase) and 1.25 times it |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output |
-| `make report-scan-enable` | Arrival and worst setup and hold slack of `scan_en` at its pins, by pin kind, in capture |
-| `make scan-capture-sdf` | Scan load, capture and unload on the final netlist with the layout's delays at slow and fast |
+| `make report-scan-enable` | Arrival and slack of `scan_en` by pin kind, in capture |
+| `make scan-capture-sdf` | Scan load, capture and unload with the layout's delays, slow and fast |
 | `make tie-nets` | Routed length of the tie nets at register reset pins and macro pins |
-| `make reset-write` | Falls of `rst_n` swept over macro writes, final netlist with delays at slow and fast |
+| `make reset-write` | Falls of `rst_n` swept over macro writes, with delays at slow and fast |
 | `make noise-probes` | The router's reset noise figure under changed drivers, spacing and loads |
 
 The test command is `make ci`, and `.ci/run` installs what it needs and calls it.
@@ -122,8 +124,6 @@ The test command is `make ci`, and `.ci/run` installs what it needs and calls it
 - `make handoff` writes the views to `build/flow/handoff` and reads each back (`doc/integration.rst`, Hand-off views).
 - The views are the GDS with seal ring and fill, LEF, Liberty and SPEF at slow, typical and fast, the final netlist and the SDC of each mode.
 - `make pinout` writes the pinout of all 50 pads into the integration notes.
-- `make virus-ir` gives the power-virus IR report (`runs/virus_ir.rst`).
-- `make bist-netlist` and `make bist-netlist-sdf` run MBIST on the final netlist, the second with delays at slow and fast (`runs/bist_netlist.rst`).
 
 ## Repository
 
@@ -132,8 +132,8 @@ The test command is `make ci`, and `.ci/run` installs what it needs and calls it
 | `rtl/` | SystemVerilog RTL, top `plcrx_chip` |
 | `tb/` | Testbench and reference model |
 | `constraints/` | SDC of the four modes |
-| `flow/` | Floorplan, pads, macros, grid, scan, clock tree, routing and hand-off scripts |
-| `tools/` | All that names the synthesis, layout, simulation and equivalence tools |
+| `flow/` | Layout scripts, floorplan to hand-off |
+| `tools/` | Tool-specific make includes and scripts |
 | `signoff/` | Sign-off configuration, locked limits, open items, own checks |
 | `scripts/` | Own checks and reports |
 | `doc/` | Plan, interface, design review, integration notes, limitations |

@@ -1,12 +1,12 @@
 Known limitations
 =================
 
-The receiver chip of release 1.5 (commit b8aac68, layout r16) is not signed off. Its
-release run full30 (``runs/full30.rst``) ends in SIGNOFF FAIL under the release bars on one
+The receiver chip of release 1.6 (commit 849a562, layout r16) is not signed off. Its
+release run full32 (``runs/full32.rst``) ends in SIGNOFF FAIL under the release bars on one
 open item, a fault of sign-off's routing-layer check, and every one of the project's own
 checks passes. The other items below pass their checks, but each limits what a figure
 shows or what a test covers, and you should know them before you use the figures of the
-README. Figures are from full30 unless another run is named.
+README. Figures are from full32 unless another run is named.
 
 Open item
 ---------
@@ -16,12 +16,12 @@ Routing layers at the bond pads
 
 Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This
 is a fault of the check for a padded chip, and its row stands in ``signoff/pending`` as a
-``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r16, last in full30.
+``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r16, last in full32.
 The 34 items that it reports are exactly the 34 signal ports, whose pins lie on the bond
 pads, and no routed signal wire lies above Metal5.
 
 The floorplan check's routing-layer test on the routed layout stands in and passes. In
-full30 it found 661,422 wire segments, patches and vias of 38,455 signal nets, all on
+full32 it found 661,422 wire segments, patches and vias of 38,455 signal nets, all on
 Metal1 to Metal5, and the 34 bond pads on TopMetal2.
 
 Weaknesses that pass their checks
@@ -193,3 +193,9 @@ here.
   356 registers that the RTL does not reset are not checked.
 - Each of the 2 scan chains holds 2,652 flops, with 69 lockup latches in all, and every
   bit shifted through with no mismatch.
+- ``scan_en`` reaches 5,304 scan-flop and 188 clock-gate test enables (5,492 pins) and no
+  other timing check. Its hold slack is +0.384 ns at the flops and +0.709 ns at the gates
+  at fast, +0.618 and +1.143 ns at typical and +1.089 and +1.950 ns at slow, and its
+  setup slack at least +21.875 ns, all in capture (``runs/r16_scan_enable.rst``).
+- The scan capture with the layout's delays checks 10,608 captured bits, two patterns of
+  both chains, at slow and fast, and no timing check fired (``runs/scan_capture.rst``).

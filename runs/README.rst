@@ -275,6 +275,7 @@ ci16        r16      -        -         -        CI in a fresh clone of 849a562:
 full32      r16      +0.380   +0.162    0.19%    release bars on commit 849a562, release 1.6: FAIL on the tool
                                                  row alone; every own check passes; ``full32.rst``
 cases21     r16      -        -         -        checks-cases in full32's checkout: 34 of 34 fail as they must
+ci17        r16      -        -         -        CI in a fresh clone of 64dccb4: 5 of 5 steps pass
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

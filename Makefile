@@ -1,15 +1,29 @@
 # Receiver chip: synthesis, layout and sign-off
 
 TOP = plcrx_chip
-BUILD ?= build/flow
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Part: plcrx with six lanes, or plcrx8 with eight. The part selects its design file, its
+# layout settings and its folders for builds, sign-off and run records.
+PART ?= plcrx
+PART_PACKAGE = rtl/part_$(PART).sv
+ifeq ($(wildcard $(PART_PACKAGE)),)
+$(error No part $(PART): $(PART_PACKAGE) is missing)
+endif
+DESIGN_FILE = $(if $(filter plcrx,$(PART)),design.json,design_$(PART).json)
+PART_BUILD = $(if $(filter plcrx,$(PART)),build,build/$(PART))
+PART_RUNS = $(if $(filter plcrx,$(PART)),runs,runs/$(PART))
+FLOW_CONFIG = flow/$(PART).mk
+NUM_LANES := $(shell sed -n 's/^ *localparam int NUM_LANES = \([0-9]*\);/\1/p' $(PART_PACKAGE))
+NUM_MACROS = $(shell echo $$(($(NUM_LANES) + 3)))
+BUILD ?= $(PART_BUILD)/flow
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 SYNTH_SDC ?= constraints/plcrx_func.sdc
 FLOW_SDC ?= flow/flow.sdc
 SYNTH_DIR = $(BUILD)/synth
 FLOW_WORK = $(BUILD)/orfs
-RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/plcrx/base
-REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/plcrx/base
-LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/plcrx/base
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(PART)/base
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(PART)/base
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(PART)/base
 STAMPS = $(BUILD)/stamps
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -31,7 +45,7 @@ define stamp
 	@rm -f $(1).new
 endef
 
-FLOW_SCRIPTS = flow/config.mk flow/queries.tcl
+FLOW_SCRIPTS = flow/common.mk $(FLOW_CONFIG) flow/queries.tcl
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -113,8 +127,8 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sha $(STAMPS)/route.done $(SEAL_GDS)
 
 # Layout picture, drawn by openroad from a DEF since the router draws none
 PICTURE_STAGE ?= $(if $(wildcard $(STAMPS)/gds.done),6_final,3_place)
-picture: $(BUILD)/picture/plcrx_layout.png
-$(BUILD)/picture/plcrx_layout.png: FORCE
+picture: $(BUILD)/picture/$(PART)_layout.png
+$(BUILD)/picture/$(PART)_layout.png: FORCE
 	mkdir -p $(BUILD)/picture
 	ODB_FILE=$(abspath $(RESULTS)/$(PICTURE_STAGE).odb) DEF_FILE=$(abspath $(BUILD)/picture/layout.def) \
 	  $(call run_layout_script,flow/write_def.tcl,picture_def)
@@ -142,7 +156,7 @@ equiv: $(STAMPS)/gp.done
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	@status=0; signoff run signoff/plcrx.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -1,6 +1,7 @@
 {
   "top": "plcrx_chip",
   "files": [
+    "rtl/part_plcrx.sv",
     "rtl/plcrx_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
@@ -48,7 +49,7 @@
   "model": "tb/plcrx_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/plcrx_func.sdc"]},
+  "flow": {"config": "flow/plcrx.mk", "sdc": ["constraints/plcrx_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,7 +1,7 @@
 // Lane sequencer
 
 module corr_seq #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES
 ) (
   input  logic clk,
   input  logic rst_n,

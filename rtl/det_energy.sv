@@ -1,7 +1,7 @@
 // Segment energy and subband mask
 
 module det_energy #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,7 +1,7 @@
 // Memory BIST controller
 
 module mbist #(
-  parameter int NUM_LANES = 6,
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES,
   parameter int NUM_MACROS = NUM_LANES + 3
 ) (
   input  logic                  clk,

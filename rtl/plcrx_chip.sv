@@ -1,7 +1,7 @@
 // Receiver chip with its pad ring
 
 module plcrx_chip #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES
 ) (
   input  wire adc_clk,
   input  wire [11:0] adc_data,

@@ -1,7 +1,7 @@
 // Receiver core
 
 module plcrx_core #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 module regs
   import plcrx_pkg::*;
 #(
-  parameter int NUM_LANES = 6,
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES,
   parameter int NUM_MACROS = NUM_LANES + 3
 ) (
   input  logic                  clk,

@@ -3,7 +3,7 @@
 module spi_bridge
   import plcrx_pkg::*;
 #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = plcrx_part_pkg::NUM_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

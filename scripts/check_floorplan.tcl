@@ -40,16 +40,18 @@ proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Read the flow's settings
-proc flow_settings {path} {
+# Read the flow's settings, where a later file overrides an earlier one
+proc flow_settings {paths} {
   set settings [dict create]
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
+  foreach path $paths {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+      }
     }
+    close $file
   }
-  close $file
   return $settings
 }
 

@@ -1,15 +1,15 @@
 # Own sign-off checks and the CI steps
 
-CHECKS_DIR = build/sdc
-CI_DIR = build/ci
+CHECKS_DIR = $(PART_BUILD)/sdc
+CI_DIR = $(PART_BUILD)/ci
 CHECKS_FAIL_DIR = $(CHECKS_DIR)/cases
-SIGNOFF_CONFIG = signoff/plcrx.toml
-SIGNOFF_OUT ?= build/signoff/plcrx
+SIGNOFF_CONFIG = signoff/$(PART).toml
+SIGNOFF_OUT ?= build/signoff/$(PART)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 LAYOUT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
   $(KIT_LEF)/bondpad_70x70.lef $(foreach m,$(SRAM_MACROS),$(SRAM_LEF)/$(m).lef)
-CELL_GROWTH_SETTING = $(shell sed -n 's/^export CELL_GROWTH *= *//p' flow/config.mk)
+CELL_GROWTH_SETTING = $(shell sed -n 's/^export CELL_GROWTH *= *//p' flow/common.mk $(FLOW_CONFIG) | tail -1)
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -42,7 +42,7 @@ $(PLACED_DEF): $(STAMPS)/gp.done
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_GROWTH ?= $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),$(CELL_GROWTH_SETTING),1.0)
 check-floorplan: $(FLOORPLAN_DEF)
-	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG=flow/config.mk \
+	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG="flow/common.mk $(FLOW_CONFIG)" \
 	  CELL_GROWTH=$(FLOORPLAN_GROWTH) LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
@@ -169,7 +169,7 @@ $(RTL_REGISTERS): $(RTL_FILES) scripts/rtl_registers.py
 
 # Scan shift through every chain of the routed netlist at 25 MHz. The chains are traced in
 # SCAN_NETLIST, and SCAN_SIM_NETLIST, the same netlist unless given, is simulated.
-SCAN_DIR = build/dft/scan
+SCAN_DIR = $(PART_BUILD)/dft/scan
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_SIM_NETLIST ?= $(SCAN_NETLIST)
 scan-shift: $(RTL_REGISTERS)
@@ -178,7 +178,7 @@ scan-shift: $(RTL_REGISTERS)
 	$(call run_scan_shift,$(SCAN_SIM_NETLIST),$(SCAN_DIR)/scan_chains.f,$(SCAN_DIR)/$(basename $(notdir $(SCAN_SIM_NETLIST))).log)
 
 # The shift must fail on a copy of the netlist whose first lockup latch takes a constant
-SCAN_CASE_DIR = build/dft/cases
+SCAN_CASE_DIR = $(PART_BUILD)/dft/cases
 scan-shift-case: CHECKS_FAIL_DIR = $(SCAN_CASE_DIR)
 scan-shift-case:
 	mkdir -p $(SCAN_CASE_DIR)
@@ -295,5 +295,5 @@ ci-floorplan: check-floorplan check-floorplan-case
 
 # Maps of the static drop on both rails from the sign-off run, kept in runs/
 ir-maps:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 VDD runs/ir_vdd.png
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 1.2 VSS runs/ir_vss.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 VDD $(PART_RUNS)/ir_vdd.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 1.2 VSS $(PART_RUNS)/ir_vss.png

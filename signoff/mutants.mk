@@ -1,6 +1,6 @@
 # Equivalence proofs of the surviving mutants
 
-MUTANT_DIR = build/mut
+MUTANT_DIR = $(PART_BUILD)/mut
 MUTANT_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv \
   rtl/comb.sv
 MUTANT_PROOFS = mul_step preamble_bist_read bist_abort_element search_offset comb_old_value

@@ -1,6 +1,6 @@
 # Power by unit and enable duty of the register banks
 
-POWER_DIR = build/power
+POWER_DIR = $(PART_BUILD)/power
 POWER_RUN ?=
 POWER_DUTY ?=
 POWER_TABLE ?= $(POWER_DIR)/power_table.rst

@@ -1,6 +1,6 @@
 # Scan load, capture and unload on the final netlist with the layout's delays
 
-SCAN_CAPTURE_DIR ?= build/dft/capture
+SCAN_CAPTURE_DIR ?= $(PART_BUILD)/dft/capture
 SCAN_CAPTURE_RESULTS ?= $(RESULTS)
 SCAN_CAPTURE_NETLIST ?= $(SCAN_CAPTURE_RESULTS)/6_final.v
 SCAN_CAPTURE_CLASSES = signoff/scan_timing_checks.toml

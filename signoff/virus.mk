@@ -1,6 +1,6 @@
 # Power virus and MBIST on the final netlist
 
-VIRUS_DIR ?= build/virus$(if $(VIRUS_PHASE),_$(VIRUS_PHASE))
+VIRUS_DIR ?= $(PART_BUILD)/virus$(if $(VIRUS_PHASE),_$(VIRUS_PHASE))
 VIRUS_NETLIST ?= $(RESULTS)/6_final.v
 VIRUS_DEF ?= $(RESULTS)/6_final.def
 VIRUS_SCALES = 1.00 1.25
@@ -83,7 +83,7 @@ virus-ir-check:
 
 # MBIST on the final netlist, four-state without delays, then with the layout's delays at the
 # slow and fast corners
-BISTNET_DIR ?= build/bistnet
+BISTNET_DIR ?= $(PART_BUILD)/bistnet
 BISTNET_NETLIST ?= $(RESULTS)/6_final.v
 bist-netlist:
 	mkdir -p $(BISTNET_DIR)

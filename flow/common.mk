@@ -1,4 +1,4 @@
-# Layout settings of the chip
+# Layout settings shared by both parts
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -6,7 +6,6 @@ FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = plcrx_chip
-export DESIGN_NICKNAME = plcrx
 export FLOW_VARIANT ?= base
 export FLOW_DIR
 
@@ -34,12 +33,6 @@ export CORE_UTILIZATION_TARGET = 53
 export CELL_GROWTH = 1.08
 export CORE_MARGIN_UM = 365
 
-# Release 1.3's die and macro channels, which the clock-gated RTL keeps although it needs
-# fewer cells: its clock tree, power grid and IR figures can then be read beside release 1.3's
-export DIE_SIZE_UM = 2211
-export LANE_CHANNEL_UM = 257.04
-export COMB_CHANNEL_UM = 287.28
-export MASK_CHANNEL_UM = 173.88
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

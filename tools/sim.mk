@@ -1,6 +1,6 @@
 # Simulation with Verilator and Poppy
 
-SIM_BUILD := build/tb
+SIM_BUILD := $(PART_BUILD)/tb
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -9,9 +9,9 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 KIT_MODELS := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v tb/kit_cells.sv
 KIT_MODELS_4STATE := $(SRAM_MODELS) $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 BENCH_FILES := tb/plcrx_model_pkg.sv tb/plcrx_tb.sv
-BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%") for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 PERIOD_NS := 8.68
 SIM_THREADS := 4
 
@@ -41,7 +41,7 @@ define run_bench
 endef
 
 # Build once, then run every plusargs entry as sign-off does
-$(SIM_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES) design.json
+$(SIM_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE)
 	mkdir -p $(SIM_BUILD)
 	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/obj -o plcrx_tb $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_BUILD)/verilator_build.log 2>&1 || (tail -30 $(SIM_BUILD)/verilator_build.log; exit 1)
@@ -66,17 +66,17 @@ bench-virus-case-run:
 
 # The reception runs at nine lanes. Verilator's -G reaches only the top module, which is the
 # bench, and the bench may not override the chip's parameters, so this build compiles a copy
-# of the chip top with the default lane count changed. The bench reads the count from ID.
+# of the part's package with the lane count changed. The bench reads the count from ID.
 LANES9_BUILD := $(SIM_BUILD)/lanes9
 LANES9_RUNS := +test=rx_frame +test=full_scale +test=blanking +test=preamble_age +test=sync_timeout +test=access \
 	+test=virus
 
 $(LANES9_BUILD)/obj/plcrx_tb: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(LANES9_BUILD)
-	sed 's/parameter int NUM_LANES = 6$$/parameter int NUM_LANES = 9/' rtl/plcrx_chip.sv > $(LANES9_BUILD)/plcrx_chip.sv
-	grep -q 'parameter int NUM_LANES = 9$$' $(LANES9_BUILD)/plcrx_chip.sv
+	sed 's/localparam int NUM_LANES = [0-9]*;$$/localparam int NUM_LANES = 9;/' $(PART_PACKAGE) > $(LANES9_BUILD)/part_lanes9.sv
+	grep -q 'localparam int NUM_LANES = 9;$$' $(LANES9_BUILD)/part_lanes9.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(LANES9_BUILD)/obj -o plcrx_tb $(KIT_MODELS) \
-		$(filter-out rtl/plcrx_chip.sv,$(RTL_FILES)) $(LANES9_BUILD)/plcrx_chip.sv $(BENCH_FILES) \
+		$(LANES9_BUILD)/part_lanes9.sv $(filter-out $(PART_PACKAGE),$(RTL_FILES)) $(BENCH_FILES) \
 		> $(LANES9_BUILD)/verilator_build.log 2>&1 || (tail -30 $(LANES9_BUILD)/verilator_build.log; exit 1)
 
 bench-lanes9: $(LANES9_BUILD)/obj/plcrx_tb

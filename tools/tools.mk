@@ -18,7 +18,7 @@ endef
 
 # Layout: the stock flow with laypnr in place of openroad
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
 	FLOW_BUILD=$(abspath $(BUILD)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(LAYPNR)
 

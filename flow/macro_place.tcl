@@ -54,37 +54,28 @@ proc kept_channel {name need} {
   return $::env($name)
 }
 set channel [kept_channel LANE_CHANNEL_UM $channel]
-set single [expr {ceil($channel / 2.0 / $::row_height) * $::row_height}]
 set column_x0 [on_sites [expr {$::core_x0 + $::env(WEST_STRIP_UM)}]]
 set column_x1 [expr {$column_x0 + $lane_width}]
 puts [format "Macro: lane cells %.0f um2 at most, channel %.2f um for two lanes at %.0f%% density" \
-        [dict get $sizes lane] $channel [expr {100 * $::env(LANE_CHANNEL_DENSITY)}]]
-set pad_channel [on_rows [expr {$::core_y0 + $::env(PAD_CHANNEL_UM)}]]
-set y $pad_channel
-set channels {}
-for {set index 0} {$index < [llength $lanes]} {incr index 2} {
-  set lower [lindex $lanes $index 1]
-  place_macro_at $lower $column_x0 $y MX
-  set bottom [on_rows [expr {$y + $lane_height}]]
-  if {$index + 1 < [llength $lanes]} {
-    set top [expr {$bottom + $channel}]
-    place_macro_at [lindex $lanes [expr {$index + 1}] 1] $column_x0 $top R0
-    set y [expr {$top + $lane_height}]
-  } else {
-    set top [expr {$bottom + $single}]
-    set y $top
-  }
-  lappend channels [list $bottom $top]
+        [dict get $sizes lane] $channel [expr {100.0 * 2 * [dict get $sizes lane] / $lane_width / $channel}]]
 
-  # Block the gap between back to back pairs
-  if {$index + 2 < [llength $lanes]} {
-    set next [on_rows [expr {$y + $gap}]]
-    block_placement $column_x0 $y $column_x1 $next
-    set y $next
-  }
+# Place the column that the floorplan sized, and stop where it outgrows the core
+set column [lane_column [llength $lanes] $lane_height $channel $gap $::env(PAD_CHANNEL_UM) $::row_height]
+set core_height [expr {$::core_y1 - $::core_y0}]
+if {[dict get $column height] > $core_height + 1e-6} {
+  utl::error FLW 40 [format "The lane column needs %.2f um of a %.2f um core." [dict get $column height] $core_height]
 }
-if {$y > $::core_y1} {
-  utl::error FLW 40 [format "The lane column needs %.1f um of a %.1f um core." [expr {$y - $::core_y0}] [expr {$::core_y1 - $::core_y0}]]
+set pad_channel [expr {$::core_y0 + [dict get $column south]}]
+foreach lane $lanes offset [dict get $column macros] {
+  set orient [expr {[lindex $lane 0] % 2 ? "R0" : "MX"}]
+  place_macro_at [lindex $lane 1] $column_x0 [expr {$::core_y0 + $offset}] $orient
+}
+
+# Block the gap between back to back pairs
+foreach lower [lrange [dict get $column channels] 0 end-1] upper [lrange [dict get $column channels] 1 end] {
+  set gap_y0 [expr {$::core_y0 + [lindex $lower 1] + $lane_height}]
+  set gap_y1 [expr {$::core_y0 + [lindex $upper 0] - [apply {{h r} {expr {ceil($h / $r - 1e-6) * $r}}} $lane_height $::row_height]}]
+  block_placement $column_x0 $gap_y0 $column_x1 $gap_y1
 }
 
 # Find the detector and combiner macros

@@ -3,3 +3,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 export DESIGN_NICKNAME = plcrx8
+
+# Floorplan
+# The first eight-lane synthesis gives a core of 1,591.5 um at 53%, of which 420 rows (1,587.6 um)
+# lie on the row grid, with lanes of at most 55,800 um2 of cells with scan and growth. A lane
+# channel of 64 rows then holds two lanes at 59% and leaves a column of 1,572.6 um with rooms of
+# four rows at both ends. 65 rows would need 1,587.7 um.
+export LANE_CHANNEL_UM = 241.92

@@ -82,6 +82,34 @@ proc channel_height {sizes macro_width row_height} {
   return [expr {ceil($need / $row_height) * $row_height}]
 }
 
+# Return the lane column on the row grid as offsets from the south core edge, in um: the lower
+# edge of each lane macro, each channel as {bottom top}, and the height with a north room equal
+# to the south one. Each lower macro takes whole rows, and so does each upper macro with the gap
+# above it. An odd last lane faces a channel of half the height.
+proc lane_column {count lane_height channel gap south row_height} {
+  set rows_up {{length row_height} {expr {ceil($length / $row_height - 1e-6) * $row_height}}}
+  set y [apply $rows_up $south $row_height]
+  set south_room $y
+  set macros {}
+  set channels {}
+  for {set index 0} {$index < $count} {incr index 2} {
+    lappend macros $y
+    set bottom [expr {$y + [apply $rows_up $lane_height $row_height]}]
+    if {$index + 1 < $count} {
+      set top [expr {$bottom + $channel}]
+      lappend macros $top
+    } else {
+      set top [expr {$bottom + [apply $rows_up [expr {$channel / 2.0}] $row_height]}]
+    }
+    lappend channels [list $bottom $top]
+    set y [expr {$index + 1 < $count ? $top + $lane_height : $top}]
+    if {$index + 2 < $count} {
+      set y [expr {$top + [apply $rows_up [expr {$y - $top + $gap}] $row_height]}]
+    }
+  }
+  return [dict create macros $macros channels $channels south $south_room height [expr {$y + $south_room}]]
+}
+
 # Return the pad cell of a chip port, such as scan_en or scan_out[1]
 proc pad_cell {port} {
   if {[regexp {^(\w+)\[(\d+)\]$} $port -> signal bit]} {

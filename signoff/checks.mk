@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-final tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final floorplan-tall-channel-case tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case report-scan-enable report-scan-enable-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -56,6 +56,13 @@ check-floorplan-case: $(PLACED_DEF)
 	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) > $(CHECKS_FAIL_DIR)/rotated_macro.def
 	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/rotated_macro.def \
 	  FLOORPLAN_GROWTH=$(CELL_GROWTH_SETTING),floorplan_rotated_macro,is placed R90)
+
+# The floorplan must stop, with the column's figures, where a lane channel makes the column
+# taller than the core's rows: for plcrx8 the 257.04 um channels of plcrx, for plcrx 359.10 um
+TALL_CHANNEL_UM = $(if $(filter plcrx,$(PART)),359.10,257.04)
+floorplan-tall-channel-case:
+	rm -rf $(CHECKS_FAIL_DIR)/tall_channel
+	$(call expect_failure,floorplan BUILD=$(CHECKS_FAIL_DIR)/tall_channel LANE_CHANNEL_UM=$(TALL_CHANNEL_UM),floorplan_tall_channel,FLW-0045)
 
 # The chain trace must fail on a routed layout whose first scan output gate has no select
 check-floorplan-final-case:
@@ -260,7 +267,7 @@ check-reset-noise-case:
 own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report report-scan-enable scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf scan-capture-sdf reset-write mutant-proofs check-reset
 
-checks-cases: check-floorplan-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
+checks-cases: check-floorplan-case floorplan-tall-channel-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case report-scan-enable-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case scan-capture-sdf-case scan-capture-classes-case reset-write-case \
   power-table-case enable-duty-case tie-nets-case bench-virus-case

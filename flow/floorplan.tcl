@@ -54,6 +54,11 @@ puts [format "Floorplan: core %.1f um square at %.0f%%, lane column %.2f um with
         [expr {100.0 * 2 * [dict get $sizes lane] / $macro_width / $channel}]]
 puts [format "Floorplan: die %d um, core %.2f %.2f %.2f %.2f" $die $x0 $y0 $x1 $y1]
 
+# List the units' cell areas that sized the core and channels
+dict for {unit area} [dict get $sizes units] {
+  puts [format "Floorplan: unit %-16s %9.0f um2" $unit $area]
+}
+
 set ::env(DIE_AREA) "0 0 $die $die"
 set file [open $::env(RESULTS_DIR)/die_size_um.txt w]
 puts $file $die

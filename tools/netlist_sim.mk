@@ -45,10 +45,11 @@ define netlist_bench_sdf
 endef
 
 # The same run without a monitor, compiled with PLCRX_NETLIST so that the bench takes the
-# netlist's instance names, and stopped after $(6) s of wall time. A stopped run fails.
+# netlist's instance names, with the bench's include folder $(7), and stopped after $(6) s of
+# wall time. A stopped run fails.
 define netlist_bench_sdf_timed
 	@echo "simulating $(2) with $(1) and the $(4) delays of $(3), at most $(6) s"
-	@timeout $(6) $(NETLIST_SIM) -DPLCRX_NETLIST $(KIT_MODELS_4STATE) $(2) $(BENCH_FILES) --top plcrx_tb $(1) \
+	@timeout $(6) $(NETLIST_SIM) -DPLCRX_NETLIST $(if $(7),+incdir+$(7)) $(KIT_MODELS_4STATE) $(2) $(BENCH_FILES) --top plcrx_tb $(1) \
 	  +period_ns=$(PERIOD_NS) -sdf $(4):$(NETLIST_SCOPE)=$(3) +neg_tchk +no_notifier -tchk_report $(5).tchk \
 	  > $(5) 2>&1; status=$$?; grep -v 'has no time unit' $(5) | tail -8; echo "simulator exit $$status"; \
 	  if [ $$status -eq 124 ]; then echo "the run was stopped after $(6) s"; fi; \

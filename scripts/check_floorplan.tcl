@@ -468,6 +468,10 @@ if {[catch {
     }
   }
   set lanes [lsort -integer -index 0 $lanes]
+  set part_lanes [need NUM_LANES]
+  if {[llength $lanes] != $part_lanes} {
+    fail "the layout has [llength $lanes] lane macros and the ID register reports $part_lanes lanes"
+  }
   set pairs 0
   for {set i 0} {$i + 1 < [llength $lanes]} {incr i 2} {
     set lower [lindex $lanes $i 1]

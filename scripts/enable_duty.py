@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--to-ns", type=int, required=True)
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--banks", nargs="+", required=True, help="unit:bank of every bank that must be reported")
+    parser.add_argument("--lanes", type=int, required=True, help="lane count of the part, which the ID register reports")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
 
@@ -71,6 +72,12 @@ def main():
         if figures[name] != value:
             fail(f"the run's FIGURE {name} is {figures[name]}, the monitor was given {value}")
     print(f"window {args.from_ns} to {args.to_ns} ns matches the run's figures")
+
+    # check the lanes of the run against the part's count
+    lanes = {unit for unit, _ in duty if re.fullmatch(r"lane\d+", unit)}
+    print(f"{len(lanes)} lanes in the run, the ID register reports {args.lanes}")
+    if len(lanes) != args.lanes:
+        fail(f"{args.log} reports {len(lanes)} lanes and the ID register reports {args.lanes} lanes")
 
     # check every bank
     expected = []

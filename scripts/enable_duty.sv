@@ -6,7 +6,7 @@
 `define LANE plcrx_tb.dut.u_core.gen_lane[l].u_lane
 
 module enable_duty #(
-  parameter int LANES = 6
+  parameter int LANES = plcrx_part_pkg::NUM_LANES
 );
 
   localparam int LANE_BANKS = 10;
@@ -120,8 +120,8 @@ module enable_duty #(
     end
     total_cycles = 0;
 
-    if (`CORE.NUM_LANES != LANES) begin
-      $fatal(1, "enable_duty: the core has %0d lanes, the monitor %0d", `CORE.NUM_LANES, LANES);
+    if (`CORE.u_regs.NUM_LANES != LANES) begin
+      $fatal(1, "enable_duty: the ID register reports %0d lanes and the monitor watches %0d", `CORE.u_regs.NUM_LANES, LANES);
     end
     if (!$value$plusargs("duty_from_ns=%d", from_ns) || !$value$plusargs("duty_to_ns=%d", to_ns)) begin
       $fatal(1, "enable_duty: +duty_from_ns and +duty_to_ns are required");
@@ -129,7 +129,7 @@ module enable_duty #(
     if (to_ns <= from_ns) begin
       $fatal(1, "enable_duty: the window %0d to %0d ns is empty", from_ns, to_ns);
     end
-    $display("enable_duty: counting %0d banks from %0d to %0d ns", BANKS, from_ns, to_ns);
+    $display("enable_duty: counting %0d banks of %0d lanes from %0d to %0d ns", BANKS, LANES, from_ns, to_ns);
   end
 
   // Read the enables at the rising edge itself, before the registers behind them update, so

@@ -23,23 +23,25 @@ def kind_of(instance):
     return None
 
 
-# Macro number in the bench: lanes 0 to 5, then mask, preamble and combiner
-def macro_number(instance, kind):
+# Macro number in the bench: lanes 0 to N-1, then mask, preamble and combiner
+def macro_number(instance, kind, lanes):
     if kind == "lane":
         return int(re.search(r"gen_lane\\?\[(\d+)\\?\]", instance).group(1))
-    return {"mask": 6, "preamble": 7, "combiner": 8}[kind]
+    return lanes + {"mask": 0, "preamble": 1, "combiner": 2}[kind]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdf")
     parser.add_argument("--corner", choices=("min", "max"), required=True)
+    parser.add_argument("--lanes", type=int, required=True, help="lane count of the part, which the ID register reports")
     parser.add_argument("--plusargs", required=True, help="file for the bench's +window_KIND arguments")
     args = parser.parse_args()
 
     # Collect the checks of each kind's functional port pins
     limits = {kind: {} for kind in KINDS}
     instances = {kind: 0 for kind in KINDS}
+    lane_numbers = set()
     clear_limits = {}
     kind = None
     macro = None
@@ -54,7 +56,9 @@ def main():
                 kind = kind_of(match.group(1).strip()) if match else None
                 if kind:
                     instances[kind] += 1
-                    macro = macro_number(match.group(1), kind)
+                    macro = macro_number(match.group(1), kind, args.lanes)
+                    if kind == "lane":
+                        lane_numbers.add(macro)
                 continue
             if kind is None or "A_CLK" not in line:
                 continue
@@ -72,10 +76,21 @@ def main():
             entry[0] = min(entry[0], value)
             entry[1] = max(entry[1], value)
 
+    # Hold the lane macros to the part's count, before their numbers name any limit
+    print(f"Macro setup and hold on the functional port, {args.corner} values of {args.sdf}")
+    print(f"  {len(lane_numbers)} lane macros, the ID register reports {args.lanes} lanes")
+    if len(lane_numbers) != args.lanes:
+        sys.exit(f"the delay file has {len(lane_numbers)} lane macros and the ID register reports {args.lanes} lanes")
+    if sorted(lane_numbers) != list(range(args.lanes)) or instances["lane"] != args.lanes:
+        sys.exit(f"the delay file's lane macros are lanes {sorted(lane_numbers)} in {instances['lane']} cells, "
+                 f"not lanes 0 to {args.lanes - 1} once each")
+    for kind in ("mask", "preamble", "combiner"):
+        if instances[kind] > 1:
+            sys.exit(f"the delay file has {instances[kind]} {kind} macros")
+
     # Report each kind and write the widest limit as its window
     status = 0
-    windows = []
-    print(f"Macro setup and hold on the functional port, {args.corner} values of {args.sdf}")
+    windows = [f"+delay_file_lanes={len(lane_numbers)}"]
     print(f"  {'port':<10} {'pin':<8} {'setup (ns)':>18} {'hold (ns)':>18}")
     for kind in KINDS:
         if instances[kind] == 0 or not limits[kind]:

@@ -28,7 +28,7 @@ PLACED_DEF = $(CHECKS_DIR)/$(PLACED_STAGE).def
 FINAL_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
-.PHONY: check-floorplan check-floorplan-final floorplan-tall-channel-case tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
+.PHONY: check-floorplan check-floorplan-final check-floorplan-lanes-case floorplan-tall-channel-case tie-nets tie-nets-case check-floorplan-final-case check-floorplan-spare-case check-floorplan-case check-tm2 check-tm2-case check-clock-ir check-clock-ir-case \
   check-clock-slew check-clock-slew-case check-clock-report check-clock-report-case check-clock-report-skew-case report-scan-enable report-scan-enable-case scan-shift scan-shift-case scan-spare-case \
   scan-reset-case scan-reset-tied-case check-reset check-reset-case check-reset-noise-case checks-cases own-checks ci ci-bench ci-mutants ci-gp ci-equiv ci-early ci-floorplan
 
@@ -42,7 +42,7 @@ $(PLACED_DEF): $(STAMPS)/gp.done
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_GROWTH ?= $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),$(CELL_GROWTH_SETTING),1.0)
 check-floorplan: $(FLOORPLAN_DEF)
-	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG="flow/common.mk $(FLOW_CONFIG)" \
+	DEF_FILE=$(FLOORPLAN_DEF) SPEC_FILE=doc/interface.rst FLOW_CONFIG="flow/common.mk $(FLOW_CONFIG)" NUM_LANES=$(NUM_LANES) \
 	  CELL_GROWTH=$(FLOORPLAN_GROWTH) LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
@@ -56,6 +56,10 @@ check-floorplan-case: $(PLACED_DEF)
 	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) > $(CHECKS_FAIL_DIR)/rotated_macro.def
 	$(call expect_failure,check-floorplan FLOORPLAN_DEF=$(CHECKS_FAIL_DIR)/rotated_macro.def \
 	  FLOORPLAN_GROWTH=$(CELL_GROWTH_SETTING),floorplan_rotated_macro,is placed R90)
+
+# The floorplan check must fail where the layout's lane count is not the part's
+check-floorplan-lanes-case: $(PLACED_DEF)
+	$(call expect_failure,check-floorplan NUM_LANES=$(shell echo $$(($(NUM_LANES) - 2))),floorplan_lane_count,lane macros and the ID register reports)
 
 # The floorplan must stop, with the column's figures, where a lane channel makes the column
 # taller than the core's rows: for plcrx8 the 257.04 um channels of plcrx, for plcrx 359.10 um
@@ -267,25 +271,32 @@ check-reset-noise-case:
 own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report report-scan-enable scan-shift xcheck \
   xcheck-netlist handoff pinout-check virus-ir bist-netlist bist-netlist-sdf scan-capture-sdf reset-write mutant-proofs check-reset
 
-checks-cases: check-floorplan-case floorplan-tall-channel-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
+checks-cases: check-floorplan-case check-floorplan-lanes-case floorplan-tall-channel-case check-floorplan-final-case check-floorplan-spare-case check-tm2-case check-clock-ir-case check-clock-slew-case check-clock-report-case \
   check-clock-report-skew-case report-scan-enable-case scan-shift-case scan-reset-case scan-reset-tied-case scan-spare-case xcheck-broken handoff-case pinout-case virus-ir-case mutant-proofs-case \
   check-reset-case check-reset-noise-case bist-netlist-sdf-case bist-netlist-monitor-case scan-capture-sdf-case scan-capture-classes-case reset-write-case \
-  power-table-case enable-duty-case tie-nets-case bench-virus-case
+  reset-write-lanes-case reset-write-bench-lanes-case power-table-case enable-duty-case enable-duty-lanes-case tie-nets-case bench-virus-case
 
-# CI: bench, flow through global placement, equivalence, early sign-off, floorplan
-CI_STEPS ?= ci-bench ci-gp ci-equiv ci-early ci-floorplan
+# CI: bench, flow through global placement, equivalence, early sign-off and floorplan, for both
+# parts. Each step is PART:TARGET and prints its time. plcrx8's bench step leaves out coverage
+# and mutants to keep CI near its 20 minutes.
+CI_TARGETS = ci-bench ci-gp ci-equiv ci-early ci-floorplan
+CI_STEPS ?= $(addprefix plcrx:,$(CI_TARGETS)) $(addprefix plcrx8:,$(CI_TARGETS))
+CI_BENCH_CHECKS_plcrx = lock,design,bench,coverage,mutants
+CI_BENCH_CHECKS_plcrx8 = lock,design,bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  part=$${step%%:*}; target=$${step#*:}; start=$$(date +%s); \
 	  echo "=== $$step"; \
-	  if $(CHECK_MAKE) $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	  if $(CHECK_MAKE) PART=$$part $$target; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "=== $$step $$result after $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS_$(PART)) --out $(CI_DIR)/bench
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
@@ -302,5 +313,6 @@ ci-floorplan: check-floorplan check-floorplan-case
 
 # Maps of the static drop on both rails from the sign-off run, kept in runs/
 ir-maps:
+	mkdir -p $(PART_RUNS)
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 VDD $(PART_RUNS)/ir_vdd.png
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 1.2 VSS $(PART_RUNS)/ir_vss.png

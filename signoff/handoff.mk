@@ -81,17 +81,20 @@ handoff-case:
 	  READ_DIR=$(HANDOFF)/cases/read,handoff_lef_no_miso,spi_miso is missing from the abstract)
 
 # Pinout: the pad table of the routed layout into the integration notes, checked against the
-# interface specification
+# interface specification. Each part's table stands between markers of its own.
 PINOUT_DIR ?= $(BUILD)/pinout
 PINOUT_DEF ?= $(RESULTS)/6_final.def
 PINOUT_DOC ?= doc/integration.rst
 PINOUT_LAYOUT ?= $(BUILD)
+PINOUT_TABLE = $(if $(filter plcrx,$(PART)),pinout table,$(PART) pinout table)
+PINOUT_COMMAND = make pinout$(if $(filter plcrx,$(PART)),, PART=$(PART))
 pinout:
 	mkdir -p $(PINOUT_DIR)
 	rm -f $(PINOUT_DIR)/pads.tsv
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(PINOUT_DEF) PADS_FILE=$(PINOUT_DIR)/pads.tsv \
 	  $(OPENROAD_CHECK) scripts/pinout.tcl > $(PINOUT_DIR)/pinout.log 2>&1 || { tail -20 $(PINOUT_DIR)/pinout.log; exit 1; }
-	python3 scripts/pinout.py $(PINOUT_DIR)/pads.tsv doc/interface.rst $(PINOUT_DOC) --layout "$(PINOUT_LAYOUT)"
+	python3 scripts/pinout.py $(PINOUT_DIR)/pads.tsv doc/interface.rst $(PINOUT_DOC) --layout "$(PINOUT_LAYOUT)" \
+	  --table "$(PINOUT_TABLE)" --command "$(PINOUT_COMMAND)"
 
 # Check the pinout of the routed layout against the interface specification, writing the table
 # into a copy of the integration notes

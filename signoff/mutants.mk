@@ -1,8 +1,8 @@
 # Equivalence proofs of the surviving mutants
 
 MUTANT_DIR = $(PART_BUILD)/mut
-MUTANT_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv rtl/corr_seq.sv \
-  rtl/comb.sv
+MUTANT_RTL = $(PART_PACKAGE) rtl/sync_2ff.sv rtl/clk_gate.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/det_sync.sv \
+  rtl/corr_seq.sv rtl/comb.sv
 MUTANT_PROOFS = mul_step preamble_bist_read bist_abort_element search_offset comb_old_value
 
 # For each proof: the file that the mutant edits, the top that both designs are seen

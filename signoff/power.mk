@@ -5,7 +5,7 @@ POWER_RUN ?=
 POWER_DUTY ?=
 POWER_TABLE ?= $(POWER_DIR)/power_table.rst
 
-.PHONY: power-table power-table-case enable-duty enable-duty-run enable-duty-table enable-duty-case
+.PHONY: power-table power-table-case enable-duty enable-duty-run enable-duty-table enable-duty-case enable-duty-lanes-case
 
 # Power of a sign-off run folder by unit, with the duty of the register banks if given
 power-table:
@@ -18,8 +18,8 @@ power-table-case:
 	$(call expect_failure,power-table POWER_RUN=tests/cases/power_unknown_unit \
 	  POWER_TABLE=$(CHECKS_FAIL_DIR)/power_unknown_unit.rst,power_unknown_unit,no rule takes instance u_core.u_decimator._0412_)
 
-# Banks whose duty the monitor must report, as unit:bank
-DUTY_LANES = 0 1 2 3 4 5
+# Banks whose duty the monitor must report, as unit:bank, for every lane of the part
+DUTY_LANES = $(shell seq 0 $$(($(NUM_LANES) - 1)))
 DUTY_LANE_BANKS = oldest taps sample product acc segment_low segment_high rdata result port
 DUTY_BANKS = $(foreach lane,$(DUTY_LANES),$(addprefix lane$(lane):,$(DUTY_LANE_BANKS))) \
   $(addprefix det_energy:,sum_up sum_down energy mask host_rdata pipeline) \
@@ -51,9 +51,16 @@ enable-duty-run:
 # Check the monitor's lines against the banks and the window, and write the duty of each bank
 enable-duty-table:
 	python3 scripts/enable_duty.py $(DUTY_LOG) --from-ns $(DUTY_FROM_NS) --to-ns $(DUTY_TO_NS) --period-ns $(PERIOD_NS) \
-	  --banks $(DUTY_BANKS) --output $(DUTY_TSV)
+	  --banks $(DUTY_BANKS) --lanes $(NUM_LANES) --output $(DUTY_TSV)
 
-# The table must fail on a monitor log that lacks one bank's line
+# The table must fail on a monitor log that lacks one bank's line. The log is of a six-lane
+# run, which the case gives as its lane count.
+DUTY_CASE_ARGS = DUTY_LOG=tests/cases/duty_missing_bank.log DUTY_FROM_NS=1207852 DUTY_TO_NS=1274132
 enable-duty-case:
-	$(call expect_failure,enable-duty-table DUTY_LOG=tests/cases/duty_missing_bank.log DUTY_FROM_NS=1207852 \
-	  DUTY_TO_NS=1274132 DUTY_TSV=$(CHECKS_FAIL_DIR)/duty_missing_bank.tsv,duty_missing_bank,no DUTY line for lane3 acc)
+	$(call expect_failure,enable-duty-table $(DUTY_CASE_ARGS) NUM_LANES=6 \
+	  DUTY_TSV=$(CHECKS_FAIL_DIR)/duty_missing_bank.tsv,duty_missing_bank,no DUTY line for lane3 acc)
+
+# The same log read as a run of eight lanes must fail on its lane count
+enable-duty-lanes-case:
+	$(call expect_failure,enable-duty-table $(DUTY_CASE_ARGS) NUM_LANES=8 \
+	  DUTY_TSV=$(CHECKS_FAIL_DIR)/duty_lanes.tsv,duty_lanes,reports 6 lanes and the ID register reports 8 lanes)

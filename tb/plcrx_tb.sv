@@ -479,6 +479,27 @@ module plcrx_tb;
     end
   endtask
 
+  // Add the offsets that a list of preamble words lacks. The lists were set at six lanes, so
+  // offsets from the chirp length keep the same places of the period at every lane count.
+  function automatic void add_preamble_words(ref int words[$], input int more[$]);
+    foreach (more[i]) begin
+      bit found = 0;
+      foreach (words[j]) if (words[j] == more[i]) found = 1;
+      if (!found) words.push_back(more[i]);
+    end
+  endfunction
+
+  // Some combiner word of the frame at each saturation limit
+  function automatic bit combiner_at_both_limits();
+    bit high = 0;
+    bit low = 0;
+    for (int s = 0; s < model.symbols; s++) begin
+      if (model.combiner[s] == 64'sd2147483647) high = 1;
+      if (model.combiner[s] == -64'sd2147483648) low = 1;
+    end
+    return high && low;
+  endfunction
+
   function automatic void add_chirp(bit down, real amplitude, real theta);
     for (int t = 0; t < model.chirp_len; t++)
       sample_plan.push_back(clip12(dc_level + amplitude * $cos(chirp_phase(down, t) + theta) + noise()));
@@ -780,13 +801,18 @@ module plcrx_tb;
     int stop_edge;
     int preamble_words[$] = '{0, 1, 100, 200, 254, 255};
     real amplitude = full_scale ? 1950.0 : 500.0;
+    int full_shift;
 
     power_up();
+    add_preamble_words(preamble_words, '{model.chirp_len + 8, model.chirp_len + 62, model.chirp_len + 63});
     load_taps(0);
     load_mask(77, full_scale ? 32'hFFFF_FFFF : 32'hFFFF_7FDF);
     load_preamble(preamble_words);
-    // At full scale U and D saturate, so two rounds drive the combiner sums to both limits
-    if (full_scale) configure_receiver(frame_word(2, 1, 4, 2, 2), scale_word(8, 18, 2), 32'h0100_0000, 32'h0064_0A48);
+    // At full scale U and D saturate, so two rounds drive the combiner sums to both limits.
+    // The energies grow with the lane count, and above six lanes the mismatched chirp would
+    // saturate as well, so the shift gains a bit for each doubling of the lanes above six.
+    full_shift = 8 + $clog2((model.num_lanes + 5) / 6);
+    if (full_scale) configure_receiver(frame_word(2, 1, 4, 2, 2), scale_word(full_shift, 18, 2), 32'h0100_0000, 32'h0064_0A48);
     else configure_receiver(frame_word(2, 2, 5, 2, 2), scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
     irq_enable = 32'h0D;
     host::write(REG_IRQ_EN, irq_enable);
@@ -825,6 +851,10 @@ module plcrx_tb;
              model.lock_passes, model.sync_passes, model.end_passes, model.pushed.size(), model.peak());
     checks++;
     if (model.end_passes.size() != 1) fail("the model did not receive the frame; the stimulus is wrong");
+    if (full_scale) begin
+      checks++;
+      if (!combiner_at_both_limits()) fail("the combiner sums did not reach both limits; the stimulus is wrong");
+    end
     checks++;
     if (lock_pin_rises != model.lock_passes.size())
       fail($sformatf("sts_lock rose %0d times, the model locked %0d times", lock_pin_rises, model.lock_passes.size()));
@@ -857,6 +887,7 @@ module plcrx_tb;
     int base;
 
     power_up();
+    add_preamble_words(preamble_words, '{model.chirp_len + 63});
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
     load_preamble(preamble_words);
@@ -952,6 +983,14 @@ module plcrx_tb;
       foreach (words[i])
         host::expect_word(LANE_BASE + 64 * lane + words[i], 32'h0101_0101 * (lane + 1) ^ (words[i] << 20) ^ 32'h8000_0005,
                     $sformatf("lane %0d word %0d", lane, words[i]));
+
+    // Write word 45 of every lane again, from the last lane down. The writes above went from
+    // lane 0 up, so a lane macro that also takes other lanes' writes is caught wherever it is.
+    for (int lane = model.num_lanes - 1; lane >= 0; lane--)
+      host::write(LANE_BASE + 64 * lane + 45, 32'h5A00_0000 ^ (32'h0001_0203 * (lane + 1)));
+    for (int lane = 0; lane < model.num_lanes; lane++)
+      host::expect_word(LANE_BASE + 64 * lane + 45, 32'h5A00_0000 ^ (32'h0001_0203 * (lane + 1)),
+                        $sformatf("lane %0d word 45 written from the last lane down", lane));
 
     // Mask, preamble and combiner macros
     words = '{0, 1, 85, 170, 254, 255};
@@ -1562,6 +1601,7 @@ module plcrx_tb;
     int preamble_words[$] = '{0, 77, 200, 255};
 
     power_up();
+    add_preamble_words(preamble_words, '{model.chirp_len + 8, model.chirp_len + 63});
     load_taps(0);
     load_mask(77, 32'hFFFF_FFFF);
     load_preamble(preamble_words);
@@ -2290,6 +2330,7 @@ module plcrx_tb;
     stop_edge = write_edge();
     rx_disable_at(stop_edge, 32'h6);
     wait_edge(stop_edge + 2);
+    add_preamble_words(preamble_words, '{model.chirp_len - 2, model.chirp_len - 1});
     check_reception("virus", preamble_words);
   endtask
 
@@ -2297,17 +2338,6 @@ module plcrx_tb;
   // built only for runs on the routed netlist (PLCRX_NETLIST), which keeps the RTL's instance
   // names as escaped identifiers; the bench of the RTL and of sign-off's runs stays outside dut.
 `ifdef PLCRX_NETLIST
-  `define RW_PORT0(member) dut.\u_core.gen_lane[0].u_lane.u_sram.u_macro .member
-  `define RW_PORT1(member) dut.\u_core.gen_lane[1].u_lane.u_sram.u_macro .member
-  `define RW_PORT2(member) dut.\u_core.gen_lane[2].u_lane.u_sram.u_macro .member
-  `define RW_PORT3(member) dut.\u_core.gen_lane[3].u_lane.u_sram.u_macro .member
-  `define RW_PORT4(member) dut.\u_core.gen_lane[4].u_lane.u_sram.u_macro .member
-  `define RW_PORT5(member) dut.\u_core.gen_lane[5].u_lane.u_sram.u_macro .member
-  `define RW_PORT6(member) dut.\u_core.u_det_energy.u_mask_sram.u_macro .member
-  `define RW_PORT7(member) dut.\u_core.u_det_sync.u_pre_sram.u_macro .member
-  `define RW_PORT8(member) dut.\u_core.u_comb.u_comb_sram.u_macro .member
-
-  localparam int RW_MACROS = 9;
   localparam int RW_MEN = 0;
   localparam int RW_WEN = 1;
   localparam int RW_ADDR = 2;
@@ -2322,61 +2352,25 @@ module plcrx_tb;
   localparam int RW_GROUPS = 4;
   localparam real RW_STEP_MAX = 0.020;
 
-  // Pins of each macro's functional port: BM, DIN, ADDR (zero-extended to 9 bits), WEN, MEN
-  wire [RW_MACROS-1:0] rw_clk;
-  wire [RW_PINS-1:0] rw_pins [RW_MACROS];
-  assign rw_clk = {`RW_PORT8(A_CLK), `RW_PORT7(A_CLK), `RW_PORT6(A_CLK), `RW_PORT5(A_CLK), `RW_PORT4(A_CLK),
-                   `RW_PORT3(A_CLK), `RW_PORT2(A_CLK), `RW_PORT1(A_CLK), `RW_PORT0(A_CLK)};
-  assign rw_pins[0] = {`RW_PORT0(A_BM[31:0]), `RW_PORT0(A_DIN[31:0]), 3'b000, `RW_PORT0(A_ADDR), `RW_PORT0(A_WEN), `RW_PORT0(A_MEN)};
-  assign rw_pins[1] = {`RW_PORT1(A_BM[31:0]), `RW_PORT1(A_DIN[31:0]), 3'b000, `RW_PORT1(A_ADDR), `RW_PORT1(A_WEN), `RW_PORT1(A_MEN)};
-  assign rw_pins[2] = {`RW_PORT2(A_BM[31:0]), `RW_PORT2(A_DIN[31:0]), 3'b000, `RW_PORT2(A_ADDR), `RW_PORT2(A_WEN), `RW_PORT2(A_MEN)};
-  assign rw_pins[3] = {`RW_PORT3(A_BM[31:0]), `RW_PORT3(A_DIN[31:0]), 3'b000, `RW_PORT3(A_ADDR), `RW_PORT3(A_WEN), `RW_PORT3(A_MEN)};
-  assign rw_pins[4] = {`RW_PORT4(A_BM[31:0]), `RW_PORT4(A_DIN[31:0]), 3'b000, `RW_PORT4(A_ADDR), `RW_PORT4(A_WEN), `RW_PORT4(A_MEN)};
-  assign rw_pins[5] = {`RW_PORT5(A_BM[31:0]), `RW_PORT5(A_DIN[31:0]), 3'b000, `RW_PORT5(A_ADDR), `RW_PORT5(A_WEN), `RW_PORT5(A_MEN)};
-  assign rw_pins[6] = {`RW_PORT6(A_BM), `RW_PORT6(A_DIN), 1'b0, `RW_PORT6(A_ADDR), `RW_PORT6(A_WEN), `RW_PORT6(A_MEN)};
-  assign rw_pins[7] = {`RW_PORT7(A_BM), `RW_PORT7(A_DIN), `RW_PORT7(A_ADDR), `RW_PORT7(A_WEN), `RW_PORT7(A_MEN)};
-  assign rw_pins[8] = {`RW_PORT8(A_BM), `RW_PORT8(A_DIN), `RW_PORT8(A_ADDR), `RW_PORT8(A_WEN), `RW_PORT8(A_MEN)};
+  // Watch list of the netlist's macros: RW_LANES and RW_MACROS, each macro's A_CLK in rw_clk,
+  // its functional port in rw_pins (BM, DIN, ADDR zero-extended to 9 bits, WEN, MEN), and
+  // rw_word and rw_set_word on its array. The netlist's names are flat, so no generate loop
+  // can reach them: scripts/reset_write_watch.py writes the list for the part's lane count.
+  `include "reset_write_watch.svh"
 
-  // Macro arrays, read and written by reference
-  function automatic logic [63:0] rw_word(int macro, int word);
-    case (macro)
-      0: return `RW_PORT0(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      1: return `RW_PORT1(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      2: return `RW_PORT2(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      3: return `RW_PORT3(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      4: return `RW_PORT4(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      5: return `RW_PORT5(i_SRAM_1P_behavioral_bm_bist.memory[word]);
-      6: return {32'd0, `RW_PORT6(i_SRAM_1P_behavioral_bm_bist.memory[word])};
-      7: return {32'd0, `RW_PORT7(i_SRAM_1P_behavioral_bm_bist.memory[word])};
-      default: return {32'd0, `RW_PORT8(i_SRAM_1P_behavioral_bm_bist.memory[word])};
-    endcase
-  endfunction
-
-  function automatic void rw_set_word(int macro, int word, logic [63:0] value);
-    case (macro)
-      0: `RW_PORT0(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      1: `RW_PORT1(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      2: `RW_PORT2(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      3: `RW_PORT3(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      4: `RW_PORT4(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      5: `RW_PORT5(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value;
-      6: `RW_PORT6(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
-      7: `RW_PORT7(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
-      default: `RW_PORT8(i_SRAM_1P_behavioral_bm_bist.memory[word]) = value[31:0];
-    endcase
-  endfunction
+  // Macro numbers after the lanes, with the combiner's last
+  localparam int RW_MASK_MACRO = RW_LANES;
+  localparam int RW_PREAMBLE_MACRO = RW_LANES + 1;
 
   function automatic int rw_words(int macro);
-    return (macro < 6) ? 64 : (macro == 6) ? 256 : 512;
+    return (macro < RW_LANES) ? 64 : (macro == RW_MASK_MACRO) ? 256 : 512;
   endfunction
 
   function automatic string rw_macro_name(int macro);
-    case (macro)
-      6: return "mask";
-      7: return "preamble";
-      8: return "combiner";
-      default: return $sformatf("lane %0d", macro);
-    endcase
+    if (macro < RW_LANES) return $sformatf("lane %0d", macro);
+    if (macro == RW_MASK_MACRO) return "mask";
+    if (macro == RW_PREAMBLE_MACRO) return "preamble";
+    return "combiner";
   endfunction
 
   function automatic string rw_kind_name(int kind);
@@ -2389,7 +2383,12 @@ module plcrx_tb;
   endfunction
 
   function automatic int rw_kind_of(int macro);
-    return (macro < 6) ? RW_LANE : macro - 5;
+    return (macro < RW_LANES) ? RW_LANE : macro - RW_LANES + 1;
+  endfunction
+
+  // Reference macro of a kind: lane 0 for the lanes, the port's own macro for the others
+  function automatic int rw_reference(int kind);
+    return (kind == RW_LANE) ? 0 : RW_LANES + kind - 1;
   endfunction
 
   // Pin group of a bit of rw_pins: address, data, mask, enable
@@ -2468,12 +2467,16 @@ module plcrx_tb;
     return (value > 1.0e8) ? "none" : $sformatf("%0.3f", value);
   endfunction
 
+  function automatic string rw_signed_text(real value);
+    return $sformatf("%s%0.3f", (value < 0.0) ? "" : "+", value);
+  endfunction
+
   // Clock offset of every macro against its kind's reference, lane 0 for the lanes
   task automatic rw_measure_clocks();
     @(posedge rw_clk[0]);
     #(period_ns / 2.0);
     for (int m = 0; m < RW_MACROS; m++) begin
-      int reference = (m < 6) ? 0 : m;
+      int reference = rw_reference(rw_kind_of(m));
       real offset = rw_clock_rise[m] - rw_clock_rise[reference];
       while (offset > period_ns / 2.0) offset -= period_ns;
       while (offset <= -period_ns / 2.0) offset += period_ns;
@@ -2687,9 +2690,10 @@ module plcrx_tb;
         errors++;
         rw_changed_lines++;
         if (rw_changed_lines <= 2000)
-          $display("ERROR %0.1f ns: reset_write %s %s lead %0.3f ns: %s A_ADDR[%0d] clears at %+0.3f ns from the edge and the first enable %s, so the write to word %0d may land on another word",
-                   $realtime, rw_corner, rw_kind_name(kind), lead, rw_macro_name(m), address_pin, address_clear - macro_edge,
-                   (enable_clear > 1.0e11) ? "never" : $sformatf("at %+0.3f ns", enable_clear - macro_edge),
+          $display("ERROR %0.1f ns: reset_write %s %s lead %0.3f ns: %s A_ADDR[%0d] clears at %s ns from the edge and the first enable %s, so the write to word %0d may land on another word",
+                   $realtime, rw_corner, rw_kind_name(kind), lead, rw_macro_name(m), address_pin,
+                   rw_signed_text(address_clear - macro_edge),
+                   (enable_clear > 1.0e11) ? "never" : $sformatf("at %s ns", rw_signed_text(enable_clear - macro_edge)),
                    int'(registered[m][RW_DIN-1:RW_ADDR]));
       end
     end
@@ -2711,8 +2715,31 @@ module plcrx_tb;
     int changed;
     bit missed;
     bit found;
+    int delay_file_lanes;
 
+    // Hold the watch list and the delay file to the lane count in ID
     void'($value$plusargs("corner=%s", rw_corner));
+    power_up();
+    if (!$value$plusargs("delay_file_lanes=%d", delay_file_lanes)) begin
+      fail("reset_write: no lane count of the delay file given (+delay_file_lanes)");
+      return;
+    end
+    $display("  reset_write %s: %0d lanes in ID, %0d lane macros in the watch list and %0d in the delay file", rw_corner,
+             model.num_lanes, RW_LANES, delay_file_lanes);
+    checks++;
+    if (RW_LANES != model.num_lanes) begin
+      fail($sformatf("reset_write: the watch list has %0d lane macros and the ID register reports %0d lanes", RW_LANES,
+                     model.num_lanes));
+      return;
+    end
+    checks++;
+    if (delay_file_lanes != model.num_lanes) begin
+      fail($sformatf("reset_write: the delay file has %0d lane macros and the ID register reports %0d lanes",
+                     delay_file_lanes, model.num_lanes));
+      return;
+    end
+
+    // Limits from the delay file
     for (int k = 0; k < RW_KINDS; k++) begin
       if (!$value$plusargs({"window_", rw_kind_name(k), "=%f"}, rw_window[k])) begin
         fail($sformatf("no setup and hold window given for the %s port (+window_%s)", rw_kind_name(k), rw_kind_name(k)));
@@ -2720,7 +2747,7 @@ module plcrx_tb;
       end
     end
     for (int m = 0; m < RW_MACROS; m++) begin
-      int bits = (m < 6) ? 6 : (m == 6) ? 8 : 9;
+      int bits = (m < RW_LANES) ? 6 : (m == RW_MASK_MACRO) ? 8 : 9;
       bit given = $value$plusargs($sformatf("enable_setup_%0d_men=%%f", m), rw_enable_setup[m][0]) &&
                   $value$plusargs($sformatf("enable_setup_%0d_wen=%%f", m), rw_enable_setup[m][1]);
       for (int b = 0; b < 9; b++) begin
@@ -2735,13 +2762,12 @@ module plcrx_tb;
     end
 
     // Load taps and masks over SPI, and give every other word a value of its own
-    power_up();
     $display("  reset_write %s: loading taps and masks", rw_corner);
     load_taps(0);
     for (int node = 0; node < 256; node += 15) load_mask(node, 32'h8421_0000 ^ (32'h0001_0203 * node));
     for (int m = 0; m < RW_MACROS; m++)
       for (int w = 0; w < rw_words(m); w++)
-        if (m > 6 || (m < 6 && w >= 32) || (m == 6 && w % 15 != 0))
+        if (m > RW_MASK_MACRO || (m < RW_LANES && w >= 32) || (m == RW_MASK_MACRO && w % 15 != 0))
           rw_set_word(m, w, {32'h0F1E_2D3C ^ (32'h0101_0101 * w), 32'h3C00_0000 ^ (32'h0010_0001 * w) ^ (32'h0111_0000 * m)});
     rw_measure_clocks();
     for (int m = 0; m < RW_MACROS; m++) $display("  reset_write %s: %s A_CLK %0.3f ns from its reference", rw_corner,
@@ -2755,11 +2781,11 @@ module plcrx_tb;
       rw_probe(RW_LANE, lane, 63, LANE_BASE + 64 * lane + 63, found);
       if (!found) fail($sformatf("reset_write: the probe found no host write to lane %0d", lane));
     end
-    rw_probe(RW_MASK, 6, 255, MASK_BASE + 255, found);
+    rw_probe(RW_MASK, rw_reference(RW_MASK), 255, MASK_BASE + 255, found);
     if (!found) fail("reset_write: the probe found no mask write");
-    rw_probe(RW_PREAMBLE, 7, 511, PREAMBLE_BASE + 511, found);
+    rw_probe(RW_PREAMBLE, rw_reference(RW_PREAMBLE), 511, PREAMBLE_BASE + 511, found);
     if (!found) fail("reset_write: the probe found no preamble write");
-    rw_probe(RW_COMBINER, 8, 511, COMBINER_BASE + 511, found);
+    rw_probe(RW_COMBINER, rw_reference(RW_COMBINER), 511, COMBINER_BASE + 511, found);
     if (!found) fail("reset_write: the probe found no combiner write");
     for (int m = 0; m < RW_MACROS; m++) begin
       real data_first = rw_macro_first[m][0];
@@ -2789,7 +2815,7 @@ module plcrx_tb;
 
     // Sweep each kind's span in equal steps of at most 20 ps
     for (int k = 0; k < RW_KINDS; k++) begin
-      int reference = (k == RW_LANE) ? 0 : k + 5;
+      int reference = rw_reference(k);
       int trigger = (k == RW_LANE) ? -1 : (k == RW_MASK) ? 255 : 511;
       int trigger_address = (k == RW_LANE) ? -1 : (k == RW_MASK) ? MASK_BASE + 255 :
                             (k == RW_PREAMBLE) ? PREAMBLE_BASE + 511 : COMBINER_BASE + 511;
@@ -2833,15 +2859,6 @@ module plcrx_tb;
                (window_steps[k] > 0) ? $sformatf(" (lead %0.3f to %0.3f ns)", window_high[k], window_low[k]) : "");
   endtask
 
-`undef RW_PORT0
-`undef RW_PORT1
-`undef RW_PORT2
-`undef RW_PORT3
-`undef RW_PORT4
-`undef RW_PORT5
-`undef RW_PORT6
-`undef RW_PORT7
-`undef RW_PORT8
 `endif
 
 endmodule

@@ -8,10 +8,11 @@ module det_sync_seen (
   input  logic [31:0] lock_th, energy_up, energy_down, host_wdata,
   input  logic [8:0]  host_addr,
   input  logic        test_mode, bist_en, corr_idle, det_idle, comb_idle, bridge_idle,
-  input  logic [5:0]  lane_bist_error,
+  input  logic [plcrx_part_pkg::NUM_LANES-1:0] lane_bist_error,
   input  logic        mask_bist_error, combiner_bist_error,
   output logic        chirp_valid, locked, synced, lock_pulse, sync_busy, sync_idle, host_ack,
-  output logic [8:0]  peak_offset, max_offset_seen, bist_fail_bits,
+  output logic [8:0]  peak_offset, max_offset_seen,
+  output logic [plcrx_part_pkg::NUM_LANES+2:0] bist_fail_bits,
   output logic [31:0] peak_energy, host_read_data,
   output logic        bist_hold, bist_soft_reset, bist_done, bist_fail, bist_running
 );
@@ -64,10 +65,10 @@ endmodule
 // macro ports are packed in the order lane, mask, preamble, combiner.
 module mbist_seen (
   input  logic       clk, rst_n, test_mode, bist_en, corr_idle, det_idle, sync_idle, comb_idle, bridge_idle,
-  input  logic [5:0] lane_bist_error,
+  input  logic [plcrx_part_pkg::NUM_LANES-1:0] lane_bist_error,
   input  logic       mask_bist_error, preamble_bist_error, combiner_bist_error,
   output logic       bist_hold, bist_soft_reset, bist_mode, bist_done, bist_fail, bist_running,
-  output logic [8:0] bist_fail_bits,
+  output logic [plcrx_part_pkg::NUM_LANES+2:0] bist_fail_bits,
   output logic [3:0] macro_en, macro_men, macro_wen, macro_ren, macro_data, macro_check, macro_expect,
   output logic [5:0] lane_addr,
   output logic [7:0] mask_addr,

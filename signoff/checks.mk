@@ -62,8 +62,8 @@ check-floorplan-lanes-case: $(PLACED_DEF)
 	$(call expect_failure,check-floorplan NUM_LANES=$(shell echo $$(($(NUM_LANES) - 2))),floorplan_lane_count,lane macros and the ID register reports)
 
 # The floorplan must stop, with the column's figures, where a lane channel makes the column
-# taller than the core's rows: for plcrx8 the 257.04 um channels of plcrx, for plcrx 359.10 um
-TALL_CHANNEL_UM = $(if $(filter plcrx,$(PART)),359.10,257.04)
+# taller than the core's rows: 69 rows (260.82 um) for plcrx8, 95 rows (359.10 um) for plcrx
+TALL_CHANNEL_UM = $(if $(filter plcrx,$(PART)),359.10,260.82)
 floorplan-tall-channel-case:
 	rm -rf $(CHECKS_FAIL_DIR)/tall_channel
 	$(call expect_failure,floorplan BUILD=$(CHECKS_FAIL_DIR)/tall_channel LANE_CHANNEL_UM=$(TALL_CHANNEL_UM),floorplan_tall_channel,FLW-0045)

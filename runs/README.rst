@@ -39,6 +39,9 @@ r16d 7258e87  GDS, filled   +0.255   0         +0.162  -        0     690,762
 r16  7258e87  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r17  f13d7cc  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r18  9904b4b  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r19  3731884  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r20  1839497  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r21  56dc127  GDS, filled   +0.380   0         +0.162  -        0     683,729
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -276,6 +279,10 @@ full32      r16      +0.380   +0.162    0.19%    release bars on commit 849a562,
                                                  row alone; every own check passes; ``full32.rst``
 cases21     r16      -        -         -        checks-cases in full32's checkout: 34 of 34 fail as they must
 ci17        r16      -        -         -        CI in a fresh clone of 64dccb4: 5 of 5 steps pass
+cm1         r16      -        -         -        coverage and mutants with the bench of commit 2144c00:
+                                                 99.03% lines, 97.82% branches, 27 of 30 and 19 of 20
+ci18        -        -        -         -        CI in a fresh clone of 51d0aa0, both parts: 10 of 10 steps
+                                                 pass in 438 s
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -335,6 +342,14 @@ figures are r16's. Runs tim35, rec30, scancap2 to scancap4c ran in the working t
 r16's layout as r16, r17 or r18. Runs full31 and full32 are ``make signoff
 SIGNOFF_FLAGS=--release`` from clean checkouts of commits 2717988 and 849a562, the second
 the commit of release 1.6, and rebuilt r16 byte for byte.
+
+Runs r19, r20 and r21 are ``make all`` in the working tree after the part selection
+(commit 3731884), after the shared lane-column procedure (1839497) and at 56dc127, the last
+commit that changes the layout scripts or settings. Each rebuilt release 1.6's synthesized
+netlist and r16's ``6_final.def`` and ``6_final.v`` byte for byte. Run cm1 ran sign-off's
+coverage and mutants on ``plcrx`` with the bench that gained two checks for eight lanes: one
+more mutant is caught than in full32. The runs of the eight-lane part ``plcrx8`` are in
+``plcrx8/README.rst``.
 
 Records
 -------

@@ -256,16 +256,17 @@ check-reset-case:
 	$(call expect_failure,check-reset EXTRA_SDC=tests/cases/reset_late_port.sdc RESET_MODES=func \
 	  RESET_CORNERS=slow_1p08V_125C RESET_DIR=$(CHECKS_FAIL_DIR)/reset RESET_REPORT=$(CHECKS_FAIL_DIR)/reset_report.txt,reset_late_port,func arrival)
 
-# The noise estimate must fail on parasitics in which the worst reset leaf net of layout r15
-# couples four times as much
+# The noise estimate must fail on parasitics in which the worst reset leaf net (of layout r15
+# for plcrx, p05 for plcrx8) couples four times as much
 RESET_NOISE_DIR = $(CHECKS_FAIL_DIR)/reset_coupled_net
+RESET_NOISE_NET = $(if $(filter plcrx,$(PART)),reset_net_0_0_408,reset_net_0_0_520)
 check-reset-noise-case:
 	mkdir -p $(RESET_NOISE_DIR)/parasitics
-	awk -v net=reset_net_0_0_408 -v scale=4 -f tests/cases/reset_coupled_net.awk \
+	awk -v net=$(RESET_NOISE_NET) -v scale=4 -f tests/cases/reset_coupled_net.awk \
 	  $(RESET_SPEF_DIR)/slow_1p08V_125C.spef > $(RESET_NOISE_DIR)/parasitics/slow_1p08V_125C.spef
 	! cmp -s $(RESET_SPEF_DIR)/slow_1p08V_125C.spef $(RESET_NOISE_DIR)/parasitics/slow_1p08V_125C.spef
 	$(call expect_failure,check-reset RESET_CORNERS=slow_1p08V_125C RESET_SPEF_DIR=$(RESET_NOISE_DIR)/parasitics \
-	  RESET_DIR=$(RESET_NOISE_DIR)/reset RESET_REPORT=$(RESET_NOISE_DIR)/reset_report.txt,reset_coupled_net,own estimate [0-9.]* on reset_net_0_0_408)
+	  RESET_DIR=$(RESET_NOISE_DIR)/reset RESET_REPORT=$(RESET_NOISE_DIR)/reset_report.txt,reset_coupled_net,own estimate [0-9.]* on $(RESET_NOISE_NET))
 
 # Every own check on the final layout, after a whole sign-off run
 own-checks: check-floorplan check-floorplan-final tie-nets check-tm2 check-clock-ir check-clock-slew check-clock-report report-scan-enable scan-shift xcheck \

@@ -59,8 +59,8 @@ in sign-off and adds the scan capture test with the layout's delays. Its release
 (`runs/full32.rst`) ends in SIGNOFF FAIL under the release bars on the routing-layer tool
 row alone, and every own check passes, so the chip is **not signed off**. In the same
 checkout, `make checks-cases` (run cases21) showed all 34 cases failing as they must, and
-CI in a fresh clone (run ci16) passed its 5 steps. [runs/releases.rst](runs/releases.rst)
-gives every release, its runs and how its checkout rebuilds.
+CI in a fresh clone (run ci16) passed its 5 steps. Layout r21 at commit 56dc127 rebuilds r16
+byte for byte. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
 
 ## What is open
 
@@ -68,9 +68,18 @@ gives every release, its runs and how its checkout rebuilds.
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
   again in full32, and the floorplan check's routing-layer test stands in and passes.
 
+## Derivative plcrx8
+
+`plcrx8` has eight lanes, a 256-tap chirp, 16 subbands and 11 macros, from the same RTL on a
+2,373 um die of its own, and every make target takes `PART=plcrx8`. Its first full pass, layout
+p05 of commit 56dc127 with sign-off run p8s3, ends in SIGNOFF FAIL on the same tool row alone
+(+0.278 ns setup, +0.158 ns hold, 49.82 mW, 53.3% routed), and two own checks fail, scan
+capture with delays and the reset network, each with its row in `signoff/pending`
+([runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)).
+
 ## Known limitations
 
-These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their detail and the scope of each figure.
+These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their detail.
 
 - The virus run's search phase has only the layout tool's power and drop.
 - The `PEAK` read that catches a mutant rests on the specified pass timing.
@@ -104,26 +113,22 @@ required, and only its SIGNOFF PASS counts as signed off.
 | `make` | Synthesis, layout to a sealed and filled GDS, layout picture |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `route`, `gds` | One stage each, redone when its inputs' content changes |
 | `make bench` | Every testbench run in the simulator |
-| `make ci` | CI steps: bench, flow to global placement, equivalence, early sign-off, floorplan check |
+| `make ci` | CI: bench, flow to global placement, equivalence, early sign-off, floorplan check, both parts |
 | `make signoff` | Whole sign-off and own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks-cases` | Every own check on a bad input, which it must fail |
-| `make power-table POWER_RUN=DIR` | Power of a sign-off run by unit and class |
-| `make enable-duty` | Each register bank's enable duty in the virus window, on the RTL |
 | `make virus-ir [VIRUS_PHASE=search]` | Static drop at the virus's power (data or search phase) and 1.25 times it |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output |
-| `make report-scan-enable` | Arrival and slack of `scan_en` by pin kind, in capture |
 | `make scan-capture-sdf` | Scan load, capture and unload with the layout's delays, slow and fast |
-| `make tie-nets` | Routed length of the tie nets at register reset pins and macro pins |
 | `make reset-write` | Falls of `rst_n` swept over macro writes, with delays at slow and fast |
-| `make noise-probes` | The router's reset noise figure under changed drivers, spacing and loads |
 
-The test command is `make ci`, and `.ci/run` installs what it needs and calls it.
+The test command is `make ci`, and `.ci/run` installs what it needs and calls it. The other
+own checks' targets stand in `signoff/*.mk`.
 
 ## Hand-off
 
-- `make handoff` writes the views to `build/flow/handoff` and reads each back (`doc/integration.rst`, Hand-off views).
-- The views are the GDS with seal ring and fill, LEF, Liberty and SPEF at slow, typical and fast, the final netlist and the SDC of each mode.
-- `make pinout` writes the pinout of all 50 pads into the integration notes.
+`make handoff` writes the GDS with seal ring and fill, LEF, Liberty and SPEF at three corners,
+the final netlist and each mode's SDC to `build/flow/handoff` and reads each back, and `make
+pinout` writes the 50 pads into the integration notes (`doc/integration.rst`).
 
 ## Repository
 

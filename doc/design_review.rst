@@ -6,8 +6,10 @@ again later on the plan alone. Each row is a failing case that they showed,
 with the fix that the plan now carries and the test or run that covers it. Rows R and S
 come from those reviews, and row V1 from a netlist test after the RTL freeze. Rows G
 come from the review of the clock-gating change, held on the requirements and the
-changed plan alone. Row T1 comes from a reading of release 1.5's records. Bench runs
-are named by their plusargs.
+changed plan alone. Row T1 comes from a reading of release 1.5's records. Rows D1 to D8
+come from the review of the derivative ``plcrx8``, held on the requirements, the plan, the
+derivative's limits and the released documents and scripts, and row D9 from the
+derivative's first full layout pass. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +250,124 @@ are named by their plusargs.
      - Sign-off timing tim35 and release run full32, ``make report-scan-enable``
        (``runs/r16_scan_enable.rst``), the scan load, capture and unload with the
        layout's delays at slow and fast (``make scan-capture-sdf``)
+   * - D1
+     - On the 3.78 um row grid the four-pair lane column of ``plcrx8`` is 589.78 um plus
+       four channels, 1,618 um with the 257.04 um channels of ``plcrx``, against a core of
+       about 1,610 um that the flow's rule gives at 53% for eight lanes, by the estimate
+       before synthesis. The macro placement stops
+       (FLW 40), and the floorplan's own fit test, which leaves out the row rounding and
+       the south room, never grows the core. A core grown for 257 um channels lands at
+       about 51% placed.
+     - serious
+     - One procedure (``lane_column`` in ``flow/queries.tcl``), shared by the floorplan and
+       the macro placement, lays the column out on the row grid with a south room,
+       macros and gaps in whole rows, channels in whole rows and a north room equal to
+       the south one. The floorplan stops with FLW 45 and the column's figures where the
+       column outgrows the core. The core is sized with the part's measured cell growth of
+       1.21 (row D9), which gives it 433 rows (1,636.74 um). The channel is 68 rows
+       (257.04 um), two lanes at 62% local density, and the column takes 1,633.06 um of
+       those rows (plan, section Derivative plcrx8).
+     - The floorplan and placement of layout p05, 54.4% used at placement by
+       ``make check-floorplan PART=plcrx8``. The case floorplan-tall-channel-case of
+       ``make checks-cases``, in which 69-row channels (260.82 um) stop the floorplan with
+       FLW 45 at 1,648.18 um of 1,636.74 um
+   * - D2
+     - The flow settings export the nickname of ``plcrx``, its kept 2,211 um die and its
+       three channel heights for every build, and the Makefile, the sign-off makefile and
+       the noise probes name its folders. An eight-lane netlist needs a larger die and
+       stops at FLW 43, and dropping the kept die would move the die, macros and grid of
+       ``plcrx``.
+     - serious
+     - Shared settings in ``flow/common.mk`` and one settings file for each part. Make's
+       ``PART`` selects the design file, the settings, the build folder, the sign-off
+       configuration and output and the run records (commit 3731884).
+     - Layouts r19 and r20 of ``plcrx`` after the split, whose ``6_final.def`` and
+       ``6_final.v`` equal those of release run full32 byte for byte, layout r21 at commit
+       56dc127 likewise, and layouts p04 and p05 of ``plcrx8`` in folders of their own
+   * - D3
+     - The bench's watch list for the reset-during-write test names lanes 0 to 5 and sets
+       nine macros, and the delay-file script numbers the mask 6, the preamble 7 and the
+       combiner 8. At eight lanes the limits of lanes 6 and 7 merge into the arguments of
+       the mask and the preamble, every argument is present, and the run passes with the
+       top lane pair, farthest from the reset pad, never watched.
+     - serious
+     - Macros are numbered from the lane count (lanes 0 to N-1, mask N, preamble N+1,
+       combiner N+2), the watch list follows the lane count, and the bench and the
+       delay-file script fail when the delay file's lane macro count differs from the
+       ``ID`` register's. Every script and check that named six lanes or nine macros
+       follows the part in the same way, the enable-duty report and the nine-lane
+       simulation build among them.
+     - ``make reset-write PART=plcrx8`` on layout p05 (sign-off run p8s3), slow and fast,
+       11 macros watched. The cases reset-write-lanes-case and reset-write-bench-lanes-case
+       of ``make checks-cases`` (a lane macro missing from the netlist and delay file, and a
+       delay-file lane count one below the part's), with check-floorplan-lanes-case and
+       enable-duty-lanes-case
+   * - D4
+     - Moving the lane count out of the chip top is an RTL change after the freeze, with
+       no row and no reason in the freeze table.
+     - minor
+     - A part package, listed first in each part's design file, gives synthesis, both
+       simulators and the mutant and equivalence reads one count. The plan's freeze table
+       has a row for commit 3731884 with its reason.
+     - Synthesis of ``plcrx`` after the change, whose ``synth.v`` and ``registers.tsv``
+       equal those of release run full32 byte for byte, and layouts r19 and r20
+   * - D5
+     - The top lane pair moves about 400 um further from the clock root, and the plan has
+       no insertion estimate at eight lanes against the 3.0 ns limit.
+     - minor
+     - The plan estimates about 2.8 ns from the tree of ``plcrx`` (at most one more 16x
+       buffer stage, about 0.2 ns), so the trunk and root stay. Past 3.0 ns the trunk and
+       root would move, not the limit.
+     - The routed tree of layout p05, 2.182 to 2.519 ns of insertion at slow against
+       3.0 ns, and 0.337 ns of skew against 0.35 ns, 13 ps inside the limit
+       (``make check-clock-report PART=plcrx8``, sign-off run p8s3)
+   * - D6
+     - The bench's run time and CI's time of about 20 minutes are budgeted for ``plcrx``
+       alone, and the derivative adds a longer chirp and a second set of steps.
+     - minor
+     - CI runs its steps for both parts and prints each step's time. The bench step of
+       ``plcrx8`` leaves out coverage and mutants, which that of ``plcrx`` keeps.
+     - CI run ci18 in a fresh clone of 51d0aa0: 10 of 10 steps pass in 438 s, the five of
+       ``plcrx8`` in 111 s. Sign-off's bench of ``plcrx8`` (12 runs) takes 22 to 28 s of
+       simulation against the design file's 60 s, and that of ``plcrx`` 16 to 19 s against
+       40 s
+   * - D7
+     - The 40 mW power target reads as a target of both parts, and eight lanes miss it
+       (49.8 mW on the first full layout p04, sign-off run p8s2). The interface
+       specification and the integration notes give the figures of six lanes alone, and
+       one part's pinout table would overwrite the other's.
+     - minor
+     - The 40 mW target is the release target of ``plcrx`` only. The interface
+       specification and the integration notes give the figures that depend on the lane
+       count in a section Parts, and each part's pinout table stands between markers of
+       its own.
+     - Those sections, and ``make pinout`` for each part, which writes only between its
+       own part's markers
+   * - D8
+     - The limits of ``plcrx8`` carry no die-area goal, so nothing in the lock holds its
+       outline before its first layout.
+     - minor
+     - The goal is added to the lock from the outline that the part's synthesis and its
+       measured cell growth give at 53% (2,373 um, 5.631 mm2), as it was for ``plcrx``
+       after its first synthesis, because these fix the cell area on which the outline
+       rests. Until then the floorplan checks' utilization band of 53 +/- 2% holds the
+       outline at placement and after routing.
+     - ``make check-floorplan PART=plcrx8``, 54.4% at placement on layout p05, and
+       ``make check-floorplan-final PART=plcrx8``, 53.3% after routing
+   * - D9
+     - Layout p04 of ``plcrx8``, sized with the shared cell growth of 1.08, routes
+       817,756 um2 of cells against the 675,470 um2 that synthesis gives with scan flops,
+       1.21 times as much. Its core is 54.2% used at placement but 56.6% after routing,
+       outside the band of 53 +/- 2%, and ``make check-floorplan-final PART=plcrx8``
+       fails. ``plcrx`` grows as much (1.20 times on layout r16), which its kept die hides.
+     - serious
+     - ``plcrx8`` sizes its core with its own measured growth (``CELL_GROWTH`` = 1.21 in
+       ``flow/plcrx8.mk``), which gives a core of 1,642.7 um and a die of 2,373 um at 53%.
+       Its channels are sized for 63% local density (``LANE_CHANNEL_DENSITY`` = 0.63),
+       because the channels of p04 held their routed lanes at about 66% and routed without
+       a violation (plan, section Derivative plcrx8).
+     - ``make check-floorplan-final PART=plcrx8`` on layout p05, 53.3% after routing, and
+       ``make check-floorplan PART=plcrx8``, 54.4% at placement
 
 Found in verification
 ---------------------

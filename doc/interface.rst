@@ -3,10 +3,11 @@ PLC receiver interface
 
 The receiver takes 12-bit samples from an off-chip ADC at 1.2 MS/s, correlates them
 against an up-chirp and a down-chirp of 32 x NUM_LANES taps, finds the preamble timing
-and returns one 8-bit soft value per data symbol over SPI. NUM_LANES is 6, so a chirp is
-L = 192 samples long and the band has 2 x NUM_LANES = 12 subbands. This page gives
-everything that you can see at the pins and through the registers. The plan gives the
-structure behind it.
+and returns one 8-bit soft value per data symbol over SPI. A chirp is L = 32 x NUM_LANES
+samples long and the band has 2 x NUM_LANES subbands. The receiver is made as two parts
+from one design, ``plcrx`` with six lanes and ``plcrx8`` with eight (section Parts). This
+page gives everything that you can see at the pins and through the registers. The plan
+gives the structure behind it.
 
 All numbers are decimal unless written 0x. Signed values are two's complement.
 ``sat_w(v)`` clamps v to the range of a w-bit signed value, ``usat_w(v)`` to that of a
@@ -161,9 +162,9 @@ Resets
      - Every register but those of the macro ports named in the next column. Asserted at
        once, released through a two-stage synchronizer in the ``clk`` and ``adc_clk``
        domains. The SPI domain is released by the next falling edge of ``spi_cs_n``.
-     - Macro contents, and the address, data and mask registers of the nine macro ports
-       (``addr_q``, ``din_q`` and, in each lane, ``wr_sample_q``), whose values are
-       undefined after power-up until the first access
+     - Macro contents, and the address, data and mask registers of the NUM_LANES + 3
+       macro ports (``addr_q``, ``din_q`` and, in each lane, ``wr_sample_q``), whose
+       values are undefined after power-up until the first access
    * - Core soft reset, ``SRESET.CORE``
      - self-timed, 4 ``clk`` cycles
      - DC tracker, blanker, lane sequencer and result registers, detector, preamble
@@ -315,7 +316,7 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0x504C0601
+     - 0x504C0601 (``plcrx``), 0x504C0801 (``plcrx8``)
      - 31:16 0x504C, 15:8 NUM_LANES, 7:0 revision 1
    * - 0x01
      - ``CTRL``
@@ -393,7 +394,7 @@ Registers
      - ``BIST``
      - R
      - 0
-     - 8:0 fail per macro, 16 ``DONE``, 17 ``FAIL``, 18 ``RUNNING``
+     - (NUM_LANES + 2):0 fail per macro, 16 ``DONE``, 17 ``FAIL``, 18 ``RUNNING``
    * - 0x10
      - ``PEAK``
      - R
@@ -495,7 +496,7 @@ The mask word M is the mask macro word at address ``NODE``, read once in each pa
 host write to that word is seen in the pass after it, or in the pass during which it is
 served; the order is free. For up-chirp segment (l, g) the subband is b = 2 l + g, and
 for the down-chirp segment it is 2 NUM_LANES - 1 - (2 l + g). Subband 0 is the top of
-the band.
+the band. Bits 2 NUM_LANES to 31 of M are stored but not used.
 
 | e[c][l][g] = S[c][I][l][g]^2 + S[c][Q][l][g]^2
 | E_c = sum over (l, g) with M bit b set of e[c][l][g]
@@ -597,9 +598,9 @@ BIST
 Raising ``bist_en`` (with ``test_mode`` = 0) starts the memory BIST. The controller stops
 the receiver and the host's macro accesses, waits one cycle with every macro disabled,
 raises the macros' BIST enable, waits one more cycle and then runs a March C- test on
-all nine macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
-up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set meanwhile. When the
-largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the fail bits. In bist
+all NUM_LANES + 3 macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
+down (r1, w0); up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set
+meanwhile. When the largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the fail bits. In bist
 mode ``sts_irq`` shows ``DONE`` and ``sts_lock`` shows ``FAIL``. The run takes about 5,200
 cycles (45 us). Lowering ``bist_en`` returns the macros to their users in the reverse
 order and performs a core soft reset. The results stay in ``BIST`` until the next run or
@@ -614,3 +615,48 @@ Throughput figures
 last cleared. The stages overlap, and each stays within 80 cycles, which leaves 16 of the
 96 cycles of a sample period for the ADC clock's tolerance and the crossing. ``LOST``
 counts lost samples and must stay at 0.
+
+Parts
+-----
+
+The two parts have the same pins and pad order, SPI frame, registers and processing. The
+figures that depend on the lane count are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``plcrx``
+     - ``plcrx8``
+   * - NUM_LANES, ``ID`` bits 15:8
+     - 6
+     - 8
+   * - ``ID`` reset value
+     - 0x504C0601
+     - 0x504C0801
+   * - Chirp length L, 32 taps a lane
+     - 192
+     - 256
+   * - Lane macros in the address map
+     - 0x1000 to 0x117F, lanes 0 to 5
+     - 0x1000 to 0x11FF, lanes 0 to 7
+   * - Preamble words that the receiver updates (timing offsets)
+     - 0 to 191
+     - 0 to 255
+   * - Subbands, two a lane, and the mask bits that they use
+     - 12, bits 11:0
+     - 16, bits 15:0
+   * - Macros
+     - 9
+     - 11
+   * - ``BIST`` fail bits, one a macro
+     - 8:0 (lanes 0 to 5, mask 6, preamble 7, combiner 8)
+     - 10:0 (lanes 0 to 7, mask 8, preamble 9, combiner 10)
+   * - Detector reads per sample
+     - 48
+     - 64
+
+At eight lanes the detector is busy for about 69 cycles of each sample, an estimate from
+its reads, so every stage still stays within 80 cycles (section Throughput figures). The
+die and the pad coordinates differ between the parts, and each part's pinout in the
+integration notes gives them.

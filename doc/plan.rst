@@ -9,7 +9,9 @@ From those it finds the preamble timing, waits for the sync down-chirps and comb
 repeated data chirps into 8-bit soft values that the host reads over SPI. The chip is
 built flat in IHP SG13G2 with a 50-pad 3.3 V ring. The receiver interface specification
 gives everything that is seen at the pins and registers. This plan gives the structure
-behind it and derives its sizes.
+behind it and derives its sizes. The released part, ``plcrx``, has six lanes. Its
+derivative ``plcrx8`` has eight and is built from the same RTL (section Derivative
+plcrx8).
 
 Units
 -----
@@ -610,5 +612,469 @@ a0b0d68    Clock gates on 66 more register banks (section Clock gating). Sign-of
            registers took 23.76 mW and the clock tree 7.62 mW, and the enables of the
            planned banks were high on 22% of their edges (runs record, power by unit and
            enable duty). The change needs a new layout, r15, on release 1.3's floorplan.
+3731884    The lane count moves from the default of the chip top's parameter into a part
+           package (``plcrx_part_pkg`` in ``rtl/part_plcrx.sv`` and ``rtl/part_plcrx8.sv``),
+           and every unit's default reads it. The derivative ``plcrx8`` needs eight lanes from
+           the same RTL without a copied module. Synthesis of ``plcrx`` after the change gives
+           ``synth.v`` and ``registers.tsv`` equal byte for byte to those of release run
+           full32, and layouts r19 (on this commit) and r20 (on commit 1839497) give
+           ``6_final.def`` and ``6_final.v`` equal byte for byte to full32's (release 1.6,
+           layout r16), so ``plcrx`` is unchanged.
 =========  ===========================================================================
 
+Derivative plcrx8
+-----------------
+
+``plcrx8`` is the receiver as first planned, with eight lanes, a chirp of 256 taps,
+16 subbands and 11 macros. It is built from the RTL and scripts of ``plcrx`` and keeps its
+pinout, clocks, modes, interface and targets, on a square outline of its own at 53% core
+utilization. The 40 mW power target is the release target of ``plcrx`` only. The released
+part keeps the netlist, layout and sign-off figures of release 1.6.
+
+Part selection
+~~~~~~~~~~~~~~
+
+You select the part with make's ``PART``, ``plcrx`` by default or ``plcrx8``. The part
+package ``plcrx_part_pkg`` sets ``NUM_LANES`` and is listed first in the part's design
+file, so synthesis, both simulators and the mutant and equivalence reads all see one lane
+count. The ``ID`` register reports it in bits 15:8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``plcrx``
+     - ``plcrx8``
+   * - Part package
+     - ``rtl/part_plcrx.sv``
+     - ``rtl/part_plcrx8.sv``
+   * - Design file
+     - ``design.json``
+     - ``design_plcrx8.json``
+   * - Layout settings
+     - ``flow/common.mk`` and ``flow/plcrx.mk``
+     - ``flow/common.mk`` and ``flow/plcrx8.mk``
+   * - Build folder
+     - ``build/flow``
+     - ``build/plcrx8/flow``
+   * - Sign-off configuration
+     - ``signoff/plcrx.toml``
+     - ``signoff/plcrx8.toml``
+   * - Sign-off output
+     - ``build/signoff/plcrx``
+     - ``build/signoff/plcrx8``
+   * - Run records
+     - ``runs/``
+     - ``runs/plcrx8/``
+
+Both sign-off configurations take their shared settings from ``signoff/receiver.toml``.
+The settings file of ``plcrx`` keeps its nickname, its kept die of 2,211 um and its three
+channel heights. That of ``plcrx8`` gives its own nickname, cell growth, channel density,
+lane channel and capacitance margin, and the die and the east channels follow from its
+cells.
+
+Sizes
+~~~~~
+
+Both parts are synthesized with the same settings. The table gives each unit's cells from
+the synthesis report, its registers counted from the synthesis's register list (column
+``instance``, by the name after ``u_core.``), and its cell area with scan flops and the
+part's growth, as the floorplan sizes the core and channels. The growth is 1.08 for
+``plcrx`` and 1.21 for ``plcrx8`` (section Outline). The netlists are those of layouts r20
+and p05, and the areas come from the floorplan logs of build fpunits_plcrx and of layout
+p05. The floorplan lists no area for the core's glue logic, so that row is the
+total less the units. The top lane has 12 registers fewer than the others, because its
+chain output drives nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells, ``plcrx``
+     - Cells, ``plcrx8``
+     - Registers, ``plcrx``
+     - Registers, ``plcrx8``
+     - Area, ``plcrx``, um2
+     - Area, ``plcrx8``, um2
+   * - Each lane (6 or 8)
+     - 2,578 to 2,609
+     - 2,583 to 2,640
+     - 481 to 493
+     - 481 to 493
+     - 54,799 to 55,734
+     - 61,432 to 62,699
+   * - ``u_det_energy``
+     - 3,418
+     - 3,409
+     - 380
+     - 376
+     - 57,415
+     - 64,005
+   * - ``u_comb``
+     - 2,527
+     - 2,507
+     - 502
+     - 502
+     - 54,301
+     - 60,613
+   * - ``u_det_sync``
+     - 2,048
+     - 2,074
+     - 353
+     - 353
+     - 40,819
+     - 45,974
+   * - ``u_regs``
+     - 1,642
+     - 1,683
+     - 298
+     - 298
+     - 33,791
+     - 38,275
+   * - ``u_fe_blank``
+     - 1,361
+     - 1,370
+     - 139
+     - 139
+     - 22,155
+     - 24,909
+   * - ``u_spi_bridge``
+     - 782
+     - 790
+     - 199
+     - 199
+     - 19,176
+     - 21,555
+   * - ``u_corr_seq``
+     - 719
+     - 732
+     - 147
+     - 149
+     - 15,725
+     - 18,016
+   * - ``u_fe_dc``
+     - 734
+     - 719
+     - 99
+     - 99
+     - 13,233
+     - 14,714
+   * - ``u_spi_target``
+     - 352
+     - 352
+     - 122
+     - 122
+     - 10,454
+     - 11,706
+   * - ``u_mbist``
+     - 274
+     - 282
+     - 76
+     - 78
+     - 7,054
+     - 8,116
+   * - ``u_adc_if``
+     - 60
+     - 60
+     - 22
+     - 22
+     - 1,854
+     - 2,083
+   * - ``u_fe_cdc``
+     - 50
+     - 51
+     - 17
+     - 17
+     - 1,483
+     - 1,651
+   * - Reset synchronizers, each of 2
+     - 3
+     - 3
+     - 2
+     - 2
+     - 159
+     - 178
+   * - Clock muxes, each of 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 22
+     - 24
+   * - Core glue logic
+     - 567
+     - 609
+     - 0
+     - 0
+     - 5,298
+     - 6,418
+   * - Chip top, pads included
+     - 52
+     - 52
+     - 0
+     - 0
+     - in the pad ring
+     - in the pad ring
+   * - Total
+     - 30,163
+     - 35,594
+     - 5,304
+     - 6,290
+     - 616,312
+     - 817,319
+
+The two more lanes account for 5,327 of the 5,431 more cells and for all of the 986 more
+registers. The rest of the chip changes by about 100 cells.
+
+Outline
+~~~~~~~
+
+The outline is derived as for ``plcrx`` (section Floorplan), but with the cell growth that
+the part was measured to take. Synthesis gives 675,470 um2 of cells with scan flops.
+Layout p04, sized with the shared growth of 1.08, routed 817,756 um2 of cells, 1.21 times
+as much. Its core was 54.2% used at placement but 56.6% after routing, outside the band of
+53 +/- 2%, and the check of the routed layout (``make check-floorplan-final PART=plcrx8``)
+failed on it. ``plcrx`` grows as much (683,729 um2 on layout r16 against 570,659 um2 from
+synthesis, 1.20 times), which its kept die hides. ``plcrx8`` therefore sizes its core with
+its own growth, ``CELL_GROWTH`` = 1.21 in ``flow/plcrx8.mk``.
+
+With that growth the cells take 817,319 um2 and the macros 612,841 um2 (eight 64x64, one
+256x32 and two 512x32), so the core at 53% is sqrt((817,319 + 612,841) / 0.53) = 1,642.7 um
+on a side. The pads' inner edge and the core ring take 365 um on each side, which makes the
+die 2,373 um square (5.631 mm2). ``plcrx`` keeps its die of 2,211 um (4.889 mm2). The core
+is 1,642.56 um wide, and on the die's row grid of 3.78 um its rows span 433 rows
+(1,636.74 um).
+
+Lane column
+~~~~~~~~~~~
+
+The lane column holds four facing pairs, with lane 0 at the bottom, nearest the clock pad
+and the front end. One procedure (``lane_column`` in ``flow/queries.tcl``) lays it out on
+the row grid for both the floorplan and the macro placement, so the two always agree. From
+the south core edge up, the column is made of these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the column
+     - Rows
+     - Height, um
+   * - South room, for the south pads' buffers
+     - 4
+     - 15.12
+   * - Lower macro of each pair (MX), 4 in all
+     - 18
+     - 68.04
+   * - Channel of each pair, 4 in all
+     - 68
+     - 257.04
+   * - Upper macro (R0) and the 15 um gap above it, lower 3 pairs
+     - 21
+     - 79.38
+   * - Upper macro of the top pair
+     -
+     - 64.36
+   * - North room, equal to the south one
+     - 4
+     - 15.12
+   * - Column
+     -
+     - 1,633.06
+
+The channel height is the one free choice. The channels of ``plcrx8`` are sized for 63%
+local density (``LANE_CHANNEL_DENSITY`` = 0.63), where ``plcrx`` takes 60%, because the
+64-row channels (241.92 um) of layout p04 held their routed lanes at about 66% and routed
+without a violation. At the macro placement a lane has at most 62,499 um2 of cells with scan
+and growth. Two such lanes under the 784.48 um lane macro need at least 67 rows at 63%, and
+the channel is the tallest that the core's rows allow, 68 rows (257.04 um, as in ``plcrx``),
+which the two lanes fill at 62%. The column then takes 1,633.06 um of the 1,636.74 um of
+rows. A 69-row channel (260.82 um) would need 1,648.18 um.
+
+A column that does not fit stops the floorplan with error FLW 45 and its figures. The case
+floorplan-tall-channel-case of ``make checks-cases`` builds the floorplan of ``plcrx8`` with
+69-row channels and stops with this message::
+
+   The lane column of 8 lanes needs 1648.18 um with 260.82 um channels (69 rows), 15.12 um rooms and 15.00 um gaps, more than the 1636.74 um core at 53%.
+
+At placement the core of layout p05 is 54.4% used (``make check-floorplan PART=plcrx8``,
+with 702,060 um2 of cells times 1.21 and 612,841 um2 of macros in 2,688,444 um2). After
+routing it is 53.3% used (``make check-floorplan-final PART=plcrx8``, with 820,677 um2 of
+cells and the same macros and core). Both are inside the band of 53 +/- 2%.
+
+East column and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east macros stand as in ``plcrx``. The combiner macro (MX) and the preamble macro (R0)
+face a channel that holds the combiner and the preamble search, and the mask macro (MX)
+stands back to back with the preamble macro, facing the detector's channel above it. Each
+channel is sized from its units' area at 63%, the channel density of ``plcrx8``, over the
+width east of the lane column, which gives 234.36 um and 139.86 um, where ``plcrx`` keeps
+287.28 um and 173.88 um. The macro placement of layout p05 puts the macros' lower-left
+corners here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x, um
+     - y, um
+   * - Lane 0
+     - MX
+     - 495.36
+     - 381.78
+   * - Lane 1
+     - R0
+     - 495.36
+     - 706.86
+   * - Lane 2
+     - MX
+     - 495.36
+     - 786.24
+   * - Lane 3
+     - R0
+     - 495.36
+     - 1,111.32
+   * - Lane 4
+     - MX
+     - 495.36
+     - 1,190.70
+   * - Lane 5
+     - R0
+     - 495.36
+     - 1,515.78
+   * - Lane 6
+     - MX
+     - 495.36
+     - 1,595.16
+   * - Lane 7
+     - R0
+     - 495.36
+     - 1,920.24
+   * - Combiner
+     - MX
+     - 1,590.72
+     - 381.78
+   * - Preamble
+     - R0
+     - 1,590.72
+     - 808.92
+   * - Mask
+     - MX
+     - 1,590.72
+     - 1,016.82
+
+The 250 x 250 um keep-out takes the north-east core corner from (1,757.84, 1,753.40) to
+(2,007.84, 2,003.40) on every layer. Nothing moves in ``plcrx``.
+
+Pads and power grid
+~~~~~~~~~~~~~~~~~~~
+
+The pads are those of ``plcrx``, the same 50 on the same edges and in the same order, with
+two VDD and two VSS pads on each of the north, south and east edges. Their coordinates
+follow the larger die, so each part has its own pinout table in the integration notes.
+
+The grid keeps the straps and pitches of ``plcrx``: TopMetal1 4 um wide on a 40 um pitch,
+TopMetal2 4.5 um on 40 um and Metal5 2.5 um on 16 um. The pitch over the lane column is
+judged before routing from an estimate of the virus power. The 39.6 mW of ``plcrx``, scaled
+by the lane count and the longer chirp, gives about 48 mW, and at the drop per milliwatt of
+``plcrx`` (2.22 mV at 39.6 mW on layout r16) that is about 2.7 mV of static drop against the
+limit of 19.2 mV (1.6%), so the pitch of ``plcrx`` holds. The first full pass came close to
+the estimate. On layout p04 sign-off's power in the virus window was 49.8 mW and its static
+drop 2.65 mV (0.22%) against the limit of 1.6% (run p8s2). On layout p05 they are 49.82 mW and
+2.88 mV (0.24%) on VDD (run p8s3, subsection Sign-off figures).
+
+Clock tree
+~~~~~~~~~~
+
+The top of the top lane pair stands about 1,620 um above the south core edge, where that of
+``plcrx`` stands about 1,210 um, so the trunk from the root beside the ``clk`` pad grows by
+about 400 um. The insertion was estimated against its limit of 3.0 ns before clock tree
+synthesis, from the tree of ``plcrx``. Its routed insertion at the slow corner is 2.36 to
+2.59 ns (release 1.6), and the 16x buffer stages of its trunk drive nets of 550 to 1,160 um
+at 0.15 to 0.2 ns a stage. About 400 um more trunk therefore costs at most one more stage,
+about 0.2 ns, which gives about 2.8 ns. That is under 3.0 ns, so the trunk and root stay as
+in ``plcrx``.
+
+The routed tree of layout p05 gives these figures for ``clk`` (``make check-clock-report
+PART=plcrx8`` on the extraction of sign-off run p8s3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, ns
+     - Mean, ns
+     - Skew, ns
+   * - slow
+     - 2.182 to 2.519
+     - 2.307
+     - 0.337
+   * - typical
+     - 1.390 to 1.688
+     - 1.482
+     - 0.298
+   * - fast
+     - 0.925 to 1.184
+     - 0.995
+     - 0.259
+
+The insertion stays well under the limit of 3.0 ns, but the skew at slow leaves only 13 ps
+to its limit of 0.35 ns. At slow the skew of ``adc_clk`` is 0.036 ns and that of
+``spi_sck`` 0.089 ns. The worst slew on a clock path is 0.240 ns at slow against the limit
+of 0.250 ns (``make check-clock-slew``), and the supply drop at the 2,470 cells of the tree
+is at most 5.23 mV against its limit of 14.4 mV (``make check-clock-ir``). The first pass,
+layout p04, missed the slew limit with 0.272 ns at slow at the input of one trunk buffer
+(``clkbuf_3_0__f__009_/A``), behind a trunk net of 1,318 um, and had 0.294 ns of skew.
+
+Repair
+~~~~~~
+
+The repairs of ``plcrx8`` keep 15% of each pin's capacitance limit in hand (``CAP_MARGIN`` =
+15 in ``flow/plcrx8.mk``). Sign-off reads the slow corner at 1.12 times the extracted
+capacitance, and the repair after routing leaves loads as they are, so a pin that the
+earlier repairs leave close to its limit can fail at sign-off. Layout p02, repaired without
+the margin, left one ``sg13g2_buf_1`` (``load_slew9275``) at 324 fF of its 300 fF in sign-off
+run p8s1. Layout p04 passed every capacitance limit (run p8s2).
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The 6,290 flops of ``plcrx8`` form two chains of 3,145, with 32 and 53 lockup latches
+(85 in all). ``plcrx`` has two chains of 2,652 and 69 lockup latches. Both figures come from
+the global placement of layouts p05 and r20.
+
+Layout p05 holds 71 groups of the spare cells of section Spare cells, 67 on the grid and
+four beside the detector, the combiner, the front end and the SPI logic. They make 568
+spare cells, with 213 tie cells, and none of them is used.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Layout p05 was signed off once in every mode at slow, typical and fast (run p8s3, with every
+own check of ``make signoff``). The verdict is SIGNOFF FAIL on the routing tool row alone,
+which ``plcrx`` shares, and two own checks fail: the scan capture with delays and the reset
+network check (``runs/plcrx8/first_pass.rst`` gives the causes and the fixes planned).
+
+=================================== ================================== ==========================
+Figure                              ``plcrx`` (release 1.6, full32)    ``plcrx8`` (p05, p8s3)
+=================================== ================================== ==========================
+Setup at slow, func and bist        +0.380 ns                          +0.278 ns
+Setup at slow, shift and capture    +7.53 ns                           +8.38 ns
+Hold at fast, every mode            +0.162 ns                          +0.158 ns
+clk skew and insertion at slow      0.227 ns, 2.362 to 2.588 ns        0.337 ns, 2.182 to 2.519 ns
+Clock-path slew at slow             0.221 ns                           0.240 ns
+Power on the virus window           39.57 mW                           49.82 mW
+Static drop, VDD and VSS            2.22 mV and 1.96 mV                2.88 mV and 2.45 mV
+Virus drop at 1.25 times            5.09 mV VDD, 3.18 mV VSS           4.08 mV VDD, 5.89 mV VSS
+Clock-buffer drop                   4.17 mV                            5.23 mV
+Cells, synthesis and layout         30,138 and 38,383                  35,567 and 45,715
+Utilization, placed and routed      52.7% and 54.8%                    54.4% and 53.3%
+Die                                 2,211 um, 4,888,521 um2            2,373 um, 5,631,129 um2
+Coverage, lines and branches        99.0% and 97.8%                    99.03% and 97.82%
+Mutants, all and control            26 of 30, 19 of 20                 26 of 30, 19 of 20
+=================================== ================================== ==========================
+
+The synthesis cell counts are sign-off's, which leave out the pad cells that the synthesis
+report counts. The layout counts are the standard cells of the final netlist without fill.

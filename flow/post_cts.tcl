@@ -167,37 +167,6 @@ set_propagated_clock [all_clocks]
 # leaves its long net alone, and the pad's core-side driver would see a slow edge.
 buffer_pad u_pad_test_mode sg13g2_buf_8
 
-# Take repair buffers off tie nets, so that their loads hang on the tie cell again. In layout
-# p05 of plcrx8 setup repair put a buf_2 behind a tie-low cell that holds three D pins of the
-# detector, and the reset network's noise check finds no tie cell behind such a net.
-set tie_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set driver ""
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {![string match sg13g2_tie* $driver]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr tie_buffers
-}
-puts "Ties: $tie_buffers repair buffers taken off tie nets"
-
 detailed_placement
 check_placement -verbose
 

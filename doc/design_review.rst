@@ -282,8 +282,8 @@ derivative's first full layout pass. Bench runs are named by their plusargs.
        ``PART`` selects the design file, the settings, the build folder, the sign-off
        configuration and output and the run records (commit 3731884).
      - Layouts r19 and r20 of ``plcrx`` after the split, whose ``6_final.def`` and
-       ``6_final.v`` equal those of release run full32 byte for byte, layout r21 at commit
-       56dc127 likewise, and layouts p04 and p05 of ``plcrx8`` in folders of their own
+       ``6_final.v`` equal those of release run full32 byte for byte, layouts r21 and r22 at
+       commits 56dc127 and 7936ea4 likewise, and layouts p04 and p05 of ``plcrx8`` in folders of their own
    * - D3
      - The bench's watch list for the reset-during-write test names lanes 0 to 5 and sets
        nine macros, and the delay-file script numbers the mask 6, the preamble 7 and the

@@ -199,3 +199,27 @@ here.
   setup slack at least +21.875 ns, all in capture (``runs/r16_scan_enable.rst``).
 - The scan capture with the layout's delays checks 10,608 captured bits, two patterns of
   both chains, at slow and fast, and no timing check fired (``runs/scan_capture.rst``).
+
+Part plcrx8
+-----------
+
+The eight-lane part is in its first full pass and is not signed off. Its layout p05 ends in
+sign-off run p8s3 with the routing tool row of ``plcrx`` as the only failing check, and two own
+checks fail, each with its row in ``signoff/pending`` and its cause in
+``runs/plcrx8/first_pass.rst``:
+
+- The scan capture with the layout's delays does not start, because chain 0 holds two lane
+  macros' enable flops side by side and the macro write-through cannot set both. Its two cases
+  in ``make checks-cases`` cannot run either.
+- The reset network check finds one coupled net that a repair buffer drives from a tie cell.
+  Taking the buffer off (layout p07) moved the placement and broke the tree's limits.
+
+These pass their checks with little margin or rest on one layout:
+
+- The clk skew at slow is 0.337 ns against 0.35 ns, and the clock-path slew 0.240 ns against
+  0.250 ns, so a moved cell can break either (layout p07 did).
+- The cell growth of 1.21 and the channel density of 63% that size the outline come from one
+  layout (p04). The lane channels are filled at 62%, where those of ``plcrx`` are at 55%.
+- The die-area goal is not in the locked limits yet, so the outline is held only by the
+  floorplan check's utilization band (54.4% placed, 53.3% routed).
+- The bench's limit of 60 s in ``design_plcrx8.json`` was set from runs of 22 to 28 s.

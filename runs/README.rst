@@ -42,6 +42,7 @@ r18  9904b4b  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r19  3731884  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r20  1839497  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r21  56dc127  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r22  7936ea4  GDS, filled   +0.380   0         +0.162  -        0     683,729
 ==== ======== ============= ======== ========= ======= ======== ===== =======
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
@@ -343,9 +344,10 @@ r16's layout as r16, r17 or r18. Runs full31 and full32 are ``make signoff
 SIGNOFF_FLAGS=--release`` from clean checkouts of commits 2717988 and 849a562, the second
 the commit of release 1.6, and rebuilt r16 byte for byte.
 
-Runs r19, r20 and r21 are ``make all`` in the working tree after the part selection
-(commit 3731884), after the shared lane-column procedure (1839497) and at 56dc127, the last
-commit that changes the layout scripts or settings. Each rebuilt release 1.6's synthesized
+Runs r19 to r22 are ``make all`` in the working tree after the part selection (commit
+3731884), after the shared lane-column procedure (1839497), at 56dc127 and at 7936ea4,
+whose change commit 1fd3e44 took back, so that the layout flow is that of 56dc127 again. Each
+rebuilt release 1.6's synthesized
 netlist and r16's ``6_final.def`` and ``6_final.v`` byte for byte. Run cm1 ran sign-off's
 coverage and mutants on ``plcrx`` with the bench that gained two checks for eight lanes: one
 more mutant is caught than in full32. The runs of the eight-lane part ``plcrx8`` are in

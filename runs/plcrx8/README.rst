@@ -16,6 +16,8 @@ p02  1839497  GDS, filled +0.28  +0.246   +0.154   729      0     816,223 p8s1
 p03  51d0aa0  GDS, filled +0.34  +0.327   +0.143   773      0     817,756 p8s2
 p04  51d0aa0  GDS, filled +0.34  +0.327   +0.143   773      0     817,756 p8s2
 p05  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 p8s3
+p06  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
+p07  7936ea4  GDS, filled +0.36  +0.335   +0.122   309      0     817,197 p8s4
 ==== ======== =========== ====== ======== ======== ======== ===== ======= =========
 
 p01 has the floorplan of ``plcrx`` unchanged: channels of 238.14 um from the density rule, a
@@ -23,7 +25,10 @@ column tested without rows or rooms. p02 lays the column out by the shared proce
 64-row channels (241.92 um). p03 adds the capacitance margin of the repairs, and p04 is the
 same layout built in the part's own folder, whose ``6_final.def`` and ``6_final.v`` equal
 p03's byte for byte. p05 sizes the core with the part's measured growth of 1.21 and takes
-68-row channels. The WNS of p01 and p02 was read from their final reports before later runs
+68-row channels. p06 is ``make all PART=plcrx8`` at the same commit in the part's own folder,
+equal to p05 byte for byte. p07 takes the repair buffer off the tie net that the reset network
+check found in p05. Its tree moved with the placement and missed the clock checks, so commit
+1fd3e44 took the change back, and the committed flow builds p05 (p06). The WNS of p01 and p02 was read from their final reports before later runs
 in hard-linked copies of their folders rewrote those reports, so their other figures come
 from their logs and sign-off runs.
 
@@ -47,4 +52,14 @@ cm1      -      -        -        -       ``plcrx`` coverage and mutants with th
                                           of 20
 ci18     -      -        -        -       CI in a fresh clone of 51d0aa0, both parts: 10 of 10
                                           steps pass in 438 s, plcrx8's five in 111 s
+cases8a  p05    -        -        -       ``make -k checks-cases PART=plcrx8`` on p05: every case
+                                          fails as it must (37 failures with their messages) but
+                                          the two scan capture cases, which cannot start since
+                                          ``make scan-capture-sdf`` stops on p05
+p8s4     p07    +0.335   +0.122   0.24%   recording run of the tie-buffer fix: OPEN on the pending
+                                          routing row alone, 28 passed; the reset network check
+                                          passes, but clock slew (0.252 ns), clk skew (0.365 ns),
+                                          the BIST run with delays (a recovery check 5 ps short)
+                                          and the scan capture fail; the fix was taken back and
+                                          the record rows are p8s3's again
 ======== ====== ======== ======== ======= ========================================================

@@ -34,7 +34,7 @@ Scan                   FAIL    shift and reset on the final netlist pass, two ch
                                flops with 32 and 53 lockup latches, ``scan_en`` hold +0.422 ns at
                                fast; the capture with delays does not start (below)
 MBIST                  pass    RTL, gate netlist and final netlist with delays at slow and fast,
-                               11 macros, BIST done about 5,133 cycles after ``bist_en``
+                               11 macros
 Reset network          FAIL    depth 9 cells, arrival 3.31 ns (shift, capture) and 2.43 ns (func,
                                bist) at slow, noise estimate 0.280 of 0.3; one coupled net of no
                                named kind (below). Reset during write: 0 words changed at slow
@@ -84,6 +84,31 @@ off tie nets after each repair, so that the pins hang on the tie cell again.
 
 Routing layers. The tool row of ``plcrx`` holds for this part too (``signoff/pending``).
 
+Fix tried on layout p07
+-----------------------
+
+Commit 7936ea4 took repair buffers off tie nets after the tree's repairs, and layout p07 lost
+the one such buffer. ``plcrx`` has none, and its layout r22 equalled r16 byte for byte. In
+sign-off run p8s4 and its own checks the reset network check passed, but the detailed
+placement had moved with the removed cell, and three checks that p05 passes failed:
+
+=============================== ====================== ======================
+Check                           p05 (p8s3)             p07 (p8s4)
+=============================== ====================== ======================
+Reset network                   FAIL, net10591         pass
+Clock-path slew at slow         0.240 ns               0.252 ns at
+                                                       ``clkbuf_leaf_41__009_/A``
+clk skew at slow                0.337 ns               0.365 ns
+BIST with delays at slow        pass                   ``$recovery`` 5 ps short at
+                                                       ``u_rst_sync_clk.u_sync.q``
+Setup, hold                     +0.278, +0.158 ns      +0.335, +0.122 ns
+=============================== ====================== ======================
+
+Commit 1fd3e44 took the change back, so the committed flow builds p05 again (layout p06 equals
+it byte for byte), and the record rows in ``runs/signoff.csv`` are those of p8s3. The tree's
+margin to its skew and slew limits, 13 ps and 10 ps on p05, is too small to absorb a moved
+cell: the fix of the reset network check needs a tree with more margin first.
+
 Findings of the earlier layouts
 -------------------------------
 
@@ -120,6 +145,7 @@ Static drop                 2.64 mV      2.65 mV      2.88 mV
 Sign-off checks failing     4            1            1
 =========================== ============ ============ ============
 
-Not run on p05: ``make checks-cases`` ran on p05 after this pass (run cases8a in the runs
-table). The noise probes and the strict antenna deck were not run for ``plcrx8``. Power and
+``make -k checks-cases PART=plcrx8`` on p05 (run cases8a) saw every case fail as it must but
+the two scan capture cases, which cannot start while the scan capture itself stops. The noise
+probes and the strict antenna deck were not run for ``plcrx8``. Power and
 drop use the typical corner's activity of a run without cell delays, as for ``plcrx``.

@@ -18,6 +18,7 @@ p04  51d0aa0  GDS, filled +0.34  +0.327   +0.143   773      0     817,756 p8s2
 p05  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 p8s3
 p06  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
 p07  7936ea4  GDS, filled +0.36  +0.335   +0.122   309      0     817,197 p8s4
+p08  1fd3e44  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
 ==== ======== =========== ====== ======== ======== ======== ===== ======= =========
 
 p01 has the floorplan of ``plcrx`` unchanged: channels of 238.14 um from the density rule, a
@@ -28,7 +29,8 @@ p03's byte for byte. p05 sizes the core with the part's measured growth of 1.21 
 68-row channels. p06 is ``make all PART=plcrx8`` at the same commit in the part's own folder,
 equal to p05 byte for byte. p07 takes the repair buffer off the tie net that the reset network
 check found in p05. Its tree moved with the placement and missed the clock checks, so commit
-1fd3e44 took the change back, and the committed flow builds p05 (p06). The WNS of p01 and p02 was read from their final reports before later runs
+1fd3e44 took the change back, and the committed flow builds p05 again (p08, byte for byte). The
+WNS of p01 and p02 was read from their final reports before later runs
 in hard-linked copies of their folders rewrote those reports, so their other figures come
 from their logs and sign-off runs.
 
@@ -62,4 +64,6 @@ p8s4     p07    +0.335   +0.122   0.24%   recording run of the tie-buffer fix: O
                                           the BIST run with delays (a recovery check 5 ps short)
                                           and the scan capture fail; the fix was taken back and
                                           the record rows are p8s3's again
+ci19     -      -        -        -       CI in a fresh clone of 7996f9c, both parts: 10 of 10
+                                          steps pass in 371 s, plcrx8's five in 109 s
 ======== ====== ======== ======== ======= ========================================================

@@ -75,7 +75,7 @@ byte for byte. [runs/releases.rst](runs/releases.rst) gives every release and it
 p05 of commit 56dc127 with sign-off run p8s3, ends in SIGNOFF FAIL on the same tool row alone
 (+0.278 ns setup, +0.158 ns hold, 49.82 mW, 53.3% routed), and two own checks fail, scan
 capture with delays and the reset network, each with its row in `signoff/pending`
-([runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)).
+([runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci19) passes for both parts.
 
 ## Known limitations
 

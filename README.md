@@ -54,13 +54,12 @@ about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pa
 
 ## Release
 
-The current release is 1.6, commit 849a562, on layout r16. It times both edges of `scan_en`
-in sign-off and adds the scan capture test with the layout's delays. Its release run full32
+The current release is 1.6, commit 849a562, on layout r16. Its release run full32
 (`runs/full32.rst`) ends in SIGNOFF FAIL under the release bars on the routing-layer tool
 row alone, and every own check passes, so the chip is **not signed off**. In the same
 checkout, `make checks-cases` (run cases21) showed all 34 cases failing as they must, and
-CI in a fresh clone (run ci16) passed its 5 steps. Layout r21 at commit 56dc127, whose flow is current, rebuilds r16
-byte for byte. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
+CI in a fresh clone (run ci16) passed its 5 steps. Layout r21 at commit 56dc127, whose flow
+is current, rebuilds r16 byte for byte. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
 
 ## What is open
 

@@ -27,6 +27,12 @@ MACRO_LEVELS = [
     ("A_MEN", 0, (0,)),
 ]
 
+# The idle capture edge may give way where two enable flops stand side by side on a chain, as
+# lanes 5 and 7 of plcrx8 do: the bit that writes one macro would then have to leave the other
+# idle one edge later. Such a macro takes the capture edge as another access, whose output
+# change comes after the edge and so reaches no captured bit.
+YIELDING_LEVELS = {("A_MEN", 0)}
+
 
 def plain(name):
     return name.lstrip("\\").strip()
@@ -101,6 +107,7 @@ def main():
 
     # trace the control pins of every macro back to their registers
     wanted = {}
+    yielding = set()
     macros = sorted(name for name, cell in cells.items() if MACRO.fullmatch(cell))
     if not macros:
         raise SystemExit(f"ERROR: {netlist} has no macro")
@@ -115,6 +122,8 @@ def main():
                 flop, inverted = source_flop(net, cells, pins, drivers)
                 registers.add(flop)
                 for edge in edges:
+                    if (pin, value) in YIELDING_LEVELS:
+                        yielding.add((plain(flop), edge))
                     if wanted.setdefault((plain(flop), edge), value ^ inverted) != value ^ inverted:
                         raise SystemExit(f"ERROR: {plain(flop)} must be both 0 and 1 {edge} edges before the load ends")
         print(f"  {plain(macro)}: {len(registers)} registers")
@@ -122,7 +131,8 @@ def main():
     # the scan_in bit that holds each register at its level, found at the place that many
     # edges nearer scan_out once the load ends
     bits = {}
-    for (name, edge), level in sorted(wanted.items(), key=lambda item: (chains.get(item[0][0], ()), item[0][1])):
+    order = sorted(wanted.items(), key=lambda item: (item[0] in yielding, chains.get(item[0][0], ()), item[0][1]))
+    for (name, edge), level in order:
         if name not in chains:
             raise SystemExit(f"ERROR: {name} drives a macro port and is on no chain")
         chain, position, load = chains[name]
@@ -130,7 +140,10 @@ def main():
             raise SystemExit(f"ERROR: {name} lies {position} places from scan_out, too near for a bit {edge} edges early")
         bit = load if level else 1 - load
         if bits.setdefault((chain, position - edge), (bit, edge, name))[0] != bit:
-            raise SystemExit(f"ERROR: chain {chain} needs both 0 and 1 at place {position - edge}")
+            if (name, edge) not in yielding:
+                raise SystemExit(f"ERROR: chain {chain} needs both 0 and 1 at place {position - edge}")
+            print(f"  {name} is left to its neighbour's bit at the capture edge: chain {chain} place "
+                  f"{position - edge} holds the bit that {bits[(chain, position - edge)][2]} needs")
     lines = [f"{chain} {place} {bit} {edge} {name}" for (chain, place), (bit, edge, name) in sorted(bits.items())]
     Path(output).write_text("\n".join(lines) + "\n")
     print(f"{len(lines)} load bits for {len({name for name, _ in wanted})} registers of {len(macros)} macros, "

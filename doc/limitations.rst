@@ -204,15 +204,11 @@ Part plcrx8
 -----------
 
 The eight-lane part is in its first full pass and is not signed off. Its layout p05 ends in
-sign-off run p8s3 with the routing tool row of ``plcrx`` as the only failing check, and two own
-checks fail, each with its row in ``signoff/pending`` and its cause in
-``runs/plcrx8/first_pass.rst``:
-
-- The scan capture with the layout's delays does not start, because chain 0 holds two lane
-  macros' enable flops side by side and the macro write-through cannot set both. Its two cases
-  in ``make checks-cases`` cannot run either.
-- The reset network check finds one coupled net that a repair buffer drives from a tie cell.
-  Taking the buffer off (layout p07) moved the placement and broke the tree's limits.
+sign-off run p8s3 with the routing tool row of ``plcrx`` as the only failing check, and one own
+check fails, with its row in ``signoff/pending`` and its cause in
+``runs/plcrx8/first_pass.rst``. The reset network check finds one coupled net that a repair
+buffer drives from a tie cell, and taking the buffer off (layout p07) moved the placement and
+broke the tree's limits.
 
 These pass their checks with little margin or rest on one layout:
 
@@ -223,3 +219,5 @@ These pass their checks with little margin or rest on one layout:
 - The die-area goal is not in the locked limits yet, so the outline is held only by the
   floorplan check's utilization band (54.4% placed, 53.3% routed).
 - The bench's limit of 60 s in ``design_plcrx8.json`` was set from runs of 22 to 28 s.
+- In the scan capture with delays the enable of lane 7's macro stays high at the capture edge,
+  because its flop follows lane 5's on chain 0, so that macro makes one more access there.

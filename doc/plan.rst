@@ -1054,8 +1054,9 @@ Sign-off figures
 
 Layout p05 was signed off once in every mode at slow, typical and fast (run p8s3, with every
 own check of ``make signoff``). The verdict is SIGNOFF FAIL on the routing tool row alone,
-which ``plcrx`` shares, and two own checks fail: the scan capture with delays and the reset
-network check (``runs/plcrx8/first_pass.rst`` gives the causes and the fixes planned).
+which ``plcrx`` shares. Of the own checks the reset network check fails, and the scan capture
+with delays passes since its write-through lets the idle capture edge of one lane macro give
+way (run sc8a). ``runs/plcrx8/first_pass.rst`` gives the causes and the fix planned.
 
 =================================== ================================== ==========================
 Figure                              ``plcrx`` (release 1.6, full32)    ``plcrx8`` (p05, p8s3)

@@ -47,8 +47,8 @@ p8s2     p04    +0.327   +0.143   0.22%   recording run: FAIL on the routing too
                                           (56.6%) and clock slew (0.272 ns) misses
 p8s3     p05    +0.278   +0.158   0.24%   recording run of the designed floorplan: FAIL on the
                                           routing tool row alone, 28 passed; own checks 18 of 20
-                                          pass, scan capture and reset network fail;
-                                          ``first_pass.rst``
+                                          pass, scan capture (passes in sc8a) and reset network
+                                          fail; ``first_pass.rst``
 cm1      -      -        -        -       ``plcrx`` coverage and mutants with the eight-lane
                                           bench: 99.03% lines, 97.82% branches, 27 of 30 and 19
                                           of 20
@@ -66,4 +66,8 @@ p8s4     p07    +0.335   +0.122   0.24%   recording run of the tie-buffer fix: O
                                           the record rows are p8s3's again
 ci19     -      -        -        -       CI in a fresh clone of 7996f9c, both parts: 10 of 10
                                           steps pass in 371 s, plcrx8's five in 109 s
+sc8a     p05    -        -        -       scan capture with delays after the write-through fix:
+                                          PASS at slow and fast, 25,160 bits, 0 wrong, no timing
+                                          check outside its class
+sc8c     p05    -        -        -       its two cases fail as they must
 ======== ====== ======== ======== ======= ========================================================

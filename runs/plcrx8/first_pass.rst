@@ -8,7 +8,8 @@ pass that this record judges is layout p05 of commit 56dc127, with sign-off run 
 bist, as a recording run, 30 minutes on 10 cores) and every own check of ``make signoff``
 (``make -k own-checks PART=plcrx8`` on p05 and p8s3's outputs, 24 minutes). Its verdict is
 SIGNOFF FAIL with 28 checks passed and only the routing tool row failing, and 18 of the 20 own
-checks pass. The layout picture is ``runs/plcrx8_layout.png``.
+checks pass. The scan capture with delays passed after a fix of its write-through (run
+sc8a), so only the reset network check is still failing. The layout picture is ``runs/plcrx8_layout.png``.
 
 Result by class
 ---------------
@@ -30,9 +31,10 @@ Power                  pass    49.82 mW on the virus window at typical (clock 9.
                                16.07 mW, macros 17.40 mW)
 DRC                    pass    no marker, density included
 LVS                    pass    27 of 27 items
-Scan                   FAIL    shift and reset on the final netlist pass, two chains of 3,145
+Scan                   fixed   shift and reset on the final netlist pass, two chains of 3,145
                                flops with 32 and 53 lockup latches, ``scan_en`` hold +0.422 ns at
-                               fast; the capture with delays does not start (below)
+                               fast; the capture with delays did not start, and passes after the
+                               fix below: 25,160 bits at slow and fast, 0 wrong, no timing check
 MBIST                  pass    RTL, gate netlist and final netlist with delays at slow and fast,
                                11 macros
 Reset network          FAIL    depth 9 cells, arrival 3.31 ns (shift, capture) and 2.43 ns (func,
@@ -66,9 +68,19 @@ The bench writes every macro's output through at the last load edge, so that the
 reference holds no unknown bit: ``A_MEN`` must be high one edge before the load ends and low at
 its end. Chain 0 holds the enable flops of lanes 5 and 7 side by side (places 30 and 29), so the
 bit that sets lane 5's enable high must set lane 7's low one edge later. On ``plcrx`` no two
-enable flops are neighbours. The planned fix is in the bench: leave the second macro of such a
-pair out of the write-through and mask its output bits in the reference, which the scan test
-then reports.
+enable flops are neighbours.
+
+The low enable at the capture edge is not needed for the capture itself, since the registers
+take the macro's output before the edge and its change after the edge reaches no captured bit.
+``scripts/scan_preload.py`` now lets that one level give way to a neighbour's bit and says so::
+
+    u_core.gen_lane[7].u_lane.men_q$_DFF_PN0_ is left to its neighbour's bit at the capture
+    edge: chain 0 place 29 holds the bit that u_core.gen_lane[5].u_lane.men_q$_DFF_PN0_ needs
+
+For ``plcrx`` it writes the same 45 load bits as before (compared with full32's file). On p05
+``make scan-capture-sdf PART=plcrx8`` (run sc8a) then checked 4 x 3,145 bits at each of
+slow and fast, with 0 wrong, 0 unknown in the reference and no timing check outside its class,
+and its two cases fail as they must (sc8c).
 
 Reset network. ``make check-reset`` ends in::
 
@@ -146,6 +158,7 @@ Sign-off checks failing     4            1            1
 =========================== ============ ============ ============
 
 ``make -k checks-cases PART=plcrx8`` on p05 (run cases8a) saw every case fail as it must but
-the two scan capture cases, which cannot start while the scan capture itself stops. The noise
+the two scan capture cases, which could not start while the scan capture itself stopped, and
+which fail as they must after the fix (sc8c). The noise
 probes and the strict antenna deck were not run for ``plcrx8``. Power and
 drop use the typical corner's activity of a run without cell delays, as for ``plcrx``.

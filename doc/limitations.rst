@@ -203,14 +203,10 @@ here.
 Part plcrx8
 -----------
 
-The eight-lane part is in its first full pass and is not signed off. Its layout p05 ends in
-sign-off run p8s3 with the routing tool row of ``plcrx`` as the only failing check, and one own
-check fails, with its row in ``signoff/pending`` and its cause in
-``runs/plcrx8/first_pass.rst``. The reset network check finds one coupled net that a repair
-buffer drives from a tie cell, and taking the buffer off (layout p07) moved the placement and
-broke the tree's limits.
-
-These pass their checks with little margin or rest on one layout:
+The eight-lane part has had its first full pass and is not signed off. Its layout p09 ends in
+sign-off run p8s5 with the routing tool row of ``plcrx`` as its only open item, and every own
+check passes (``runs/plcrx8/first_pass.rst``). These pass with little margin or rest on one
+layout:
 
 - The clk skew at slow is 0.337 ns against 0.35 ns, and the clock-path slew 0.240 ns against
   0.250 ns, so a moved cell can break either (layout p07 did).
@@ -221,3 +217,5 @@ These pass their checks with little margin or rest on one layout:
 - The bench's limit of 60 s in ``design_plcrx8.json`` was set from runs of 22 to 28 s.
 - In the scan capture with delays the enable of lane 7's macro stays high at the capture edge,
   because its flop follows lane 5's on chain 0, so that macro makes one more access there.
+- ``make checks-cases PART=plcrx8`` ran on p05 (run cases8a) and the two scan capture cases
+  again after their fix (sc8c), not on p09.

@@ -1054,12 +1054,15 @@ Sign-off figures
 
 Layout p05 was signed off once in every mode at slow, typical and fast (run p8s3, with every
 own check of ``make signoff``). The verdict is SIGNOFF FAIL on the routing tool row alone,
-which ``plcrx`` shares. Of the own checks the reset network check fails, and the scan capture
-with delays passes since its write-through lets the idle capture edge of one lane macro give
-way (run sc8a). ``runs/plcrx8/first_pass.rst`` gives the causes and the fix planned.
+which ``plcrx`` shares, and two own checks failed: the scan capture with delays, which now
+lets the idle capture edge of one lane macro give way in its write-through (run sc8a), and
+the reset network check, on a repair buffer behind a tie cell that the route ECO now takes
+off. Layout p09 is p05 without that buffer, and in run p8s5 the routing row is the only open
+item and every own check passes (``runs/plcrx8/first_pass.rst``). The figures below are
+p09's, which equal p05's within 1 ps.
 
 =================================== ================================== ==========================
-Figure                              ``plcrx`` (release 1.6, full32)    ``plcrx8`` (p05, p8s3)
+Figure                              ``plcrx`` (release 1.6, full32)    ``plcrx8`` (p09, p8s5)
 =================================== ================================== ==========================
 Setup at slow, func and bist        +0.380 ns                          +0.278 ns
 Setup at slow, shift and capture    +7.53 ns                           +8.38 ns
@@ -1070,7 +1073,7 @@ Power on the virus window           39.57 mW                           49.82 mW
 Static drop, VDD and VSS            2.22 mV and 1.96 mV                2.88 mV and 2.45 mV
 Virus drop at 1.25 times            5.09 mV VDD, 3.18 mV VSS           4.08 mV VDD, 5.89 mV VSS
 Clock-buffer drop                   4.17 mV                            5.23 mV
-Cells, synthesis and layout         30,138 and 38,383                  35,567 and 45,715
+Cells, synthesis and layout         30,138 and 38,383                  35,567 and 45,714
 Utilization, placed and routed      52.7% and 54.8%                    54.4% and 53.3%
 Die                                 2,211 um, 4,888,521 um2            2,373 um, 5,631,129 um2
 Coverage, lines and branches        99.0% and 97.8%                    99.03% and 97.82%

@@ -19,6 +19,7 @@ p05  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 p8s3
 p06  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
 p07  7936ea4  GDS, filled +0.36  +0.335   +0.122   309      0     817,197 p8s4
 p08  1fd3e44  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
+p09  98b0931  GDS, filled +0.35  +0.278   +0.158   312      0     820,668 p8s5
 ==== ======== =========== ====== ======== ======== ======== ===== ======= =========
 
 p01 has the floorplan of ``plcrx`` unchanged: channels of 238.14 um from the density rule, a
@@ -29,8 +30,8 @@ p03's byte for byte. p05 sizes the core with the part's measured growth of 1.21 
 68-row channels. p06 is ``make all PART=plcrx8`` at the same commit in the part's own folder,
 equal to p05 byte for byte. p07 takes the repair buffer off the tie net that the reset network
 check found in p05. Its tree moved with the placement and missed the clock checks, so commit
-1fd3e44 took the change back, and the committed flow builds p05 again (p08, byte for byte). The
-WNS of p01 and p02 was read from their final reports before later runs
+1fd3e44 took the change back, and the committed flow builds p05 again (p08, byte for byte). p09
+takes the buffer off on the routed layout instead, where no other cell moves. The WNS of p01 and p02 was read from their final reports before later runs
 in hard-linked copies of their folders rewrote those reports, so their other figures come
 from their logs and sign-off runs.
 
@@ -70,4 +71,9 @@ sc8a     p05    -        -        -       scan capture with delays after the wri
                                           PASS at slow and fast, 25,160 bits, 0 wrong, no timing
                                           check outside its class
 sc8c     p05    -        -        -       its two cases fail as they must
+p8s5     p09    +0.278   +0.158   0.24%   recording run of the route-stage tie-buffer fix: OPEN on
+                                          the pending routing row alone, 28 passed; every own
+                                          check passes (the clock-buffer drop script, started
+                                          before sign-off's drop maps existed, passed when run
+                                          again)
 ======== ====== ======== ======== ======= ========================================================

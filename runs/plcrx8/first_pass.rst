@@ -9,7 +9,8 @@ bist, as a recording run, 30 minutes on 10 cores) and every own check of ``make 
 (``make -k own-checks PART=plcrx8`` on p05 and p8s3's outputs, 24 minutes). Its verdict is
 SIGNOFF FAIL with 28 checks passed and only the routing tool row failing, and 18 of the 20 own
 checks pass. The scan capture with delays passed after a fix of its write-through (run
-sc8a), so only the reset network check is still failing. The layout picture is ``runs/plcrx8_layout.png``.
+sc8a), and the reset network check after a route ECO (layout p09, run p8s5), on which every
+own check passes. The layout picture is ``runs/plcrx8_layout.png``.
 
 Result by class
 ---------------
@@ -95,6 +96,22 @@ drives it. The buffer serves no function. The planned fix is in the flow: take r
 off tie nets after each repair, so that the pins hang on the tie cell again.
 
 Routing layers. The tool row of ``plcrx`` holds for this part too (``signoff/pending``).
+
+After the fixes: layout p09
+---------------------------
+
+Commit 98b0931 takes repair buffers off tie nets in the route ECO, on the routed layout and
+inside the incremental routing window of the tie groups, so that no other cell moves. Layout
+p09 equals p05 but for ``rebuffer10591`` and one more filler, and its detailed router reports
+no violation. ``plcrx`` has no such buffer, and its rebuilt layout r23 equals r16 byte for
+byte. Sign-off run p8s5 (recording) ends in SIGNOFF OPEN with 28 checks passed and only the
+pending routing row open, and every own check passes on p09: the reset network check
+(``reset network: PASS``, noise estimate 0.280 of 0.3 on ``reset_net_0_0_520`` at slow), the
+scan capture with delays (25,160 bits, 0 wrong), the clock report (skew 0.337 ns) and clock
+slew (0.240 ns) as on p05. The clock-buffer drop script was started before sign-off had
+written its drop maps and stopped on the missing file; run again on the finished maps it
+passed with 5.23 mV of 14.4 mV. The setup, hold, power and drop figures equal p05's within
+1 ps and 0.01 mW, and the record rows in ``runs/signoff.csv`` are those of p8s5.
 
 Fix tried on layout p07
 -----------------------

@@ -70,11 +70,11 @@ is current, rebuilds r16 byte for byte. [runs/releases.rst](runs/releases.rst) g
 ## Derivative plcrx8
 
 `plcrx8` has eight lanes, a 256-tap chirp, 16 subbands and 11 macros, from the same RTL on a
-2,373 um die of its own, and every make target takes `PART=plcrx8`. Its first full pass, layout
-p05 of commit 56dc127 with sign-off run p8s3, ends in SIGNOFF FAIL on the same tool row alone
-(+0.278 ns setup, +0.158 ns hold, 49.82 mW, 53.3% routed). Of its own checks only the reset
-network check fails, with its row in `signoff/pending`
-([runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci19) passes for both parts.
+2,373 um die of its own, and every make target takes `PART=plcrx8`. Its first full pass ends
+with layout p09 of commit 98b0931 and sign-off run p8s5 in SIGNOFF OPEN, the routing tool row
+(`plcrx8:routing:top_layer`) being the only open item, and every own check passes (+0.278 ns
+setup, +0.158 ns hold, 49.82 mW, 53.3% routed;
+[runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci19) passes for both parts.
 
 ## Known limitations
 

@@ -76,4 +76,6 @@ p8s5     p09    +0.278   +0.158   0.24%   recording run of the route-stage tie-b
                                           check passes (the clock-buffer drop script, started
                                           before sign-off's drop maps existed, passed when run
                                           again)
+ci20     -      -        -        -       CI in a fresh clone of 79e44db, both parts: 10 of 10
+                                          steps pass in 422 s, plcrx8's five in 159 s
 ======== ====== ======== ======== ======= ========================================================

@@ -74,7 +74,7 @@ is current, rebuilds r16 byte for byte. [runs/releases.rst](runs/releases.rst) g
 with layout p09 of commit 98b0931 and sign-off run p8s5 in SIGNOFF OPEN, the routing tool row
 (`plcrx8:routing:top_layer`) being the only open item, and every own check passes (+0.278 ns
 setup, +0.158 ns hold, 49.82 mW, 53.3% routed;
-[runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci19) passes for both parts.
+[runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci20) passes for both parts.
 
 ## Known limitations
 

@@ -90,8 +90,11 @@ module comb (
   logic [31:0] mem_dout;
 
   assign first_round = round == 4'd0;
-  assign last_round = (repeats == 4'd0) ? first_round : (round == repeats - 4'd1);
-  assign last_symbol = symbol == symbols_m1;
+
+  // Compare at or past the limits, since the host can lower FRAME while a packet runs.
+  assign last_round = (repeats == 4'd0) || (round >= repeats - 4'd1);
+  assign last_symbol = symbol >= symbols_m1;
+
   assign total_wide = 33'(old_value) + 33'(metric);
   assign soft_wide = total >>> soft_shift;
 

@@ -4,6 +4,7 @@ module fe_blank (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               pipe_clear,
+  input  logic               sample_start,
   input  logic               blank_en,
   input  logic [3:0]         factor,
   input  logic [3:0]         env_shift,
@@ -18,31 +19,51 @@ module fe_blank (
 
   logic [27:0] envelope;
   logic [27:0] level;
-  logic [31:0] product;
   logic [30:0] threshold;
   logic [7:0]  hold_count;
   logic [11:0] magnitude;
   logic        hit;
   logic        blank;
   logic [27:0] envelope_next;
+  logic        use_enable;
+  logic [3:0]  use_factor;
+  logic [3:0]  use_shift;
+  logic [7:0]  use_holdoff;
+  logic [11:0] use_floor;
 
-  // The threshold is worked out between samples in three stages, because the envelope only
-  // changes once per sample period and a sample never follows the previous one within 3 cycles.
+  // Copy the settings as the sample crosses, three cycles ahead of its compare, so that a
+  // register write during the threshold's two stages cannot split one sample's settings.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_enable <= 1'b0;
+      use_factor <= '0;
+      use_shift <= '0;
+      use_holdoff <= '0;
+      use_floor <= '0;
+    end else if (sample_start) begin
+      use_enable <= blank_en;
+      use_factor <= factor;
+      use_shift <= env_shift;
+      use_holdoff <= holdoff;
+      use_floor <= floor_level;
+    end
+  end
+
+  // The envelope changes only at a sample, and the next one follows at least three cycles
+  // later, so the threshold is ready by its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
-      product <= '0;
       threshold <= '0;
     end else begin
-      level <= envelope >> env_shift;
-      product <= level * factor;
-      threshold <= 31'(product >> 2) + 31'(floor_level);
+      level <= envelope >> use_shift;
+      threshold <= 31'((32'(level) * 32'(use_factor)) >> 2) + 31'(use_floor);
     end
   end
 
   // compare and decide
   assign magnitude = in_data[11] ? 12'(-in_data) : 12'(in_data);
-  assign hit = blank_en && (31'(magnitude) > threshold);
+  assign hit = use_enable && (31'(magnitude) > threshold);
   assign blank = hit || (hold_count != 8'd0);
   assign envelope_next = envelope + 28'(magnitude) - level;
 
@@ -65,7 +86,7 @@ module fe_blank (
         out_data <= blank ? 12'sd0 : in_data;
         out_blank <= blank;
         if (hit) begin
-          hold_count <= holdoff;
+          hold_count <= use_holdoff;
         end else if (hold_count != 8'd0) begin
           hold_count <= hold_count - 8'd1;
         end

@@ -10,6 +10,7 @@ module fe_cdc (
   input  logic        pass_busy,
   input  logic [11:0] sample_word,
   input  logic        sample_flag,
+  output logic        sample_start,
   output logic        sample_valid,
   output logic [11:0] sample_data,
   output logic        overrun
@@ -38,6 +39,7 @@ module fe_cdc (
 
   assign flag_change = flag_sync ^ flag_previous;
   assign accept = flag_change && rx_en && !pipe_clear && !bist_hold;
+  assign sample_start = accept && rx_ready;
 
   // Take the held word, or count a loss only while a pass runs: a word that meets the
   // zeroing of the sample slots after an enable or a core soft reset is dropped silently.
@@ -47,9 +49,9 @@ module fe_cdc (
       sample_data <= '0;
       overrun <= 1'b0;
     end else begin
-      sample_valid <= accept && rx_ready;
+      sample_valid <= sample_start;
       overrun <= accept && !rx_ready && pass_busy;
-      if (accept && rx_ready) begin
+      if (sample_start) begin
         sample_data <= sample_word;
       end
     end

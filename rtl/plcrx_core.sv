@@ -38,6 +38,7 @@ module plcrx_core #(
   logic        gain_acknowledge;
 
   // front end
+  logic               cdc_start;
   logic               cdc_valid;
   logic signed [11:0] cdc_data;
   logic               overrun;
@@ -260,6 +261,7 @@ module plcrx_core #(
     .pass_busy    (corr_busy),
     .sample_word  (sample_word),
     .sample_flag  (sample_flag),
+    .sample_start (cdc_start),
     .sample_valid (cdc_valid),
     .sample_data  (cdc_data),
     .overrun      (overrun)
@@ -277,19 +279,20 @@ module plcrx_core #(
   );
 
   fe_blank u_fe_blank (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .pipe_clear  (pipe_clear),
-    .blank_en    (blank_en),
-    .factor      (factor),
-    .env_shift   (env_shift),
-    .holdoff     (holdoff),
-    .floor_level (floor_level),
-    .in_valid    (dc_valid),
-    .in_data     (dc_data),
-    .out_valid   (sample_valid),
-    .out_data    (sample_data),
-    .out_blank   (sample_blank)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .pipe_clear   (pipe_clear),
+    .sample_start (cdc_start),
+    .blank_en     (blank_en),
+    .factor       (factor),
+    .env_shift    (env_shift),
+    .holdoff      (holdoff),
+    .floor_level  (floor_level),
+    .in_valid     (dc_valid),
+    .in_data      (dc_data),
+    .out_valid    (sample_valid),
+    .out_data     (sample_data),
+    .out_blank    (sample_blank)
   );
 
   // lane sequencer and lanes

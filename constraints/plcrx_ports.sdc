@@ -56,10 +56,11 @@ if {$plcrx_mode in {shift capture}} {
   set_output_delay -clock adc_clk -max $adc_share [get_ports {afe_gain[*]}]
   set_output_delay -clock adc_clk -min 0.0 [get_ports {afe_gain[*]}]
 
-  # SPI interface, mode 0: the host drives MOSI and CS_n after a falling SCK edge and takes
+  # SPI interface, mode 0: the host drives MOSI and CS_n within 20 ns after a falling SCK
+  # edge, so they reach the pins 5 ns before the rising edge that takes them, and it takes
   # MISO on the rising edge after the one that launched it.
-  set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
-  set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sck -clock_fall -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
   set_output_delay -clock spi_sck -max 25.0 [get_ports spi_miso]
   set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
@@ -87,8 +88,8 @@ set async_bound 8.68
 set_max_delay -from [get_ports {zc_in bist_en}] $async_bound
 set_false_path -hold -from [get_ports {rst_n zc_in bist_en}]
 
-# In test mode rst_n bypasses its synchronizers and releases the registers directly, between
-# two edges of the tester's 40 ns clock, so its bound there is one period of that clock
+# In test mode rst_n bypasses its synchronizers and reaches the registers directly, so the
+# tester changes it only while clk is stopped. The bound of one tester period keeps its tree short.
 if {$plcrx_mode in {shift capture}} {
   set_max_delay -from [get_ports rst_n] $core_period
 } else {

@@ -197,7 +197,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_target.edge_count", "u_core.u_spi_target.frame_write", "u_core.u_spi_target.shift_in", "u_core.u_spi_target.shift_out", "u_core.u_spi_target.u_sync_ack.stage1", "u_core.u_spi_target.u_sync_ack.q"]
 modes = ["func", "bist"]
-reason = "rst_n reaches the SPI frame registers through the frame reset, which is asserted while rst_n is low or spi_cs_n is high and is released by the falling edge of spi_cs_n at least 25 ns before the first rising SCK edge, timed as recovery against spi_sck"
+reason = "rst_n reaches the SPI frame registers through the frame reset, which is asserted while rst_n is low or spi_cs_n is high and is released by the falling edge of spi_cs_n, which the host drives within 20 ns of a falling SCK edge and so at least 5 ns before the next rising edge, timed as recovery against spi_sck"
 
 # Asynchronous inputs
 [[crossing]]
@@ -215,7 +215,7 @@ reason = "in test mode the reset synchronizers are bypassed and rst_n reaches ev
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n"]
-reason = "spi_cs_n resets the SPI domain between frames and releases it at least 25 ns before the first rising SCK edge, which is timed as recovery against spi_sck"
+reason = "spi_cs_n resets the SPI domain between frames and releases it within 20 ns of a falling SCK edge, at least 5 ns before the next rising edge, which is timed as recovery against spi_sck"
 
 [[crossing]]
 scheme = "synchroniser"

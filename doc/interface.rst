@@ -194,14 +194,16 @@ A core soft reset takes effect in the cycle after the write that requests it is
 accepted. Samples that arrive while it lasts are dropped without counting as lost. When
 it ends with ``CTRL.RX_EN`` set, the sequencer zeroes the sample words again before the
 first pass, and the preamble search starts afresh, exactly as after setting ``RX_EN``.
-A sample that arrives while the sample words are being zeroed is dropped without
-counting as lost.
+A sample that arrives while the sample words are being zeroed (32 ``clk`` cycles) is
+dropped without counting as lost.
 
 Setting ``RX_EN`` leaves the DC tracker and the blanker as they are, so that the DC
 estimate and envelope survive a pause. A core soft reset starts them from zero. Clearing
 ``RX_EN`` returns the receiver to search at once: ``LOCKED`` and ``SYNCED`` clear, preamble
 and combiner updates still in flight are dropped, and the queue and the sticky bits keep
-their values.
+their values. A sample that has already crossed may still update the DC tracker and the
+blanker without entering the window. Writing ``CTRL`` with ``RX_EN`` already set does not
+restart the receiver.
 
 An ADC soft reset is passed to the ``adc_clk`` domain through a synchronizer and stops
 new captures there, at the latest on the third ``adc_clk`` edge after the write is
@@ -283,7 +285,8 @@ Lane words
 ~~~~~~~~~~
 
 Lane l holds taps k = 32 l + j, j = 0 to 31, of both chirps. Word j holds tap index j and
-word 32 + i holds sample slot i.
+word 32 + i holds sample slot i. After pass n, slot (n - j) mod 32 of lane l holds
+x[n - 32 l - j].
 
 .. list-table::
    :header-rows: 1
@@ -435,14 +438,20 @@ combiner words) takes effect between one and two sample periods after the rising
 ``adc_clk`` edge that brought the sample. A register read takes the register's value
 within 100 ns of rising edge 16 of its frame.
 
+A write takes effect at the next step of a pass that reads the register: ``DC``,
+``BLANK`` and ``CTRL.BLANK_EN`` as the sample passes the front end, ``NODE`` and
+``ENERGY_SHIFT`` at the mask read, and ``SOFT_SHIFT``, ``PRE_AGE``, ``LOCK_TH`` and
+``FRAME`` at the pass's decision. The blanker judges each sample with one value of
+``BLANK``.
+
 Crossing
 ~~~~~~~~
 
 On each rising ``adc_clk`` edge outside an ADC soft reset, ``adc_if`` takes
 ``adc_data`` into its held word and toggles the sample flag. The core sees the toggle
-through a two-stage synchronizer, takes the held word and starts a pass. If the previous
-sample has not yet been taken by the pipeline when a new one arrives, the new one is
-dropped, ``LOST`` counts it and ``STATUS.OVERRUN`` is set. While ``RX_EN`` is 0, during a
+through a two-stage synchronizer, takes the held word and starts a pass. A sample that
+crosses while the lane pass of the previous sample is still running is dropped, ``LOST``
+counts it and ``STATUS.OVERRUN`` is set. While ``RX_EN`` is 0, during a
 core soft reset and while the BIST runs, samples are dropped without counting.
 
 DC removal
@@ -468,8 +477,8 @@ reset to 0 and a hold-off counter h reset to 0:
 | else: blank = 0
 | if not blank: env = env + a - (env >> E)
 
-The blanker's output is s = 0 with the blank flag set when blank = 1, else s = y with the
-flag clear. ``env`` never overflows, because it tends to a x 2^E.
+Clearing ``BLANK_EN`` stops new hits but lets a running hold-off end. The blanker's output
+is s = 0 with the blank flag set when blank = 1, else s = y with the flag clear. ``env`` never overflows, because it tends to a x 2^E.
 
 The envelope does not follow blanked samples, so a signal that stays above the threshold
 keeps the blanker closed. Start with ``BLANK_EN`` clear, which lets the envelope follow
@@ -539,9 +548,10 @@ Data. In each pass with o = O, one chirp is combined. Its metric is
 | old = 0 in round 0, else C[s]
 | C[s] = sat_32(old + m)
 
-where s is the symbol and C the combiner macro. In round ``REPEATS`` - 1 (``REPEATS`` 0
-counts as 1) the soft value sat_8(C[s] >>> ``SOFT_SHIFT``) is queued with its symbol
-number. The symbol then advances, and after symbol ``SYMBOLS`` - 1 the round does. After
+where s is the symbol and C the combiner macro. In the last round (``REPEATS`` 0 counts
+as 1) the soft value sat_8(C[s] >>> ``SOFT_SHIFT``) is queued with its symbol number. The
+symbol then advances, and after symbol ``SYMBOLS`` - 1 the round does. A symbol at or past
+``SYMBOLS`` - 1 ends its round, and a round at or past ``REPEATS`` - 1 is the last. After
 the last round the packet ends: ``STATUS.PKT_DONE`` is set, ``LOCKED`` and ``SYNCED``
 clear and the receiver returns to search.
 
@@ -554,8 +564,9 @@ is set. Each read of ``SOFT`` returns the oldest value with bit 8 set and remove
 Zero-cross counter
 ~~~~~~~~~~~~~~~~~~
 
-``ZC_COUNT`` counts passes while ``RX_EN`` is set, saturating at 0xFFFF, and restarts at
-0 in the pass after a rising edge of ``zc_in`` is seen through its synchronizer.
+``ZC_COUNT`` counts each pass that starts while ``RX_EN`` is set, as it starts, saturating
+at 0xFFFF, and restarts at 0 in the pass after a rising edge of ``zc_in`` is seen through
+its synchronizer. A ``zc_in`` that is high when ``rst_n`` rises counts as a rising edge.
 
 Shared resources
 ----------------
@@ -590,29 +601,34 @@ Shared resources
      - The gain goes over by a request and acknowledge handshake whose registers are
        reset by ``rst_n`` only. A write during a transfer is held and sent after the
        acknowledge, so ``afe_gain`` always ends at the last value written, and all four
-       bits change on one ``adc_clk`` edge.
+       bits change on one ``adc_clk`` edge. ``afe_gain`` shows a write at most seven
+       ``adc_clk`` periods after it is served.
 
 BIST
 ----
 
-Raising ``bist_en`` (with ``test_mode`` = 0) starts the memory BIST. The controller stops
-the receiver and the host's macro accesses, waits one cycle with every macro disabled,
-raises the macros' BIST enable, waits one more cycle and then runs a March C- test on
-all NUM_LANES + 3 macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
-down (r1, w0); up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set
-meanwhile. When the largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the fail bits. In bist
-mode ``sts_irq`` shows ``DONE`` and ``sts_lock`` shows ``FAIL``. The run takes about 5,200
-cycles (45 us). Lowering ``bist_en`` returns the macros to their users in the reverse
-order and performs a core soft reset. The results stay in ``BIST`` until the next run or
-``rst_n``. The BIST leaves every macro word zero, so the host loads taps and masks again
-afterwards.
+Raising ``bist_en`` (with ``test_mode`` = 0) starts the memory BIST. A run also starts
+when ``rst_n`` rises with ``bist_en`` high. The controller stops the receiver and the
+host's macro accesses. A pass in flight when ``bist_en`` rises may still take effect. The
+receiver then keeps its state, ``STATUS.LOCKED`` and ``SYNCED`` included, until the core
+soft reset at the fall of ``bist_en``. The controller waits one cycle with every macro
+disabled, raises the macros' BIST enable, waits one more cycle and then runs a March C-
+test on all NUM_LANES + 3 macros at once: up (w0); up (r0, w1); up (r1, w0); down (r0,
+w1); down (r1, w0); up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set
+meanwhile. When the largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the
+fail bits. In bist mode ``sts_irq`` shows ``DONE`` and ``sts_lock`` shows ``FAIL``.
+``DONE`` is set at most 5,200 cycles (45 us) after ``bist_en`` rises. Lowering ``bist_en``
+returns the macros to their users in the reverse order and performs a core soft reset. The
+results stay in ``BIST`` until the next run or ``rst_n``. The BIST leaves every macro word
+zero, so the host loads taps and masks again afterwards.
 
 Throughput figures
 ------------------
 
 ``SAMPLE_CYCLES`` holds the longest time, in core cycles, that any stage of the pipeline
 (lane pass, detector, preamble search, combiner) was busy for one sample since it was
-last cleared. The stages overlap, and each stays within 80 cycles, which leaves 16 of the
+last cleared. A stage that is busy when ``SAMPLE_CYCLES`` is cleared is counted from its
+start. The stages overlap, and each stays within 80 cycles, which leaves 16 of the
 96 cycles of a sample period for the ADC clock's tolerance and the crossing. ``LOST``
 counts lost samples and must stay at 0.
 

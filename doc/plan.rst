@@ -202,7 +202,12 @@ Clocks and resets
 
 In test mode two clock muxes put the adc_clk and spi_sck domains on clk, and the reset
 synchronizers are bypassed, so that every register shifts and captures on clk under the
-control of ``rst_n``. The crossings between the three clocks are:
+control of ``rst_n``. Six delay gates (about 3.9 ns at slow) delay SCK ahead of its
+mux. ``spi_mosi`` and ``spi_cs_n`` reach their pins 5 ns before the rising SCK edge, and
+the hold repair of scan capture, where the same paths are timed against clk, puts about
+5 ns at slow on them, which left their functional setup no room without the gates.
+MISO, launched later by the same amount, keeps over 10 ns of its budget.
+The crossings between the three clocks are:
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +248,9 @@ clk domain. The adc_clk domain's ``rst_sync`` takes the clk domain's reset, whic
 ``rst_n`` at once and also falls on the first clk edge of a reset, so that the ADC domain
 is reset even when ``adc_clk`` does not run during a short ``rst_n`` pulse. The SPI domain has no reset synchronizer, because SCK runs only
 during frames. Its registers are held in reset while ``rst_n`` is low or ``spi_cs_n`` is
-high and are released by the falling edge of ``spi_cs_n``, at least 25 ns before the
-first rising SCK edge. The address and data holding registers are not cleared by
+high and are released by the falling edge of ``spi_cs_n``. The host drives it within
+20 ns of a falling SCK edge, so the release is timed as recovery with 5 ns to the next
+rising edge, as ``spi_mosi`` is timed for setup. The address and data holding registers are not cleared by
 ``spi_cs_n``. They are reset with the bridge by the clk domain's reset, which is released
 within three clk cycles of ``rst_n``, well inside the 50 ns that the host waits before its
 first frame.
@@ -412,8 +418,9 @@ within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynch
 input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
 in r14), and r15 and r16 reach their 4,948 within 3.05 ns (runs full27 and full28). The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
-behind buffers of their own. A delay gate follows the SPI select gate, because the strong
-tree left only 0.09 ns of removal margin on the SPI frame registers at the fast corner.
+behind buffers of their own. The SPI select gate drives its reset mux directly, since
+``spi_cs_n`` changes after a falling SCK edge and so leaves the frame registers half an SCK
+period of removal margin.
 ``make check-reset`` reports the depth, the arrival in every mode and the noise on every
 reset net (Integration notes, "Reset network").
 

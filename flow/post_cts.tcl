@@ -42,6 +42,16 @@ proc buffer_pad {pad cell} {
 foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
   buffer_pad $pad sg13g2_buf_2
 }
+
+# Delay SCK ahead of the test mux. The host drives MOSI and CS_n 5 ns before the rising edge,
+# and the hold repair of scan capture, where clk reaches the SPI registers through the mux,
+# puts about 5 ns at slow on the same input paths. Six delay gates (about 3.9 ns at slow)
+# give their functional setup room, and MISO keeps over 10 ns of its budget.
+set sck_pin [get_pins u_core.u_clk_mux_spi.u_mux/A0]
+for {set stage 1} {$stage <= 6} {incr stage} {
+  insert_buffer -load_pins $sck_pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name spi_sck_delay_$stage \
+    -net_name spi_sck_delayed_$stage
+}
 estimate_parasitics -placement
 
 # Keep the clock network as the tree builder sized it. Setup repair sizes every cell for

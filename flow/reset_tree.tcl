@@ -420,14 +420,6 @@ foreach net [lrange $reset_nets [llength $driven] end] {
   if {[llength $others]} {
     split_others $net $others $x [expr {$y + 4 * $::reset_dbu}]
   }
-
-  # The SPI select releases the SPI target's frame registers against spi_sck, and with the
-  # strong drivers of this tree its removal margin at the fast corner fell to 0.09 ns in run
-  # tim32. A delay gate between the select gate and the reset mux restores it.
-  set delayed [buffer_loads $net [lrange $gates 0 0] sg13g2_dlygate4sd3_1 reset_buf_delay_$::split \
-                 reset_net_delay_$::split $x [expr {$y + 8 * $::reset_dbu}]]
-  lappend ::reset_nets $delayed
-  incr ::split
 }
 
 # Root buffers behind the reset muxes, then a tree to every reset pin

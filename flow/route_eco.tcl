@@ -30,42 +30,6 @@ set_propagated_clock [all_clocks]
 # leave room for fill.
 source $::env(FLOW_DIR)/queries.tcl
 global_route -start_incremental
-
-# Take repair buffers off tie nets, so that their loads hang on the tie cell again. In layout
-# p05 of plcrx8 the repair after the tree put a buf_2 behind a tie-low cell holding three D
-# pins of the detector, and the reset network's noise check finds no tie cell behind such a
-# net. It is done here, on the routed layout, because taking the buffer off before detailed
-# placement moved the tree past its skew and slew limits (layout p07).
-set tie_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set driver ""
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {![string match sg13g2_tie* $driver]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  if {[$input getWire] ne "NULL"} {
-    odb::dbWire_destroy [$input getWire]
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr tie_buffers
-}
-puts "Ties: $tie_buffers repair buffers taken off tie nets"
 source $::env(FLOW_DIR)/tie_groups.tcl
 global_route -end_incremental
 detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/tie_route_drc.rpt -verbose 1

@@ -627,6 +627,15 @@ a0b0d68    Clock gates on 66 more register banks (section Clock gating). Sign-of
            full32, and layouts r19 (on this commit) and r20 (on commit 1839497) give
            ``6_final.def`` and ``6_final.v`` equal byte for byte to full32's (release 1.6,
            layout r16), so ``plcrx`` is unchanged.
+f868b79    The combiner ends a round at a symbol at or past ``SYMBOLS`` - 1 and treats a
+           round at or past ``REPEATS`` - 1 as the last. A ``FRAME`` write that lowered
+           either limit during a packet was met only after the counter wrapped, about 500
+           chirps later, with ``LOCKED`` set and the queue overflowing. The blanker copies
+           every ``BLANK`` field and ``BLANK_EN`` once per sample, as the sample crosses, and
+           judges and updates the sample with that copy. A ``BLANK`` write one to three cycles
+           before a compare mixed the old ``ENV_SHIFT`` with the new ``FACTOR`` and
+           ``FLOOR`` and blanked 28 of 32 good samples. The bench runs ``frame_lower`` and
+           ``blank_write`` fail on the RTL before this commit and pass on it, in both parts.
 =========  ===========================================================================
 
 Derivative plcrx8

@@ -448,18 +448,20 @@ package plcrx_model_pkg;
             combiner[symbol] = sum;
             combiner_written[symbol] = 1;
             combiner_passes++;
+            // Compare at or past the limits, since the host can lower FRAME during a packet
             repeats_used = (repeats == 0) ? 1 : repeats;
-            if (round == repeats_used - 1) push_soft(int'(sat_signed(sum >>> soft_shift, 8)), symbol);
-            symbol++;
-            if (symbol == symbols) begin
+            if (round >= repeats_used - 1) push_soft(int'(sat_signed(sum >>> soft_shift, 8)), symbol);
+            if (symbol < symbols - 1) begin
+              symbol++;
+            end else if (round < repeats_used - 1) begin
               symbol = 0;
               round++;
-              if (round == repeats_used) begin
-                pkt_done = 1;
-                search_restart = 1;
-                state = SEARCH;
-                end_passes.push_back(pass_count);
-              end
+            end else begin
+              symbol = 0;
+              pkt_done = 1;
+              search_restart = 1;
+              state = SEARCH;
+              end_passes.push_back(pass_count);
             end
           end
         end

@@ -93,6 +93,7 @@ module plcrx_tb;
   int idle_mode = 0;
   int noise_amplitude = 60;
   int dc_level = 120;
+  int square_level = 75;
   bit adc_running = 1;
 
   function automatic int unsigned next_random(ref int unsigned state);
@@ -135,6 +136,7 @@ module plcrx_tb;
     case (idle_mode)
       1: return int'($urandom_range(4095, 0)) - 2048;
       2: return int'(next_random(sample_random) >> 20) - 2048;
+      3: return (adc_edges % 2 == 0) ? square_level : -square_level;
       default: return clip12(real'(dc_level + noise()));
     endcase
   endfunction
@@ -572,6 +574,7 @@ module plcrx_tb;
       "virus": watchdog_us = 5000.0;
       "resets": watchdog_us = 13000.0;
       "sync_timeout": watchdog_us = 16000.0;
+      "frame_lower": watchdog_us = 24000.0;
 `ifdef PLCRX_NETLIST
       "reset_write": watchdog_us = 12000.0;
 `endif
@@ -628,6 +631,8 @@ module plcrx_tb;
       end
       "virus": test_virus();
       "sync_timeout": test_sync_timeout();
+      "frame_lower": test_frame_lower();
+      "blank_write": test_blank_write();
 `ifdef PLCRX_NETLIST
       "reset_write": test_reset_write();
 `endif
@@ -1780,6 +1785,229 @@ module plcrx_tb;
     #20;
     checks++;
     if (sts_irq !== 1'b0) fail("sts_irq high with every status bit clear");
+  endtask
+
+  // Three packets, each with FRAME lowered at symbol 6 of its last round
+  task automatic test_frame_lower();
+    bit [31:0] lowered[3] = '{32'h0010_0314, 32'h0020_0314, 32'h0010_0714};
+    int last_symbol[3] = '{6, 6, 7};
+    int preamble_words[$];
+    int start_edge;
+    int stop_edge;
+    bit [31:0] data;
+
+    power_up();
+    load_taps(0);
+    load_mask(77, 32'hFFFF_FFFF);
+    configure_receiver(32'h0020_0714, scale_word(16, 19, 3), 32'h0004_0000, 32'h0064_0A48);
+    irq_enable = 32'h04;
+    host::write(REG_IRQ_EN, irq_enable);
+    preamble_words = '{0, 1, model.chirp_len / 2, model.chirp_len - 1};
+
+    // Send three packets of 5 up-chirps, 1 down-chirp and 8 symbols in 2 rounds
+    start_edge = write_edge();
+    rx_enable_at(start_edge, 32'h1);
+    wait_edge(start_edge);
+    sample_plan.delete();
+    add_noise(40);
+    for (int p = 0; p < 3; p++) begin
+      add_frame(5, 1, 8, 2, 600.0);
+      add_noise(model.chirp_len / 2);
+    end
+    add_noise(100);
+    lock_monitor = 1;
+    status_watch = 1;
+
+    foreach (lowered[p]) begin
+      int ends = model.end_passes.size();
+      int pushed = model.pushed.size();
+      int lower_edge;
+      int end_edge;
+      int count;
+      string what = $sformatf("packet %0d, FRAME 0x%08h", p, lowered[p]);
+
+      // Lower FRAME half a chirp after symbol 5 of round 1 was combined
+      while (!(model.state == DATA && model.round == 1 && model.symbol == 6) && sample_plan.size() > 0) @(adc_rise);
+      checks++;
+      if (model.state != DATA) begin
+        fail($sformatf("%s: the model never reached symbol 6 of round 1; the stimulus is wrong", what));
+        return;
+      end
+      lower_edge = adc_edges + model.chirp_len / 2;
+      $display("  %s: written at edge %0d, symbol 6 of round 1", what, lower_edge);
+      host::write_at(REG_FRAME, lowered[p], lower_edge, 300.0);
+
+      // The model ends the packet within the two chirps left
+      while (model.end_passes.size() == ends && sample_plan.size() > 0) @(adc_rise);
+      end_edge = adc_edges - 1;
+      checks++;
+      if (model.end_passes.size() == ends || end_edge - lower_edge > 2 * model.chirp_len) begin
+        fail($sformatf("%s: the model did not end the packet within two chirps; the stimulus is wrong", what));
+        return;
+      end
+      count = model.pushed.size() - pushed;
+      checks++;
+      if (count != last_symbol[p] + 1 || model.pushed[pushed].symbol != 0 ||
+          model.pushed[model.pushed.size() - 1].symbol != last_symbol[p])
+        fail($sformatf("%s: the model queued %0d soft values, expected symbols 0 to %0d of round 1", what, count,
+                       last_symbol[p]));
+      $display("  %s: model ends at edge %0d with %0d soft values", what, end_edge, count);
+
+      // STATUS, pins and soft values once the end has taken effect
+      wait_edge(end_edge + 3);
+      host::read(REG_STATUS, data);
+      $display("  %s: STATUS 0x%08h after the end, model 0x%08h", what, data, model.status());
+      host::check({what, ": STATUS after the end"}, data, model.status());
+      checks++;
+      if (sts_lock !== 1'b0) fail($sformatf("%s: sts_lock %b after the end", what, sts_lock));
+      checks++;
+      if (sts_irq !== 1'b1) fail($sformatf("%s: sts_irq %b with PKT_DONE enabled", what, sts_irq));
+      for (int i = 0; i <= count; i++) begin
+        bit [31:0] expected = model.pop_soft();
+        host::read(REG_SOFT, data);
+        host::check($sformatf("%s: SOFT read %0d", what, i), data, expected);
+      end
+      for (int s = 0; s < 8; s++)
+        host::expect_word(COMBINER_BASE + s, model.combiner_word(s), $sformatf("%s: combiner word %0d", what, s));
+
+      // Clear PKT_DONE and restore FRAME before the next packet's data
+      host::write(REG_STATUS, 32'h04);
+      model.pkt_done = 0;
+      host::write(REG_FRAME, 32'h0020_0714);
+      host::expect_word(REG_STATUS, model.status(), {what, ": STATUS after the soft reads"});
+    end
+
+    wait_plan_sent();
+    lock_monitor = 0;
+    status_watch = 0;
+    $display("Model: locks at %p, sync %p, ends %p, %0d soft values", model.lock_passes, model.sync_passes,
+             model.end_passes, model.pushed.size());
+    checks++;
+    if (model.end_passes.size() != 3 || model.lock_passes.size() != 3)
+      fail("the model did not receive three packets; the stimulus is wrong");
+    checks++;
+    if (lock_pin_rises != model.lock_passes.size())
+      fail($sformatf("sts_lock rose %0d times, the model locked %0d times", lock_pin_rises, model.lock_passes.size()));
+
+    check_status_live("after the third packet");
+    stop_edge = write_edge();
+    rx_disable_at(stop_edge, 32'h0);
+    wait_edge(stop_edge + 2);
+    check_reception("frame_lower", preamble_words);
+    host::expect_word(REG_LOST, 0, "LOST");
+  endtask
+
+  // Front end reference in which a BLANK write takes effect from sample switch_edge on
+  function automatic plcrx_model blank_reference(int first, int switch_edge, int last, bit [31:0] old_setting,
+                                                 bit [31:0] new_setting);
+    plcrx_model reference = new();
+    reference.frontend_only = 1;
+    reference.set_register(REG_CTRL, 32'h3);
+    reference.set_register(REG_DC, 32'hF);
+    reference.set_register(REG_BLANK, old_setting);
+    for (int i = first; i <= last; i++) begin
+      if (i == switch_edge) reference.set_register(REG_BLANK, new_setting);
+      reference.pass(adc_values[i]);
+    end
+    return reference;
+  endfunction
+
+  localparam bit [31:0] BLANK_BEFORE = 32'h0128_00C0;
+  localparam bit [31:0] BLANK_AFTER = 32'h001E_7814;
+
+  // One BLANK write, with edge 48 offset ns after the edge settle samples after a core soft reset.
+  // An impulse goes in impulse_after samples after that edge when it is above 0.
+  task automatic blank_write_case(int settle, real offset, int impulse_after, int impulse, output int blanked,
+                                  output int expected_blanked);
+    bit [31:0] slots[32];
+    int reset_edge;
+    int switch_edge;
+    int last;
+    int firsts[$];
+    int switches[$];
+    real write_time;
+    bit matched = 0;
+    string what = $sformatf("BLANK written %0.1f ns after the edge %0d samples after the reset", offset, settle);
+
+    // Old setting, then a core soft reset so that the envelope starts at 0
+    host::write(REG_BLANK, BLANK_BEFORE);
+    host::write(REG_CTRL, 32'h3);
+    reset_edge = write_edge();
+    host::write_at(REG_SRESET, 32'h1, reset_edge, 60.0);
+    write_time = edge_time(reset_edge) + 60.0;
+    for (int e = reset_edge - 1; e <= reset_edge + 2; e++)
+      if (edge_time(e) + 40.0 > write_time && edge_time(e) < write_time + 800.0) firsts.push_back(e);
+    firsts.push_back(firsts[firsts.size() - 1] + 1);
+
+    // New setting, served within 700 ns of edge 48, so one of two samples is the first to use it
+    switch_edge = reset_edge + settle;
+    host::write_at(REG_BLANK, BLANK_AFTER, switch_edge, offset);
+    write_time = edge_time(switch_edge) + offset;
+    for (int e = switch_edge; e <= switch_edge + 3; e++)
+      if (edge_time(e) + 200.0 > write_time && edge_time(e - 1) < write_time + 700.0) switches.push_back(e);
+
+    // Impulse, then stop so that the slots hold still for the reads
+    if (impulse_after > 0) begin
+      wait_edge(switch_edge + impulse_after - 1);
+      sample_plan.push_back(impulse);
+    end
+    wait_edge(switch_edge + 25);
+    last = write_edge();
+    host::write_at(REG_CTRL, 32'h2, last, 60.0);
+    wait_edge(last + 1);
+    host::read_slots(0, slots);
+
+    blanked = 0;
+    foreach (slots[i]) if (slots[i][12]) blanked++;
+    expected_blanked = -1;
+    foreach (firsts[f]) begin
+      foreach (switches[w]) begin
+        plcrx_model reference = blank_reference(firsts[f], switches[w], last, BLANK_BEFORE, BLANK_AFTER);
+        int count = 0;
+        for (int j = 0; j < 32; j++) if (reference.window_blank[j]) count++;
+        checks++;
+        if (expected_blanked >= 0 && count != expected_blanked)
+          fail($sformatf("%s: the references blank %0d and %0d samples; the stimulus is wrong", what, expected_blanked,
+                         count));
+        expected_blanked = count;
+        if (slots_match(slots, reference, 0)) matched = 1;
+      end
+    end
+
+    checks++;
+    if (blanked != expected_blanked)
+      fail($sformatf("%s: %0d of 32 slots of lane 0 carry the blank flag, expected %0d", what, blanked,
+                     expected_blanked));
+    checks++;
+    if (!matched)
+      fail($sformatf("%s: lane 0 slots match no front end that changes setting at edge %0d or %0d", what, switches[0],
+                     switches[switches.size() - 1]));
+    $display("  %s: %0d of 32 slots blanked, first sample %0d to %0d, new setting from %0d to %0d", what, blanked,
+             firsts[0], firsts[firsts.size() - 1], switches[0], switches[switches.size() - 1]);
+  endtask
+
+  // BLANK written across the compare of one sample, with both settings passing every sample
+  task automatic test_blank_write();
+    int blanked;
+    int expected;
+
+    power_up();
+    idle_mode = 3;
+    host::write(REG_DC, 32'hF);
+
+    // Sweep edge 48 over some ten clk cycles around the compare of the sample after the edge
+    for (int i = 0; i < 22; i++) begin
+      blank_write_case(15 + i % 11, 770.0 + 0.5 * period_ns * i, 0, 0, blanked, expected);
+      checks++;
+      if (expected != 0) fail("a reference blanks a sample of the sweep; the stimulus is wrong");
+    end
+
+    // Control: a write away from the compare, then an impulse that the new setting holds off
+    blank_write_case(20, 400.0, 14, 600, blanked, expected);
+    checks++;
+    if (expected < 10) fail($sformatf("the reference blanks %0d samples after the impulse; the stimulus is wrong", expected));
+    host::expect_word(REG_LOST, 0, "LOST");
+    host::write(REG_CTRL, 32'h0);
   endtask
 
   // Count clk cycles until sts_irq rises

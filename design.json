@@ -43,7 +43,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=rx_frame", "+test=full_scale", "+test=blanking", "+test=access", "+test=resets", "+test=spi_edge", "+test=gain", "+test=crossing", "+test=preamble_age", "+test=bist", "+test=virus", "+test=sync_timeout", "+test=frame_lower", "+test=blank_write"]
+    "plusargs": ["+test=rx_frame +then=frame_lower", "+test=full_scale", "+test=blanking +then=blank_write", "+test=access", "+test=resets", "+test=spi_edge", "+test=gain", "+test=crossing", "+test=preamble_age", "+test=bist", "+test=virus", "+test=sync_timeout"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/plcrx_model_pkg.sv",

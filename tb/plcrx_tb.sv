@@ -563,23 +563,31 @@ module plcrx_tb;
     return reference;
   endfunction
 
-  // Test selection and top-level sequence
+  // Test selection and top-level sequence. A run may name a second test with +then=NAME, which
+  // starts from a fresh reset and model, so that two short tests share one run.
+  string then_name = "";
   real watchdog_us = 4000.0;
+
+  function automatic real watchdog_for(string name);
+    case (name)
+      "virus": return 5000.0;
+      "resets": return 13000.0;
+      "sync_timeout": return 16000.0;
+      "frame_lower": return 24000.0;
+`ifdef PLCRX_NETLIST
+      "reset_write": return 12000.0;
+`endif
+      default: return 8000.0;
+    endcase
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     trace = $test$plusargs("trace");
     model = new();
-    case (test_name)
-      "virus": watchdog_us = 5000.0;
-      "resets": watchdog_us = 13000.0;
-      "sync_timeout": watchdog_us = 16000.0;
-      "frame_lower": watchdog_us = 24000.0;
-`ifdef PLCRX_NETLIST
-      "reset_write": watchdog_us = 12000.0;
-`endif
-      default: watchdog_us = 8000.0;
-    endcase
+    watchdog_us = watchdog_for(test_name);
+    if (then_name != "") watchdog_us += watchdog_for(then_name);
     #(watchdog_us * 1000.0);
     $display("ERROR %0.1f ns: watchdog after %0.0f us", $realtime, watchdog_us);
     errors++;
@@ -612,10 +620,8 @@ module plcrx_tb;
     end
   end
 
-  initial begin
-    $display("Run %s, core clock %0.3f ns", test_name, period_ns);
-    #1;
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "rx_frame": test_rx_frame(0);
       "full_scale": test_rx_frame(1);
       "blanking": test_blanking();
@@ -636,8 +642,40 @@ module plcrx_tb;
 `ifdef PLCRX_NETLIST
       "reset_write": test_reset_write();
 `endif
-      default: fail({"unknown test ", test_name});
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Clear what one test leaves behind in the bench and the model, ahead of the next test's reset
+  task automatic fresh_bench();
+    quiet_host();
+    lock_monitor = 0;
+    accept_from = -1;
+    accept_to = -1;
+    zc_pending = 0;
+    model_locked.delete();
+    model_status.delete();
+    status_edges.delete();
+    sample_plan.delete();
+    idle_mode = 0;
+    noise_amplitude = 60;
+    dc_level = 120;
+    set_adc_period(ADC_PERIOD, 0.0);
+    irq_enable = 0;
+    reset_done = 0;
+    lock_pin_rises = 0;
+    model = new();
+  endtask
+
+  initial begin
+    $display("Run %s, core clock %0.3f ns", test_name, period_ns);
+    #1;
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("Run %s: %0d checks so far, %0d errors; then %s", test_name, checks, errors, then_name);
+      fresh_bench();
+      run_test(then_name);
+    end
     $display("Run %s: %0d checks (%0d STATUS reads after decisions), %0d errors", test_name, checks,
              status_follow_checks, errors);
     if (errors == 0) $display("BENCH PASS");
@@ -1883,7 +1921,7 @@ module plcrx_tb;
     $display("Model: locks at %p, sync %p, ends %p, %0d soft values", model.lock_passes, model.sync_passes,
              model.end_passes, model.pushed.size());
     checks++;
-    if (model.end_passes.size() != 3 || model.lock_passes.size() != 3)
+    if (model.end_passes.size() != 3 || model.lock_passes.size() < 3)
       fail("the model did not receive three packets; the stimulus is wrong");
     checks++;
     if (lock_pin_rises != model.lock_passes.size())

@@ -202,11 +202,11 @@ Clocks and resets
 
 In test mode two clock muxes put the adc_clk and spi_sck domains on clk, and the reset
 synchronizers are bypassed, so that every register shifts and captures on clk under the
-control of ``rst_n``. Six delay gates (about 3.9 ns at slow) delay SCK ahead of its
-mux. ``spi_mosi`` and ``spi_cs_n`` reach their pins 5 ns before the rising SCK edge, and
-the hold repair of scan capture, where the same paths are timed against clk, puts about
-5 ns at slow on them, which left their functional setup no room without the gates.
-MISO, launched later by the same amount, keeps over 10 ns of its budget.
+control of ``rst_n``. ``spi_mosi`` and ``spi_cs_n`` reach their pins 5 ns before the
+rising SCK edge, and in scan capture the same paths are timed against clk, whose hold needs
+about 0.8 ns of delay at fast on them. The flow repairs that hold on the routed layout
+only, since the repair after the tree, on the placement's wires, put about 2 ns more at
+slow on these paths than they need.
 The crossings between the three clocks are:
 
 .. list-table::
@@ -418,9 +418,9 @@ within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynch
 input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
 in r14), and r15 and r16 reach their 4,948 within 3.05 ns (runs full27 and full28). The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
-behind buffers of their own. The SPI select gate drives its reset mux directly, since
-``spi_cs_n`` changes after a falling SCK edge and so leaves the frame registers half an SCK
-period of removal margin.
+behind buffers of their own, and a gate that feeds one reset mux (the SPI select gate,
+the clk domain's reset into the ADC domain's mux) drives it through a buffer of its own
+placed beside the mux, so that the tree does not take the mux in as a leaf.
 ``make check-reset`` reports the depth, the arrival in every mode and the noise on every
 reset net (Integration notes, "Reset network").
 

@@ -43,15 +43,17 @@ foreach pad {u_pad_clk u_pad_adc_clk u_pad_spi_sck} {
   buffer_pad $pad sg13g2_buf_2
 }
 
-# Delay SCK ahead of the test mux. The host drives MOSI and CS_n 5 ns before the rising edge,
-# and the hold repair of scan capture, where clk reaches the SPI registers through the mux,
-# puts about 5 ns at slow on the same input paths. Six delay gates (about 3.9 ns at slow)
-# give their functional setup room, and MISO keeps over 10 ns of its budget.
-set sck_pin [get_pins u_core.u_clk_mux_spi.u_mux/A0]
-for {set stage 1} {$stage <= 6} {incr stage} {
-  insert_buffer -load_pins $sck_pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name spi_sck_delay_$stage \
-    -net_name spi_sck_delayed_$stage
+# Delay spi_mosi for its hold in scan capture, where clk reaches the SPI registers through
+# the test mux about 1.0 ns after its pin at fast and the tester may change the pin at the
+# edge. Four delay gates give about 1.0 ns at fast and 2.6 ns at slow, inside the 5 ns that
+# the pin has in function. Capture times no path from spi_cs_n.
+set mosi_net [get_nets -of_objects [get_pins u_pad_spi_mosi.u_cell/p2c]]
+for {set stage 1} {$stage <= 4} {incr stage} {
+  insert_buffer -net $mosi_net -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name spi_mosi_hold \
+    -net_name spi_mosi_held
 }
+set_dont_touch [get_cells spi_mosi_hold*]
+
 estimate_parasitics -placement
 
 # Keep the clock network as the tree builder sized it. Setup repair sizes every cell for
@@ -162,7 +164,13 @@ repair_timing_helper
 read_sdc [file join [file dirname $::env(FLOW_SDC)] .. constraints plcrx_capture.sdc]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Keep the hold repair off the SPI inputs, which get a fixed delay instead (below). It put
+# 0.8 to 1.6 ns more than needed at fast on spi_mosi in layouts r24 to r29, 2 to 4 ns at
+# slow, where the pin has 5 ns of setup from the falling SCK edge.
+set_false_path -hold -from [get_ports {spi_mosi spi_cs_n}]
 repair_timing_helper -hold
+unset_path_exceptions -hold -from [get_ports {spi_mosi spi_cs_n}]
 
 # read_sdc adds to the constraints in force, so take off what capture set and the functional
 # file does not set again: the case values of the test ports, and the output delays of the

@@ -420,6 +420,14 @@ foreach net [lrange $reset_nets [llength $driven] end] {
   if {[llength $others]} {
     split_others $net $others $x [expr {$y + 4 * $::reset_dbu}]
   }
+
+  # Give the reset gate a buffer of its own beside the source, and keep that buffer at the
+  # top of the source's tree as the gate was, so that the gate's own tree adds no depth.
+  set buffered [buffer_loads $net [lrange $gates 0 0] sg13g2_buf_8 reset_buf_gate_$::split \
+                  reset_net_gate_$::split $x [expr {$y + 8 * $::reset_dbu}]]
+  dict set relays reset_buf_gate_$::split 1
+  lappend ::reset_nets $buffered
+  incr ::split
 }
 
 # Root buffers behind the reset muxes, then a tree to every reset pin

@@ -11,12 +11,15 @@ repair_routed_timing -rounds 1 -skip_design -setup_margin $::env(ROUTE_SETUP_MAR
 
 # Repair hold in scan capture as well, then return to the functional constraints, as after the
 # tree. Capture's constraints are read on top of the functional ones, whose output limits then
-# misstate setup by up to 3.2 ns, so setup gets a margin that asks for no repair.
+# misstate setup by up to 3.2 ns, so setup gets a margin that asks for no repair. The SPI
+# inputs keep the fixed delay of the tree stage (flow/post_cts.tcl) and no repair.
 read_sdc [file join $::env(FLOW_DIR) .. constraints plcrx_capture.sdc]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_ports {spi_mosi spi_cs_n}]
 repair_routed_timing -rounds 1 -skip_design -setup_margin -10.0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args $extract_args
+unset_path_exceptions -hold -from [get_ports {spi_mosi spi_cs_n}]
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_output_delay -clock clk [get_ports {afe_en sts_irq sts_lock scan_out[*]}]
 read_sdc $::env(FLOW_SDC)

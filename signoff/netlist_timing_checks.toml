@@ -23,7 +23,7 @@ netlist from unknown (make xcheck-netlist) finds no control output unknown after
 
 [[class]]
 name = "reset fall"
-instances = ["*$_DFF*", "*$_SDFF*", "*.u_macro", "scan_lockup_*"]
+instances = ["*$_DFF*", "*$_SDFF*", "*.u_macro", "scan_lockup_*", "u_core.u_regs.u_config_gate.u_icg*"]
 pins = ["*"]
 window = "reset-fall"
 within_ns = 20.0
@@ -33,7 +33,10 @@ cleared by the same fall within the window (2.83 ns at slow on layouts r13 and r
 it takes then does not last: a netlist monitor fails the run if one is not in reset at the
 window's end. The macros and the address, data and mask registers of their ports are not
 reset, and the monitor fails the run if a macro takes a write outside BIST at a clock edge in
-the window."""
+the window. The configuration registers' clock gate opens on the fall itself (its enable is
+the write strobe or a low rst_n), so its enable can change inside the gate's setup window,
+but every register behind it is held by the same fall, and whether the gate passes an edge
+then does not matter."""
 
 [[class]]
 name = "synchronizer first stage"

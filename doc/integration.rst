@@ -1109,8 +1109,9 @@ Test
 ``test_mode`` high puts every register on ``clk``. Two scan chains run from ``scan_in[i]``
 to ``scan_out[i]``, balanced within one register, at 25 MHz. Hold ``scan_en`` high to
 shift and low to capture. In test mode ``rst_n`` reaches the reset pins directly,
-without its synchronizers, so the tester changes it only while ``clk`` is stopped. Memory BIST runs at the functional clock when ``bist_en`` is
-raised with ``test_mode`` low, and shows done on ``sts_irq`` and fail on ``sts_lock``.
+without its synchronizers, so the tester changes it only while ``clk`` is stopped.
+Memory BIST runs at the functional clock when ``bist_en`` is raised with ``test_mode``
+low, and shows done on ``sts_irq`` and fail on ``sts_lock``.
 
 Set ``test_mode`` before ``clk`` starts and keep it for the whole test. Drive
 ``scan_en``, ``scan_in[1:0]`` and the other inputs of a pattern against the rising edge of

@@ -617,9 +617,10 @@ test on all NUM_LANES + 3 macros at once: up (w0); up (r0, w1); up (r1, w0); dow
 w1); down (r1, w0); up (r0), with all-zero and all-one words. ``BIST.RUNNING`` is set
 meanwhile. When the largest macro is done, ``DONE`` is set and ``FAIL`` is the OR of the
 fail bits. In bist mode ``sts_irq`` shows ``DONE`` and ``sts_lock`` shows ``FAIL``.
-``DONE`` is set at most 5,200 cycles (45 us) after ``bist_en`` rises. Lowering ``bist_en``
-returns the macros to their users in the reverse order and performs a core soft reset. The
-results stay in ``BIST`` until the next run or ``rst_n``. The BIST leaves every macro word
+The controller waits for the passes and the host macro access in flight to end, at most
+two sample periods, so ``DONE`` is set at most 5,400 cycles (47 us) after ``bist_en``
+rises. Lowering ``bist_en`` returns the macros to their users in the reverse order and
+performs a core soft reset. The results stay in ``BIST`` until the next run or ``rst_n``. The BIST leaves every macro word
 zero, so the host loads taps and masks again afterwards.
 
 Throughput figures

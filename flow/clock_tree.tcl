@@ -16,7 +16,35 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Split pins into groups of at most size pins: columns by x, then runs by y in each column
+# Macro outlines in microns
+set ::cluster_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::cluster_macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+# Whether a macro lies between two located pins, across the line from one to the other
+proc macro_between {a b} {
+  lassign $a - xa ya
+  lassign $b - xb yb
+  foreach box $::cluster_macros {
+    lassign $box x0 y0 x1 y1
+    set under_x [expr {($xa > $x0 && $xa < $x1) || ($xb > $x0 && $xb < $x1)}]
+    set under_y [expr {($ya > $y0 && $ya < $y1) || ($yb > $y0 && $yb < $y1)}]
+    if {($under_x && min($ya, $yb) < $y0 && max($ya, $yb) > $y1) ||
+        ($under_y && min($xa, $xb) < $x0 && max($xa, $xb) > $x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Split pins into groups of at most size pins: columns by x, then runs by y in each column.
+# A run ends where a macro lies between two pins: in layout r32 a clone's registers lay in
+# two lane channels, and the tree behind it ran round two lane macros, 0.271 ns of slew at
+# slow.
 proc cluster_pins {pins size} {
   set count [llength $pins]
   set groups [expr {int(ceil(double($count) / $size))}]
@@ -30,8 +58,31 @@ proc cluster_pins {pins size} {
   set sorted [lsort -real -index 1 $located]
   for {set start 0} {$start < $count} {incr start $per_column} {
     set column [lsort -real -index 2 [lrange $sorted $start [expr {$start + $per_column - 1}]]]
-    for {set first 0} {$first < [llength $column]} {incr first $size} {
-      lappend clusters [lrange $column $first [expr {$first + $size - 1}]]
+    set runs {}
+    set run {}
+    foreach entry $column {
+      if {[llength $run] && [macro_between [lindex $run end] $entry]} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $entry
+    }
+    lappend runs $run
+    # A run shorter than a leaf cluster joins the run before it (or after it, if first):
+    # in layout p19 a clone of one register had a single buffer behind it and was clocked
+    # 0.1 ns before the lane's other registers.
+    set joined {}
+    foreach run $runs {
+      if {[llength $joined] && ([llength $run] < $::env(CTS_CLUSTER_SIZE) || [llength [lindex $joined end]] < $::env(CTS_CLUSTER_SIZE))} {
+        lset joined end [concat [lindex $joined end] $run]
+      } else {
+        lappend joined $run
+      }
+    }
+    foreach run $joined {
+      for {set first 0} {$first < [llength $run]} {incr first $size} {
+        lappend clusters [lrange $run $first [expr {$first + $size - 1}]]
+      }
     }
   }
   return $clusters
@@ -52,7 +103,7 @@ proc place_at_middle {inst cluster} {
   $inst setPlacementStatus PLACED
 }
 
-# Split every gate with more loads than a cluster
+# Split every gate whose registers need more than one cluster
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -68,10 +119,10 @@ foreach gate $gates {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= $cluster_size} {
+  set clusters [cluster_pins $loads $cluster_size]
+  if {[llength $clusters] <= 1} {
     continue
   }
-  set clusters [cluster_pins $loads $cluster_size]
   place_at_middle $gate [lindex $clusters 0]
   set index 0
   foreach cluster [lrange $clusters 1 end] {

@@ -152,6 +152,70 @@ foreach inst $clock_cells {
 puts "Clock network: $upsized drivers over $branch_slew ns (branches) or $leaf_slew ns (leaves) sized up one step"
 estimate_parasitics -placement
 
+# A tree net whose driver is already the strongest buffer and whose estimated slew at a load
+# still exceeds those limits gets a second driver beside it on the same input, and each
+# takes the loads on its side of the longer span. In layout p17 a buf_16 fed seven tree
+# cells over 1,253 um of wire: 0.171 ns estimated at its far load, 0.258 ns routed at slow,
+# and the lane behind it ended 0.378 ns after the earliest registers. The second driver
+# stays beside the first so that the branch above keeps the length that the tree builder
+# balanced: in layout p19 it went to the middle of its loads, and that branch ended 0.6 ns
+# after the others.
+proc twin_driver {name} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $name]
+  set net [[$driver findITerm X] getNet]
+  set located {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend located [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $index $located] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  set twin [odb::dbInst_create $block [$driver getMaster] ${name}_twin]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  set box [$driver getBBox]
+  $twin setLocation [$box xMax] [$box yMin]
+  $twin setPlacementStatus PLACED
+  return ${name}_twin
+}
+set twins {}
+foreach inst $clock_cells {
+  if {[get_property $inst ref_name] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]
+  set branch 1
+  set worst 0.0
+  foreach load $loads {
+    if {![dict exists $tree [get_full_name [get_cells -of_objects $load]]]} {
+      set branch 0
+    }
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {[llength $loads] >= 2 && $worst > ($branch ? $branch_slew : $leaf_slew)} {
+    set name [twin_driver [get_full_name $inst]]
+    puts [format "Clock network: %s, %.3f ns at a load, gets %s" [get_full_name $inst] $worst $name]
+    lappend twins [get_cells $name]
+  }
+}
+global_connect
+lappend clock_cells {*}$twins
+puts "Clock network: [llength $twins] drivers of the strongest size given a twin"
+estimate_parasitics -placement
+
 puts "Clock network: [llength $clock_cells] cells kept as sized"
 set_dont_touch $clock_cells
 

@@ -272,7 +272,29 @@ proc build_tree {net tag relays} {
   return $level
 }
 
-# Cells that pass the reset on to other reset pins, and the registers that feed them
+# The input pins that a net reaches, through the buffers that earlier steps put on it
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [output_iterm $inst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] \
+          && $out ne "" && [$out getNet] ne "NULL"} {
+      lappend loads {*}[loads_through_buffers [$out getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Cells that pass the reset on to other reset pins, and the registers that feed them. A
+# register that reaches a reset gate through buffers is one too, and its net is flattened:
+# in layout r31 a repair buffer between the ADC domain's synchronizer and its mux hid the
+# synchronizer, which then hung at the bottom of the clk domain's tree, 15 cells deep.
 proc find_relays {gate_nets} {
   set drivers [dict create]
   foreach net $gate_nets {
@@ -289,9 +311,14 @@ proc find_relays {gate_nets} {
       if {$out eq "" || [$out getNet] eq "NULL"} {
         continue
       }
-      foreach load [[$out getNet] getITerms] {
-        if {[$load isInputSignal] && [dict exists $drivers [[$load getInst] getName]]} {
+      foreach load [loads_through_buffers [$out getNet]] {
+        if {[dict exists $drivers [[$load getInst] getName]]} {
           dict set relays [$inst getName] 1
+          set removed [flatten_net [$out getNet]]
+          if {$removed} {
+            puts "Reset: removed $removed buffers from the output of [plain_name $inst]"
+          }
+          break
         }
       }
     }

@@ -68,9 +68,9 @@ proc cluster_pins {pins size} {
       lappend run $entry
     }
     lappend runs $run
-    # A run shorter than a leaf cluster joins the run before it (or after it, if first):
-    # in layout p19 a clone of one register had a single buffer behind it and was clocked
-    # 0.1 ns before the lane's other registers.
+    # A run shorter than a leaf cluster joins the run before it (or after it, if first), so
+    # that a macro does not cut a few registers off into a clone of their own: layout p19
+    # had clones of one register with a single buffer behind them.
     set joined {}
     foreach run $runs {
       if {[llength $joined] && ([llength $run] < $::env(CTS_CLUSTER_SIZE) || [llength [lindex $joined end]] < $::env(CTS_CLUSTER_SIZE))} {

@@ -158,8 +158,8 @@ estimate_parasitics -placement
 # cells over 1,253 um of wire: 0.171 ns estimated at its far load, 0.258 ns routed at slow,
 # and the lane behind it ended 0.378 ns after the earliest registers. The second driver
 # stays beside the first so that the branch above keeps the length that the tree builder
-# balanced: in layout p19 it went to the middle of its loads, and that branch ended 0.6 ns
-# after the others.
+# balanced: in layout p19 it went to the middle of its loads, and the lanes fed through it
+# ended 0.6 ns after lane 0.
 proc twin_driver {name} {
   set block [ord::get_db_block]
   set driver [$block findInst $name]

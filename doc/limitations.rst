@@ -1,12 +1,13 @@
 Known limitations
 =================
 
-The receiver chip of release 1.6 (commit 849a562, layout r16) is not signed off. Its
-release run full32 (``runs/full32.rst``) ends in SIGNOFF FAIL under the release bars on one
-open item, a fault of sign-off's routing-layer check, and every one of the project's own
-checks passes. The other items below pass their checks, but each limits what a figure
-shows or what a test covers, and you should know them before you use the figures of the
-README. Figures are from full32 unless another run is named.
+The receiver chip is not signed off. Its layout in force, r35 of commit f7f694b, ends its
+sign-off run rec33 (``runs/r35_clock_reset.rst``) in SIGNOFF OPEN on one open item, a fault
+of sign-off's routing-layer check, and every one of the project's own checks passes.
+Release 1.6 (commit 849a562, layout r16) has the RTL and SPI constraints from before
+commits f868b79 and 094b903. The other items below pass their checks, but each limits what
+a figure shows or what a test covers, and you should know them before you use the figures
+of the README. Figures are from rec33 unless another run is named.
 
 Open item
 ---------
@@ -16,16 +17,48 @@ Routing layers at the bond pads
 
 Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This
 is a fault of the check for a padded chip, and its row stands in ``signoff/pending`` as a
-``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r16, last in full32.
+``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r35, last in rec33.
 The 34 items that it reports are exactly the 34 signal ports, whose pins lie on the bond
 pads, and no routed signal wire lies above Metal5.
 
 The floorplan check's routing-layer test on the routed layout stands in and passes. In
-full32 it found 661,422 wire segments, patches and vias of 38,455 signal nets, all on
+rec33 it found 652,692 wire segments, patches and vias of 38,326 signal nets, all on
 Metal1 to Metal5, and the 34 bond pads on TopMetal2.
 
 Weaknesses that pass their checks
 ---------------------------------
+
+SPI input delay
+~~~~~~~~~~~~~~~
+
+``spi_mosi`` has 5 ns from the falling SCK edge to the rising edge that takes it, and in
+scan capture the tester may change it at the clk edge. The layout flow gives it four delay
+gates after its pad for that capture hold and keeps both SPI inputs out of its hold
+repairs, because the repair put 0.6 to 1.6 ns more delay at fast on these paths than they
+need (``runs/r31_spi_inputs.rst``). Why the repair asks for more was not traced. The four
+gates are sized by hand, so a change of the SPI target's input logic, of the pad's place
+or of the clk tree needs the margins read again: on p20, whose clk tree came 0.2 to
+0.3 ns later than p18's, that hold was +0.018 ns (``runs/r35_clock_reset.rst``).
+
+Bench runs for register writes during a pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs that catch a ``FRAME`` write during a packet and a ``BLANK`` write across a
+sample's compare (``frame_lower`` after ``rx_frame``, ``blank_write`` after ``blanking``)
+have these limits:
+
+- ``blank_write`` sweeps SPI edge 48 from 770 to 861 ns after an ADC edge, about five clk
+  cycles either side of the hazard of the RTL before the fix, which failed at 813 to
+  826 ns. An RTL with another write latency could move its hazard outside the sweep.
+- It writes one pair of settings, old to new. ``BLANK_EN`` or ``HOLDOFF`` alone and the
+  reverse direction are not written.
+- Its slot check allows any rotation of the window, so with the alternating input it pins
+  the blank flags and values, not the slot order.
+- A fix of only the symbol compare or only the round compare of the combiner was not tried
+  as a mutant. On the RTL before the fix the second and third packets fail as a
+  consequence of the first.
+- Two tests share a run by ``+then=NAME``, and the bench clears what the first test left by
+  a list of its variables, which a new test variable must join.
 
 Search phase of the power virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +94,14 @@ missed the 0.35 ns skew limit by up to 0.015 ns, and that is why r16 groups the 
 after routing (``runs/r16_ties.rst``).
 
 The script that sizes tree drivers whose nets cross a macro (``flow/post_cts.tcl``) looks
-for vertical crossings only.
+for vertical crossings only, and the second driver that it gives a 16x buffer over its
+slew goes by the estimated slew, which routing raised from 0.171 to 0.258 ns on one net of
+p17. The clock gate clones end their clusters at macros and join runs of fewer than 8
+registers to a neighbour, but a run of 25 registers still gives clones of 24 and 1. With
+the clusters first ended at macros (p19, p20), the tree builder fed two lanes of
+``plcrx8`` through a 4x trunk, and they ended 0.39 to 0.62 ns after lane 0; why it built
+that trunk was not traced, and the flow of r35 and p21 meets the limit by 0.12 and
+0.04 ns (``runs/r35_clock_reset.rst``).
 
 Lockup latches on the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,12 +112,13 @@ another's.
 Reset noise
 ~~~~~~~~~~~
 
-The worst noise on a reset net is 0.266 of the supply (slow corner, net
-``reset_net_0_0_408``), against a limit of 0.3. This figure is the project's estimate from
+The worst noise on a reset net is 0.222 of the supply (slow corner, net
+``reset_net_0_0_260``), against a limit of 0.3. On layout r32 it was 0.313 on another net
+(``runs/r35_clock_reset.rst``), so a new placement can break it. This figure is the project's estimate from
 the extracted coupling, with the holding drivers and the neighbours' edges in every mode.
 The estimate does not ask when neighbours switch against the release of the reset.
 
-The router's own noise figure on the reset nets, 0.72 to 0.77, is reported by the reset
+The router's own noise figure on the reset nets, 0.67 to 0.75, is reported by the reset
 check and does not bind, because it hardly follows the driver or the spacing. The probes
 that show this run with ``make noise-probes``, outside ``make signoff``, and their results
 are in ``tools/README.rst``.
@@ -86,11 +127,12 @@ Scan enable tree
 ~~~~~~~~~~~~~~~~
 
 The tree of ``scan_en`` is built by the layout tool's repair, not by a script. Its hold
-margin at the earliest time that the tester may move it (+0.384 ns at fast on r16) comes
-from five delay cells that the flow's hold repair put at its root, because the layout
-constraints time its hold at the launching edge with a zero minimum input delay. A new
-layout keeps that margin only as far as sign-off's capture timing and ``make
-report-scan-enable`` show it (``runs/r16_scan_enable.rst``).
+margin at the earliest time that the tester may move it (+0.513 ns at fast on r35) comes
+from the flow's hold repair, because the layout constraints time its hold at the
+launching edge with a zero minimum input delay. On r16 the repair had put five delay cells
+at its root (``runs/r16_scan_enable.rst``); the tree of r35 was not read. A new layout keeps
+that margin only as far as sign-off's capture timing and ``make report-scan-enable`` show
+it.
 
 Scan capture with delays
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,29 +198,31 @@ Scope of the measured results
 The README gives each target's result in a few words. What each result covers is listed
 here.
 
-- Setup at slow has its worst slack, +0.380 ns, in the func and bist modes.
+- Setup at slow has its worst slack, +0.253 ns, in the func and bist modes.
 - The clock gates' setup and hold are met in every mode and corner, among sign-off's
   timing checks.
 - The ADC, SPI and PGA port budgets are met against the clock pin, in every mode and
-  corner.
+  corner. ``spi_mosi`` and ``spi_cs_n`` are timed from the falling SCK edge: setup +1.680 ns
+  and recovery +3.574 ns at slow in func. In scan capture ``spi_mosi``'s hold is +0.289 ns
+  at fast, from a probe of the layout with the capture constraints.
 - The reset-during-write test found no changed word and no address pin inside its hold
   time, at slow and fast, on the lane, mask, preamble and combiner ports.
-- The reset arrival of 3.05 ns in the shift and capture modes covers all 4,948 reset pins.
-  The 2.42 ns in the func and bist modes covers the 75 pins ahead of the synchronizers.
-- ``make tie-nets`` finds 106 tie-high nets to 425 register reset pins (356 port
-  registers and 69 lockup latches), the longest 131 um. At the macros, 252 tie cells drive
-  1,047 constant macro pins, up to 8 pins within 25 um, and the longest net is 49 um.
+- The reset arrival of 3.11 ns in the shift and capture modes covers all 4,947 reset pins.
+  The 2.00 ns in the func and bist modes covers the 75 pins ahead of the synchronizers.
+- ``make tie-nets`` finds 115 tie-high nets to 425 register reset pins (356 port
+  registers and 69 lockup latches), the longest 126 um. At the macros, 252 tie cells drive
+  1,047 constant macro pins, up to 8 pins within 25 um, and the longest net is 52 um.
 - The floorplan and scan checks find 432 spare cells in 54 groups of 8 kinds, with 162 tie
   cells. No spare cell is on a scan chain, and none is used.
-- The static IR drop is taken at the virus's power of 39.6 mW.
-- The clock-buffer drop of 4.17 mV is the worst over 2,082 tree cells, the 188 clock gates
-  among them.
-- The virus drop at 1.25 times its power is given for the data phase. The search phase
-  gives 5.09, 3.18 and 7.21 mV (run virus29s).
-- The clock-path slew of 0.221 ns is the worst at slow, in every mode.
-- The clk skew of 0.227 ns covers 5,158 registers and 27 macro clock pins (5,304 in the
-  shift mode).
-- The routed core utilization of 54.8% takes 683,729 um2 of cells and 511,863 um2 of
+- The static IR drop is taken at the virus's power of 38.7 mW.
+- The clock-buffer drop of 4.24 mV is the worst over 1,911 tree cells, the 193 clock gates
+  and clones among them.
+- The virus drop at 1.25 times its power is given for the data phase. The search phase was
+  measured on r16 only (5.09, 3.18 and 7.21 mV, run virus29s).
+- The clock-path slew of 0.207 ns is the worst at slow, in every mode.
+- The clk skew of 0.231 ns covers 5,157 registers and 27 macro clock pins (0.249 ns over
+  5,303 registers in the shift and capture modes).
+- The routed core utilization of 54.7% takes 681,705 um2 of cells and 511,863 um2 of
   macros, and lies within the floorplan check's band of 53% +/- 2. The placed layout, with
   the growth of 1.08, gives 52.7%. Both come from the clock report and the floorplan check
   on the routed layout.
@@ -189,33 +233,33 @@ here.
 - The four mutants that survive (of 30 over all modules) are proved to change no output
   by ``make mutant-proofs``, each beside a nearby mutant that must fail
   (``make mutant-proofs-case``).
-- The test-mode reset on the final netlist resets 4,948 scan flops with 0 mismatches. The
+- The test-mode reset on the final netlist resets 4,947 scan flops with 0 mismatches. The
   356 registers that the RTL does not reset are not checked.
-- Each of the 2 scan chains holds 2,652 flops, with 69 lockup latches in all, and every
+- The 2 scan chains hold 2,651 and 2,652 flops, with 69 lockup latches in all, and every
   bit shifted through with no mismatch.
-- ``scan_en`` reaches 5,304 scan-flop and 188 clock-gate test enables (5,492 pins) and no
-  other timing check. Its hold slack is +0.384 ns at the flops and +0.709 ns at the gates
-  at fast, +0.618 and +1.143 ns at typical and +1.089 and +1.950 ns at slow, and its
-  setup slack at least +21.875 ns, all in capture (``runs/r16_scan_enable.rst``).
-- The scan capture with the layout's delays checks 10,608 captured bits, two patterns of
+- ``scan_en`` reaches 5,303 scan-flop and 193 clock-gate test enables (5,496 pins) and no
+  other timing check. Its hold slack is +0.513 ns at the flops and +0.897 ns at the gates
+  at fast, +0.788 and +1.424 ns at typical and +1.352 and +2.419 ns at slow, and its
+  setup slack at least +22.511 ns, all in capture (``make report-scan-enable``).
+- The scan capture with the layout's delays checks 10,606 captured bits, two patterns of
   both chains, at slow and fast, and no timing check fired (``runs/scan_capture.rst``).
 
 Part plcrx8
 -----------
 
-The eight-lane part has had its first full pass and is not signed off. Its layout p09 ends in
-sign-off run p8s5 with the routing tool row of ``plcrx`` as its only open item, and every own
-check passes (``runs/plcrx8/first_pass.rst``). These pass with little margin or rest on one
-layout:
+The eight-lane part is not signed off. Its layout p21 of commit f7f694b ends in sign-off
+run p8s8 with the routing tool row of ``plcrx`` as its only open item, and every own check
+passes (``runs/plcrx8/README.rst``). These pass with little margin or rest on one layout:
 
-- The clk skew at slow is 0.337 ns against 0.35 ns, and the clock-path slew 0.240 ns against
-  0.250 ns, so a moved cell can break either (layout p07 did).
+- The clk skew at slow is 0.307 ns against 0.35 ns, and the clock-path slew 0.240 ns against
+  0.250 ns, so a moved cell can break either (layouts p07, p17, p19 and p20 did).
 - The cell growth of 1.21 and the channel density of 63% that size the outline come from one
   layout (p04). The lane channels are filled at 62%, where those of ``plcrx`` are at 55%.
 - The die-area goal is not in the locked limits yet, so the outline is held only by the
-  floorplan check's utilization band (54.4% placed, 53.3% routed).
+  floorplan check's utilization band (54.4% placed, 53.1% routed).
 - The bench's limit of 60 s in ``design_plcrx8.json`` was set from runs of 22 to 28 s.
-- In the scan capture with delays the enable of lane 7's macro stays high at the capture edge,
-  because its flop follows lane 5's on chain 0, so that macro makes one more access there.
+- In the scan capture with delays on p05 the enable of lane 7's macro stayed high at the
+  capture edge, because its flop followed lane 5's on chain 0, so that macro made one more
+  access there; the chain order of p21 was not read for it.
 - ``make checks-cases PART=plcrx8`` ran on p05 (run cases8a) and the two scan capture cases
-  again after their fix (sc8c), not on p09.
+  again after their fix (sc8c), not on p21.

@@ -372,7 +372,10 @@ mux first. The trees from the clock pads are built after that, so that they bala
 gates, with the delay behind each gate known, against the free registers and the macro
 clock pins. A gated register is then reached through the pad buffer, the tree's buffers
 down to its clone, the clone and one level of buffers behind it. The 67 gates of the RTL
-make 188 gates and clones in r15. Clones of 8 registers each took a buffer behind them
+make 188 gates and clones in r15. A clone's registers lie on one side of every macro, since
+a clone whose registers lay in two lane channels had its tree routed round two lane macros
+(0.271 ns of clock slew in r32), and a run of fewer registers than a leaf cluster (8) that a
+macro cuts off joins its neighbour's clone. Clones of 8 registers each took a buffer behind them
 and doubled the power of the gates and the tree, and a single gate for a bank spread over
 a lane ended 0.3 to 0.5 ns after the free registers (runs record, layout of the
 clock-gated RTL). The tree is made of buffers alone, since the flow clones a tree's
@@ -418,9 +421,12 @@ within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynch
 input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
 in r14), and r15 and r16 reach their 4,948 within 3.05 ns (runs full27 and full28). The tree is kept from repair, and the wires above the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
-behind buffers of their own, and a gate that feeds one reset mux (the SPI select gate,
-the clk domain's reset into the ADC domain's mux) drives it through a buffer of its own
-placed beside the mux, so that the tree does not take the mux in as a leaf.
+behind buffers of their own, and a gate whose net feeds one reset mux and no other cell
+that passes a reset on (the SPI select gate) drives it through a buffer of its own placed
+beside the mux, so that the tree does not take the mux in as a leaf. A register that
+reaches a reset mux through buffers passes the reset on like one that drives the mux, and
+those buffers are taken out: in r31 a repair buffer between the ADC domain's synchronizer
+and its mux hid the synchronizer, and the tree took it in as a leaf, 15 cells deep.
 ``make check-reset`` reports the depth, the arrival in every mode and the noise on every
 reset net (Integration notes, "Reset network").
 
@@ -487,7 +493,9 @@ free registers, the macro clock pins and the gates. Each lane macro's clock pin 
 inside the span of its lane's registers. The clock pads and ``test_mode`` get a buffer at
 their pads, a clock driver whose estimated slew exceeds 0.16 ns on a branch or 0.18 ns at
 the registers is sized up one step, and a driver whose net has pins above and below a
-macro, which the router takes round the macro's end, gets a 16x buffer.
+macro, which the router takes round the macro's end, gets a 16x buffer. A 16x driver still
+over those slews gets a second 16x buffer beside it on the same input, which takes the
+loads on one side of the net's longer span.
 
 The constant pins of the macros (the lanes' bit masks and unused data bits, the BIST bit
 masks and ``A_DLY``) take one tie cell for each run of at most 8 pins of one macro and one

@@ -42,8 +42,28 @@ r18  9904b4b  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r19  3731884  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r20  1839497  GDS, filled   +0.380   0         +0.162  -        0     683,729
 r21  56dc127  GDS, filled   +0.380   0         +0.162  -        0     683,729
-r22  7936ea4  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r23  98b0931  GDS, filled   +0.380   0         +0.162  -        0     683,729
+r24  094b903  GDS, filled   -1.80    -         -       -        0     680,039
+r25  094b903  GDS, try      +0.204   0         -       -        0     680,609
+r26  5916782  GDS, filled   +0.185   0         -       -        0     680,467
+r27  5916782  GDS, filled   +0.185   0         -       -        0     680,467
+r28  5916782  GDS, filled   +0.183   0         +0.158  -        0     680,467
+r29  5916782  GDS, try      -3.57    -         -       -        0     681,601
+r30  5916782  GDS, try      +0.199   0         -       -        0     681,113
+r31  5da8241  GDS, filled   +0.316   0         +0.160  -        0     680,772
+r32  7a6340d  GDS, try      +0.321   0         +0.143  -        0     682,650
+r33  7a6340d  GDS, try      +0.216   0         +0.161  -        0     683,269
+r34  7a6340d  GDS, try      +0.229   0         +0.160  -        0     683,789
+r35  f7f694b  GDS, filled   +0.253   0         +0.164  -        0     681,705
 ==== ======== ============= ======== ========= ======= ======== ===== =======
+
+Rows r23 to r35: r23 rebuilds r16 byte for byte at commit 98b0931. A row marked try ran
+an uncommitted change of the flow on the commit shown, which its record gives. The WNS of
+r24 to r27, r29 and r30 is the flow's own (``r31_spi_inputs.rst``); for r28 and r31 to r35
+WNS and hold are those of the sign-off runs on the layout (rec31, rec32 and q32 to q35 in
+the table below), since the flow's reports of those layouts were overwritten before they
+were read. r24 to r35 have the RTL of f868b79, and their area is the design area less the
+macros.
 
 The clock-tree rows give the flow's slack after the repair that follows the tree, with
 estimated wires. The layout flow was not yet committed for r01 to r03b, and its changes
@@ -284,6 +304,22 @@ cm1         r16      -        -         -        coverage and mutants with the b
                                                  99.03% lines, 97.82% branches, 27 of 30 and 19 of 20
 ci18        -        -        -         -        CI in a fresh clone of 51d0aa0, both parts: 10 of 10 steps
                                                  pass in 438 s
+rec31       r28      +0.183   +0.158    -        recording run, SCK delayed by six gates: OPEN on the tool
+                                                 row alone; own checks fail on clock report, clock slew,
+                                                 reset depth 15, bist with delays; ``r31_spi_inputs.rst``
+q29         r29      -2.195   +0.143    -        quick run (parasitics, slack): spi_mosi setup misses
+q30         r30      +0.283   +0.160    -        quick run with clock and reset checks: clocks pass, reset
+                                                 depth 15
+q31         r31      +0.316   +0.160    -        the same on r31: clocks pass, reset depth 15
+rec32       r31      +0.316   +0.160    0.18%    recording run of 5da8241: OPEN on the tool row alone; 39.01
+                                                 mW; own checks fail on reset depth 15
+q32         r32      +0.321   +0.143    -        quick run: depth 9; clock slew 0.271, reset noise 0.313
+q33         r33      +0.216   +0.161    -        quick run: clock and reset checks pass
+q34         r34      +0.229   +0.160    -        quick run: clock and reset checks pass
+q35         r35      +0.253   +0.164    -        quick run of f7f694b: clock and reset checks pass;
+                                                 ``r35_clock_reset.rst``
+rec33       r35      +0.253   +0.164    0.19%    recording run of f7f694b: OPEN on the tool row alone; 38.68
+                                                 mW; every own check passes; ``r35_clock_reset.rst``
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -402,6 +438,9 @@ Records
 - ``bist_netlist.rst``: MBIST on the final netlist, without and with the layout's delays.
 - ``full31.rst``, ``full32.rst``: the release runs with ``scan_en`` timed in capture.
 - ``r16_scan_enable.rst``: the timing of ``scan_en``'s edges at its pins on r16.
+- ``r31_spi_inputs.rst``: r24 to r31, the SPI inputs timed from the falling SCK edge.
+- ``r35_clock_reset.rst``: r32 to r35, the reset relays behind repair buffers, the clock
+  gate clones at macros and the second driver of a 16x tree buffer.
 - ``scan_capture.rst``: a scan load, capture and unload on the final netlist with the
   layout's delays, ``scan_en`` at the latest and earliest times that the tester may use.
 - ``signoff.csv``: the main figures of the layout in force, written by sign-off's

@@ -20,7 +20,28 @@ p06  56dc127  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
 p07  7936ea4  GDS, filled +0.36  +0.335   +0.122   309      0     817,197 p8s4
 p08  1fd3e44  GDS, filled +0.35  +0.278   +0.158   312      0     820,677 -
 p09  98b0931  GDS, filled +0.35  +0.278   +0.158   312      0     820,668 p8s5
+p10  094b903  GDS, filled -1.10  -        -        146      0     819,853 -
+p11  094b903  GDS, try    -      -        -        150      0     818,688 -
+p12  5916782  GDS, filled -      -        -        162      0     818,939 -
+p13  5916782  GDS, filled -      -        -        162      0     818,939 -
+p14  5916782  GDS, filled -      +0.337   +0.161   162      0     818,939 p8s6
+p15  5916782  GDS, try    -      -        -        172      0     820,532 -
+p16  5916782  GDS, try    -      -        -        172      0     818,150 -
+p17  5da8241  GDS, filled -      +0.209   +0.151   177      0     817,213 p8s7
+p18  5da8241  GDS, try    -      +0.311   +0.160   175      0     815,633 q32
+p19  5da8241  GDS, try    -      +0.333   +0.156   137      0     818,763 q33
+p20  5da8241  GDS, try    -      +0.336   +0.018   136      0     817,246 q34
+p21  f7f694b  GDS, filled -      +0.317   +0.160   144      0     815,252 p8s8
 ==== ======== =========== ====== ======== ======== ======== ===== ======= =========
+
+p10 to p21 are laid out beside ``plcrx``'s r24 to r35 with the same flow
+(``runs/r31_spi_inputs.rst``, ``runs/r35_clock_reset.rst``): p10 with the SPI inputs timed from the falling SCK edge, p11
+and p12 with four and six delay gates on SCK, p13 and p14 equal to p12, p15 without capture
+hold repair after the tree, p16 with the fixed delay on ``spi_mosi``, p17 with the reset gate
+buffer, p18 to p21 with the reset and clock tree changes. A row marked try ran an uncommitted
+change of the flow on the commit shown. The flow's own reports of p11 to p21 were overwritten
+before they were read, and their area is the design area less the macros. The quick runs q32
+to q35 give sign-off's parasitics, slack and clocks checks and the clock and reset checks.
 
 p01 has the floorplan of ``plcrx`` unchanged: channels of 238.14 um from the density rule, a
 column tested without rows or rooms. p02 lays the column out by the shared procedure with
@@ -78,4 +99,13 @@ p8s5     p09    +0.278   +0.158   0.24%   recording run of the route-stage tie-b
                                           again)
 ci20     -      -        -        -       CI in a fresh clone of 79e44db, both parts: 10 of 10
                                           steps pass in 422 s, plcrx8's five in 159 s
+p8s6     p14    +0.337   +0.161   0.23%   recording run, SCK delayed by six gates: OPEN on the
+                                          routing tool row alone, 28 passed; own checks fail on the
+                                          ``spi_sck`` insertion (5.245 ns) and reset depth (19)
+p8s7     p17    +0.209   +0.151   0.31%   recording run of 5da8241: OPEN on the routing tool row
+                                          alone, 28 passed, 49.76 mW; own checks fail on clk skew
+                                          (0.378 ns), clock slew (0.258 ns) and reset depth (19)
+p8s8     p21    +0.317   +0.160   0.23%   recording run of f7f694b: OPEN on the routing tool row
+                                          alone, 28 passed, 49.50 mW; every own check passes (clk
+                                          skew 0.307 ns, clock slew 0.240 ns, reset depth 9)
 ======== ====== ======== ======== ======= ========================================================

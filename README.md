@@ -16,65 +16,69 @@ about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pa
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Power on the virus workload, one data chirp | 40.0 mW | 39.57 mW | full32 |
-| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.380 ns (func, bist) | full32 |
-| Hold at slow and fast | 50 ps uncertainty | +0.162 ns at fast, every mode | full32 |
-| Scan shift and capture | 25 MHz | +7.53 ns setup, +0.162 ns hold | full32 |
-| `scan_en` at its 5,492 pins, changing 0 to 10 ns after the edge | +0.10 ns setup and hold | +21.9 ns setup (slow), +0.384 ns hold (fast) | `make report-scan-enable`, full32 |
-| Scan capture with the layout's delays, inputs at 10 and 0 ns | every bit right, slow and fast | 10,608 bits, 0 wrong | `make scan-capture-sdf`, full32 |
-| Clock gates' setup and hold | as the kit's Liberty gives them | met, every mode and corner | full32 |
-| ADC, SPI and PGA port budgets | 40% of 833.3 ns, 20 ns in, 25 ns out | met at the clock pin, every mode and corner | full32 |
-| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, under the kit's 10 pF | full32 |
-| Fall of `rst_n` during a macro write | no word but the one written changes | no word changed, slow and fast | reset-during-write test, full32 |
-| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check, full32 |
-| Reset arrival at slow, every mode | 8.68 ns | 3.05 ns (shift, capture), 2.42 ns (func, bist) | reset check, full32 |
-| Noise on every reset net | 0.3 of the supply | 0.266, the project's estimate | reset check, full32 |
-| Tie nets at register reset pins | beside their registers | 131 um longest | `make tie-nets`, full32 |
-| Spare cells | about 1% of the cells | 432 in 54 groups, none used | floorplan and scan checks, full32 |
-| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.19% (2.22 mV), VSS 0.16% (1.96 mV) | full32 |
-| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.17 mV | clock-buffer IR script, full32 |
-| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 5.09 mV, VSS 3.18 mV, clock cells 7.22 mV | virus IR report, full32 |
-| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.221 ns at slow, every mode | clock slew script, full32 |
-| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.227 ns, 2.362 to 2.588 ns | clock report, full32 |
-| adc_clk and spi_sck skew at slow | 0.35 ns | 0.068 ns, 0.020 ns | clock report, full32 |
-| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus`, full32 |
-| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus`, full32 |
-| Die area | 4,893,000 um2 | 4,888,521 um2 | full32 |
-| Core utilization | 53% | 54.8% routed, 52.7% placed | clock report and floorplan check, full32 |
-| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check, full32 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, bond pads on TopMetal2 | floorplan check, full32 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script, full32 |
-| MBIST | passes on every macro | passes on the RTL and both netlists, with delays at slow and fast | bench, gatesim, netlist runs, full32 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.8% branches, 26 of 30 and 19 of 20 | full32, `make mutant-proofs` |
-| Control outputs after reset, four-state | none unknown | none, RTL and final netlist | four-state check, full32 |
-| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,948 scan flops, 0 mismatches | scan shift simulation, full32 |
-| DRC | no marker | none | full32 |
-| LVS | clean | clean (27 of 27) | full32 |
-| Scan chains | 2 chains, balanced | 2,652 flops each, no mismatch | scan shift simulation, full32 |
+| Power on the virus workload, one data chirp | 40.0 mW | 38.68 mW | rec33 |
+| Core clock, setup at slow (1.08 V, 125 C) | 8.68 ns, 0.3 ns uncertainty, 5% OCV | +0.253 ns (func, bist) | rec33 |
+| Hold at slow and fast | 50 ps uncertainty | +0.164 ns at fast, every mode | rec33 |
+| Scan shift and capture | 25 MHz | +7.54 ns setup, +0.164 ns hold | rec33 |
+| `scan_en` at its 5,496 pins, changing 0 to 10 ns after the edge | +0.10 ns setup and hold | +22.5 ns setup (slow), +0.513 ns hold (fast) | `make report-scan-enable`, rec33 |
+| Scan capture with the layout's delays, inputs at 10 and 0 ns | every bit right, slow and fast | 10,606 bits, 0 wrong | `make scan-capture-sdf`, rec33 |
+| Clock gates' setup and hold | as the kit's Liberty gives them | met, every mode and corner | rec33 |
+| ADC, SPI and PGA port budgets | 40% of 833.3 ns; SPI in 20 ns after the falling SCK edge; 25 ns out | met at the clock pin, every mode and corner; `spi_mosi` +1.680 ns, `spi_cs_n` recovery +3.574 ns at slow | rec33 |
+| Board load on every output | 9 pF | MISO pad 9.25 pF with its own load, under the kit's 10 pF | rec33 |
+| Fall of `rst_n` during a macro write | no word but the one written changes | no word changed, slow and fast | reset-during-write test, rec33 |
+| Reset depth, `rst_n` pad to any reset pin | 10 cells | 9 cells | reset check, rec33 |
+| Reset arrival at slow, every mode | 8.68 ns | 3.11 ns (shift, capture), 2.00 ns (func, bist) | reset check, rec33 |
+| Noise on every reset net | 0.3 of the supply | 0.222, the project's estimate | reset check, rec33 |
+| Tie nets at register reset pins | beside their registers | 126 um longest | `make tie-nets`, rec33 |
+| Spare cells | about 1% of the cells | 432 in 54 groups, none used | floorplan and scan checks, rec33 |
+| Static IR drop at the virus's power (2% at 1.25 times) | 1.6% | VDD 0.19% (2.31 mV), VSS 0.16% (1.93 mV) | rec33 |
+| Clock-buffer drop, VDD drop plus VSS rise | 14.4 mV | 4.24 mV | clock-buffer IR script, rec33 |
+| Virus drop at 1.25 times its power | 24 mV, 18 mV at clock buffers | VDD 4.55 mV, VSS 3.84 mV, clock cells 6.35 mV | virus IR report, rec33 |
+| Clock-path slew, every tree pin, gates included | 0.250 ns | 0.207 ns at slow, every mode | clock slew script, rec33 |
+| clk skew and insertion at slow, gated registers included | 0.35 ns, 3.0 ns | 0.231 ns (0.249 ns in shift and capture), 2.146 to 2.395 ns | clock report, rec33 |
+| adc_clk and spi_sck skew at slow | 0.35 ns | 0.049 ns, 0.048 ns | clock report, rec33 |
+| Stage busy time per sample | at most 80 cycles | 72 cycles (`sample_cycles`) | bench `+test=virus`, rec33 |
+| Lost samples in the virus run | 0 | 0 (`lost_samples`) | bench `+test=virus`, rec33 |
+| Die area | 4,893,000 um2 | 4,888,521 um2 | rec33 |
+| Core utilization | 53% | 54.7% routed, 52.7% placed | clock report and floorplan check, rec33 |
+| Keep-out, 250 x 250 um at the north-east core corner | empty | empty | floorplan check, rec33 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, bond pads on TopMetal2 | floorplan check, rec33 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 5 um | met | TopMetal2 script, rec33 |
+| MBIST | passes on every macro | passes on the RTL and both netlists, with delays at slow and fast | bench, gatesim, netlist runs, rec33 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.0% lines, 97.8% branches, 26 of 30 and 19 of 20 | rec33, `make mutant-proofs` |
+| Control outputs after reset, four-state | none unknown | none, RTL and final netlist | four-state check, rec33 |
+| Test-mode reset on the final netlist | every register that the RTL resets resets | 4,947 scan flops, 0 mismatches | scan shift simulation, rec33 |
+| DRC | no marker | none | rec33 |
+| LVS | clean | clean (27 of 27) | rec33 |
+| Scan chains | 2 chains, balanced | 2,651 and 2,652 flops, no mismatch | scan shift simulation, rec33 |
+
+Run rec33 is `make signoff` with the recording flag on layout r35 of commit f7f694b
+([runs/r35_clock_reset.rst](runs/r35_clock_reset.rst)).
 
 ## Release
 
-The current release is 1.6, commit 849a562, on layout r16. Its release run full32
-(`runs/full32.rst`) ends in SIGNOFF FAIL under the release bars on the routing-layer tool
-row alone, and every own check passes, so the chip is **not signed off**. In the same
-checkout, `make checks-cases` (run cases21) showed all 34 cases failing as they must, and
-CI in a fresh clone (run ci16) passed its 5 steps. Layout r21 at commit 56dc127, whose flow
-is current, rebuilds r16 byte for byte. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
+The current release is 1.6, commit 849a562, on layout r16, with its release run full32
+([runs/releases.rst](runs/releases.rst)). Its RTL runs a packet on for hundreds of chirps
+when FRAME is lowered during it and can judge a sample with two BLANK settings, and its
+constraints time the SPI inputs from the rising SCK edge; commits f868b79 and 094b903
+mend these. No release has the mended RTL yet.
 
 ## What is open
 
 - Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring, a
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
-  again in full32, and the floorplan check's routing-layer test stands in and passes.
+  again in rec33, and the floorplan check's routing-layer test stands in and passes.
+- rec33 ends in SIGNOFF OPEN on that row alone, and every own check passes, so the chip is
+  **not signed off**.
 
 ## Derivative plcrx8
 
 `plcrx8` has eight lanes, a 256-tap chirp, 16 subbands and 11 macros, from the same RTL on a
-2,373 um die of its own, and every make target takes `PART=plcrx8`. Its first full pass ends
-with layout p09 of commit 98b0931 and sign-off run p8s5 in SIGNOFF OPEN, the routing tool row
-(`plcrx8:routing:top_layer`) being the only open item, and every own check passes (+0.278 ns
-setup, +0.158 ns hold, 49.82 mW, 53.3% routed;
-[runs/plcrx8/first_pass.rst](runs/plcrx8/first_pass.rst)). CI (run ci20) passes for both parts.
+2,373 um die of its own, and every make target takes `PART=plcrx8`. Layout p21 of commit
+f7f694b ends sign-off run p8s8 in SIGNOFF OPEN, the routing tool row
+(`plcrx8:routing:top_layer`) being the only open item, and every own check passes (+0.317 ns
+setup, +0.160 ns hold, 49.50 mW, 53.1% routed, clk skew 0.307 ns;
+[runs/plcrx8/README.rst](runs/plcrx8/README.rst)).
 
 ## Known limitations
 
@@ -84,6 +88,8 @@ These pass their checks. [doc/limitations.rst](doc/limitations.rst) gives their 
 - The `PEAK` read that catches a mutant rests on the specified pass timing.
 - The registers on the free clock take about 5.7 mW, the tree 6.9 mW.
 - The clock tree's skew is sensitive to the placement.
+- The hold delay on `spi_mosi` for scan capture is four delay gates sized by hand.
+- The tests of FRAME and BLANK writes during a pass sweep one window and one setting pair.
 - Tree drivers are sized for vertical macro crossings only.
 - The scan chains take 69 lockup latches where they pass between clock gates' registers.
 - The router's own noise figure on reset nets does not bind.
@@ -137,6 +143,7 @@ pinout` writes the 50 pads into the integration notes (`doc/integration.rst`).
 | `tb/` | Testbench and reference model |
 | `constraints/` | SDC of the four modes |
 | `flow/` | Layout scripts, floorplan to hand-off |
+| `eco/` | Route ECO of plcrx8's layout p09, which runs at commit 98b0931, outside make and CI |
 | `tools/` | Tool-specific make includes and scripts |
 | `signoff/` | Sign-off configuration, locked limits, open items, own checks |
 | `scripts/` | Own checks and reports |

@@ -256,11 +256,12 @@ check-reset-case:
 	$(call expect_failure,check-reset EXTRA_SDC=tests/cases/reset_late_port.sdc RESET_MODES=func \
 	  RESET_CORNERS=slow_1p08V_125C RESET_DIR=$(CHECKS_FAIL_DIR)/reset RESET_REPORT=$(CHECKS_FAIL_DIR)/reset_report.txt,reset_late_port,func arrival)
 
-# The noise estimate must fail on parasitics in which the worst reset leaf net (of layout r15
-# for plcrx, p05 for plcrx8) couples four times as much
+# The noise estimate must fail on parasitics in which the worst reset net at slow, as the
+# last reset check of the layout reports it, couples four times as much
 RESET_NOISE_DIR = $(CHECKS_FAIL_DIR)/reset_coupled_net
-RESET_NOISE_NET = $(if $(filter plcrx,$(PART)),reset_net_0_0_408,reset_net_0_0_520)
+RESET_NOISE_NET = $(shell awk '$$1 == "slow_1p08V_125C" && NF == 9 { print $$9; exit }' $(RESET_REPORT) 2>/dev/null)
 check-reset-noise-case:
+	@test -n "$(RESET_NOISE_NET)" || { echo "no worst reset net at slow in $(RESET_REPORT): run make check-reset first"; exit 1; }
 	mkdir -p $(RESET_NOISE_DIR)/parasitics
 	awk -v net=$(RESET_NOISE_NET) -v scale=4 -f tests/cases/reset_coupled_net.awk \
 	  $(RESET_SPEF_DIR)/slow_1p08V_125C.spef > $(RESET_NOISE_DIR)/parasitics/slow_1p08V_125C.spef

@@ -1,13 +1,13 @@
 Known limitations
 =================
 
-The receiver chip is not signed off. Its layout in force, r35 of commit f7f694b, ends its
-sign-off run rec33 (``runs/r35_clock_reset.rst``) in SIGNOFF OPEN on one open item, a fault
-of sign-off's routing-layer check, and every one of the project's own checks passes.
-Release 1.6 (commit 849a562, layout r16) has the RTL and SPI constraints from before
-commits f868b79 and 094b903. The other items below pass their checks, but each limits what
-a figure shows or what a test covers, and you should know them before you use the figures
-of the README. Figures are from rec33 unless another run is named.
+The receiver chip of release 1.7 (commit 83bb5c6, layout r35) is not signed off. Its
+release run full33 (``runs/full33.rst``) ends in SIGNOFF FAIL under the release bars on one
+open item, a fault of sign-off's routing-layer check, and every one of the project's own
+checks passes. The other items below pass their checks, but each limits what a figure
+shows or what a test covers, and you should know them before you use the figures of the
+README. Figures are from the recording run rec33 on the same layout, which full33's figures
+equal, unless another run is named.
 
 Open item
 ---------
@@ -17,7 +17,7 @@ Routing layers at the bond pads
 
 Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This
 is a fault of the check for a padded chip, and its row stands in ``signoff/pending`` as a
-``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r35, last in rec33.
+``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r35, last in full33.
 The 34 items that it reports are exactly the 34 signal ports, whose pins lie on the bond
 pads, and no routed signal wire lies above Metal5.
 
@@ -261,5 +261,10 @@ passes (``runs/plcrx8/README.rst``). These pass with little margin or rest on on
 - In the scan capture with delays on p05 the enable of lane 7's macro stayed high at the
   capture edge, because its flop followed lane 5's on chain 0, so that macro made one more
   access there; the chain order of p21 was not read for it.
-- ``make checks-cases PART=plcrx8`` ran on p05 (run cases8a) and the two scan capture cases
-  again after their fix (sc8c), not on p21.
+- ``make checks-cases PART=plcrx8`` on p21 (run cases8b) saw 38 of its 39 cases fail as
+  they must. The case ``bist_scan_enable_high`` ties the scan enable of the MBIST request
+  synchronizer's first stage high, a register behind a lockup latch on layout r15, and it
+  fails as it must on ``plcrx``'s r35 (cases22). On p21 the MBIST run with that netlist
+  failed (122 bench errors, 3 timing checks in no class), but not at the monitor's line on
+  a register behind a lockup latch, so the case does not show that line on this part. The
+  chain order of p21 was not read for it.

@@ -204,9 +204,10 @@ In test mode two clock muxes put the adc_clk and spi_sck domains on clk, and the
 synchronizers are bypassed, so that every register shifts and captures on clk under the
 control of ``rst_n``. ``spi_mosi`` and ``spi_cs_n`` reach their pins 5 ns before the
 rising SCK edge, and in scan capture the same paths are timed against clk, whose hold needs
-about 0.8 ns of delay at fast on them. The flow repairs that hold on the routed layout
-only, since the repair after the tree, on the placement's wires, put about 2 ns more at
-slow on these paths than they need.
+about 0.7 ns of delay at fast on them. The flow keeps both inputs out of its hold repairs,
+which put 0.6 to 1.6 ns more than that at fast on these paths, and gives ``spi_mosi`` four
+fixed delay gates after its pad (``flow/post_cts.tcl``): on r35 its setup is +1.680 ns at
+slow and its capture hold +0.289 ns at fast. Capture times no path from ``spi_cs_n``.
 The crossings between the three clocks are:
 
 .. list-table::

@@ -320,6 +320,14 @@ q35         r35      +0.253   +0.164    -        quick run of f7f694b: clock and
                                                  ``r35_clock_reset.rst``
 rec33       r35      +0.253   +0.164    0.19%    recording run of f7f694b: OPEN on the tool row alone; 38.68
                                                  mW; every own check passes; ``r35_clock_reset.rst``
+ci21        -        -        -         -        CI in a fresh clone of 83bb5c6, both parts: 10 of 10 steps
+                                                 pass in 495 s
+full33      r35      +0.253   +0.164    0.19%    release bars on commit 83bb5c6, release 1.7: FAIL on the tool
+                                                 row alone; every own check passes; ``full33.rst``
+cases22     r35      -        -         -        checks-cases at 83bb5c6: 38 of 39 fail as they must; the reset
+                                                 noise case, named for r15's net, does not
+cases22b    r35      -        -         -        that case after d87df7d: fails as it must (0.53 on
+                                                 reset_net_0_0_260)
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -439,6 +447,7 @@ Records
 - ``full31.rst``, ``full32.rst``: the release runs with ``scan_en`` timed in capture.
 - ``r16_scan_enable.rst``: the timing of ``scan_en``'s edges at its pins on r16.
 - ``r31_spi_inputs.rst``: r24 to r31, the SPI inputs timed from the falling SCK edge.
+- ``full33.rst``: the release run of release 1.7, on layout r35.
 - ``r35_clock_reset.rst``: r32 to r35, the reset relays behind repair buffers, the clock
   gate clones at macros and the second driver of a 16x tree buffer.
 - ``scan_capture.rst``: a scan load, capture and unload on the final netlist with the

@@ -10,6 +10,8 @@ are in ``doc/limitations.rst``. The newest release comes first.
 ======= ======= ====== ================ ==================================================
 Release Commit  Layout Release run      Verdict
 ======= ======= ====== ================ ==================================================
+1.7     83bb5c6 r35    full33           SIGNOFF FAIL on the routing-layer tool row alone,
+                                        every own check passes
 1.6     849a562 r16    full32           SIGNOFF FAIL on the routing-layer tool row alone,
                                         every own check passes
 1.5     b8aac68 r16    full30           SIGNOFF FAIL on the routing-layer tool row alone,
@@ -29,6 +31,32 @@ Release Commit  Layout Release run      Verdict
 
 The verdicts of releases 1.0 to 1.2 are those of the runs table (``runs/README.rst``) and
 of each run's record.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 83bb5c6, on layout r35. Its RTL ends a round at or past a lowered
+``SYMBOLS - 1`` and the packet in a round at or past a lowered ``REPEATS - 1``, where 1.6
+ran a packet on until its counters wrapped, and the blanker judges and updates each sample
+with one copy of ``BLANK`` and ``CTRL.BLANK_EN`` (commit f868b79, freeze-table row in the
+plan). The bench runs ``frame_lower`` and ``blank_write`` fail on the RTL before it and pass
+on both parts. ``spi_mosi`` and ``spi_cs_n`` are timed from the falling SCK edge (commit
+094b903), which leaves 5 ns inside the chip: setup +1.680 ns and recovery +3.574 ns at
+slow, with four fixed delay gates on ``spi_mosi`` for its hold in scan capture (+0.289 ns at
+fast) in place of the hold repair (``runs/r31_spi_inputs.rst``). The layout flow finds the
+cells that pass a reset on through repair buffers, ends clock gate clusters at macros and
+gives a 16x tree driver over its slew a second driver (commit f7f694b,
+``runs/r35_clock_reset.rst``). The interface specification and the integration notes state
+the overrun, the test-mode reset, register writes during a pass, the blanker's hold-off and
+the bound on BIST ``DONE`` as the chip behaves.
+
+Its release run full33 (``runs/full33.rst``) ends in SIGNOFF FAIL under the release bars on
+the routing-layer tool row alone, and every own check passes. ``make checks-cases`` ran in
+the working checkout at the same commit and layout (run cases22): 38 of 39 cases failed as
+they must, and the reset noise case, whose net was named for layout r15, did not; commit
+d87df7d takes the net from the layout's reset check, and the case then failed as it must
+(cases22b). CI in a fresh clone of the commit (run ci21) passed its 10 steps for both
+parts.
 
 Release 1.6
 -----------

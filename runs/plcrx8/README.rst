@@ -108,4 +108,9 @@ p8s7     p17    +0.209   +0.151   0.31%   recording run of 5da8241: OPEN on the 
 p8s8     p21    +0.317   +0.160   0.23%   recording run of f7f694b: OPEN on the routing tool row
                                           alone, 28 passed, 49.50 mW; every own check passes (clk
                                           skew 0.307 ns, clock slew 0.240 ns, reset depth 9)
+cases8b  p21    -        -        -       ``make -k checks-cases PART=plcrx8`` at d87df7d: 38 of 39
+                                          fail as they must; ``bist_scan_enable_high`` fails the
+                                          MBIST run but not at the monitor line it expects
+ci21     -      -        -        -       CI in a fresh clone of 83bb5c6, both parts: 10 of 10
+                                          steps pass in 495 s
 ======== ====== ======== ======== ======= ========================================================

@@ -57,19 +57,21 @@ Run rec33 is `make signoff` with the recording flag on layout r35 of commit f7f6
 
 ## Release
 
-The current release is 1.6, commit 849a562, on layout r16, with its release run full32
-([runs/releases.rst](runs/releases.rst)). Its RTL runs a packet on for hundreds of chirps
-when FRAME is lowered during it and can judge a sample with two BLANK settings, and its
-constraints time the SPI inputs from the rising SCK edge; commits f868b79 and 094b903
-mend these. No release has the mended RTL yet.
+The current release is 1.7, commit 83bb5c6, on layout r35. Its release run full33
+([runs/full33.rst](runs/full33.rst)) rebuilds r35 from a fresh clone, with the figures of
+rec33, and ends in SIGNOFF FAIL under the release bars on the routing-layer tool row alone;
+every own check passes, so the chip is **not signed off**. `make checks-cases` (cases22,
+cases22b) and CI in a fresh clone (ci21, both parts) pass, after the fix of one case in
+commit d87df7d. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
 
 ## What is open
 
 - Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring, a
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
-  again in rec33, and the floorplan check's routing-layer test stands in and passes.
-- rec33 ends in SIGNOFF OPEN on that row alone, and every own check passes, so the chip is
-  **not signed off**.
+  again in rec33 and full33, and the floorplan check's routing-layer test stands in and
+  passes.
+- On `plcrx8`, the case `bist_scan_enable_high` of `make checks-cases` fails the check but
+  not at the monitor line that it expects (run cases8b).
 
 ## Derivative plcrx8
 

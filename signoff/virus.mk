@@ -145,9 +145,11 @@ bist-netlist-sdf-case:
 bist-netlist-sdf-case-run: $(RTL_REGISTERS)
 	$(call bist_delays_run,fast,min,$(BISTNET_DIR)/cases/late_setup.sdf,$(BISTNET_DIR)/cases/late_setup)
 
-# Netlists that break what the monitor holds must fail it: a register behind a lockup latch
-# with its scan enable tied high, and a register that the RTL resets with its reset pin tied
-# high. The case's name is the edit's name in tests/cases without its bist_ prefix.
+# Netlists that break what the monitor holds must fail it: the registers behind lockup
+# latches with their scan enable tied high, and a register that the RTL resets with its
+# reset pin tied high. The case's name is the edit's name in tests/cases without its bist_
+# prefix, and scripts/lockup_registers.py writes the edit's lines for the registers behind
+# lockup latches of the netlist.
 BISTNET_MONITOR_CASES = scan_enable_high reset_tied_enable
 bist_monitor_expect.scan_enable_high = netlist monitor: scan enable 1 at
 bist_monitor_expect.reset_tied_enable = netlist monitor: u_core.u_det_sync.men_q.* not in reset
@@ -155,7 +157,8 @@ bist-netlist-monitor-case: $(addprefix bist-netlist-monitor-case-,$(BISTNET_MONI
 bist-netlist-monitor-case-%:
 	test -f $(BISTNET_DIR)/fast.sdf || { echo "run make bist-netlist-fast first"; exit 1; }
 	mkdir -p $(BISTNET_DIR)/cases
-	sed -f tests/cases/bist_$*.sed $(BISTNET_NETLIST) > $(BISTNET_DIR)/cases/$*.v
+	python3 scripts/lockup_registers.py $(BISTNET_NETLIST) tests/cases/bist_$*.sed > $(BISTNET_DIR)/cases/$*.sed
+	sed -f $(BISTNET_DIR)/cases/$*.sed $(BISTNET_NETLIST) > $(BISTNET_DIR)/cases/$*.v
 	! cmp -s $(BISTNET_NETLIST) $(BISTNET_DIR)/cases/$*.v
 	$(call expect_failure,bist-netlist-monitor-run-$*,bist_$*,$(bist_monitor_expect.$*))
 

@@ -262,9 +262,8 @@ passes (``runs/plcrx8/README.rst``). These pass with little margin or rest on on
   capture edge, because its flop followed lane 5's on chain 0, so that macro made one more
   access there; the chain order of p21 was not read for it.
 - ``make checks-cases PART=plcrx8`` on p21 (run cases8b) saw 38 of its 39 cases fail as
-  they must. The case ``bist_scan_enable_high`` ties the scan enable of the MBIST request
-  synchronizer's first stage high, a register behind a lockup latch on layout r15, and it
-  fails as it must on ``plcrx``'s r35 (cases22). On p21 the MBIST run with that netlist
-  failed (122 bench errors, 3 timing checks in no class), but not at the monitor's line on
-  a register behind a lockup latch, so the case does not show that line on this part. The
-  chain order of p21 was not read for it.
+  they must. The case ``bist_scan_enable_high`` then tied high the scan enable of one
+  register, which followed a lockup latch on ``plcrx``'s layouts but not on p21. Commit
+  03e99c1 ties it at every register behind a lockup latch, and the case fails at the
+  monitor's line on both parts (runs mon22 and mon8); the whole of ``make checks-cases``
+  was not run again after it.

@@ -328,6 +328,8 @@ cases22     r35      -        -         -        checks-cases at 83bb5c6: 38 of 
                                                  noise case, named for r15's net, does not
 cases22b    r35      -        -         -        that case after d87df7d: fails as it must (0.53 on
                                                  reset_net_0_0_260)
+mon22       r35      -        -         -        ``make bist-netlist-monitor-case`` at 03e99c1: both monitor
+                                                 cases fail as they must
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -84,7 +84,9 @@ the same commit on the same layout (run cases22, 24 minutes): 38 of its 39 cases
 they must. The reset noise case did not: it named the worst reset net of layout r15,
 which on r35 stays under the limit at four times its coupling. Commit d87df7d takes the net
 from the layout's last reset check instead, and that case then failed as it must on r35
-(run cases22b, own estimate 0.53 on ``reset_net_0_0_260``). CI ran in a fresh clone of
+(run cases22b, own estimate 0.53 on ``reset_net_0_0_260``). The MBIST monitor case, which
+failed as it must here, missed its line on ``plcrx8`` (cases8b) and was widened in commit
+03e99c1 (runs mon22, mon8). CI ran in a fresh clone of
 83bb5c6 (run ci21, 10 of 10 steps for both parts, 495 s). The kit's extra DRC rules were
 not run, as sign-off leaves them out at this size. Glitch power is not counted. Sign-off's
 power and drop cover the data phase of the virus run alone.

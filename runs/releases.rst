@@ -55,8 +55,11 @@ the routing-layer tool row alone, and every own check passes. ``make checks-case
 the working checkout at the same commit and layout (run cases22): 38 of 39 cases failed as
 they must, and the reset noise case, whose net was named for layout r15, did not; commit
 d87df7d takes the net from the layout's reset check, and the case then failed as it must
-(cases22b). CI in a fresh clone of the commit (run ci21) passed its 10 steps for both
-parts.
+(cases22b). On ``plcrx8`` (run cases8b) the MBIST monitor case missed its line, since the
+one register that it edited no longer follows a lockup latch on p21; commit 03e99c1 edits
+every register behind a lockup latch, and the case then failed as it must on both parts
+(runs mon22, mon8). CI in a fresh clone of the commit (run ci21) passed its 10 steps for
+both parts.
 
 Release 1.6
 -----------

@@ -111,6 +111,8 @@ p8s8     p21    +0.317   +0.160   0.23%   recording run of f7f694b: OPEN on the 
 cases8b  p21    -        -        -       ``make -k checks-cases PART=plcrx8`` at d87df7d: 38 of 39
                                           fail as they must; ``bist_scan_enable_high`` fails the
                                           MBIST run but not at the monitor line it expects
+mon8     p21    -        -        -       ``make bist-netlist-monitor-case PART=plcrx8`` at 03e99c1:
+                                          both monitor cases fail as they must
 ci21     -      -        -        -       CI in a fresh clone of 83bb5c6, both parts: 10 of 10
                                           steps pass in 495 s
 ======== ====== ======== ======== ======= ========================================================

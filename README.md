@@ -61,8 +61,8 @@ The current release is 1.7, commit 83bb5c6, on layout r35. Its release run full3
 ([runs/full33.rst](runs/full33.rst)) rebuilds r35 from a fresh clone, with the figures of
 rec33, and ends in SIGNOFF FAIL under the release bars on the routing-layer tool row alone;
 every own check passes, so the chip is **not signed off**. `make checks-cases` (cases22,
-cases22b) and CI in a fresh clone (ci21, both parts) pass, after the fix of one case in
-commit d87df7d. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
+cases22b) and CI in a fresh clone (ci21, both parts) pass, after the fix of two cases in
+commits d87df7d and 03e99c1. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
 
 ## What is open
 
@@ -70,8 +70,6 @@ commit d87df7d. [runs/releases.rst](runs/releases.rst) gives every release and i
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
   again in rec33 and full33, and the floorplan check's routing-layer test stands in and
   passes.
-- On `plcrx8`, the case `bist_scan_enable_high` of `make checks-cases` fails the check but
-  not at the monitor line that it expects (run cases8b).
 
 ## Derivative plcrx8
 

@@ -330,6 +330,8 @@ cases22b    r35      -        -         -        that case after d87df7d: fails 
                                                  reset_net_0_0_260)
 mon22       r35      -        -         -        ``make bist-netlist-monitor-case`` at 03e99c1: both monitor
                                                  cases fail as they must
+ci22        -        -        -         -        CI in a fresh clone of f95bfe2, both parts: 10 of 10 steps
+                                                 pass in 416 s
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -113,6 +113,8 @@ cases8b  p21    -        -        -       ``make -k checks-cases PART=plcrx8`` a
                                           MBIST run but not at the monitor line it expects
 mon8     p21    -        -        -       ``make bist-netlist-monitor-case PART=plcrx8`` at 03e99c1:
                                           both monitor cases fail as they must
+ci22     -      -        -        -       CI in a fresh clone of f95bfe2, both parts: 10 of 10
+                                          steps pass in 416 s
 ci21     -      -        -        -       CI in a fresh clone of 83bb5c6, both parts: 10 of 10
                                           steps pass in 495 s
 ======== ====== ======== ======== ======= ========================================================

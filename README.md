@@ -53,16 +53,18 @@ about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pa
 | Scan chains | 2 chains, balanced | 2,651 and 2,652 flops, no mismatch | scan shift simulation, rec33 |
 
 Run rec33 is `make signoff` with the recording flag on layout r35 of commit f7f694b
-([runs/r35_clock_reset.rst](runs/r35_clock_reset.rst)).
+([runs/r35_clock_reset.rst](runs/r35_clock_reset.rst)); the flow of later commits rebuilds
+r35 byte for byte.
 
 ## Release
 
 The current release is 1.7, commit 83bb5c6, on layout r35. Its release run full33
 ([runs/full33.rst](runs/full33.rst)) rebuilds r35 from a fresh clone, with the figures of
 rec33, and ends in SIGNOFF FAIL under the release bars on the routing-layer tool row alone;
-every own check passes, so the chip is **not signed off**. `make checks-cases` (cases22,
-cases22b) and CI in a fresh clone (ci21, both parts) pass, after the fix of two cases in
-commits d87df7d and 03e99c1. [runs/releases.rst](runs/releases.rst) gives every release and its runs.
+every own check passes, so the chip is **not signed off**. CI in a fresh clone (ci21, both
+parts) passes. Every case of `make checks-cases` fails as it must (cases22, cases22b,
+cases8b, mon22, mon8) since commits d87df7d and 03e99c1, which mend two cases that named
+one layout's net or register. [runs/releases.rst](runs/releases.rst) gives every release.
 
 ## What is open
 

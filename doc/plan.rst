@@ -373,7 +373,7 @@ mux first. The trees from the clock pads are built after that, so that they bala
 gates, with the delay behind each gate known, against the free registers and the macro
 clock pins. A gated register is then reached through the pad buffer, the tree's buffers
 down to its clone, the clone and one level of buffers behind it. The 67 gates of the RTL
-make 188 gates and clones in r15. A clone's registers lie on one side of every macro, since
+make 193 gates and clones in r35. A clone's registers lie on one side of every macro, since
 a clone whose registers lay in two lane channels had its tree routed round two lane macros
 (0.271 ns of clock slew in r32), and a run of fewer registers than a leaf cluster (8) that a
 macro cuts off joins its neighbour's clone. Clones of 8 registers each took a buffer behind them
@@ -417,10 +417,11 @@ reset on by query, from the ``rst_n`` and ``spi_cs_n`` pads:
   own tree add only their root's depth.
 
 At most nine cells lie between the ``rst_n`` pad and any reset pin, and in shift and
-capture, where ``rst_n`` bypasses the synchronizers, it reaches all 5,298 reset pins
-within 2.83 ns at the slow corner (run full18), against the 8.68 ns of an asynchronous
-input. Layouts r14 and r15 leave the 356 port registers out of the tree (4,942 reset pins
-in r14), and r15 and r16 reach their 4,948 within 3.05 ns (runs full27 and full28). The tree is kept from repair, and the wires above the leaves have double spacing.
+capture, where ``rst_n`` bypasses the synchronizers, it reaches all 4,947 reset pins of
+layout r35 within 3.11 ns at the slow corner (release run full33), against the 8.68 ns of
+an asynchronous input. The 356 macro port registers have no reset (section RTL freeze,
+commit bf62e96) and are not in the tree. The tree is kept from repair, and the wires above
+the leaves have double spacing.
 The synchronizers' other loads (the next scan flop) and the select gate's MISO enable go
 behind buffers of their own, and a gate whose net feeds one reset mux and no other cell
 that passes a reset on (the SPI select gate) drives it through a buffer of its own placed
@@ -459,36 +460,27 @@ Signals route on Metal1 to Metal5, and only Metal5 crosses the macros.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The routed layout r16 of release 1.4 has these sizes and margins, beside r13 of releases
-1.1 and 1.2 (sign-off runs rec28 and full17 and their own checks, and the flow's figures of
-the same layouts for the cell count, at the slow corner unless given). Layout r14 of
-release 1.3 is r13 with a metal-only ECO of its reset pins, and r16 is r15, the first layout
-of the clock-gated RTL, with the tie cells at macro pins grouped after routing.
+The routed layout r35 of release 1.7 has these sizes (release run full33 and its own
+checks). The README gives its other figures against their targets: slack, power, drop,
+clock skew and insertion, reset arrival and utilization.
 
-====================================== ========================== ==========================
-Figure                                 Layout r13                 Layout r16
-====================================== ========================== ==========================
-Die, core                              2,211 um square (4.89      the same
-                                       mm2), core 2.18 mm2
-Standard cells, area                   41,485 cells, 432 spares   38,400 cells, 432 spares
-                                       among them, 673,578 um2    among them, 683,729 um2
-Macros                                 9, 511,863 um2             the same, in the same
-                                                                  places
-Core utilization                       54.3%                      54.8%
-Signal wire                            2.42 m on Metal1 to        2.50 m on Metal1 to
-                                       Metal5                     Metal5
-Clock tree, clk                        1,234 buffers, insertion   1,889 buffers and 188
-                                       1.99 to 2.33 ns, skew      clock gates, insertion
-                                       0.337 ns                   2.36 to 2.59 ns, skew
-                                                                  0.227 ns
-Reset to the last reset pin, shift     9 cells, 2.83 ns           9 cells, 3.05 ns
-Setup, hold                            +0.361 ns, +0.162 ns       +0.380 ns, +0.162 ns
-Power, virus window at typical         50.4 mW                    39.6 mW
-Static drop, VDD and VSS               2.66 mV and 2.39 mV        2.22 mV and 1.96 mV
-====================================== ========================== ==========================
+====================================== =================================================
+Figure                                 Layout r35
+====================================== =================================================
+Die, core                              2,211 um square (4.89 mm2), core 1,480.32 x
+                                       1,474.20 um (2.18 mm2)
+Standard cells, area                   38,265 cells, 432 spares among them, 681,705 um2
+Macros                                 9, 511,863 um2, in the places of the floorplan
+Signal wire                            2.30 m on Metal2 to Metal5, 298,431 vias
+Clock tree cells                       1,911, the 193 gates and clones among them
+Reset to the last reset pin            9 cells
+====================================== =================================================
 
-In r15 and r16 the clock tree is built by ``flow/clock_tree.tcl`` in two steps (section Clock
-gating): the trees behind the 188 gates and clones and the two test clock muxes, then the
+The cell count is that of the standard cells in the final netlist without fill, as
+sign-off counts them.
+
+The clock tree is built by ``flow/clock_tree.tcl`` in two steps (section Clock
+gating): the trees behind the gates and clones and the two test clock muxes, then the
 trees from the clock pads, from a 16x root buffer beside the clk pad, which balance the
 free registers, the macro clock pins and the gates. Each lane macro's clock pin arrives
 inside the span of its lane's registers. The clock pads and ``test_mode`` get a buffer at
@@ -503,8 +495,8 @@ masks and ``A_DLY``) take one tie cell for each run of at most 8 pins of one mac
 polarity within 25 um along the pin edge: 252 tie cells for 1,047 pins, where the layout
 tool's repairs give each pin its own. ``flow/tie_groups.tcl`` groups them on the routed
 layout, so that no other cell moves, and the nets whose pins changed are routed again
-(``runs/r16_ties.rst``). ``make tie-nets`` reports the routed length of these nets, 49 um at
-most, beside those of the tie nets at register reset pins.
+(``runs/r16_ties.rst``). ``make tie-nets`` reports the routed length of these nets, 52 um at
+most on r35, beside those of the tie nets at register reset pins.
 
 Spare cells
 ~~~~~~~~~~~
@@ -653,8 +645,9 @@ Derivative plcrx8
 ``plcrx8`` is the receiver as first planned, with eight lanes, a chirp of 256 taps,
 16 subbands and 11 macros. It is built from the RTL and scripts of ``plcrx`` and keeps its
 pinout, clocks, modes, interface and targets, on a square outline of its own at 53% core
-utilization. The 40 mW power target is the release target of ``plcrx`` only. The released
-part keeps the netlist, layout and sign-off figures of release 1.6.
+utilization. The 40 mW power target is the release target of ``plcrx`` only. Adding the
+part left the netlist and layout of ``plcrx`` as they were (section RTL freeze, commit
+3731884).
 
 Part selection
 ~~~~~~~~~~~~~~
@@ -922,10 +915,10 @@ floorplan-tall-channel-case of ``make checks-cases`` builds the floorplan of ``p
 
    The lane column of 8 lanes needs 1648.18 um with 260.82 um channels (69 rows), 15.12 um rooms and 15.00 um gaps, more than the 1636.74 um core at 53%.
 
-At placement the core of layout p05 is 54.4% used (``make check-floorplan PART=plcrx8``,
-with 702,060 um2 of cells times 1.21 and 612,841 um2 of macros in 2,688,444 um2). After
-routing it is 53.3% used (``make check-floorplan-final PART=plcrx8``, with 820,677 um2 of
-cells and the same macros and core). Both are inside the band of 53 +/- 2%.
+At placement the core of layout p21 is 54.4% used (``make check-floorplan PART=plcrx8``,
+with 702,236 um2 of cells times 1.21 and 612,841 um2 of macros in 2,688,444 um2). After
+routing it is 53.1% used (``make check-floorplan-final PART=plcrx8``, with 815,252 um2 of
+cells and the same macros and core, run p8s8). Both are inside the band of 53 +/- 2%.
 
 East column and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,7 +928,7 @@ face a channel that holds the combiner and the preamble search, and the mask mac
 stands back to back with the preamble macro, facing the detector's channel above it. Each
 channel is sized from its units' area at 63%, the channel density of ``plcrx8``, over the
 width east of the lane column, which gives 234.36 um and 139.86 um, where ``plcrx`` keeps
-287.28 um and 173.88 um. The macro placement of layout p05 puts the macros' lower-left
+287.28 um and 173.88 um. The macro placement of layout p21 puts the macros' lower-left
 corners here:
 
 .. list-table::
@@ -1002,13 +995,12 @@ follow the larger die, so each part has its own pinout table in the integration 
 
 The grid keeps the straps and pitches of ``plcrx``: TopMetal1 4 um wide on a 40 um pitch,
 TopMetal2 4.5 um on 40 um and Metal5 2.5 um on 16 um. The pitch over the lane column is
-judged before routing from an estimate of the virus power. The 39.6 mW of ``plcrx``, scaled
-by the lane count and the longer chirp, gives about 48 mW, and at the drop per milliwatt of
-``plcrx`` (2.22 mV at 39.6 mW on layout r16) that is about 2.7 mV of static drop against the
-limit of 19.2 mV (1.6%), so the pitch of ``plcrx`` holds. The first full pass came close to
-the estimate. On layout p04 sign-off's power in the virus window was 49.8 mW and its static
-drop 2.65 mV (0.22%) against the limit of 1.6% (run p8s2). On layout p05 they are 49.82 mW and
-2.88 mV (0.24%) on VDD (run p8s3, subsection Sign-off figures).
+judged before routing from an estimate of the virus power. The 39.6 mW of ``plcrx`` on
+layout r16, scaled by the lane count and the longer chirp, gives about 48 mW, and at the
+drop per milliwatt of that layout (2.22 mV at 39.6 mW) that is about 2.7 mV of static drop
+against the limit of 19.2 mV (1.6%), so the pitch of ``plcrx`` holds. On layout p21
+sign-off's power in the virus window is 49.50 mW and its static drop 2.76 mV (0.23%) on VDD
+(run p8s8, subsection Sign-off figures).
 
 Clock tree
 ~~~~~~~~~~
@@ -1016,14 +1008,14 @@ Clock tree
 The top of the top lane pair stands about 1,620 um above the south core edge, where that of
 ``plcrx`` stands about 1,210 um, so the trunk from the root beside the ``clk`` pad grows by
 about 400 um. The insertion was estimated against its limit of 3.0 ns before clock tree
-synthesis, from the tree of ``plcrx``. Its routed insertion at the slow corner is 2.36 to
-2.59 ns (release 1.6), and the 16x buffer stages of its trunk drive nets of 550 to 1,160 um
-at 0.15 to 0.2 ns a stage. About 400 um more trunk therefore costs at most one more stage,
-about 0.2 ns, which gives about 2.8 ns. That is under 3.0 ns, so the trunk and root stay as
-in ``plcrx``.
+synthesis, from the tree of ``plcrx``. Its routed insertion at the slow corner was
+2.36 to 2.59 ns on layout r16 (release 1.6), and the 16x buffer stages of its trunk drove
+nets of 550 to 1,160 um at 0.15 to 0.2 ns a stage. About 400 um more trunk therefore costs
+at most one more stage, about 0.2 ns, which gives about 2.8 ns. That is under 3.0 ns, so
+the trunk and root stay as in ``plcrx``.
 
-The routed tree of layout p05 gives these figures for ``clk`` (``make check-clock-report
-PART=plcrx8`` on the extraction of sign-off run p8s3):
+The routed tree of layout p21 gives these figures for ``clk`` in func (``make
+check-clock-report PART=plcrx8`` on the extraction of sign-off run p8s8):
 
 .. list-table::
    :header-rows: 1
@@ -1033,25 +1025,24 @@ PART=plcrx8`` on the extraction of sign-off run p8s3):
      - Mean, ns
      - Skew, ns
    * - slow
-     - 2.182 to 2.519
-     - 2.307
-     - 0.337
+     - 2.141 to 2.448
+     - 2.269
+     - 0.307
    * - typical
-     - 1.390 to 1.688
-     - 1.482
-     - 0.298
+     - 1.361 to 1.593
+     - 1.454
+     - 0.231
    * - fast
-     - 0.925 to 1.184
-     - 0.995
-     - 0.259
+     - 0.913 to 1.088
+     - 0.979
+     - 0.175
 
-The insertion stays well under the limit of 3.0 ns, but the skew at slow leaves only 13 ps
-to its limit of 0.35 ns. At slow the skew of ``adc_clk`` is 0.036 ns and that of
-``spi_sck`` 0.089 ns. The worst slew on a clock path is 0.240 ns at slow against the limit
-of 0.250 ns (``make check-clock-slew``), and the supply drop at the 2,470 cells of the tree
-is at most 5.23 mV against its limit of 14.4 mV (``make check-clock-ir``). The first pass,
-layout p04, missed the slew limit with 0.272 ns at slow at the input of one trunk buffer
-(``clkbuf_3_0__f__009_/A``), behind a trunk net of 1,318 um, and had 0.294 ns of skew.
+The insertion stays well under the limit of 3.0 ns, but the skew at slow leaves only 43 ps
+to its limit of 0.35 ns. Shift and capture give the same insertion and skew over all 6,289
+registers. At slow the skew of ``adc_clk`` is 0.069 ns and that of ``spi_sck`` 0.029 ns. The worst
+slew on a clock path is 0.240 ns at slow against the limit of 0.250 ns (``make
+check-clock-slew``), and the supply drop at the 2,426 cells of the tree is at most 5.21 mV
+against its limit of 14.4 mV (``make check-clock-ir``).
 
 Repair
 ~~~~~~
@@ -1066,44 +1057,42 @@ run p8s1. Layout p04 passed every capacitance limit (run p8s2).
 Scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The 6,290 flops of ``plcrx8`` form two chains of 3,145, with 32 and 53 lockup latches
-(85 in all). ``plcrx`` has two chains of 2,652 and 69 lockup latches. Both figures come from
-the global placement of layouts p05 and r20.
+The 6,289 flops of ``plcrx8`` form chains of 3,144 and 3,145, with 42 and 43 lockup
+latches (85 in all). ``plcrx`` has chains of 2,651 and 2,652 with 23 and 46 lockup latches
+(69 in all). Both figures come from the final netlists of layouts p21 and r35 (``make
+scan-shift`` in runs p8s8 and full33).
 
-Layout p05 holds 71 groups of the spare cells of section Spare cells, 67 on the grid and
+Layout p21 holds 71 groups of the spare cells of section Spare cells, 67 on the grid and
 four beside the detector, the combiner, the front end and the SPI logic. They make 568
-spare cells, with 213 tie cells, and none of them is used.
+spare cells, with 213 tie cells, and none of them is used (floorplan check, run p8s8).
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-Layout p05 was signed off once in every mode at slow, typical and fast (run p8s3, with every
-own check of ``make signoff``). The verdict is SIGNOFF FAIL on the routing tool row alone,
-which ``plcrx`` shares, and two own checks failed: the scan capture with delays, which now
-lets the idle capture edge of one lane macro give way in its write-through (run sc8a), and
-the reset network check, on a repair buffer behind a tie cell that the route ECO now takes
-off. Layout p09 is p05 without that buffer, and in run p8s5 the routing row is the only open
-item and every own check passes (``runs/plcrx8/first_pass.rst``). The figures below are
-p09's, which equal p05's within 1 ps.
+Layout p21 of commit f7f694b was signed off in every mode at slow, typical and fast (run
+p8s8, with every own check of ``make signoff``). The verdict is SIGNOFF OPEN, the routing
+tool row, which ``plcrx`` shares, being the only open item, and every own check passes
+(``runs/plcrx8/README.rst``). The README gives the figures of ``plcrx`` on layout r35.
 
-=================================== ================================== ==========================
-Figure                              ``plcrx`` (release 1.6, full32)    ``plcrx8`` (p09, p8s5)
-=================================== ================================== ==========================
-Setup at slow, func and bist        +0.380 ns                          +0.278 ns
-Setup at slow, shift and capture    +7.53 ns                           +8.38 ns
-Hold at fast, every mode            +0.162 ns                          +0.158 ns
-clk skew and insertion at slow      0.227 ns, 2.362 to 2.588 ns        0.337 ns, 2.182 to 2.519 ns
-Clock-path slew at slow             0.221 ns                           0.240 ns
-Power on the virus window           39.57 mW                           49.82 mW
-Static drop, VDD and VSS            2.22 mV and 1.96 mV                2.88 mV and 2.45 mV
-Virus drop at 1.25 times            5.09 mV VDD, 3.18 mV VSS           4.08 mV VDD, 5.89 mV VSS
-Clock-buffer drop                   4.17 mV                            5.23 mV
-Cells, synthesis and layout         30,138 and 38,383                  35,567 and 45,714
-Utilization, placed and routed      52.7% and 54.8%                    54.4% and 53.3%
-Die                                 2,211 um, 4,888,521 um2            2,373 um, 5,631,129 um2
-Coverage, lines and branches        99.0% and 97.8%                    99.03% and 97.82%
-Mutants, all and control            26 of 30, 19 of 20                 26 of 30, 19 of 20
-=================================== ================================== ==========================
+=================================== ==================================
+Figure                              ``plcrx8`` (p21, p8s8)
+=================================== ==================================
+Setup at slow, func and bist        +0.317 ns
+Setup at slow, shift and capture    +7.54 ns
+Hold at fast, every mode            +0.160 ns
+clk skew and insertion at slow      0.307 ns, 2.141 to 2.448 ns
+Clock-path slew at slow             0.240 ns
+Power on the virus window           49.50 mW
+Static drop, VDD and VSS            2.76 mV and 2.44 mV
+Virus drop at 1.25 times            4.87 mV VDD, 4.44 mV VSS
+Clock-buffer drop                   5.21 mV
+Cells, synthesis and layout         35,552 and 45,343
+Utilization, placed and routed      54.4% and 53.1%
+Die                                 2,373 um, 5,631,129 um2
+Coverage, lines and branches        99.0% and 97.8%
+Mutants, all and control            26 of 30, 19 of 20
+Reset to the last reset pin         9 cells, 2.84 ns in shift and capture
+=================================== ==================================
 
 The synthesis cell counts are sign-off's, which leave out the pad cells that the synthesis
 report counts. The layout counts are the standard cells of the final netlist without fill.

@@ -7,7 +7,7 @@ impulse noise, correlates the last 192 samples against an up-chirp and a down-ch
 identical lanes, finds the preamble timing from masked subband energies and combines
 repeated data chirps into 8-bit soft values that the host reads over SPI. Memory BIST
 covers all nine SRAM macros, and 67 register banks sit behind clock gates. The chip is flat,
-about 38,400 standard cells after layout, 432 spare cells among them, in a 50-pad ring on a
+38,265 standard cells on layout r35, 432 spare cells among them, in a 50-pad ring on a
 2,211 um square die.
 
 <img src="runs/plcrx_layout.png" alt="Layout of the chip" width="360">

@@ -17,7 +17,8 @@ Routing layers at the bond pads
 
 Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring. This
 is a fault of the check for a padded chip, and its row stands in ``signoff/pending`` as a
-``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r35, last in full33.
+``tool:`` row. It was tried again with sign-off 1.6d on layouts r12 to r35, last in full33 and
+in run rt1 of the routing group alone, on r35 and on ``plcrx8``'s p21.
 The 34 items that it reports are exactly the 34 signal ports, whose pins lie on the bond
 pads, and no routed signal wire lies above Metal5.
 

@@ -332,6 +332,8 @@ mon22       r35      -        -         -        ``make bist-netlist-monitor-cas
                                                  cases fail as they must
 ci22        -        -        -         -        CI in a fresh clone of f95bfe2, both parts: 10 of 10 steps
                                                  pass in 416 s
+rt1         r35      -        -         -        routing group alone with sign-off 1.6d: OPEN on the tool
+                                                 row alone, 5 of 6 items pass, 34 nets on TopMetal2
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and
@@ -398,8 +400,9 @@ whose change commit 1fd3e44 took back, so that the layout flow is that of 56dc12
 rebuilt release 1.6's synthesized
 netlist and r16's ``6_final.def`` and ``6_final.v`` byte for byte. Run cm1 ran sign-off's
 coverage and mutants on ``plcrx`` with the bench that gained two checks for eight lanes: one
-more mutant is caught than in full32. The runs of the eight-lane part ``plcrx8`` are in
-``plcrx8/README.rst``.
+more mutant is caught than in full32. Run rt1 is ``signoff run --only routing`` with
+sign-off 1.6d on r35 in the working tree, and on p21 for ``plcrx8``, to try the routing tool
+row again. The runs of the eight-lane part ``plcrx8`` are in ``plcrx8/README.rst``.
 
 Records
 -------

@@ -117,4 +117,6 @@ ci22     -      -        -        -       CI in a fresh clone of f95bfe2, both p
                                           steps pass in 416 s
 ci21     -      -        -        -       CI in a fresh clone of 83bb5c6, both parts: 10 of 10
                                           steps pass in 495 s
+rt1      p21    -        -        -       routing group alone with sign-off 1.6d: OPEN on the
+                                          tool row alone, 5 of 6 items pass, 34 nets on TopMetal2
 ======== ====== ======== ======== ======= ========================================================

@@ -70,8 +70,8 @@ one layout's net or register. [runs/releases.rst](runs/releases.rst) gives every
 
 - Sign-off's routing-layer check counts the 34 bond pads on TopMetal2 as signal wiring, a
   fault of the check on a padded chip. Its `tool:` row is in `signoff/pending`, it was tried
-  again in rec33 and full33, and the floorplan check's routing-layer test stands in and
-  passes.
+  again in rec33, full33 and rt1 (the routing group alone, on both parts), and the
+  floorplan check's routing-layer test stands in and passes.
 
 ## Derivative plcrx8
 

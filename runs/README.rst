@@ -334,6 +334,8 @@ ci22        -        -        -         -        CI in a fresh clone of f95bfe2,
                                                  pass in 416 s
 rt1         r35      -        -         -        routing group alone with sign-off 1.6d: OPEN on the tool
                                                  row alone, 5 of 6 items pass, 34 nets on TopMetal2
+ci23        -        -        -         -        CI in a fresh clone of 3c45a9c, both parts: 10 of 10 steps
+                                                 pass in 457 s
 =========== ======== ======== ========= ======== ============================================
 
 Runs full5 and full7 are ``make signoff`` from a clean checkout of commits 8a654f5 and

@@ -119,4 +119,6 @@ ci21     -      -        -        -       CI in a fresh clone of 83bb5c6, both p
                                           steps pass in 495 s
 rt1      p21    -        -        -       routing group alone with sign-off 1.6d: OPEN on the
                                           tool row alone, 5 of 6 items pass, 34 nets on TopMetal2
+ci23     -      -        -        -       CI in a fresh clone of 3c45a9c, both parts: 10 of 10
+                                          steps pass in 457 s
 ======== ====== ======== ======== ======= ========================================================

@@ -593,10 +593,9 @@ and a pass takes effect about 1 us after its edge, so the window holds the chip'
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2c3eaa0, the last change to ``rtl/``. The routed layout of
-that RTL has a core of 1,481 x 1,478 um (2.19 mm2) and a die of 2,212 um square
-(4.89 mm2). Later changes to the RTL need a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit 2c3eaa0. The first routed layout of that RTL had a core of
+1,481 x 1,478 um (2.19 mm2) and a die of 2,212 um square (4.89 mm2). Later changes to the
+RTL need a reason from a report, a review or a failing test, and the table gives each.
 
 =========  ===========================================================================
 Commit     Change after the freeze, and its reason
